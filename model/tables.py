@@ -64,3 +64,61 @@ def sss_m0_m1(nid1):
     m0 = m_prime % 31
     m1 = (m0 + m_prime // 31 + 1) % 31
     return m0, m1
+
+
+def _m_sequence(taps, length=31):
+    x = [0, 0, 0, 0, 1]
+    while len(x) < length:
+        x.append(sum(x[len(x) - 5 + t] for t in taps) % 2)
+    return [1 - 2 * bit for bit in x[:length]]
+
+
+def sss_sequence(nid1, nid2, subframe):
+    """d(n), n = 0..61, as +1/-1 for subframe 0 or 5 (TS 36.211, section 6.11.2.1)."""
+    s_tilde = _m_sequence((2, 0))
+    c_tilde = _m_sequence((3, 0))
+    z_tilde = _m_sequence((4, 2, 1, 0))
+    m0, m1 = sss_m0_m1(nid1)
+    seq = [0] * 62
+    for n in range(31):
+        s0 = s_tilde[(n + m0) % 31]
+        s1 = s_tilde[(n + m1) % 31]
+        c0 = c_tilde[(n + nid2) % 31]
+        c1 = c_tilde[(n + nid2 + 3) % 31]
+        z1_m0 = z_tilde[(n + m0 % 8) % 31]
+        z1_m1 = z_tilde[(n + m1 % 8) % 31]
+        if subframe == 0:
+            seq[2 * n] = s0 * c0
+            seq[2 * n + 1] = s1 * c1 * z1_m0
+        else:
+            seq[2 * n] = s1 * c0
+            seq[2 * n + 1] = s0 * c1 * z1_m1
+    return seq
+
+
+def gold_sequence(c_init, length):
+    """Pseudo-random sequence c(n), n = 0..length-1 (TS 36.211, section 7.2)."""
+    nc = 1600
+    total = nc + length
+    x1 = [0] * (total + 31)
+    x2 = [0] * (total + 31)
+    x1[0] = 1
+    for i in range(31):
+        x2[i] = (c_init >> i) & 1
+    for n in range(total):
+        x1[n + 31] = (x1[n + 3] + x1[n]) % 2
+        x2[n + 31] = (x2[n + 3] + x2[n + 2] + x2[n + 1] + x2[n]) % 2
+    return [(x1[n + nc] + x2[n + nc]) % 2 for n in range(length)]
+
+
+def crs_qpsk(pci, slot, symbol):
+    """Unnormalized port-0 CRS values (re, im) of the central six resource blocks, m = 0..11."""
+    c_init = 1024 * (7 * (slot + 1) + symbol + 1) * (2 * pci + 1) + 2 * pci + 1
+    c = gold_sequence(c_init, 232)
+    return [(1 - 2 * c[208 + 2 * m], 1 - 2 * c[209 + 2 * m]) for m in range(12)]
+
+
+def crs_kre(pci, symbol):
+    """Resource element indices of the port-0 CRS in symbol 0 or 4 of a slot, m = 0..11."""
+    v = 0 if symbol == 0 else 3
+    return [6 * m + (v + pci % 6) % 6 for m in range(12)]

@@ -1,0 +1,512 @@
+drsd interface
+==============
+
+drsd takes four carrier sample streams and a timestamp on `clk`, gives one report word per confirmed DRS
+occasion on a valid/ready port, and is configured and read over APB3 on `pclk`. Every input except `rpt_ready`
+goes first to a flip-flop, and every output comes from a flip-flop. The top has no parameters. What the block
+computes is defined in *drsd specification and plan*.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 10 54
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - `clk`
+     - in
+     - 1
+     -
+     - core clock, 904.22 ps
+   * - `rst_n`
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - `rx0_valid` .. `rx3_valid`
+     - in
+     - 1 each
+     - clk
+     - one sample of carrier C in this cycle
+   * - `rx0_data` .. `rx3_data`
+     - in
+     - 64 each
+     - clk
+     - sample of carrier C (format below)
+   * - `rx_time`
+     - in
+     - 24
+     - clk
+     - time in Ts = 1/30.72 MHz, wraps at 2^24
+   * - `rpt_valid`
+     - out
+     - 1
+     - clk
+     - `rpt_data` holds a report
+   * - `rpt_data`
+     - out
+     - 64
+     - clk
+     - report word
+   * - `rpt_ready`
+     - in
+     - 1
+     - clk
+     - receiver takes the word in this cycle
+   * - `pclk`
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to `clk`
+   * - `presetn`
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronized inside
+   * - `apb_psel`, `apb_penable`, `apb_pwrite`
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - `apb_paddr`
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - `apb_pwdata`
+     - in
+     - 32
+     - pclk
+     - write data
+   * - `apb_prdata`
+     - out
+     - 32
+     - pclk
+     - read data
+   * - `apb_pready`
+     - out
+     - 1
+     - pclk
+     - 0 while the APB side is in reset, else 1
+   * - `apb_pslverr`
+     - out
+     - 1
+     - pclk
+     - error response
+   * - `irq`
+     - out
+     - 1
+     - pclk
+     - interrupt, active high, level
+   * - `scan_en`
+     - in
+     - 1
+     - both
+     - scan shift enable (shift mode only)
+   * - `test_mode`
+     - in
+     - 1
+     -
+     - 1 in shift mode (clock gates on, reset synchronizers bypassed), 0 in functional mode
+   * - `scan_in`
+     - in
+     - 16
+     - both
+     - scan chain inputs
+   * - `scan_out`
+     - out
+     - 16
+     - both
+     - scan chain outputs (0 in the RTL, chains are stitched in layout)
+
+The ports are in this order in the module header.
+
+Carrier ports
+-------------
+
+`rxC_valid` high for one cycle carries one sample of carrier C on `rxC_data`. Samples of one carrier are at least
+8 clk cycles apart (576 at line rate). All carriers may deliver in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of `rxC_data`
+     - Content
+   * - [16a+7 : 16a]
+     - I of antenna a (a = 0 .. 3), signed 8 bits
+   * - [16a+15 : 16a+8]
+     - Q of antenna a, signed 8 bits
+
+- A sample's timestamp is `rx_time` in the cycle its valid is high.
+- Consecutive samples of one carrier are 16 Ts apart. The block does not check this. It places positions by
+  counting samples from the window start, so samples must not be left out.
+- `rx_time` is read every cycle (the window timer runs from it), so it stays valid between samples. The carriers
+  share it.
+- Samples of a disabled carrier (CTRL bit C = 0) are ignored.
+- Samples are ignored while the core is in reset and may be ignored in the first three clk cycles after `rst_n`
+  rises. From the fourth cycle on every sample is taken.
+- The first sample of a carrier after a core reset has index 0. The block keeps the last 1,024 samples of each
+  carrier.
+
+The block correlates four carriers at line rate with room to spare. When samples come faster than it can
+correlate, it skips ahead (see Overflow).
+
+Reports
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [63:61]
+     - type (table below)
+   * - [60:59]
+     - carrier
+   * - [58:50]
+     - PCI
+   * - [49]
+     - SSS subframe (0 = subframe 0, 1 = subframe 5)
+   * - [48:38]
+     - offset in samples from the opening of the DMTC window, mod 1920
+   * - [37:14]
+     - timestamp of the first sample of the PSS (Ts, mod 2^24)
+   * - [13:0]
+     - measured value (occasion RSRP for types 1 and 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Meaning
+   * - 1
+     - occasion of a cell that took a new entry in the cell table
+   * - 2
+     - occasion of a cell already tracked
+   * - 4
+     - CSI-RSRP of resource 0 (reserved for the final drop)
+   * - 5
+     - CSI-RSRP of resource 1 (reserved for the final drop)
+   * - 0, 3, 6, 7
+     - unused
+
+Report port
+-----------
+
+- A word is transferred in a cycle in which `rpt_valid` and `rpt_ready` are both 1.
+- `rpt_ready` acts in the same cycle. The output register loads the next word when `rpt_valid` is 0 or
+  `rpt_ready` is 1, so a word can be taken in every cycle.
+- While `rpt_valid` is 1 and `rpt_ready` is 0, `rpt_data` holds.
+- `rpt_valid` does not wait for `rpt_ready`, and `rpt_ready` may be 1 without a word.
+- `rpt_valid` is 0 while the core is in reset.
+- Behind the output register is a FIFO of 16 words, so the block holds up to 17 words.
+
+Order of reports:
+
+- Within one carrier, reports leave in the order of candidate position, then reference (N_ID_2), then hypothesis
+  rank (the better SSS metric first).
+- Between carriers the order is free.
+
+Registers
+---------
+
+APB3 with zero wait states. The address is decoded in the setup phase, and `apb_prdata`, `apb_pslverr` and
+`apb_pready` come from flip-flops in the access phase. A write takes effect at the access phase. Bits not listed
+read 0 and ignore writes. A read of a register the core updates returns the latest snapshot from the core
+(see Requests that meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 7 38 25
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset value
+   * - 0x000
+     - ID
+     - RO
+     - [31:0] 0x44525344 ("DRSD")
+     - 0x44525344
+   * - 0x004
+     - CAPS
+     - RO
+     - [3:0] LANES, [7:4] carriers
+     - 0x44 with 4 lanes
+   * - 0x010
+     - CTRL
+     - RW
+     - [3:0] carrier enable
+     - 0
+   * - 0x014
+     - PSS_THRESHOLD
+     - RW
+     - [11:0] thr_pss
+     - 120
+   * - 0x018
+     - SSS_THRESHOLD
+     - RW
+     - [7:0] thr_sss
+     - 77
+   * - 0x01C
+     - CRS_THRESHOLD
+     - RW
+     - [7:0] thr_crs
+     - 77
+   * - 0x020
+     - JITTER
+     - RW
+     - [10:0] jitter tolerance in samples
+     - 3
+   * - 0x024
+     - CELL_SELECT
+     - RW
+     - [5:0] entry index, [9:8] carrier
+     - 0
+   * - 0x030
+     - STATUS
+     - RO
+     - [3:0] armed, [7:4] window active, [11:8] opening needed, [12] core configured,
+       [13] configuration transfer pending
+     - 0 until the first snapshot
+   * - 0x034
+     - IRQ_STATUS
+     - W1C
+     - [0] report dropped, [1] positions skipped, [2] candidate dropped, [3] job late, [4] opening needed
+     - 0
+   * - 0x038
+     - IRQ_ENABLE
+     - RW
+     - [4:0], one per IRQ_STATUS bit
+     - 0
+   * - 0x040 + 0x10 C
+     - DMTC_OPEN_C
+     - RW
+     - [23:0] window opening (Ts). A write arms carrier C.
+     - 0
+   * - 0x044 + 0x10 C
+     - DMTC_PERIOD_C
+     - RW
+     - [23:0] window period (Ts)
+     - 1228800 (40 ms)
+   * - 0x048 + 0x10 C
+     - DMTC_DURATION_C
+     - RW
+     - [23:0] window duration (Ts)
+     - 184320 (6 ms)
+   * - 0x080
+     - CORR_COUNT
+     - RO
+     - [31:0] correlations computed, wraps
+     - 0 until the first snapshot
+   * - 0x084
+     - SKIP_COUNT
+     - RO
+     - [15:0] positions skipped, saturates
+     - 0 until the first snapshot
+   * - 0x088
+     - CAND_COUNT
+     - RO
+     - [15:0] candidates accepted, wraps
+     - 0 until the first snapshot
+   * - 0x08C
+     - CAND_DROP
+     - RO
+     - [15:0] candidates dropped for want of a slot, saturates
+     - 0 until the first snapshot
+   * - 0x090
+     - JOB_LATE
+     - RO
+     - [15:0] candidates dropped at a late load, saturates
+     - 0 until the first snapshot
+   * - 0x094
+     - CONFIRM_COUNT
+     - RO
+     - [15:0] confirmed occasions, wraps
+     - 0 until the first snapshot
+   * - 0x098
+     - RPT_DROP
+     - RO
+     - [15:0] reports dropped at a full FIFO, saturates
+     - 0 until the first snapshot
+   * - 0x09C
+     - SNAPSHOT_COUNT
+     - RO
+     - [15:0] status snapshots received since `presetn`, wraps
+     - 0
+   * - 0x0A0
+     - CELL_WORD_LO
+     - RO
+     - selected cell word [31:0]
+     - 0 until the first snapshot
+   * - 0x0A4
+     - CELL_WORD_HI
+     - RO
+     - selected cell word [63:32]
+     - 0 until the first snapshot
+   * - 0x0A8
+     - CELL_VALID
+     - RO
+     - [0] selected entry valid (0 for index 32 to 63)
+     - 0 until the first snapshot
+   * - 0x400 to 0x7FC
+     - reserved
+     -
+     - reserved for the CSI-RS configuration of the final drop. Reads 0, writes are ignored, no error.
+     -
+
+C is the carrier, 0 to 3. The counters of the core restart from 0 at a core reset. The cell word has the entry
+format of *drsd specification and plan*, section Cell state (PCI in [8:0], offset in [19:9], subframe in [20],
+count in [28:21], last-seen window in [36:29], RSRP accumulator in [63:37]). For index 32 to 63 the word is
+whatever the reserved half holds.
+
+The thresholds act as follows (definitions in *drsd specification and plan*):
+
+- PSS: (metric << 4) > thr_pss x (E >> 8)
+- SSS: (M_h << 8) > thr_sss x Es
+- CRS: (Mc << 8) > thr_crs x Ec
+
+Errors
+~~~~~~
+
+`apb_pslverr` is 1, the read data is 0 and nothing changes for:
+
+- an address that no register occupies (for example 0x008, 0x04C, 0x0AC, 0x800)
+- an address with `apb_paddr[1:0]` other than 0, the reserved range included
+- a write to a RO register (ID, CAPS, STATUS, the counters, SNAPSHOT_COUNT, the cell words)
+
+Reads of any register in the map and writes to RW and W1C registers answer OKAY. The reserved range answers
+OKAY, at word addresses.
+
+Interrupt
+~~~~~~~~~
+
+IRQ_STATUS bits 0 to 3 are set when a new snapshot shows that RPT_DROP, SKIP_COUNT, CAND_DROP or JOB_LATE
+changed from the snapshot before. The first snapshot after `presetn` only sets the reference and sets none of
+these bits. A core reset that returns one of these counters from a nonzero value to 0 is a change and sets its
+bit. Bit 4 is set at every snapshot in which any carrier needs an opening, so clearing it holds only once
+every carrier is armed. A write of 1 clears a bit, and a set in the same cycle wins. `irq` is a pclk flip-flop
+that is 1 while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write updates the register at once, and the core receives the values with the next transfer,
+about 30 ns later. STATUS[13] is 1 while a write waits to be sent or a transfer is in flight. Several writes
+while one transfer is in flight go to the core together in the next one.
+
+Each write of DMTC_OPEN_C is an opening load for carrier C in the core, with these rules for software:
+
+- Write DMTC_OPEN_C only when STATUS reads core configured (bit 12) = 1 and transfer pending (bit 13) = 0. An
+  opening written before the core's first transfer after a reset is not loaded.
+- Write the same DMTC_OPEN_C only once per transfer. Two writes of one DMTC_OPEN_C that go to the core in the
+  same transfer cancel, and no opening is loaded.
+- Write an opening that lies less than 2^23 Ts (273 ms) ahead of `rx_time`. An opening that lies behind
+  `rx_time` by less than 2^23 Ts is advanced period by period, one period per clk cycle, and a window opens if
+  `rx_time` is still inside it.
+
+Writes to the other registers never reload an opening.
+
+Overflow
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Condition
+     - Behaviour
+     - Counter and interrupt
+   * - Correlation backlog of a carrier over 300 samples
+     - before its next reference-0 pass the carrier skips to the newest computable positions
+     - SKIP_COUNT (positions), bit 1
+   * - Candidate finds its four slots (per carrier and reference) taken
+     - the new candidate is dropped
+     - CAND_DROP, bit 2
+   * - Job loads after its samples may be overwritten
+     - the whole candidate is dropped
+     - JOB_LATE, bit 3
+   * - Report pushed into a full FIFO
+     - the new word is dropped, the queued words stay
+     - RPT_DROP, bit 0
+
+SKIP_COUNT, CAND_DROP, JOB_LATE and RPT_DROP stop at 0xFFFF. CORR_COUNT, CAND_COUNT, CONFIRM_COUNT and
+SNAPSHOT_COUNT wrap.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - History bank write and read in one cycle
+     - The read wins and the write waits in its carrier's buffer. It is never dropped, because the bank is free
+       again within the 8 cycles before the carrier's next sample.
+   * - Correlator and verifier on the sample bus
+     - The verifier loads only between position sets, never between the three passes of one set.
+   * - APB read of a register the core updates
+     - The counters, STATUS and the cell words are snapshots, less than 100 ns old, never torn.
+   * - Interrupt set and W1C of the same IRQ_STATUS bit in one cycle
+     - The set wins.
+   * - Report push while the FIFO is full
+     - The new word is dropped and counted in RPT_DROP.
+   * - Occasion while the cell table is busy
+     - Occasions are handled one at a time, each with its full table scan.
+   * - CELL_SELECT word and a table update
+     - The selected word is read only when the cell state is idle, so it shows an entry before or after an
+       update, never a mix. The word for a new CELL_SELECT appears once the selection has reached the core and
+       the unit is idle. Software waits for STATUS[13] = 0 and then 200 ns before it reads the cell words.
+   * - Configuration write while a transfer is in flight
+     - The register updates at once and is sent after the ack, with the latest values.
+   * - Reports of different candidates
+     - Free across carriers. Within a carrier by position, then reference, then hypothesis rank.
+
+Resets
+------
+
+Each reset is asserted and released through a two-stage synchronizer in its own clock. The block is in reset
+from two or three cycles after the port falls until two or three cycles after it rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Reset
+     - Minimum low
+     - Outcome of this reset alone
+   * - `rst_n`
+     - 8 clk cycles
+     - History, candidates, cell table, report FIFO and the core's counters are cleared. `rpt_valid` falls within
+       4 clk cycles of `rst_n` falling, and the words not yet taken are lost. The APB registers keep their values
+       and stay accessible, and the counters read the old values until the first snapshot after the reset. The
+       programmed configuration is sent to the core again without software action, but every carrier stays
+       unarmed: STATUS[11:8] shows opening needed and IRQ_STATUS bit 4 is set. Detection resumes on a carrier
+       after software writes a fresh DMTC_OPEN_C.
+   * - `presetn`
+     - 4 pclk cycles
+     - Every register returns to its reset value, IRQ_STATUS and `irq` are 0, and SNAPSHOT_COUNT and the
+       snapshot registers read 0 until the first snapshot. One transfer then sends the defaults to the core,
+       which disables and unarms every carrier. History, cell table, counters and queued reports are kept, and
+       queued reports still leave on the report port.
+
+No transfer is accepted in reset:
+
+- `apb_pready` is 0 while the APB side is in reset. It falls within 4 pclk cycles of `presetn` falling and
+  returns to 1 within 4 pclk cycles of `presetn` rising. A transfer that overlaps the fall of `presetn` has no
+  defined outcome.
+- A transfer started in the first pclk cycle after `presetn` rises waits for `apb_pready` and then completes
+  normally, against the reset values.
+- After a core reset alone, an APB transfer in the first pclk cycle after `rst_n` rises completes without wait
+  states.
+- `rpt_valid` is 0 while the core is in reset. Carrier samples follow the rule in Carrier ports.
+
+The scan ports are used in shift mode only. In functional mode `scan_en` and `test_mode` are 0.

@@ -1,0 +1,724 @@
+drsd specification and plan
+===========================
+
+drsd finds LTE-LAA discovery reference signal (DRS) occasions on up to four carriers and reports each
+confirmed cell with its timing and RSRP. Each DRS occasion floats inside the carrier's DMTC window, because
+listen-before-talk may delay it by whole subframes. The block correlates every sample position in the window
+with the three PSS references, verifies each peak with the SSS and the port-0 CRS, and tracks up to 32 cells
+per carrier. It is one flat block (top module and level `drsd`) in ASAP7, clocked at 1105.92 MHz, with 21 SRAM
+macros and about 50,000 placed cells. Two revisions share one outline and pin order: the base, and the final
+drop, which adds CSI-RSRP.
+
+The ports, the report word and the registers are defined in *drsd interface*. This note defines what the
+block computes, how it is built, and how we verify it.
+
+Data flow and units
+-------------------
+
+Each carrier delivers one 64-bit word per sample (four antennas, 8-bit I and Q) at 1.92 Msps, which is one
+sample every 576 core cycles. The units, in data-flow order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 42 18
+
+   * - Unit
+     - Module
+     - Job
+     - Memories
+   * - History writer
+     - `history_writer`
+     - registers the carrier words and `rx_time`, keeps the sample counters and window bookkeeping, writes
+       the last 1,024 samples of each carrier
+     - 16 x fakeram_256x64
+   * - History read
+     - `history_read`
+     - one read per cycle onto the 64-bit sample bus, with the 16:1 bank select
+     -
+   * - Scheduler
+     - `pass_scheduler`
+     - position sets, passes, skip-ahead, grants of the sample bus to the verifier
+     -
+   * - Correlator
+     - `correlator`, `correlator_lane`
+     - shared delay line, reference broadcast, `LANES` lanes, antenna combining, window energy, threshold
+     -
+   * - Peak picker
+     - `peak_picker`
+     - running maximum per carrier and reference, candidates
+     -
+   * - Verifier
+     - `verifier`, `dft_engine`, `sss_detector`, `crs_detector`, `gold_sequence`
+     - candidate slots, job list, 128-point DFT, SSS over 336 hypotheses, CRS on symbols 4 and 7
+     - 1 x fakeram7_128x64
+   * - Cell state
+     - `cell_state`
+     - matches occasions to 32 cells per carrier, accumulates RSRP, builds reports
+     - 4 x fakeregfile_64x64
+   * - Report port
+     - `report_port`
+     - 16-word report FIFO and the valid/ready output
+     -
+   * - DMTC timer
+     - `dmtc_timer`
+     - opens and closes each carrier's window from the timestamp
+     -
+   * - Registers
+     - `apb_regs`
+     - APB slave, configuration, status, counters, interrupt, both clock crossings
+     -
+
+SRAMs, clock gates and synchronizers sit behind wrappers (`ram_history`, `ram_dft`, `ram_cell_state`,
+`clock_gate`, `sync_bit`, `reset_sync`). Every wrapper has a simulation model of our own in sim/, because the kit
+ships none for fakeram7_128x64 and the wrong ports for the register file.
+
+Throughput
+----------
+
+Four carriers at 1.92 Msps, each position correlated with three references, need
+4 x 3 x 1.92 M = 23.04 M correlations/s. A pass computes `LANES` (L) positions of one carrier against one
+reference and takes 128 + L - 1 cycles, so the array delivers L x 1105.92 M / (127 + L):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Correlations/s
+     - Cycles per sample and carrier (3 passes per L samples)
+     - Four carriers, of 576 cycles
+   * - 3
+     - 25.52 M
+     - 130
+     - 520
+   * - 4 (planned)
+     - 33.77 M
+     - 98.25
+     - 393
+   * - 5
+     - 41.89 M
+     - 79.2
+     - 317
+   * - 6
+     - 49.89 M
+     - 66.5
+     - 266
+
+L is a localparam in `drsd_pkg` (3 to 6, planned 4). It is set once the first synthesis has counted cells,
+to come nearest 50,000 placed cells. With four carriers at line rate and L = 4, the passes leave about 180 of every
+576 cycles of the sample bus
+to the verifier's loads.
+
+History
+-------
+
+Carrier C owns banks 4C to 4C+3. Sample i of carrier C goes to bank 4C + i[1:0], row i[9:2]. Carrier C keeps a
+16-bit sample counter W_C (samples written since core reset, wrapping at 2^16) and a fill count
+F_C = min(samples written since core reset, 1024). A sample's index i is the value of W_C before it is
+written. The macro contents are not reset, and F_C says which samples are valid.
+
+Each carrier has one buffered word. A write happens in a cycle in which its bank is not read, and a read
+always wins. Consecutive reads visit a bank at most every second cycle in practice, and the next sample of a
+carrier comes at least 8 cycles later, so the buffer is always flushed in time and no write is dropped.
+
+A read request issued by the scheduler in cycle t returns its word on the sample bus in cycle t+3 (request
+register, SRAM access with the 16:1 select, sample bus register). The macro gives its data one cycle after the
+edge that captured `ce_in` and `addr_in`.
+
+Window timing
+-------------
+
+Each carrier has OPEN, PERIOD and DURATION (24 bits each, in Ts = 1/30.72 MHz). `rx_time` wraps at 2^24 Ts,
+which is 256 samples past a whole number of subframes, so no window or offset is taken from `rx_time` modulo a
+period. Differences are wrap-safe::
+
+    diff(a, b) = (a - b) mod 2^24, read as a signed 24-bit number
+
+A carrier's timer is unarmed after core reset (need_open = 1). An opening load (a write of DMTC_OPEN_C that
+reaches the core, see Clocks and crossings) sets next_open := OPEN, armed := 1, need_open := 0. No other
+configuration update reloads next_open. Every cycle, for an armed carrier with diff(rx_time_q, next_open) >= 0
+(rx_time_q is the registered `rx_time`):
+
+- if diff < DURATION: cur_open := next_open, cur_valid := 1, next_open := next_open + PERIOD (mod 2^24),
+  win_num := win_num + 1 (8 bits, wraps)
+- otherwise the opening was missed: next_open := next_open + PERIOD, and no window opens
+
+A sample is in the window when, at its write::
+
+    window_in[C] = cur_valid and ((rx_time_q - cur_open) mod 2^24) < DURATION    (unsigned compare)
+
+On each written sample of carrier C the history writer compares window_in with its previous value prev_in[C]
+(reset to 0). A rise records ws[C] := index of this sample and ws_time[C] := its timestamp, and is a window-start
+event. A fall records we[C] := index of this sample, a window-end event. Positions are then placed by::
+
+    offset(p) = (p - ws[C]) mod 1920          (p - ws[C] taken mod 2^16)
+    time(p)   = ws_time[C] + 16 * (p - ws[C])  mod 2^24
+
+The window opening lies on a subframe boundary, so offset(p) is the sample offset within the subframe.
+
+Correlator
+----------
+
+A pass is (carrier C, reference r in {0, 1, 2}, start position n). It streams x[n] to x[n+126+L] (127 + L reads,
+one per cycle) into a delay line of L stages, and lane k (k = 0 .. L-1) computes for each antenna a::
+
+    C_a,k = sum_{j=0}^{127} x_a[n+k+j] * conj(p_r[j])
+    re = x_re * p_re + x_im * p_im
+    im = x_im * p_re - x_re * p_im
+
+x is 8-bit signed I and Q. p_r is the 128-sample useful part of the PSS of N_ID_2 = r (3GPP TS 36.211,
+section 6.11.1), placed on resource elements 5 to 66 of the central six resource blocks, transformed to time,
+scaled so that its largest component is 7, rounded half up and clamped to 4-bit signed. `pss_rom` holds it,
+generated by model/gen_tables.py. The accumulators are 20-bit signed (I and Q per antenna, 8 per lane) and
+cannot overflow with these ranges. Each lane copies its accumulators to a drain register at the end of the pass,
+so the next pass starts at once.
+
+The metric of each lane (`>>>` is an arithmetic shift, rounding towards minus infinity)::
+
+    Mfull  = sum_a ( (Cre_a >>> 4)^2 + (Cim_a >>> 4)^2 )
+    metric = min(Mfull >> 8, 2^24 - 1)                          (24 bits unsigned)
+
+The window energy is accumulated in every reference-0 pass over lane 0's window and kept per carrier for the
+reference-1 and reference-2 passes of the same position set::
+
+    E = sum_{j=0}^{127} sum_a ( x_re[n+j]^2 + x_im[n+j]^2 )     (25 bits unsigned)
+
+A lane passes the threshold when::
+
+    (metric << 4) > thr_pss * (E >> 8)        (28 bits against 12 x 17 = 29 bits, compared as 30-bit unsigned)
+
+Schedule
+--------
+
+Each carrier has a position set starting at n_C. At a window-start event n_C := ws[C], and positions left over
+from an earlier window are counted as skipped. A position set is ready when the carrier is enabled, a window has
+started, n_C lies before we[C] or the window is still open, and W_C - n_C >= 127 + L. Its three passes
+(r = 0, 1, 2) run back to back, then n_C := n_C + L. Ready carriers are served round robin. When n_C reaches or
+passes we[C] after the window has ended, the carrier is done with that window and the peak picker gets a flush
+for carrier C.
+
+Running the three passes of a set back to back keeps the window energy of one carrier valid for all three
+references. Three passes per L new samples correlate every position exactly once with each reference at any L.
+
+Before the reference-0 pass of carrier C, the scheduler skips ahead when the backlog is too large to verify a
+candidate found in it::
+
+    if (W_C - n_C) - (127 + L) > 300:
+        n_new = W_C - (127 + L)
+        skip_count += n_new - n_C       (16 bits, saturating)
+        n_C = n_new
+
+corr_count (32 bits, wrapping) grows by L at the end of every pass. The verifier's loads use the same sample
+bus and are granted only between position sets, never between the passes of one set.
+
+Skip-ahead limit
+~~~~~~~~~~~~~~~~
+
+A candidate at position p is handed on once position p + 128 has been correlated, when W_C is about p + 258
+(p + 255 + L at most). The symbol-4 job of that candidate starts at s = p - 274 and must load while
+W_C - s <= 1008, that is by W_C = p + 734. With a backlog of B samples the candidate is handed on at about
+p + 258 + B, which leaves 476 - B samples for the verifier. We keep 176 samples for it (about 101,000 cycles at
+line rate, room for seven candidates at the 14,000-cycle ceiling below), which gives B <= 300.
+
+Peak picker
+-----------
+
+There are 12 trackers, one per carrier and reference, each with held, maxval[23:0] and maxpos[15:0]. Each lane
+result (C, r, q = n + k, metric, pass) goes to its tracker in increasing q::
+
+    if held and ((q - maxpos) mod 2^16) >= 128:  emit candidate (C, r, maxpos); held := 0
+    if pass and (not held or metric > maxval):   held := 1; maxval := metric; maxpos := q
+
+A flush for carrier C makes every held tracker of C emit its candidate and clear. Ties keep the earlier position.
+The 24-bit compare with its select is closed in one cycle by a log-depth comparator. At most one candidate per
+cycle goes to the verifier (carrier, reference, position), and the verifier always accepts it.
+
+Verifier
+--------
+
+Symbol timing
+~~~~~~~~~~~~~
+
+With the normal cyclic prefix at 1.92 Msps a symbol is 128 samples with a prefix of 10 (first symbol of a slot)
+or 9 samples. The PSS is the last symbol of slot 0 or 10, so for a PSS whose useful part starts at p the SSS
+starts at p - 137, CRS symbol 4 of the same slot at p - 274, and CRS symbol 7 (symbol 0 of the next slot) at
+p + 138. All positions are taken mod 2^16.
+
+Candidate slots and jobs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The verifier has 48 candidate slots, four per carrier and reference. A new candidate takes the lowest free slot
+of its group (slot index (3C + r) x 4 + i). If none is free it is dropped and cand_drop (16 bits, saturating)
+counts it. cand_count counts accepted candidates.
+
+Each candidate runs three jobs in order: SSS (s = p - 137), CRS4 (s = p - 274) and CRS7 (s = p + 138). A job is
+ready when W_C - s >= 128 (mod 2^16, unsigned), and a CRS4 job also needs one of the two CRS contexts, which hold
+the CRS partial sums until CRS7 and are freed when the candidate finishes or is dropped. Among ready jobs the
+verifier starts the one with the smallest::
+
+    remaining = p + D - W_C     (signed 16 bits)
+    D = 734 for the SSS and CRS4 jobs, D = 1146 for CRS7
+
+and on a tie the lowest slot index. A candidate's jobs thus run earliest deadline first, and a CRS7 job that
+waits for its last sample lets other candidates run.
+
+A load requests the sample bus with the carrier and s. The scheduler grants it at the next position-set
+boundary and checks there that the samples are still in the history. The load is late when
+(W_C - s) mod 2^16 > 1008 or W_C - s > F_C. The limit 1008 is 1024 less the 16 samples that can arrive during
+the 128-cycle load at the minimum spacing of 8 cycles. A late load moves no samples, the verifier drops the whole
+candidate, and job_late (16 bits, saturating) counts it. Otherwise x[s] to x[s+127] follow on the sample bus, one
+per cycle.
+
+After SSS, a candidate with no passing hypothesis is finished without a report. Otherwise up to two kept
+hypotheses go through CRS4 and CRS7. After CRS7 each kept hypothesis whose CRS test passes is a confirmed
+occasion, the first-ranked one first, and confirm_count counts it.
+
+DFT
+~~~
+
+The DFT works in place in the 128 x 64 macro, one word per sample in the carrier sample format.
+
+- The load writes x[s+n] to address bitrev7(n).
+- Stages st = 0 .. 6 have span h = 2^st. Each butterfly pair is (a_addr, b_addr = a_addr + h) with
+  a_addr mod 2h < h and j = a_addr mod h, and uses twiddle index m = j x (64 / h).
+- For each antenna and component::
+
+      t_re = (b_re * Wre - b_im * Wim) >>> 7
+      t_im = (b_re * Wim + b_im * Wre) >>> 7
+      a'   = sat8((a + t) >>> S[st])
+      b'   = sat8((a - t) >>> S[st])
+      S    = {1, 0, 1, 0, 1, 0, 1}   for st = 0 .. 6
+
+  sat8 clamps to [-128, 127].
+- `twiddle_rom` holds, for m = 0 .. 63 as 9-bit signed numbers::
+
+      Wre[m] = floor( 128 * cos(2 pi m / 128) + 0.5)
+      Wim[m] = floor(-128 * sin(2 pi m / 128) + 0.5)
+
+- After the last stage address k holds Y[k] in natural order. Bin k is frequency f = k for k < 64 and k - 128
+  otherwise. Resource element kre (0 .. 71, central six resource blocks) is f = kre - 36 + (1 if kre >= 36),
+  at address f mod 128.
+
+SSS detector
+~~~~~~~~~~~~
+
+SSS element n (0 .. 61) sits at kre = n + 5. The detector is differential, so that a cell delayed inside the
+cyclic prefix, whose delay is a phase ramp over the bins, keeps its metric::
+
+    Z(n)  = sum_a Y_a[n] * conj(Y_a[n+1]),  n = 0 .. 60              (19 bits signed per component)
+    Zre   = sum_a (Yre_n * Yre_n1 + Yim_n * Yim_n1)
+    Zim   = sum_a (Yim_n * Yre_n1 - Yre_n * Yim_n1)
+    Es    = sum_{n=0}^{61} sum_a (Yre^2 + Yim^2)                     (unsigned)
+
+There are 336 hypotheses h = 2 N_ID_1 + b (N_ID_1 = 0 .. 167, b = 0 for subframe 0 and 1 for subframe 5).
+d_h(n) is the SSS of 3GPP TS 36.211, section 6.11.2.1 for (N_ID_1, N_ID_2 = r, subframe) as +1 and -1, with m0 and
+m1 from `sss_index_rom` (the formula of table 6.11.2.1-1). Then::
+
+    c_h(n) = d_h(n) * d_h(n+1),  n = 0 .. 60
+    S_h    = sum_{n=0}^{60} c_h(n) * Z(n)            (complex)
+    M_h    = |S_h.re| + |S_h.im|
+    pass_h = (M_h << 8) > thr_sss * Es
+
+Hypotheses rank by higher M_h first and, for equal M_h, lower h first. The top two that pass are kept, so two
+cells with the same N_ID_2 within one cyclic prefix, which share a PSS peak, are both found. Cells with the same
+N_ID_2 whose PSS lie more than one cyclic prefix but less than 128 samples apart in one subframe are resolved only
+in windows where LBT puts their occasions in different subframes.
+
+CRS detector
+~~~~~~~~~~~~
+
+For a kept hypothesis PCI = 3 N_ID_1 + N_ID_2, subframe sf = 0 or 5 and slot ns = 2 sf. The port-0 CRS
+(3GPP TS 36.211, section 6.10.1) is taken in symbol 4 (l = 4 in slot ns, v = 3) and symbol 7 (l = 0 in slot
+ns + 1, v = 0), with v_shift = PCI mod 6 and elements m = 0 .. 11 at kre_m = 6m + ((v + v_shift) mod 6).
+
+The sequence c(i) is the pseudo-random sequence of 3GPP TS 36.211, section 7.2 (Nc = 1600, x1 starting at 1
+followed by zeros, x2 starting at c_init), with ns_l the slot of the symbol (ns for symbol 4, ns + 1 for
+symbol 7)::
+
+    c_init = 2^10 * (7 (ns_l + 1) + l + 1) * (2 PCI + 1) + 2 PCI + 1
+    q(m)   = (1 - 2 c(208 + 2m)) + j (1 - 2 c(209 + 2m))     (unnormalized QPSK, m' = m + 104)
+
+The test is differential over neighbouring elements, for the same reason as the SSS::
+
+    D_a(m)   = Y_a[kre_m] * conj(q(m))
+    Dre      = Yre * qre + Yim * qim
+    Dim      = Yim * qre - Yre * qim
+    Qsym(m)  = sum_a D_a(m) * conj(D_a(m+1)),  m = 0 .. 10
+    R        = sum of Qsym(m) over both symbols and m            (complex)
+    Ec       = sum over both symbols, m = 0 .. 11 and a of (Dre^2 + Dim^2)
+    Mc       = |R.re| + |R.im|
+    pass     = (Mc << 8) > thr_crs * Ec
+    rsrp     = min(Mc >> 6, 16383)                                (14 bits)
+
+Both kept hypotheses are tested on the same two transforms.
+
+A confirmed occasion goes to the cell state with carrier, PCI, sf, offset(p), time(p) and rsrp, using ws[C] and
+ws_time[C] of the carrier's latest window.
+
+Verifier cycle budget
+~~~~~~~~~~~~~~~~~~~~~
+
+A three-sector site seen on all four carriers hands on 12 candidates together, at about p + 258. CRS symbol 4
+(from p - 274) is overwritten when sample p + 750 is written, 492 samples or 283,000 cycles later at line rate.
+We want such a cluster finished within 60% of that time (170,000 cycles), which sets a ceiling of 14,000 cycles
+a candidate. We plan the following, for about 10,000 to 11,000 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Basis
+   * - Three loads
+     - up to 1,560
+     - 128 each, plus up to one position set (3 x 131) waiting for the grant
+   * - Three transforms
+     - 5,380
+     - 7 stages x 64 butterflies x 4 accesses of the single-port macro
+   * - SSS search
+     - 2,600
+     - 62 bin reads for Z, then 336 x 61 products at 8 hypotheses per Z read
+   * - CRS
+     - about 1,000
+     - four Gold sequences advanced 8 bits per cycle, 48 element reads
+
+The split between steps may change in the RTL. The ceiling of 14,000 cycles is what the cluster needs.
+
+Cell state
+----------
+
+Each carrier has one two-port 64 x 64 register file. Words 0 to 31 hold the cell entries and words 32 to 63 are
+reserved for the final drop (never written in the base). The entry valid bits are 32 flip-flops per carrier,
+cleared by core reset, so a reset clears the table at once. The entry word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [8:0]
+     - PCI
+   * - [19:9]
+     - offset (samples from the window opening, mod 1920)
+   * - [20]
+     - SSS subframe of the last occasion (0 = subframe 0, 1 = subframe 5)
+   * - [28:21]
+     - occasion count (8 bits, saturating)
+   * - [36:29]
+     - window number in which the cell was last seen
+   * - [63:37]
+     - RSRP accumulator (27 bits, saturating sum of occasion rsrp)
+
+Occasions are handled one at a time. The unit reads entries 0 to 31 one per cycle and then:
+
+- An entry matches when it is valid, its PCI is equal and the cyclic distance
+  min(\|off - e.off\|, 1920 - \|off - e.off\|) is at most jitter_tol. The lowest matching index is updated:
+  off, sf, count := sat(count + 1), last_seen := win_num[C], acc := sat(acc + rsrp). The report has type 2.
+- With no match, the lowest invalid entry is written. If every entry is valid, the entry with the largest
+  age = (win_num[C] - last_seen) mod 256 is replaced, ties to the lowest index. The new entry holds PCI, off, sf,
+  count = 1, last_seen = win_num[C], acc = rsrp, and its valid bit is set. The report has type 1.
+
+win_num[C] is the timer's window counter of carrier C when the occasion is handled. Replacing the entry unseen
+longest lets dead cells leave the table, and two new live cells never evict each other.
+
+When idle, the unit reads the word selected by CELL_SELECT and hands it with its valid bit (0 for index 32 and
+up) to the status snapshot, so a register read never sees a half-updated entry.
+
+Reports
+-------
+
+The cell state builds one 64-bit report per confirmed occasion and pushes it into the 16-word FIFO of the report
+port. A push into a full FIFO drops the new word and counts it. `rpt_ready` acts in the same cycle on the output
+register's load enable and the FIFO read, because a registered ready would repeat one word and lose the next
+under a stall. The format and handshake are in *drsd interface*, sections Report port and Reports.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+     - Mapping
+   * - fakeram_256x64
+     - 16
+     - 16.72 x 42.0
+     - sample history, 1,024 samples per carrier
+     - carrier C on banks 4C to 4C+3, bank i[1:0], row i[9:2]
+   * - fakeram7_128x64
+     - 1
+     - 16.72 x 21.6
+     - DFT working memory, single port
+     - load to bitrev7(n), result Y[k] at address k
+   * - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - cell state, one per carrier
+     - entries in words 0 to 31, words 32 to 63 reserved for CSI-RSRP
+
+The macros total 12,533 um2. None is reset.
+
+Clocks, crossings and resets
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - `clk`
+     - 904.22 ps (1105.92 MHz, 36 x 30.72 MHz)
+     - everything but the APB side of `apb_regs`
+   * - `pclk`
+     - 10 ns, asynchronous to `clk`
+     - APB side of `apb_regs` and `irq`
+
+Configuration crosses from pclk to clk as a held bus `cfg_bus`, qualified by a toggle `cfg_req`. The bus is not
+reset and is loaded only when no transfer is in flight. The core syncs `cfg_req` through `sync_bit`, and when the
+synced value differs from its `cfg_ack` register it captures `cfg_bus` and sets `cfg_ack` to it. `cfg_ack` goes
+back through `sync_bit`, and a transfer is in flight while `cfg_req` differs from the synced ack. The pclk side
+sends (loads the bus and toggles `cfg_req`) when no transfer is in flight and any of these holds:
+
+- a configuration register was written since the last send
+- the latest status snapshot says the core is not configured
+- it is the first send after the APB reset, which carries the defaults and is flagged by cfg_defaults = 1
+
+The bus holds the enables, the three thresholds, the jitter tolerance, CELL_SELECT, each carrier's open, period
+and duration, open_seq[3:0] (bit C toggles at each write of DMTC_OPEN_C) and cfg_defaults. On a capture the core
+applies every field and sets core_configured. It loads carrier C's opening only if it has captured a bus since
+its reset (core_seq_valid), cfg_defaults = 0, and open_seq[C] differs from its stored copy. It stores open_seq on
+every capture. A capture with cfg_defaults = 1 unarms every carrier.
+
+Status crosses back the same way, as a held bus `status_bus` (not reset) with the counters, the STATUS bits and
+the cell snapshot, a toggle `status_req`, and `status_ack` back. The core sends the next snapshot when the ack has
+come back, so a snapshot is about 30 ns old and always less than 100 ns.
+
+Every bus path of both crossings is bounded by `set_max_delay 0.9` ns, one core period. The bus is stable at least
+two destination cycles before the synced toggle is seen, so this bound keeps every bit ahead of its qualifier. The
+synchronizers' first stages only ever see toggles.
+
+Resets
+~~~~~~
+
+`rst_n` resets the clk domain and `presetn` the pclk domain. Each passes a two-stage synchronizer in its own
+clock (`reset_sync`, built from `sync_bit`), for assertion as well as release, so no flip-flop sees a reset edge
+inside its setup window. The results are `core_rst_n` and `apb_rst_n`. Every flip-flop has a synchronous reset or
+none, because ASAP7 has no scan flip-flop with an asynchronous reset. In `test_mode` the synchronizer is bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Basis
+   * - `rst_n`
+     - 8 clk cycles
+     - 2 synchronizer stages, 1 cycle to apply, margin
+   * - `presetn`
+     - 4 pclk cycles
+     - 2 synchronizer stages, 1 cycle to apply, margin
+
+A core reset alone clears the history fill counts, the scheduler, the correlator, the peak picker, the verifier,
+the cell table valid bits, the report FIFO and the core's counters. Every carrier is disabled and unarmed
+(need_open = 1), core_configured = 0 and core_seq_valid = 0. The next snapshot tells the pclk side, which resends
+the programmed configuration. That capture enables the carriers but loads no opening, so each carrier stays
+unarmed until software writes a fresh DMTC_OPEN_C. A stored opening may no longer lie on the window grid after a
+timestamp wrap, which is why none is reloaded.
+
+An APB reset alone returns the registers to their reset values and sends one update with the defaults
+(cfg_defaults = 1). The core then has every carrier disabled and unarmed, and keeps its history, cell table,
+counters and queued reports.
+
+The held buses are never reset, and a transfer in flight completes on its old contents, so each reset alone has
+this one outcome. The port-level view is in *drsd interface*, section Resets.
+
+Modes and scan
+--------------
+
+There are two modes: `func`, and `shift` (scan shift at 100 MHz on both clocks, `scan_en` = 1,
+`test_mode` = 1). `test_mode` forces every clock gate on through the gate cell's SE pin and bypasses the reset
+synchronizers. The flow's own constraints leave the gate enables free in shift, so that the flow times and
+repairs hold behind the gates. Sign-off holds them by case analysis.
+
+The RTL has the scan ports and ties `scan_out` to 0. The flow swaps in scan flip-flops and stitches the chains
+by location after a first global placement:
+
+- 16 chains, whose lengths lie within 10% of each other
+- a chain holds flip-flops of one clock, unless a lockup latch separates the clocks
+- no chain ends on a synchronizer's first stage, so no port is driven by a flip-flop that may be metastable in
+  functional mode
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of about 1.5:1 (width to height). The final drop's standard-cell area is to be 48% of
+the core area less the macros and the keep-out, which puts the base near 44%. The first estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - Final drop cells, 8,300 um2 at 48%
+     - 17,292
+   * - Macros (16 x 702.2, 361.2, 4 x 234.1)
+     - 12,533
+   * - Keep-out
+     - 900
+   * - Core
+     - 30,725, about 215 x 143 um
+
+None of scan, clock tree, hold buffers on the 1,825 SRAM inputs or repair exists at the first synthesis. The
+outline is therefore fixed at RTL freeze from the routed base's cell area plus 8%, and stays for the final drop.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+- Eight history macros along the south edge and eight along the north edge, flush with the core edge. Their
+  pins are on one 42 um side (M4). Each row is four face-to-face pairs (MY then R0), so that the pin sides of a
+  pair share a channel, and the pairs abut back to back. Each channel is at least 8 um wide and holds its pair's
+  write registers, first read-select stage and SRAM hold buffers. Soft blockages at the channel mouths keep other
+  logic out. A row is 8 x 16.72 + 4 x 8 = 166 um and ends about 170 um from the west edge.
+- The band between the rows (about 59 um high) runs west to east in data-flow order: carrier input registers and
+  history writer, last read-select stage and sample bus register, delay line and lanes, peak picker, verifier and
+  cell state, report FIFO.
+- The DFT macro and the four cell-state macros form a cluster of face-to-face pairs at the east end of the band,
+  south of the keep-out, with the verifier and cell-state logic around them. The register file and report port
+  sit at the east edge below the keep-out.
+- The keep-out is the 30 x 30 um square at the north-east corner, for the chip's process and temperature
+  monitor. It holds no cell, wire or via on any layer.
+
+Pins, layers and power
+~~~~~~~~~~~~~~~~~~~~~~
+
+- West edge: carrier ports in carrier order from south to north, each carrier's group contiguous, `rx_time` in
+  the middle, `clk` and `rst_n` in the middle.
+- East edge below the keep-out: result port, APB and `irq`.
+- South edge: test pins.
+- The pin order is designed once for both revisions and is written to the outline and pin DEF at base sign-off.
+- Signals and clocks use M1 to M7. Power is a mesh on M8 and M9, joined by via stacks to the M1 and M2 rails and
+  to the macros' M4 pins. There are no supply straps on M3 to M7. The block's supply pins are its M9 straps.
+- Static IR drop stays within 3% of each rail at SS (0.63 V, 100 C), with 0.4 mW per history macro and 2 mW per
+  other macro.
+- Flip-flops and the clock tree are LVT. SLVT is used on at most 28% of cells.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C with 5% OCV, the 904 ps period leaves about 735 ps of logic and wire per stage after
+clock-to-output, setup, the 27 ps setup uncertainty and the derates. Hold uncertainty is 8 ps, and hold is also
+checked at FF.
+
+The SRAM read path is the longest planned one. The figures rest on the kit's typical-only abstract SRAM models
+and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Estimate
+   * - SRAM access, 218 ps plus 10% for the typical-only view
+     - 240 ps
+   * - 16:1 AND-OR select
+     - about 100 ps
+   * - Wire, up to 150 um
+     - about 90 ps
+   * - Spare against 735 ps
+     - about 300 ps
+
+SRAM inputs need about 50 ps of hold at every corner (also an estimate). Two one-cycle loops have no pipeline
+relief: the lane accumulate (a 20-bit add with its clear select) and the running maximum (a 24-bit compare with
+its select, log-depth). `rpt_ready` is the one input that does not go first to a flip-flop. After its 450 ps
+budget it has about 380 ps for its input buffer and a fan-out of about 70 (the 65 output flip-flops and the FIFO
+read), which is why those flip-flops sit at the east pins.
+
+The port budgets are given in *drsd integration notes*, section Port timing.
+
+Final drop
+----------
+
+The final drop adds CSI-RSRP. For each confirmed cell, up to two configured non-zero-power CSI-RS resources are
+transformed by the verifier, descrambled with their own Gold sequence and measured in the central six resource
+blocks. Results accumulate in words 32 to 63 of the cell-state register files and leave as reports of types 4
+and 5. The CSI-RS configuration uses registers 0x400 to 0x7FC.
+
+The CSI-RS symbols end several hundred samples after the PSS (symbols 9 and 10 end at about p + 676), so they
+enter the verifier's job list as deferred jobs with their own earliest start and deadline, and the verifier
+serves other candidates meanwhile. The base job list has room for them. The drop adds about 8% logic (to about
+54,000 cells) on the verifier scheduler and the cell-state update path, and no port.
+
+It is a patch set in eco/ that make applies to a copy of the frozen base RTL and testbench. It is built by the
+same flow from the base's outline and pin DEF, and signed off by its own configuration with the same limits and a
+`[frozen]` table that keeps the pins, the pin order and the outline.
+
+Verification plan
+-----------------
+
+A bit-exact reference model in model/ implements the arithmetic of this note. model/gen_tables.py writes the
+constant tables of the RTL, and model/gen_cases.py writes the test cases into tests/cases/NAME/ (stimulus, APB
+writes, expected reports and, where a run checks them, expected counters). The self-checking testbench
+tb/drsd_tb.sv is written from this note and *drsd interface*, apart from the RTL. It runs in Verilator and in
+the simulator, and each run is chosen by `+test=NAME`:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it shows
+   * - workload
+     - four carriers of noise at a spacing of 64 cycles, window open throughout. It reads CORR_COUNT over APB at
+       both ends of a steady stretch, prints `FIGURE correlations_per_us` and fails below 23.04. It also
+       expects SKIP_COUNT > 0 with IRQ_STATUS bit 1 and `irq`, and no report. It gives the activity for power.
+   * - detect
+     - four carriers with cells 20 dB apart in level between carriers, PSS at every residue of p mod L, exact
+       set of reports
+   * - cluster
+     - two three-sector sites on all four carriers, the second 150 samples later, at line rate, all 24
+       confirmed, with symbol-7 jobs waiting while others are served
+   * - overload
+     - more candidates than the verifier can serve at a compressed spacing: JOB_LATE > 0 and CAND_DROP > 0,
+       reports checked as a subset
+   * - samepss
+     - two cells with the same N_ID_2, 4 samples apart (both reported) and 40 samples apart (as the model says)
+   * - celltable
+     - more than 32 cells on one carrier over several windows: jitter matching, replacement of the entry unseen
+       longest, no thrashing
+   * - wrap
+     - windows across the timestamp wrap with the same cells matched before and after, and a cell at offset
+       1918 matched at offset 1 with a jitter tolerance of 3
+   * - apb
+     - register map, reset values, PSLVERR on unmapped addresses and read-only writes, reserved range, W1C,
+       `irq`
+   * - reset_core
+     - `rst_n` alone in mid-traffic after an odd and an even number of configuration writes, APB access in the
+       first cycle after the reset, counters read across it, opening needed, detection after a fresh DMTC_OPEN
+   * - reset_apb
+     - `presetn` alone in mid-traffic after an odd and an even number of writes, the defaults update, APB
+       access in the first cycle after the reset
+   * - reset_min
+     - both resets at their minimum lengths, alone and together, stepped through every cycle of a configuration
+       transfer and a status transfer
+   * - backpressure
+     - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
+       counts the lost words
+
+All twelve runs together take under 40 s in Verilator on the full RTL.
+
+Sign-off is the installed `signoff` command with signoff/drsd.toml, in modes func and shift, against the limits
+in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not measure:
+
+- floorplan and scan rules on the placed design and the flow's settings (utilization, keep-out, pin sides,
+  macro orientation, chains, routing layers)
+- SLVT share
+- pin identity between the two revisions (name, layer and position)
+- a scan shift simulation through every chain
+- a short four-state simulation in which no control output is unknown after reset
+
+Flat timing across a hierarchy is not needed while the block is flat.

@@ -1,0 +1,96 @@
+set start_db floorplan/floorplan.odb
+source flow/setup.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+file mkdir $build/place
+set block [ord::get_db_block]
+
+# CHECKS BEFORE PLACEMENT
+# Every port has its delay, every endpoint is timed, every clock pin clocked and no loop
+# is left uncut.
+with_output_to_variable setup_report { check_setup -verbose }
+if {[string trim $setup_report] ne ""} {
+    puts $setup_report
+    error "place: check_setup is not clean"
+}
+
+# Macros are fixed, inside the core, on the manufacturing grid and apart from each other.
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "place: macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "place: macro [$inst getName] lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        error "place: macro [$inst getName] is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            error "place: macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+
+# Every supply pin is on its net, and each net's grid is in one piece.
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            error "place: supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density 0.6 -random_seed 1
+estimate_parasitics -placement
+puts "place: global placement"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_db $build/place/global.odb
+write_def $build/place/global.def
+
+# REPAIR
+repair_design
+estimate_parasitics -placement
+write_db $build/place/repaired.odb
+write_def $build/place/repaired.def
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set logic_cells 0
+set logic_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+    incr logic_cells
+    set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+puts "place: $logic_cells standard cells without taps, [format %.1f $logic_area] um2"
+puts "place: detailed placement"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+write_db $build/place/placed.odb
+write_def $build/place/placed.def
+write_verilog $build/place/placed.v

@@ -269,11 +269,11 @@ def write_case(case, writes, words, expected, counts):
         lines.append(f"{value:065x}\n")
     (folder / "rx.hex").write_text(HEADER + "".join(lines))
     (folder / "expected.hex").write_text(HEADER + "".join(f"{w:016x}\n" for w in expected))
-    counts_file = folder / "expected_counts.hex"
-    if counts is not None:
-        counts_file.write_text(HEADER + "".join(f"{v:08x}\n" for v in counts))
-    elif counts_file.exists():
-        counts_file.unlink()
+    # Counts the model can't foretell (overload, workload) are written as all ones, which the bench
+    # reads as "not checked"; a missing file would stop the simulator's file read with a warning.
+    if counts is None:
+        counts = [0xFFFF_FFFF, 0xFFFF_FFFF]
+    (folder / "expected_counts.hex").write_text(HEADER + "".join(f"{v:08x}\n" for v in counts))
 
 
 def run_case(case, write=True):

@@ -1,7 +1,7 @@
 // Shared sizes of the discovery reference signal detector.
 package drsd_pkg;
 
-  localparam int LANES = 4;              // correlator lanes, 3 to 6
+  localparam int LANES = 3;              // correlator lanes, 3 to 6
   localparam int CARRIERS = 4;
   localparam int ANTENNAS = 4;
   localparam int PSS_LENGTH = 128;

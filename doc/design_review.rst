@@ -4,11 +4,12 @@ drsd design review findings
 The plan of drsd was reviewed in three passes (ordinary operation, limits and errors, budgets), which gave
 DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. Each finding rests on a concrete failing case. The
 fixes are part of *drsd specification and plan* and *drsd interface*. Each finding has a covering bench run or
-layout run. None of these has been run yet, so every cover is planned.
+layout run. All twelve bench runs passed on the RTL with LANES = 4 and are being rerun with LANES = 3, the size
+now set. The layout runs have not been made yet, so their covers are planned.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 28 20 8
+   :widths: 6 27 7 26 18 16
 
    * - Finding
      - Failing case
@@ -21,38 +22,39 @@ layout run. None of these has been run yet, so every cover is planned.
        symbol 4 after it was overwritten while a check at service start passed them.
      - serious
      - Slots per carrier and reference (now four, R2-4), a candidate budget of at most 14,000 cycles so that a
-       cluster ends within 60% of its deadline, a lateness check at every load, late candidates dropped and
-       counted.
+       cluster ends within 60% of its deadline (about 9,500 in the RTL), a lateness check at every load, late
+       candidates dropped and counted.
      - bench runs cluster and overload
-     - planned
+     - run on the RTL at LANES = 4 (bench runs cluster and overload pass)
    * - DR-2
      - Three passes per four samples left positions uncorrelated at 3 lanes and repeated them at 5 or 6.
      - serious
      - Three passes per carrier for every LANES new samples.
      - bench runs workload and detect (PSS at every residue mod LANES)
-     - planned
+     - run on the RTL at LANES = 4 (bench runs workload and detect pass)
    * - DR-3
      - Interleaved passes of several carriers normalized references 1 and 2 with another carrier's energy.
      - serious
      - The three passes of a position set run back to back, the energy is kept per carrier, skip-ahead only
        before a reference-0 pass.
      - bench run detect (carriers 20 dB apart)
-     - planned
+     - run on the RTL at LANES = 4 (bench run detect passes)
    * - DR-4
      - Two co-timed cells with the same N_ID_2 shared one peak, and only the stronger was ever verified.
      - serious
      - The SSS step keeps the best two passing hypotheses, each with its own CRS test. The limit for cells more
        than one cyclic prefix apart is stated.
      - bench run samepss
-     - planned
+     - run on the RTL at LANES = 4 (bench run samepss passes)
    * - DR-5
      - The final drop's CSI-RS symbols end about 420 samples after hand-on, and a verifier holding one candidate
        until then lets a cluster age out.
      - serious
      - A job list with earliest start and deadline per job, served earliest deadline first. CSI-RS jobs join it
        as deferred jobs.
-     - bench run cluster (symbol-7 jobs wait), and in the final drop a cluster run with CSI-RS on every confirmed cell
-     - planned
+     - bench run cluster (symbol-7 jobs wait), and in the final drop a cluster run with CSI-RS on every confirmed
+       cell
+     - run on the RTL at LANES = 4 (bench run cluster passes), final drop planned
    * - DR-6
      - After an even number of writes the toggle is back at 0, so a core reset alone left the core on defaults
        while APB read back the programmed values. An APB reset alone had the mirror fault.
@@ -60,14 +62,14 @@ layout run. None of these has been run yet, so every cover is planned.
      - After its reset the core requests a reload and keeps its carriers disabled until it arrives. After
        `presetn` one update with the defaults is sent. Held buses are never reset.
      - bench runs reset_core, reset_apb, reset_min
-     - planned
+     - run on the RTL at LANES = 4 (bench runs reset_core, reset_apb and reset_min pass)
    * - DR-7
      - A registered `rpt_ready` acted a cycle late, so one word was taken twice and the next lost.
      - serious
      - `rpt_ready` drives the output load enable and the FIFO read in the same cycle, with the output flip-flops
        at the east pins.
      - bench run backpressure, placed timing of the `rpt_ready` path
-     - planned
+     - run on the RTL at LANES = 4 (bench run backpressure passes), placed timing planned
    * - DR-8
      - 2^24 Ts is not a whole number of subframes or periods, so windows and offsets taken from `rx_time`
        modulo a period shifted at every wrap.
@@ -75,7 +77,7 @@ layout run. None of these has been run yet, so every cover is planned.
      - Next opening held as a 24-bit time advanced by the period mod 2^24, wrap-safe compares, offsets counted
        from the window opening.
      - bench run wrap
-     - planned
+     - run on the RTL at LANES = 4 (bench run wrap passes)
    * - DR-9
      - One south row with all 13 south macros left channels of 3.7 um, under the macro halo.
      - serious
@@ -101,13 +103,13 @@ layout run. None of these has been run yet, so every cover is planned.
      - minor
      - The match uses the distance modulo 1920.
      - bench run wrap (offset 1918 matched at 1, tolerance 3)
-     - planned
+     - run on the RTL at LANES = 4 (bench run wrap passes)
    * - DR-13
      - A core reset near the pclk capture could tear the status snapshot.
      - minor
-     - Held buses are not reset, and a fresh snapshot follows each reset.
+     - Held buses and acknowledge registers are not reset, and a fresh snapshot follows each reset.
      - bench run reset_core (counters read across the reset)
-     - planned
+     - run on the RTL at LANES = 4 (bench run reset_core passes)
    * - DR-14
      - With the clock-gate enables held by `test_mode`, no register behind a gate was timed in shift, so hold
        there went unrepaired.
@@ -126,7 +128,8 @@ layout run. None of these has been run yet, so every cover is planned.
      - minor
      - Skip-ahead at a backlog of 300 samples, beyond which a candidate could no longer be verified.
      - bench run workload (overrun, SKIP_COUNT and `irq`)
-     - planned
+     - run on the RTL at LANES = 4 (bench run workload passes). At LANES = 3 it measured 25.46 correlations
+       per us.
    * - DR-17
      - A ripple 24-bit compare in the running-maximum loop had no margin.
      - minor
@@ -137,7 +140,8 @@ layout run. None of these has been run yet, so every cover is planned.
      - The locked ceiling of 100,000 cells lets synthesis reach 150,000.
      - not changed
      - It is a ceiling against a failed synthesis run. The planned size is held by choosing LANES to come
-       nearest 50,000 placed cells.
+       nearest 50,000 placed cells. The first synthesis counted 60,624 cells at three lanes, 64,908 at four and
+       68,160 at five, so LANES = 3.
      - placed cell count reported against 50,000 with each routed run
      - planned
    * - R2-1
@@ -147,32 +151,33 @@ layout run. None of these has been run yet, so every cover is planned.
      - After a core reset each carrier stays unarmed until software writes a fresh opening. STATUS and
        IRQ_STATUS bit 4 flag it. No other configuration update reloads an opening.
      - bench run reset_core
-     - planned
+     - run on the RTL at LANES = 4 (bench run reset_core passes)
    * - R2-2
      - Replacing the entry with the fewest occasions kept dead cells, and two new live cells evicted each other
        in every window.
      - serious
      - Each entry stores the window it was last seen in, and the entry unseen longest is replaced.
      - bench run celltable
-     - planned
+     - run on the RTL at LANES = 4 (bench run celltable passes)
    * - R2-3
      - A second cell under a shared PSS peak, delayed inside the cyclic prefix, was lost, because its delay is a
        phase ramp over the bins (about 30 dB loss over the SSS bins and 19 dB over the CRS).
      - serious
      - Differential detection (products of neighbouring bins) in the SSS and CRS tests.
      - bench run samepss
-     - planned
+     - run on the RTL at LANES = 4 (bench run samepss passes)
    * - R2-4
      - With one slot per carrier and reference, the second of two sites 150 samples apart found its slot taken
        and was lost.
      - serious
      - Four slots per carrier and reference. A candidate with no free slot is dropped and counted.
-     - bench runs cluster (two sites) and overload
-     - planned
+     - bench runs cluster and overload. The cluster case puts its two sites 420 samples apart, because closer
+       cells overlap each other's symbols in the stimulus. The 150 samples of the failing case are not run.
+     - run on the RTL at LANES = 4 (bench runs cluster and overload pass)
    * - R2-5
      - A reset assertion that reached synchronous-reset flip-flops inside their setup window could make port
        outputs metastable.
      - serious
      - Assertion and release both pass the two synchronizer stages. The minimum reset lengths include them.
      - bench run reset_min, crossings check of the full sign-off run
-     - planned
+     - run on the RTL at LANES = 4 (bench run reset_min passes), crossings check planned

@@ -1,7 +1,7 @@
 drsd integration notes
 ======================
 
-drsd is one flat hard block of about 215 x 143 um (first estimate, fixed at RTL freeze) with a 30 x 30 um
+drsd is one flat hard block of about 215 x 143 um (first estimate, to be fixed at RTL freeze) with a 30 x 30 um
 keep-out at its north-east corner. It needs two clocks, two resets, a supply mesh on M9 and software that
 programs each carrier's DMTC window. The ports and registers are defined in *drsd interface*.
 
@@ -124,10 +124,12 @@ After power-up, with both resets released:
 1. Wait until STATUS shows core configured (bit 12) = 1 and transfer pending (bit 13) = 0. The defaults have
    then reached the core.
 2. Read ID (0x44525344) and CAPS (the lane count).
-3. Write PSS_THRESHOLD, SSS_THRESHOLD, CRS_THRESHOLD and JITTER, where the defaults do not fit.
+3. Write PSS_THRESHOLD, SSS_THRESHOLD and CRS_THRESHOLD, whose reset values are placeholders (recommended
+   values are in *drsd specification and plan*, section Thresholds), and JITTER where 3 samples do not fit.
 4. Write DMTC_PERIOD_C and DMTC_DURATION_C of each carrier in use.
-5. Wait until STATUS bit 13 = 0, then write DMTC_OPEN_C of each carrier in use with the `rx_time` of a
-   coming window opening on that carrier's DMTC grid, less than 2^23 Ts (273 ms) ahead. Write each DMTC_OPEN_C once.
+5. Write DMTC_OPEN_C of each carrier in use with the `rx_time` of a coming window opening on that carrier's DMTC
+   grid, less than 2^23 Ts (273 ms) ahead. If one DMTC_OPEN_C is written twice before the transfer, the last
+   value is loaded.
 6. Write IRQ_ENABLE.
 7. Write CTRL with the enable bits of the carriers in use.
 8. Check that STATUS shows each of these carriers armed.
@@ -135,7 +137,7 @@ After power-up, with both resets released:
 After a core reset (`rst_n` alone) the block keeps its programmed registers and resends them to the core, but no
 carrier is armed. STATUS bits 11:8 and IRQ_STATUS bit 4 say so. Software then:
 
-1. waits until STATUS bit 12 = 1 and bit 13 = 0
+1. waits until STATUS bits 11:8 show the openings needed, and then until bit 12 = 1 and bit 13 = 0
 2. writes a fresh DMTC_OPEN_C for every carrier in use, computed from the current time and the window grid, not
    the old value, which no longer lies on the grid after a timestamp wrap
 3. clears IRQ_STATUS bit 4

@@ -142,11 +142,14 @@ Carrier ports
    * - [16a+15 : 16a+8]
      - Q of antenna a, signed 8 bits
 
-- A sample's timestamp is `rx_time` in the cycle its valid is high.
+- A sample's timestamp is `rx_time` in the cycle its valid is high. `rx_time` must keep that value for the two
+  clk cycles after the valid, because the window test is taken then. At line rate it holds for 576 cycles.
 - Consecutive samples of one carrier are 16 Ts apart. The block does not check this. It places positions by
   counting samples from the window start, so samples must not be left out.
 - `rx_time` is read every cycle (the window timer runs from it), so it stays valid between samples. The carriers
   share it.
+- Only a write of DMTC_OPEN_C aligns carrier C's window timer with `rx_time`. When `rx_time` jumps (for example
+  when the front end restarts), software writes a fresh DMTC_OPEN_C.
 - Samples of a disabled carrier (CTRL bit C = 0) are ignored.
 - Samples are ignored while the core is in reset and may be ignored in the first three clk cycles after `rst_n`
   rises. From the fourth cycle on every sample is taken.
@@ -203,8 +206,10 @@ Report port
   `rpt_ready` is 1, so a word can be taken in every cycle.
 - While `rpt_valid` is 1 and `rpt_ready` is 0, `rpt_data` holds.
 - `rpt_valid` does not wait for `rpt_ready`, and `rpt_ready` may be 1 without a word.
-- `rpt_valid` is 0 while the core is in reset.
-- Behind the output register is a FIFO of 16 words, so the block holds up to 17 words.
+- `rpt_valid` is 0 while the core is in reset. A core reset discards every word held in the port, the one in
+  the output register included.
+- Behind the output register is a FIFO of 16 words, so up to 17 words wait while `rpt_ready` is low.
+- A report is dropped whenever the FIFO holds 16 words, even in a cycle in which a word leaves it.
 
 Order of reports:
 
@@ -215,10 +220,10 @@ Order of reports:
 Registers
 ---------
 
-APB3 with zero wait states. The address is decoded in the setup phase, and `apb_prdata`, `apb_pslverr` and
-`apb_pready` come from flip-flops in the access phase. A write takes effect at the access phase. Bits not listed
-read 0 and ignore writes. A read of a register the core updates returns the latest snapshot from the core
-(see Requests that meet).
+APB3 with zero wait states outside reset. The address is decoded in the setup phase, and `apb_prdata`,
+`apb_pslverr` and `apb_pready` come from flip-flops in the access phase. A write takes effect at the access phase.
+Bits not listed read 0 and ignore writes. A read of a register the core updates returns the latest snapshot
+from the core (see Requests that meet).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +243,7 @@ read 0 and ignore writes. A read of a register the core updates returns the late
      - CAPS
      - RO
      - [3:0] LANES, [7:4] carriers
-     - 0x44 with 4 lanes
+     - 0x43 (3 lanes)
    * - 0x010
      - CTRL
      - RW
@@ -273,7 +278,7 @@ read 0 and ignore writes. A read of a register the core updates returns the late
      - STATUS
      - RO
      - [3:0] armed, [7:4] window active, [11:8] opening needed, [12] core configured,
-       [13] configuration transfer pending
+       [13] configuration transfer pending (table below)
      - 0 until the first snapshot
    * - 0x034
      - IRQ_STATUS
@@ -361,16 +366,40 @@ read 0 and ignore writes. A read of a register the core updates returns the late
      - reserved for the CSI-RS configuration of the final drop. Reads 0, writes are ignored, no error.
      -
 
-C is the carrier, 0 to 3. The counters of the core restart from 0 at a core reset. The cell word has the entry
-format of *drsd specification and plan*, section Cell state (PCI in [8:0], offset in [19:9], subframe in [20],
-count in [28:21], last-seen window in [36:29], RSRP accumulator in [63:37]). For index 32 to 63 the word is
-whatever the reserved half holds.
+C is the carrier, 0 to 3. The counters of the core restart from 0 at a core reset and do not change at an APB
+reset alone. The cell word has the entry format of *drsd specification and plan*, section Cell state (PCI in
+[8:0], offset in [19:9], subframe in [20], count in [28:21], last-seen window in [36:29], RSRP accumulator in
+[63:37]). For index 32 to 63 the word is whatever the reserved half holds.
+
+The STATUS bits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bits
+     - 1 when
+   * - [3:0]
+     - carrier C's timer is armed
+   * - [7:4]
+     - carrier C's window is open
+   * - [11:8]
+     - carrier C needs an opening (a DMTC_OPEN_C write)
+   * - [12]
+     - the core has captured a configuration since its reset
+   * - [13]
+     - a configuration transfer is in flight, a register write has not been sent yet, or the defaults update
+       after `presetn` is still to be sent
 
 The thresholds act as follows (definitions in *drsd specification and plan*):
 
 - PSS: (metric << 4) > thr_pss x (E >> 8)
 - SSS: (M_h << 8) > thr_sss x Es
 - CRS: (Mc << 8) > thr_crs x Ec
+
+The threshold reset values are placeholders, and software writes its own. Recommended values are given in *drsd
+specification and plan*, section Thresholds. A JITTER change applies from the cycle it reaches the core, also to
+an occasion being matched.
 
 Errors
 ~~~~~~
@@ -388,25 +417,30 @@ Interrupt
 ~~~~~~~~~
 
 IRQ_STATUS bits 0 to 3 are set when a new snapshot shows that RPT_DROP, SKIP_COUNT, CAND_DROP or JOB_LATE
-changed from the snapshot before. The first snapshot after `presetn` only sets the reference and sets none of
-these bits. A core reset that returns one of these counters from a nonzero value to 0 is a change and sets its
-bit. Bit 4 is set at every snapshot in which any carrier needs an opening, so clearing it holds only once
-every carrier is armed. A write of 1 clears a bit, and a set in the same cycle wins. `irq` is a pclk flip-flop
-that is 1 while any IRQ_STATUS bit is set together with its IRQ_ENABLE bit.
+changed from the snapshot before. Bit 4 is set at every snapshot in which any carrier needs an opening, so
+clearing it holds only once every carrier is armed.
+
+- The first snapshot after `presetn` sets bit 4 if a carrier needs an opening, and never sets bits 0 to 3. It
+  only sets the reference for the counters.
+- A core reset returns the counters to 0. For a counter that was nonzero this is a change and sets its bit, and
+  for a counter that was already 0 it sets nothing.
+
+A write of 1 clears a bit, and a set in the same cycle wins. `irq` is a pclk flip-flop that is 1 while any
+IRQ_STATUS bit is set together with its IRQ_ENABLE bit.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A configuration write updates the register at once, and the core receives the values with the next transfer,
-about 30 ns later. STATUS[13] is 1 while a write waits to be sent or a transfer is in flight. Several writes
-while one transfer is in flight go to the core together in the next one.
+about 30 ns later. Several writes while one transfer is in flight go to the core together in the next one.
 
-Each write of DMTC_OPEN_C is an opening load for carrier C in the core, with these rules for software:
+A transfer that carries at least one new write of DMTC_OPEN_C is an opening load for carrier C in the core. The
+last value written before the transfer is loaded, and earlier writes since the previous transfer are not. The
+rules for software:
 
-- Write DMTC_OPEN_C only when STATUS reads core configured (bit 12) = 1 and transfer pending (bit 13) = 0. An
-  opening written before the core's first transfer after a reset is not loaded.
-- Write the same DMTC_OPEN_C only once per transfer. Two writes of one DMTC_OPEN_C that go to the core in the
-  same transfer cancel, and no opening is loaded.
+- Write DMTC_OPEN_C only once STATUS has read core configured (bit 12) = 1 and transfer pending (bit 13) = 0
+  since the last reset. An opening that goes to the core with the defaults update after `presetn`, or with the
+  reload after a core reset, is not loaded.
 - Write an opening that lies less than 2^23 Ts (273 ms) ahead of `rx_time`. An opening that lies behind
   `rx_time` by less than 2^23 Ts is advanced period by period, one period per clk cycle, and a window opens if
   `rx_time` is still inside it.
@@ -467,6 +501,8 @@ Requests that meet
        the unit is idle. Software waits for STATUS[13] = 0 and then 200 ns before it reads the cell words.
    * - Configuration write while a transfer is in flight
      - The register updates at once and is sent after the ack, with the latest values.
+   * - Two writes of one DMTC_OPEN_C before a transfer
+     - One opening load, with the value written last.
    * - Reports of different candidates
      - Free across carriers. Within a carrier by position, then reference, then hypothesis rank.
 
@@ -488,23 +524,26 @@ from two or three cycles after the port falls until two or three cycles after it
      - History, candidates, cell table, report FIFO and the core's counters are cleared. `rpt_valid` falls within
        4 clk cycles of `rst_n` falling, and the words not yet taken are lost. The APB registers keep their values
        and stay accessible, and the counters read the old values until the first snapshot after the reset. The
-       programmed configuration is sent to the core again without software action, but every carrier stays
-       unarmed: STATUS[11:8] shows opening needed and IRQ_STATUS bit 4 is set. Detection resumes on a carrier
-       after software writes a fresh DMTC_OPEN_C.
+       programmed configuration is sent to the core again without software action, about 100 ns after the
+       reset ends, whatever the number of earlier writes. Every carrier stays unarmed, so STATUS[11:8] shows
+       opening needed and IRQ_STATUS bit 4 is set. Detection resumes on a carrier after software writes a fresh
+       DMTC_OPEN_C.
    * - `presetn`
      - 4 pclk cycles
      - Every register returns to its reset value, IRQ_STATUS and `irq` are 0, and SNAPSHOT_COUNT and the
        snapshot registers read 0 until the first snapshot. One transfer then sends the defaults to the core,
        which disables and unarms every carrier. History, cell table, counters and queued reports are kept, and
-       queued reports still leave on the report port.
+       queued reports still leave on the report port. The counters read their unchanged core values from the
+       first snapshot on.
 
 No transfer is accepted in reset:
 
-- `apb_pready` is 0 while the APB side is in reset. It falls within 4 pclk cycles of `presetn` falling and
-  returns to 1 within 4 pclk cycles of `presetn` rising. A transfer that overlaps the fall of `presetn` has no
-  defined outcome.
-- A transfer started in the first pclk cycle after `presetn` rises waits for `apb_pready` and then completes
-  normally, against the reset values.
+- `apb_pready` is a flip-flop. It falls one pclk cycle after the internal APB reset asserts, which is within
+  4 pclk cycles of `presetn` falling, and returns to 1 within 4 pclk cycles of `presetn` rising. A transfer that
+  overlaps the fall of `presetn` has no defined outcome.
+- A transfer whose setup phase falls while the internal APB reset is still asserted, the first pclk cycle after
+  `presetn` rises included, waits for `apb_pready` and then completes with correct data, against the reset
+  values.
 - After a core reset alone, an APB transfer in the first pclk cycle after `rst_n` rises completes without wait
   states.
 - `rpt_valid` is 0 while the core is in reset. Carrier samples follow the rule in Carrier ports.

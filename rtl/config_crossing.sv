@@ -28,6 +28,7 @@ module config_crossing (
   output logic [7:0]       cell_select,
   output logic [3:0][23:0] period,
   output logic [3:0][23:0] duration,
+  output logic             config_capture,
   output logic [3:0]       open_load,
   output logic [3:0]       open_clear,
   output logic [3:0][23:0] open_value,
@@ -106,6 +107,7 @@ module config_crossing (
   end
 
   assign capture = core_rst_n && (cfg_req_synced != cfg_ack);
+  assign config_capture = capture;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin

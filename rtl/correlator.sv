@@ -24,8 +24,8 @@ module correlator
 
   // CLOCK GATE
   // The gate stays open for a fixed time after every pass read, long enough for the lanes' combiners.
-  // Thirteen cycles are the least that covers them; three are added.
-  localparam int ACTIVE_CYCLES = 16;
+  // Fourteen cycles are the least that covers them; three are added.
+  localparam int ACTIVE_CYCLES = 17;
 
   logic [4:0] active_count;
   logic       gate_enable;
@@ -121,8 +121,15 @@ module correlator
   end
 
   // LANES
-  logic [23:0]      lane_metric [LANES];
+  // The metric array has an entry for every value of the lane counter, so that no read leaves it.
+  localparam int LANE_SLOTS = 2 ** $clog2(LANES);
+
+  logic [23:0]      lane_metric [LANE_SLOTS];
   logic [LANES-1:0] lane_valid;
+
+  for (genvar k = LANES; k < LANE_SLOTS; k++) begin : g_spare_lane
+    assign lane_metric[k] = '0;
+  end
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     correlator_lane u_lane (
@@ -158,7 +165,7 @@ module correlator
   logic [2:0]        energy_last;
   logic [3:0]        pass_end;
   logic [15:0]       antenna_energy [4];
-  logic [17:0]       sample_energy;
+  logic [16:0]       pair_energy [2];
   logic [24:0]       energy_acc;
   logic [24:0]       energy_sum;
   logic [16:0]       energy_kept [CARRIERS];
@@ -189,13 +196,13 @@ module correlator
   always_ff @(posedge gated_clk) begin
     for (int a = 0; a < 4; a++)
       antenna_energy[a] <= 16'(energy_re[a] * energy_re[a]) + 16'(energy_im[a] * energy_im[a]);
-    sample_energy <= 18'(antenna_energy[0]) + 18'(antenna_energy[1]) + 18'(antenna_energy[2])
-                     + 18'(antenna_energy[3]);
+    pair_energy[0] <= 17'(antenna_energy[0]) + 17'(antenna_energy[1]);
+    pair_energy[1] <= 17'(antenna_energy[2]) + 17'(antenna_energy[3]);
   end
 
   // The sum restarts from zero after the last step and in every cycle without a step, so the clear select
   // follows the adder instead of preceding it.
-  assign energy_sum = energy_acc + 25'(sample_energy);
+  assign energy_sum = energy_acc + 25'(pair_energy[0]) + 25'(pair_energy[1]);
 
   always_ff @(posedge gated_clk) begin
     energy_acc <= (energy_step[2] && !energy_last[2]) ? energy_sum : 25'd0;

@@ -179,6 +179,33 @@ module correlator_lane (
     end
   end
 
+  // BYTE PRODUCT SUMS
+  logic [15:0]         high_sum;
+  logic signed [17:0]  cross_sum;
+  logic [16:0]         low_sum;
+  logic                pair_valid;
+  logic                pair_first;
+  logic                pair_last;
+
+  always_ff @(posedge gated_clk) begin
+    high_sum <= 16'(high_re) + 16'(high_im);
+    cross_sum <= 18'(cross_re) + 18'(cross_im);
+    low_sum <= 17'(low_re) + 17'(low_im);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+    end
+    else begin
+      pair_valid <= square_valid;
+      pair_first <= square_first;
+      pair_last <= square_last;
+    end
+  end
+
   // ANTENNA POWER
   logic [31:0] antenna_power;
   logic        power_valid;
@@ -186,16 +213,8 @@ module correlator_lane (
   logic        power_last;
 
   // The power is below 2^31, so sums taken modulo 2^32 are exact.
-  logic signed [31:0] high_sum;
-  logic signed [31:0] cross_sum;
-  logic signed [31:0] low_sum;
-
-  assign high_sum = 32'($signed({1'b0, high_re})) + 32'($signed({1'b0, high_im}));
-  assign cross_sum = 32'(cross_re) + 32'(cross_im);
-  assign low_sum = 32'($signed({1'b0, low_re})) + 32'($signed({1'b0, low_im}));
-
   always_ff @(posedge gated_clk) begin
-    antenna_power <= (high_sum <<< 16) + (cross_sum <<< 9) + low_sum;
+    antenna_power <= {high_sum, 16'h0000} + (32'(cross_sum) << 9) + 32'(low_sum);
   end
 
   always_ff @(posedge clk) begin
@@ -205,9 +224,9 @@ module correlator_lane (
       power_last <= 1'b0;
     end
     else begin
-      power_valid <= square_valid;
-      power_first <= square_first;
-      power_last <= square_last;
+      power_valid <= pair_valid;
+      power_first <= pair_first;
+      power_last <= pair_last;
     end
   end
 

@@ -3,6 +3,7 @@ module dmtc_timer (
   input  logic             clk,
   input  logic             rst_n,
   input  logic [23:0]      rx_time_q,
+  input  logic             config_capture,   // period takes the captured value at this edge
   input  logic [3:0]       open_load,
   input  logic [3:0]       open_clear,
   input  logic [3:0][23:0] open_value,
@@ -15,12 +16,15 @@ module dmtc_timer (
 );
 
   logic [3:0][23:0] next_open;
+  logic [3:0][23:0] following_open;   // next_open + period, one cycle behind both
+  logic [3:0]       following_ready;
   logic [3:0][23:0] cur_open;
   logic [3:0]       cur_valid;
   logic [3:0][23:0] open_distance;    // rx_time_q - next_open
   logic [3:0][23:0] window_distance;  // rx_time_q - cur_open
   logic [3:0]       open_due;
   logic [3:0]       open_now;
+  logic [3:0]       advance;
 
   for (genvar c = 0; c < 4; c++) begin : g_carrier
 
@@ -32,6 +36,23 @@ module dmtc_timer (
     // An opening in this cycle already counts for this cycle's timestamp.
     assign window_distance[c] = rx_time_q - cur_open[c];
     assign window_in[c] = open_now[c] || (cur_valid[c] && (window_distance[c] < duration[c]));
+
+    // FOLLOWING OPENING
+    // The sum is registered so that an advance is a register copy. It is one cycle old after a load, an
+    // advance or a configuration capture, and the advance waits for it then; the window flag of that cycle
+    // still comes from the opening test.
+    always_ff @(posedge clk) begin
+      following_open[c] <= next_open[c] + period[c];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        following_ready[c] <= 1'b0;
+      else
+        following_ready[c] <= !(config_capture || open_load[c] || advance[c]);
+    end
+
+    assign advance[c] = !open_load[c] && !open_clear[c] && open_due[c] && following_ready[c];
 
     // TIMER STATE
     always_ff @(posedge clk) begin
@@ -49,8 +70,8 @@ module dmtc_timer (
       else if (open_clear[c]) begin
         armed[c] <= 1'b0;
       end
-      else if (open_due[c]) begin
-        next_open[c] <= next_open[c] + period[c];
+      else if (advance[c]) begin
+        next_open[c] <= following_open[c];
         if (open_now[c]) begin
           cur_open[c] <= next_open[c];
           cur_valid[c] <= 1'b1;

@@ -44,6 +44,7 @@ module drsd (
   logic [7:0]       cell_select;
   logic [3:0][23:0] period;
   logic [3:0][23:0] duration;
+  logic             config_capture;
   logic [3:0]       open_load;
   logic [3:0]       open_clear;
   logic [3:0][23:0] open_value;
@@ -329,6 +330,7 @@ module drsd (
     .clk(clk),
     .rst_n(core_rst_n),
     .rx_time_q(rx_time_q),
+    .config_capture(config_capture),
     .open_load(open_load),
     .open_clear(open_clear),
     .open_value(open_value),
@@ -362,6 +364,7 @@ module drsd (
     .cell_select(cell_select),
     .period(period),
     .duration(duration),
+    .config_capture(config_capture),
     .open_load(open_load),
     .open_clear(open_clear),
     .open_value(open_value),

@@ -82,14 +82,19 @@ module history_writer
   end
 
   // SAMPLE AND FILL COUNTS
+  // last_index holds wr_count - 1, so that the window bookkeeping takes a sample's index without a subtraction.
+  logic [3:0][15:0] last_index;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
       if (!core_rst_n) begin
         wr_count[c] <= '0;
+        last_index[c] <= 16'hFFFF;
         fill_count[c] <= '0;
       end
       else if (written[c]) begin
         wr_count[c] <= wr_count[c] + 16'd1;
+        last_index[c] <= wr_count[c];
         if (fill_count[c] != 11'(HISTORY_DEPTH))
           fill_count[c] <= fill_count[c] + 11'd1;
       end
@@ -142,7 +147,7 @@ module history_writer
 
   // The write may still wait for its bank, then the count has not moved yet.
   for (genvar c = 0; c < CARRIERS; c++) begin : g_index
-    assign sample_index[c] = write_pending[c] ? wr_count[c] : wr_count[c] - 16'd1;
+    assign sample_index[c] = write_pending[c] ? wr_count[c] : last_index[c];
   end
 
   always_ff @(posedge clk) begin

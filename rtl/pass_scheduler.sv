@@ -36,9 +36,9 @@ module pass_scheduler
 
   localparam int PASS_READS = PSS_LENGTH + LANES - 1;
   localparam int SKIP_BACKLOG = PASS_READS + SKIP_LIMIT;
-  // The flush waits until the last results of the set before it have left the correlator. LANES + 12 is the
+  // The flush waits until the last results of the set before it have left the correlator. LANES + 13 is the
   // shortest wait that keeps them apart; two cycles are added.
-  localparam int FLUSH_WAIT = LANES + 14;
+  localparam int FLUSH_WAIT = LANES + 15;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -53,6 +53,9 @@ module pass_scheduler
   logic [4:0]  flush_count;
   logic        load_answered;
   logic [1:0]  last_served;
+  logic [15:0] skip_to;          // skipped positions run from skip_from up to skip_to
+  logic [15:0] skip_from;
+  logic [15:0] skip_add;
 
   logic [15:0] position [CARRIERS];
   logic [3:0]  started;          // window started and not yet done
@@ -72,8 +75,6 @@ module pass_scheduler
   // counts one cycle old. After a window start is applied one cycle is let pass.
   logic [15:0] backlog [CARRIERS];
   logic [15:0] unfinished [CARRIERS];
-  logic [15:0] skip_amount [CARRIERS];
-  logic [15:0] skip_position [CARRIERS];
   logic [3:0]  skip_ahead;
   logic [3:0]  before_end;
   logic [3:0]  done;
@@ -84,8 +85,6 @@ module pass_scheduler
     for (int c = 0; c < CARRIERS; c++) begin
       backlog[c] = wr_count[c] - position[c];
       unfinished[c] = we_index[c] - position[c];
-      skip_amount[c] = wr_count[c] - position[c] - 16'(PASS_READS);
-      skip_position[c] = wr_count[c] - 16'(PASS_READS);
       skip_ahead[c] = backlog[c] > 16'(SKIP_BACKLOG);
       before_end[c] = unfinished[c] != '0 && !unfinished[c][15];
       done[c] = started[c] && !start_pending[c] && ended[c] && !before_end[c];
@@ -100,8 +99,9 @@ module pass_scheduler
   logic [1:0]  next_carrier;
   logic        any_ready;
   logic [1:0]  chosen;
+  logic [3:0]  carrier_skip;
+  logic [15:0] carrier_skip_position [CARRIERS];
   logic        chosen_skip;
-  logic [15:0] chosen_skip_amount;
   logic [15:0] chosen_skip_position;
 
   always_comb begin
@@ -121,10 +121,20 @@ module pass_scheduler
     else
       any_ready <= next_ready;
     chosen <= next_carrier;
-    chosen_skip <= skip_ahead[next_carrier];
-    chosen_skip_amount <= skip_amount[next_carrier];
-    chosen_skip_position <= skip_position[next_carrier];
   end
+
+  // The skip figures are registered for every carrier and picked by the registered choice, so that the
+  // round robin does not steer a wide select in its own cycle. A position moves only in a cycle after which
+  // no set can start, so the position read at the decision is the one the figures were taken against.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      carrier_skip[c] <= skip_ahead[c];
+      carrier_skip_position[c] <= wr_count[c] - 16'(PASS_READS);
+    end
+  end
+
+  assign chosen_skip = carrier_skip[chosen];
+  assign chosen_skip_position = carrier_skip_position[chosen];
 
   // START, FLUSH AND LOAD REQUESTS
   logic        any_start;
@@ -192,6 +202,9 @@ module pass_scheduler
       flush_carrier <= '0;
       flush_ref <= '0;
       corr_count <= '0;
+      skip_to <= '0;
+      skip_from <= '0;
+      skip_add <= '0;
       skip_count <= '0;
       for (int c = 0; c < CARRIERS; c++)
         position[c] <= '0;
@@ -202,6 +215,12 @@ module pass_scheduler
       load_answered <= 1'b0;
       flush_valid <= 1'b0;
       settle <= 1'b0;
+      skip_to <= '0;
+      skip_from <= '0;
+
+      // Skipped positions reach the count two cycles after the decision, the difference and the sum a cycle each.
+      skip_add <= skip_to - skip_from;
+      skip_count <= saturated_add(skip_count, skip_add);
 
       case (state)
         IDLE: begin
@@ -209,8 +228,10 @@ module pass_scheduler
             // A window that starts before the last one was done: its rest is skipped and flushed.
             if (started[start_carrier]) begin
               flush_pending[start_carrier] <= 1'b1;
-              if (ended[start_carrier] && before_end[start_carrier])
-                skip_count <= saturated_add(skip_count, unfinished[start_carrier]);
+              if (ended[start_carrier] && before_end[start_carrier]) begin
+                skip_to <= we_index[start_carrier];
+                skip_from <= position[start_carrier];
+              end
             end
             position[start_carrier] <= ws_index[start_carrier];
             started[start_carrier] <= 1'b1;
@@ -249,7 +270,8 @@ module pass_scheduler
             rd_req_to_verifier <= 1'b0;
             rd_req_carrier <= chosen;
             if (chosen_skip) begin
-              skip_count <= saturated_add(skip_count, chosen_skip_amount);
+              skip_to <= chosen_skip_position;
+              skip_from <= position[chosen];
               position[chosen] <= chosen_skip_position + 16'(LANES);
               pass_position <= chosen_skip_position;
               rd_req_index <= chosen_skip_position;

@@ -323,8 +323,9 @@ module sss_detector (
   logic signed [18:0] z_im_next;
   logic [22:0]        energy;
 
-  assign z_re_next = (term_first ? 19'sd0 : z_re) + 19'(term_re);
-  assign z_im_next = (term_first ? 19'sd0 : z_im) + 19'(term_im);
+  // The restart select follows the adder, so that its fanout is buffered while the sum settles.
+  assign z_re_next = term_first ? 19'(term_re) : z_re + 19'(term_re);
+  assign z_im_next = term_first ? 19'(term_im) : z_im + 19'(term_im);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -211,6 +211,15 @@ module verifier (
   logic [1:0]  read_carrier;
   logic [1:0]  read_ref;
   logic [1:0]  read_entry;
+  logic        read_valid;
+  logic [15:0] read_pos;
+  logic [1:0]  read_job;
+  logic        read_context;
+  logic        read_second;
+  logic [7:0]  read_group_first;
+  logic        read_sf_first;
+  logic [7:0]  read_group_second;
+  logic        read_sf_second;
 
   logic        fetch_live;
   logic        fetch_last;
@@ -241,6 +250,34 @@ module verifier (
   assign read_carrier = state == ST_SCAN ? scan_carrier : job_carrier;
   assign read_ref = state == ST_SCAN ? scan_ref : job_ref;
   assign read_entry = state == ST_SCAN ? scan_entry : job_entry;
+
+  // SLOT READ
+  // The reference is picked by comparison, with reference 2 for the unused code 3, so that no read leaves
+  // the arrays.
+  always_comb begin
+    read_valid = slot_valid[read_carrier][2][read_entry];
+    read_pos = slot_pos[read_carrier][2][read_entry];
+    read_job = slot_job[read_carrier][2][read_entry];
+    read_context = slot_context[read_carrier][2][read_entry];
+    read_second = slot_second[read_carrier][2][read_entry];
+    read_group_first = slot_group_first[read_carrier][2][read_entry];
+    read_sf_first = slot_sf_first[read_carrier][2][read_entry];
+    read_group_second = slot_group_second[read_carrier][2][read_entry];
+    read_sf_second = slot_sf_second[read_carrier][2][read_entry];
+    for (int r = 0; r < 2; r++) begin
+      if (read_ref == 2'(r)) begin
+        read_valid = slot_valid[read_carrier][r][read_entry];
+        read_pos = slot_pos[read_carrier][r][read_entry];
+        read_job = slot_job[read_carrier][r][read_entry];
+        read_context = slot_context[read_carrier][r][read_entry];
+        read_second = slot_second[read_carrier][r][read_entry];
+        read_group_first = slot_group_first[read_carrier][r][read_entry];
+        read_sf_first = slot_sf_first[read_carrier][r][read_entry];
+        read_group_second = slot_group_second[read_carrier][r][read_entry];
+        read_sf_second = slot_sf_second[read_carrier][r][read_entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || state != ST_SCAN || (scan_complete && !best_found)) begin
@@ -278,12 +315,12 @@ module verifier (
 
   always_ff @(posedge clk) begin
     fetch_last <= scan_last;
-    fetch_valid <= slot_valid[read_carrier][read_ref][read_entry];
+    fetch_valid <= read_valid;
     fetch_carrier <= scan_carrier;
     fetch_ref <= scan_ref;
     fetch_entry <= scan_entry;
-    fetch_pos <= slot_pos[read_carrier][read_ref][read_entry];
-    fetch_job <= job_t'(slot_job[read_carrier][read_ref][read_entry]);
+    fetch_pos <= read_pos;
+    fetch_job <= job_t'(read_job);
 
     rate_last <= fetch_last;
     rate_valid <= fetch_valid;
@@ -484,15 +521,14 @@ module verifier (
   // job registers
   always_ff @(posedge clk) begin
     if (state == ST_SELECT) begin
-      job_pos <= slot_pos[read_carrier][read_ref][read_entry];
-      job_kind <= job_t'(slot_job[read_carrier][read_ref][read_entry]);
-      job_context <= slot_job[read_carrier][read_ref][read_entry] == JOB_CRS7 ?
-                     slot_context[read_carrier][read_ref][read_entry] : context_busy[0];
-      job_second <= slot_second[read_carrier][read_ref][read_entry];
-      job_group_first <= slot_group_first[read_carrier][read_ref][read_entry];
-      job_sf_first <= slot_sf_first[read_carrier][read_ref][read_entry];
-      job_group_second <= slot_group_second[read_carrier][read_ref][read_entry];
-      job_sf_second <= slot_sf_second[read_carrier][read_ref][read_entry];
+      job_pos <= read_pos;
+      job_kind <= job_t'(read_job);
+      job_context <= read_job == JOB_CRS7 ? read_context : context_busy[0];
+      job_second <= read_second;
+      job_group_first <= read_group_first;
+      job_sf_first <= read_sf_first;
+      job_group_second <= read_group_second;
+      job_sf_second <= read_sf_second;
     end
     if (state == ST_PREPARE) begin
       vload_carrier <= job_carrier;

@@ -1,0 +1,260 @@
+# SCAN CHAINS
+# SDFH has only QN, so every flip-flop of a chain inverts the shifted bit.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+    }
+    return NULL
+}
+
+# A clock net is followed back through buffers and clock gates to its port. An inverter
+# would give the flip-flop the other edge, which the chains do not handle.
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        if {[string match *dbBTerm* $driver]} {
+            return [$driver getName]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[string match BUF* $master]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            error "scan: clock of [$net getName] comes from $master [$inst getName]"
+        }
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# FLIP-FLOPS BY CLOCK
+set flops {}
+set domains {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root ni {clk pclk}} {
+        error "scan: [$inst getName] is clocked from '$root'"
+    }
+    dict set domains [$inst getName] $root
+    dict set flops [$inst getName] $inst
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match DFF* $master] || [string match DLL* $master] || [string match DHL* $master]} {
+        error "scan: [$inst getName] ($master) cannot join a chain"
+    }
+}
+
+# SYNCHRONIZER PAIRS
+# A first stage stays ahead of its own second stage in the chain, so that its output
+# reaches its second stage and nothing else, and no chain ends on it.
+set follower {}
+dict for {name inst} $flops {
+    if {![regexp {^(.*)\.sync_first(.*)$} $name -> prefix suffix]} continue
+    set matches [lsearch -all -inline -glob [dict keys $flops] "$prefix.sync_second*"]
+    if {[llength $matches] != 1} {
+        error "scan: no single second stage for $name"
+    }
+    set second [lindex $matches 0]
+    if {[dict get $domains $name] ne [dict get $domains $second]} {
+        error "scan: $name and $second have different clocks"
+    }
+    dict set follower $name $second
+}
+set followers [dict values $follower]
+
+# PLACEMENT UNITS
+# A unit is one flip-flop or one synchronizer pair, at the place of its first element.
+set units {clk {} pclk {}}
+dict for {name inst} $flops {
+    if {$name in $followers} continue
+    set members [list $name]
+    if {[dict exists $follower $name]} { lappend members [dict get $follower $name] }
+    lassign [centre $inst] x y
+    dict lappend units [dict get $domains $name] [list $x $y $members]
+}
+
+# SERPENTINE
+# Bands of equal height are walked west to east and east to west in turn.
+proc serpentine {list band} {
+    set ordered {}
+    set rows {}
+    foreach unit $list {
+        dict lappend rows [expr {int([lindex $unit 1] / $band)}] $unit
+    }
+    foreach row [lsort -integer [dict keys $rows]] {
+        set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
+        lappend ordered {*}[lsort -integer $direction -index 0 [dict get $rows $row]]
+    }
+    return $ordered
+}
+set band_height 4.32
+set band [expr {round($band_height * $dbu)}]
+set path [serpentine [dict get $units clk] $band]
+set apb_path [serpentine [dict get $units pclk] $band]
+
+# The pclk flip-flops go into the clk path as one run, where it adds the least wire.
+if {[llength $apb_path] > 0} {
+    set head [lrange [lindex $apb_path 0] 0 1]
+    set tail [lrange [lindex $apb_path end] 0 1]
+    set best 0
+    set best_cost [expr {[distance $tail [lrange [lindex $path 0] 0 1]]}]
+    for {set index 1} {$index <= [llength $path]} {incr index} {
+        set before [lrange [lindex $path [expr {$index - 1}]] 0 1]
+        if {$index == [llength $path]} {
+            set cost [distance $before $head]
+        } else {
+            set after [lrange [lindex $path $index] 0 1]
+            set cost [expr {[distance $before $head] + [distance $tail $after] - [distance $before $after]}]
+        }
+        if {$cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+    }
+    set path [linsert $path $best {*}$apb_path]
+}
+
+# CUTS
+# The path is cut at unit boundaries into chains of nearly equal flip-flop counts.
+set chain_count 16
+set total [dict size $flops]
+set chains {}
+set chain {}
+set placed 0
+foreach unit $path {
+    set members [lindex $unit 2]
+    set limit [expr {double($total) * ([llength $chains] + 1) / $chain_count}]
+    if {[llength $chain] > 0 && [llength $chains] < $chain_count - 1 && $placed + [llength $members] / 2.0 > $limit} {
+        lappend chains $chain
+        set chain {}
+    }
+    lappend chain {*}$members
+    incr placed [llength $members]
+}
+lappend chains $chain
+if {[llength $chains] != $chain_count} {
+    error "scan: [llength $chains] chains instead of $chain_count"
+}
+set lengths [lmap chain $chains {llength $chain}]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest > 1.1 * $shortest} {
+    error "scan: chain lengths $shortest to $longest differ by more than 10%"
+}
+
+# STITCHING
+# Each link joins QN to the next SI. Where a chain changes clock, a lockup latch clocked
+# by the launching flip-flop's clock holds the bit through the high phase, so that skew
+# between the two trees up to half a shift period is safe.
+set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set chain_file [open $build/place/scan_chains.txt w]
+puts $chain_file "# chain position instance kind clock"
+set lockups 0
+set tie_nets {}
+set wire 0
+set longest_link 0
+for {set index 0} {$index < $chain_count} {incr index} {
+    set link [$block findNet "scan_in\[$index\]"]
+    if {$link eq "NULL"} {
+        error "scan: no net scan_in\[$index\]"
+    }
+    set previous ""
+    set position 0
+    foreach name [lindex $chains $index] {
+        set inst [dict get $flops $name]
+        set domain [dict get $domains $name]
+        if {$previous ne "" && [dict get $domains $previous] ne $domain} {
+            set source [dict get $flops $previous]
+            set latch_name scan_lockup_$lockups
+            set latch [odb::dbInst_create $block $latch_master $latch_name]
+            $latch setLocation {*}[lrange [$source getLocation] 0 1]
+            $latch setPlacementStatus PLACED
+            [$latch findITerm CLK] connect [[$source findITerm CLK] getNet]
+            [$latch findITerm D] connect $link
+            set link [odb::dbNet_create $block ${latch_name}_q]
+            [$latch findITerm Q] connect $link
+            puts $chain_file "$index $position $latch_name latch [dict get $domains $previous]"
+            incr position
+            incr lockups
+        }
+        if {$previous ne ""} {
+            set span [distance [centre [dict get $flops $previous]] [centre $inst]]
+            set wire [expr {$wire + $span}]
+            set longest_link [expr {max($longest_link, $span)}]
+        }
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $link
+        set link [[$inst findITerm QN] getNet]
+        puts $chain_file "$index $position [string map {\\ {}} $name] flop $domain"
+        incr position
+        set previous $name
+    }
+
+    # The port keeps a buffer of its own, the one that drove the tie-off where there is one.
+    set port_net [$block findNet "scan_out\[$index\]"]
+    if {$port_net eq "NULL"} {
+        error "scan: no net scan_out\[$index\]"
+    }
+    set driver [net_driver $port_net]
+    if {[string match *dbITerm* $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set buffer [$driver getInst]
+        lappend tie_nets [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+    } else {
+        if {[string match *dbITerm* $driver]} {
+            $driver disconnect
+        }
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$index]
+        $buffer setLocation {*}[lrange [[dict get $flops $previous] getLocation] 0 1]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm Y] connect $port_net
+    }
+    [$buffer findITerm A] connect $link
+}
+close $chain_file
+
+# The tie cells that drove the ports go once they have no load left.
+foreach net [lsort -unique $tie_nets] {
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} continue
+    set driver [lindex [$net getITerms] 0]
+    if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+}
+
+# CHECKS
+# No scan input may still read its own flip-flop.
+dict for {name inst} $flops {
+    if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
+        error "scan: $name is in no chain"
+    }
+}
+puts "scan: [dict size $flops] flip-flops in $chain_count chains of $shortest to $longest, $lockups lockup latches"
+puts "scan: [llength [dict get $units pclk]] pclk units, [dict size $follower] synchronizer pairs kept in order"
+puts "scan: links [format %.0f [expr {double($wire) / $dbu}]] um in all, longest [format %.1f [expr {double($longest_link) / $dbu}]] um"

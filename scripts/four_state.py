@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+
+MODELS = (
+    "sim/icg_cell_model.sv",
+    "sim/fakeram_256x64.sv",
+    "sim/fakeram7_128x64.sv",
+    "sim/fakeregfile_64x64.sv",
+)
+BENCH = "tests/four_state_tb.sv"
+
+
+def fail(message):
+    print(f"four_state: FAIL: {message}")
+    sys.exit(1)
+
+
+# A copy of one RTL file loses the reset of one register, by dropping the first
+# assignment to it, which is the one in the reset branch.
+def remove_reset(target, out):
+    path, signal = target.split(":")
+    with open(path) as handle:
+        lines = handle.readlines()
+    pattern = re.compile(r"^\s*" + re.escape(signal) + r"\s*<=")
+    for index, line in enumerate(lines):
+        if pattern.match(line):
+            print(f"four_state: {path}:{index + 1} left out: {line.strip()}")
+            del lines[index]
+            break
+    else:
+        fail(f"no assignment to {signal} in {path}")
+    copy = os.path.join(out, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.writelines(lines)
+    return path, copy
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--simulate", required=True, help="simulator command line, run in the output folder")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--remove-reset", help="FILE:REGISTER, for a copy of the RTL that must fail")
+    parser.add_argument("--seed", default="1")
+    options = parser.parse_args()
+
+    if shutil.which(shlex.split(options.simulate)[0]) is None:
+        fail("the simulator is not installed")
+    os.makedirs(options.out, exist_ok=True)
+    result_file = os.path.join(options.out, "result.txt")
+    if os.path.exists(result_file):
+        os.remove(result_file)
+    with open("design.json") as handle:
+        files = json.load(handle)["files"]
+    for path in (*files, *MODELS, BENCH):
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+    if options.remove_reset:
+        original, copy = remove_reset(options.remove_reset, options.out)
+        files = [copy if path == original else path for path in files]
+
+    with open(os.path.join(options.out, "files.f"), "w") as handle:
+        handle.write("".join(os.path.abspath(path) + "\n" for path in (*MODELS, *files, BENCH)))
+    command = [*shlex.split(options.simulate), "-f", "files.f", "--top", "four_state_tb", "--seed", options.seed]
+    result = subprocess.run(command, cwd=options.out, capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    with open(os.path.join(options.out, "sim.log"), "w") as log:
+        log.write(output)
+    print("".join(line + "\n" for line in output.splitlines() if "four_state" in line), end="")
+    if result.returncode != 0 or "four_state: PASS" not in result.stdout:
+        fail(f"simulator exit {result.returncode}, see {options.out}/sim.log")
+    with open(result_file, "w") as handle:
+        handle.write("pass\n")
+
+
+if __name__ == "__main__":
+    main()

@@ -60,6 +60,7 @@ class Case:
     start_time: int = 0x2A5C40
     mode: int = MODE_EXACT
     counts: bool = True
+    totals: bool = True            # candidates found, accepted or dropped, do not depend on timing
     tail: int = 400                # samples after the last window end and the last cell's CRS symbol 7
     seed: int = 1
     overrun: bool = False          # the spacing is meant to be too short for the array or the verifier
@@ -89,7 +90,7 @@ def triple_pcis(index):
 def workload():
     noise = {c: (10.0, 24.0) for c in range(4)}
     return Case("workload", 64, noise, [], open_sample=300, duration=60000, period=70000,
-                windows=1, length=2000, counts=False, seed=11, overrun=True)
+                windows=1, length=2000, counts=False, totals=False, seed=11, overrun=True)
 
 
 def detect():
@@ -188,11 +189,16 @@ def wrap():
                 start_time=start_time, thresholds=THRESHOLDS_CLEAN, tail=200, seed=17)
 
 
+# The last cell's delay splits its PSS peak between positions 2700 and 2701 (lanes 2 and 0), whose metrics then
+# differ by one, so the peak picker's choice rests on the last bit of the lane-0 metric.
+SPLIT_DELAY = 0.49728
+
+
 def single():
     levels = {0: (3.0, 24.0)}
     period = 1900
     cells = [Cell(0, 150, 360, 0, 0.0, 0.4), Cell(0, 283, 800, 5, -2.0, 0.0),
-             Cell(0, 150, 360 + period - 1, 0, 0.0, 0.0), Cell(0, 481, 800 + period, 0, -1.0, 0.5)]
+             Cell(0, 150, 360 + period - 1, 0, 0.0, 0.0), Cell(0, 481, 800 + period, 0, -1.0, SPLIT_DELAY)]
     return Case("single", SINGLE_SPACING, levels, cells, open_sample=300, duration=600, period=period, windows=2,
                 mode=MODE_ORDER, thresholds=THRESHOLDS_CLEAN, tail=200, seed=18)
 
@@ -331,7 +337,7 @@ def check_subset(case, result):
 
 # FILES
 
-def write_case(case, writes, words, expected, counts):
+def write_case(case, writes, words, expected, counts, totals, tables):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     params = [len(words), case.spacing, case.start_time, len(writes), len(expected), 0, case.mode,
@@ -350,7 +356,13 @@ def write_case(case, writes, words, expected, counts):
     # reads as "not checked"; a missing file would stop the simulator's file read with a warning.
     if counts is None:
         counts = [0xFFFF_FFFF, 0xFFFF_FFFF]
+    if totals is not None:
+        counts = counts + [totals]
     (folder / "expected_counts.hex").write_text(HEADER + "".join(f"{v:08x}\n" for v in counts))
+    # Final cell tables of the carriers in use, in carrier order, 32 entries each as {valid, word}
+    lines = [f"{int(entry.valid) << 64 | entry.word():017x}\n" for carrier in sorted(tables)
+             for entry in tables[carrier]]
+    (folder / "cell_table.hex").write_text(HEADER + "".join(lines))
 
 
 def run_case(case, write=True):
@@ -381,8 +393,9 @@ def run_case(case, write=True):
 
     expected = [w for carrier in range(4) for w in result["reports"][carrier]]
     counts = [result["cand_count"], result["confirm_count"]] if case.counts else None
+    totals = result["cand_count"] if case.totals else None
     if write:
-        write_case(case, writes, words, expected, counts)
+        write_case(case, writes, words, expected, counts, totals, result["tables"])
 
     summary, missed = margins(case, config, result)
     cycles = case.length * case.spacing

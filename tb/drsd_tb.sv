@@ -44,6 +44,7 @@ module drsd_tb;
   localparam int RX_DEPTH        = 65536;
   localparam int APB_DEPTH       = 1024;
   localparam int EXPECTED_DEPTH  = 4096;
+  localparam int CELL_ENTRIES    = 32;
   localparam int APB_WAIT_LIMIT  = 16;       // pclk cycles
   localparam int QUIET_CYCLES    = 16384;    // clk cycles without any counter or report change
   localparam int DRAIN_LIMIT     = 4000000;  // clk cycles
@@ -230,13 +231,17 @@ module drsd_tb;
   logic [43:0]  apb_words [0:APB_DEPTH-1];
   logic [259:0] rx_words [0:RX_DEPTH-1];
   logic [63:0]  expected_words [0:EXPECTED_DEPTH-1];
-  logic [31:0]  expected_counts [0:1];
+  logic [31:0]  expected_counts [0:2];
+  logic [64:0]  expected_cells [0:4*CELL_ENTRIES-1];
   int           sample_count;
   int           sample_spacing;
   int           apb_count;
   int           expected_count;
   int           compare_mode;
   bit           have_expected_counts;
+  bit           have_expected_total;
+  bit           have_expected_cells;
+  bit           skips_allowed;
   logic [3:0]   open_mask;
   logic [23:0]  open_value [0:3];
 
@@ -257,6 +262,8 @@ module drsd_tb;
   int           apb_high_count;
   bit           core_reset_seen;
   bit           apb_reset_seen;
+  int           apb_high_before;
+  bit           report_held_at_reset;
 
   // INPUT DEFAULTS
   initial begin
@@ -296,6 +303,8 @@ module drsd_tb;
     apb_high_count = 0;
     core_reset_seen = 1'b0;
     apb_reset_seen = 1'b0;
+    apb_high_before = 0;
+    report_held_at_reset = 1'b0;
   end
 
   // RESET TRACKING
@@ -303,6 +312,8 @@ module drsd_tb;
     if (!dut_rst_n) begin
       core_low_count <= core_low_count + 1;
       core_high_count <= 0;
+      if (core_low_count == 0)
+        report_held_at_reset <= core_reset_seen && core_high_count >= 8 && rpt_valid === 1'b1 && !rpt_ready;
       if (core_low_count >= 7)
         core_reset_seen <= 1'b1;
     end else begin
@@ -316,6 +327,8 @@ module drsd_tb;
     if (!dut_presetn) begin
       apb_low_count <= apb_low_count + 1;
       apb_high_count <= 0;
+      if (apb_low_count == 0)
+        apb_high_before <= apb_high_count;
       if (apb_low_count >= 3)
         apb_reset_seen <= 1'b1;
     end else begin
@@ -339,6 +352,20 @@ module drsd_tb;
 
   assert property (@(posedge pclk) (apb_low_count >= 3) |-> !apb_pready)
     else fail("apb_pready high while presetn is held low");
+
+  // SYNCHRONIZER DELAY
+  // Each reset passes two synchronizer stages, so the first two edges after a port change still see the old
+  // state, and apb_pready and rpt_valid are flip-flops behind it.
+  assert property (@(posedge pclk) (apb_reset_seen && dut_presetn && apb_high_count >= 1 && apb_high_count <= 2)
+                   |-> !apb_pready)
+    else fail("apb_pready rose before the synchronizer released the APB reset");
+
+  assert property (@(posedge pclk) (apb_reset_seen && !dut_presetn && apb_low_count >= 1 && apb_low_count <= 2 &&
+                                    apb_high_before >= 8) |-> apb_pready)
+    else fail("apb_pready fell before the synchronizer asserted the APB reset");
+
+  assert property (@(posedge clk) (!dut_rst_n && core_low_count == 1 && report_held_at_reset) |-> rpt_valid)
+    else fail("rpt_valid fell in the first cycle of rst_n low, before the synchronizer asserted the core reset");
 
   assert property (@(posedge clk) disable iff (!core_settled) !$isunknown(rpt_valid))
     else fail("rpt_valid unknown after reset");
@@ -648,6 +675,7 @@ module drsd_tb;
       logic [259:0] rx_mark;
       logic [63:0] report_mark;
       logic [43:0] apb_mark;
+      logic [64:0] cell_mark;
       string counts_text;
       folder = {cases_dir, "/", name, "/"};
       for (int i = 0; i < 8; i++)
@@ -698,10 +726,12 @@ module drsd_tb;
           fatal_fail($sformatf("case %s: expected.hex does not hold exactly %0d lines", name, expected_count));
       end
 
-      expected_counts[0] = 32'hFFFF_FFFF;
-      expected_counts[1] = 32'hFFFF_FFFF;
+      for (int i = 0; i < 3; i++)
+        expected_counts[i] = 32'hFFFF_FFFF;
       $readmemh({folder, "expected_counts.hex"}, expected_counts);
       have_expected_counts = expected_counts[0] <= 32'hFFFF && expected_counts[1] <= 32'hFFFF;
+      have_expected_total = expected_counts[2] <= 32'hFFFF;
+      skips_allowed = (name == "workload" || name == "overload");
 
       open_mask = '0;
       for (int i = 0; i < apb_count; i++)
@@ -710,6 +740,14 @@ module drsd_tb;
             open_mask[c] = 1'b1;
             open_value[c] = apb_words[i][23:0];
           end
+
+      // One table of 32 entries per carrier in use, in carrier order
+      cell_mark = {1'b1, 64'hDEAD_BEEF_5A5A_A5A5};
+      expected_cells[0] = cell_mark;
+      expected_cells[$countones(open_mask) * CELL_ENTRIES - 1] = cell_mark;
+      $readmemh({folder, "cell_table.hex"}, expected_cells);
+      have_expected_cells = open_mask != '0 && expected_cells[0] !== cell_mark &&
+                            expected_cells[$countones(open_mask) * CELL_ENTRIES - 1] !== cell_mark;
 
       watchdog_cycles = 3000000 + 8 * longint'(sample_count) * longint'(sample_spacing);
       counts_text = "";
@@ -862,9 +900,20 @@ module drsd_tb;
       logic [15:0] confirmed;
       logic [15:0] dropped;
       logic [15:0] accepted;
+      logic [15:0] refused;
+      logic [15:0] skipped;
       confirmed = counts_end.confirm - counts_start.confirm;
       dropped = counts_end.rpt_drop - counts_start.rpt_drop;
       accepted = counts_end.cand - counts_start.cand;
+      refused = counts_end.cand_drop - counts_start.cand_drop;
+      skipped = counts_end.skip - counts_start.skip;
+      if (!skips_allowed && skipped != 0)
+        fail($sformatf("%s: SKIP_COUNT rose by %0d, the case leaves the array enough time", label, skipped));
+
+      // Candidates found do not depend on the verifier, so accepted and dropped ones add up to the model's count.
+      if (have_expected_total && 16'(accepted + refused) != expected_counts[2][15:0])
+        fail($sformatf("%s: CAND_COUNT rose by %0d and CAND_DROP by %0d, the model finds %0d candidates", label,
+                       accepted, refused, expected_counts[2]));
       if (int'(confirmed) != reports + int'(dropped))
         fail($sformatf("%s: CONFIRM_COUNT rose by %0d, but %0d reports arrived and RPT_DROP rose by %0d", label,
                        confirmed, reports, dropped));
@@ -893,6 +942,43 @@ module drsd_tb;
       wait_pclk(3);
       if (irq !== expected)
         fail($sformatf("%s: irq %b, expected %b", label, irq, expected));
+    endtask
+
+    // CELL TABLE
+    // Each entry is selected, and its word is read once the selection has reached the core and a fresh snapshot
+    // has been taken, as software does.
+    task automatic check_cell_table(input string label);
+      logic [31:0] word_low;
+      logic [31:0] word_high;
+      logic [31:0] valid;
+      logic [64:0] expected;
+      int table_index;
+      int mismatches;
+      if (!have_expected_cells)
+        fatal_fail({label, ": cell_table.hex missing or short"});
+      table_index = 0;
+      mismatches = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (!open_mask[c])
+          continue;
+        for (int i = 0; i < CELL_ENTRIES; i++) begin
+          expected = expected_cells[table_index * CELL_ENTRIES + i];
+          apb_write(REG_CELL_SELECT, {22'd0, 2'(c), 2'b00, 6'(i)});
+          wait_config_done({label, ", cell select"});
+          wait_pclk(20);
+          apb_read(REG_CELL_WORD_LO, word_low);
+          apb_read(REG_CELL_WORD_HI, word_high);
+          apb_read(REG_CELL_VALID, valid);
+          if (valid !== {31'd0, expected[64]} || (expected[64] && {word_high, word_low} !== expected[63:0])) begin
+            mismatches++;
+            fail($sformatf("%s: carrier %0d entry %0d reads valid %0d word %08h%08h, expected valid %0d word %016h",
+                           label, c, i, valid, word_high, word_low, expected[64], expected[63:0]));
+          end
+        end
+        table_index++;
+      end
+      apb_write(REG_CELL_SELECT, 32'h0);
+      note($sformatf("%s: cell table read back, %0d entries differ", label, mismatches));
     endtask
 
     // CASE PHASE
@@ -939,6 +1025,8 @@ module drsd_tb;
       initial_reset(1'b0);
       first_phase(name, counts_end);
       check_irq_bits(name, counts_end);
+      if (compare_mode != 1)
+        check_cell_table(name);
       if (name == "overload") begin
         if (counts_end.job_late == 0)
           fail("overload: JOB_LATE stayed 0");
@@ -1492,6 +1580,7 @@ module drsd_tb;
       first_phase("backpressure, random rpt_ready", counts_end);
       check_irq_bits("backpressure, random rpt_ready", counts_end);
       ready_mode = 0;
+      check_cell_table("backpressure, random rpt_ready");
 
       // rpt_ready held low until more words were pushed than the port holds
       core_reset_pulse(12);

@@ -151,6 +151,39 @@ def samepss():
                 thresholds=THRESHOLDS_SITES, seed=15)
 
 
+# Two same-N_ID_2 cells 8 samples apart at position 900 arrive while two earlier reference-0 candidates (630 and
+# 772) still hold entries 0 and 1 of their group, so the pair takes entry 2. The reference-1 and reference-2 cells
+# beside the first holder keep the verifier busy until the pair arrives. In the RTL both entries were still held
+# at the spacings tried between 130 and 156 cycles, but not at 160. The window ends just after a reference-1 cell
+# at 940, so the pair and that cell are flushed together, and under EDF the cell's SSS job, which keeps no
+# hypothesis, runs between the pair's SSS and CRS7 jobs. The reference-2 cell at 778 stays below the PSS
+# threshold. Every cell but the pair lies in the antenna subspace orthogonal to it. Other seeds change which of
+# the dense cells are found, so the seeds are part of the case.
+SLOTS_PAIR = 900
+SLOTS_CELLS = [    # pci, distance to the pair, level in dB, delay
+    (315, 0, 3.3, 0.0), (30, 8, 2.3, 0.1), (442, 40, 0.0, 0.5), (51, -128, 0.0, 0.2),
+    (87, -270, -2.5, 0.4), (481, -264, -4.6, 0.5), (491, -273, -2.6, 0.0), (17, -122, -2.5, 0.3)]
+
+
+def subspace_gains(rng, columns):
+    """Antenna gains in the span of some columns of the 4-point DFT."""
+    weights = rng.standard_normal(len(columns)) + 1j * rng.standard_normal(len(columns))
+    weights /= np.linalg.norm(weights)
+    vector = sum(w * np.exp(2j * np.pi * column * np.arange(4) / 4) for w, column in zip(weights, columns))
+    return list(rng.uniform(0.8, 1.1) * vector)
+
+
+def slots():
+    rng = np.random.default_rng(313)
+    levels = {0: (3.0, 24.0)}
+    cells = []
+    for k, (pci, distance, level, delay) in enumerate(SLOTS_CELLS):
+        gains = orthogonal_gains(rng, 2 * k) if k < 2 else subspace_gains(rng, (1, 3))
+        cells.append(Cell(0, pci, SLOTS_PAIR + distance, 0, level, delay, gains))
+    return Case("slots", 140, levels, cells, open_sample=300, duration=SLOTS_PAIR + 43 - 300, tail=200,
+                thresholds=(26, 72, 130), seed=313)
+
+
 def celltable():
     rng = np.random.default_rng(16)
     carrier = 2
@@ -215,7 +248,7 @@ def burst():
                 thresholds=THRESHOLDS_SITES, tail=250, seed=19)
 
 
-BUILDERS = [workload, detect, cluster, overload, samepss, celltable, wrap, single, burst]
+BUILDERS = [workload, detect, cluster, overload, samepss, slots, celltable, wrap, single, burst]
 
 
 # APB

@@ -1667,7 +1667,11 @@ module drsd_tb;
       "detect":       sequences.run_case("detect");
       "cluster":      sequences.run_case("cluster");
       "overload":     sequences.run_case("overload");
-      "samepss":      sequences.run_case("samepss");
+      // The slots case runs here as well, because the bench has at most twelve runs.
+      "samepss": begin
+        sequences.run_case("samepss");
+        sequences.run_case("slots");
+      end
       "celltable":    sequences.run_case("celltable");
       "wrap":         sequences.run_case("wrap");
       "apb":          sequences.run_apb();

@@ -8,9 +8,9 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place early check-floorplan eqcheck bench ci
+.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan eqcheck bench ci
 
-all: place
+all: gds
 
 # SYNTHESIS
 synth:
@@ -31,6 +31,50 @@ place: floorplan
 	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl \
 	    --outputs $(BUILD)/place/placed.def $(BUILD)/place/placed.v --log $(BUILD)/place/log.txt \
 	    -- $(LAYOUT) flow/place.tcl
+
+# CLOCK TREE AND TIMING REPAIR
+cts: place
+	$(STAGE) $(BUILD)/cts/stamp --inputs $(BUILD)/place/placed.odb $(SETUP) flow/cts.tcl \
+	    --outputs $(BUILD)/cts/cts.odb --log $(BUILD)/cts/log.txt \
+	    -- $(LAYOUT) flow/cts.tcl
+
+# ROUTING, FILL AND FINAL VIEWS
+route: cts
+	$(STAGE) $(BUILD)/route/stamp --inputs $(BUILD)/cts/cts.odb $(SETUP) flow/route.tcl \
+	    --outputs $(BUILD)/final/drsd.def $(BUILD)/final/drsd.v $(BUILD)/final/drsd.odb --log $(BUILD)/route/log.txt \
+	    -- $(LAYOUT) flow/route.tcl
+
+# GDS from the final DEF, the kit's cell layouts and its layer map
+gds: route
+	$(STAGE) $(BUILD)/final/gds.stamp --inputs $(BUILD)/final/drsd.def scripts/merge_gds.py \
+	    --outputs $(BUILD)/final/drsd.gds --log $(BUILD)/final/gds.log \
+	    -- python3 scripts/merge_gds.py $(BUILD)/final/drsd.def $(BUILD)/final/drsd.gds
+
+image: route
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -no_init scripts/layout_image.tcl
+
+clock-report: route
+	$(LAYOUT) scripts/clock_report.tcl
+
+# SIGN-OFF
+# A clean checkout builds to GDS first; the sign-off configuration reads build/flow. Our own
+# floorplan and clock checks run on the final layout after the command, and any failure fails.
+signoff:
+	$(MAKE) BUILD=build/flow gds
+	status=0; \
+	$(SIGNOFF) run signoff/drsd.toml --out build/flow/signoff || status=1; \
+	python3 scripts/check_floorplan.py --def build/flow/final/drsd.def --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
+	$(MAKE) BUILD=build/flow clock-report || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+handoff: route gds
+	$(STAGE) $(BUILD)/handoff/stamp --inputs $(BUILD)/final/drsd.odb $(BUILD)/final/drsd.gds $(SETUP) flow/handoff.tcl \
+	    --outputs $(BUILD)/handoff/drsd.lef --log $(BUILD)/handoff/log.txt \
+	    -- $(LAYOUT) flow/handoff.tcl
+	for corner in slow fast; do \
+	    env FLOW_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(BUILD)/handoff/$$corner.log || exit 1; \
+	done
 
 # CHECKS
 eqcheck: place

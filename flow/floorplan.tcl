@@ -18,9 +18,11 @@ proc instances_of {master} {
 
 # OUTLINE
 # The core holds the final drop's standard cells at 48% of what the macros and the keep-out
-# leave, at 1.5:1. Height and width snap to 2.16 um and 0.432 um, where rows, sites and the
-# M4 and M5 pin tracks line up.
-set final_cell_area 8300.0
+# leave, at 1.5:1. The base places 10,074 um2 of standard cells. Clock tree, hold buffers and
+# repair add about 10% by routing, and the final drop 8% more. Height and width snap to
+# 2.16 um and 0.432 um, where rows, sites and the M4 and M5 pin tracks line up.
+set placed_cell_area 10074.0
+set final_cell_area [expr {$placed_cell_area * 1.10 * 1.08}]
 set target_utilization 0.48
 set aspect_ratio 1.5
 set keepout_size 30.0
@@ -76,14 +78,15 @@ set file_height [expr {[[[lindex $register_files 0] getMaster] getHeight] / doub
 set dft_width [expr {[[$dft getMaster] getWidth] / double($dbu)}]
 set east_column [expr {$core_width - $file_width}]
 set west_column_end [expr {$east_column - $cluster_channel}]
-# Each level starts on the 0.048 um M4 track pitch, so that every pin lies on a track.
+# Each level starts on the 0.048 um M4 track pitch, so that every pin lies on a track, and
+# 0.072 um or more above the one below, the M4 spacing of the macros' wide edge shapes.
 set y 0.0
 for {set level 0} {$level < 2} {incr level} {
     place_macro -macro_name [[lindex $register_files [expr {2 * $level}]] getName] \
         -location [list [expr {$west_column_end - $file_width}] $y] -orientation MY -exact
     place_macro -macro_name [[lindex $register_files [expr {2 * $level + 1}]] getName] \
         -location [list $east_column $y] -orientation R0 -exact
-    set y [expr {0.048 * ceil(($y + $file_height) / 0.048 - 1e-9)}]
+    set y [expr {0.048 * ceil(($y + $file_height + 0.072) / 0.048 - 1e-9)}]
 }
 set cluster_top $y
 place_macro -macro_name [$dft getName] -location [list [expr {$west_column_end - $dft_width}] $cluster_top] -orientation MY -exact

@@ -8,19 +8,206 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 under the rows, M9 straps above, joined by single-column via stacks
 # so that each stack takes only a track or two of M3 to M7, which carry no straps.
 # The pitch puts both nets over every macro, the 8.36 um register files included.
-# M8 carries no straps: a VSS strap there blocks every VDD stack that crosses it, and
-# pdngen then stops on the rails it cannot reach (PDN-0179).
+# pdngen's own M8 straps over the rows block the stacks of the rails beside them, their own
+# net's too, and it then stops on the rails it cannot reach (PDN-0179), so the M8 straps
+# over the rows are drawn after pdngen (below).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.9 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
-# MACRO GRID
-# The macros' M4 supply pins meet the M9 straps that cross them.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64} \
-    -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
+# MACRO GRIDS
+# M8 straps run east to west over the history rows, where no rail lies beneath, and join
+# the M9 straps that cross them. Each is centred on an M4 supply pin of its own net
+# (offsets are strap centres from the macro's origin), which one small stack joins to it.
+# The M8 to M9 cuts stand 0.114 um apart, since pdngen's default array breaks the V8 rules.
+# Single stacks from the pins straight to M9 would take most of the M6 tracks over the
+# rows, which the wires between the channels need, so the pins reach M9 through M8 alone.
+define_pdn_grid -name history -macro -cells {fakeram_256x64} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid history -layer M8 -width 0.6 -spacing 0.552 -pitch 2.304 -offset 1.584
+add_pdn_connect -grid history -layers {M4 M8} -max_columns 1 -min_width_layers {M5 M6 M7}
+add_pdn_connect -grid history -layers {M8 M9} -cut_pitch 0.114
+
+# The DFT RAM and the register files draw 2 mW each, five times a history bank, from a
+# smaller area. Their pins stack straight up to every M9 strap that crosses them, one stack
+# a pin and strap, and no M8 strap takes the place of those stacks.
+define_pdn_grid -name cluster -macro -cells {fakeram7_128x64 fakeregfile_64x64} -voltage_domains CORE \
+    -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid cluster -layers {M4 M9} -max_columns 1
 
 pdngen -failed_via_report $build/floorplan/failed_vias.txt
+
+# M8 STRAPS OVER THE ROWS AND THE CLUSTER
+# Over the rows a strap is 0.4 um wide and centred on a rail of its own net, every
+# eighth row for each net, and stops 1.6 um short of the macros. It joins the M9 straps of
+# its net at the via stacks of the rail beneath it.
+# The register files draw most current of all macros from the fewest M9 straps, and the east
+# column sits clear of the straps that the bumps feed. Straps of the same kind therefore run
+# over the register files too, from 9.5 um west of the west column, across the M9 straps
+# that the bumps there feed, to the east edge, and the straps over the rows keep clear of
+# that area.
+# Every strap is cut 0.045 um clear of each M8 shape of the other net, and a piece that
+# lands on no via stack of its own net is left out.
+set strap_clearance 0.045
+set strap_layer [$tech findLayer M8]
+set shapes {}
+foreach net_name {VDD VSS} {
+    set boxes {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {"M8" ni [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]} continue
+            } elseif {[[$sbox getTechLayer] getName] ne "M8"} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                # The M8 part of a stack's via, with its fill patch: 0.2 by 0.04 um at most.
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                lappend boxes [list [expr {$x - 100}] [expr {$y - 20}] [expr {$x + 100}] [expr {$y + 20}] 1]
+            } else {
+                lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] 0]
+            }
+        }
+    }
+    dict set shapes $net_name $boxes
+}
+set strap_offsets {VSS 1.0 VDD 3.7}
+
+proc lay_strap {net_name y width x1 x2} {
+    global shapes strap_clearance strap_layer block strap_offsets dbu
+    set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
+    set low [to_dbu [expr {$y - $width / 2 - $strap_clearance}]]
+    set high [to_dbu [expr {$y + $width / 2 + $strap_clearance}]]
+    set cuts {}
+    foreach box [dict get $shapes $other] {
+        lassign $box bx1 by1 bx2 by2
+        if {$by1 < $high && $low < $by2} {
+            lappend cuts [list [expr {$bx1 - [to_dbu $strap_clearance]}] [expr {$bx2 + [to_dbu $strap_clearance]}]]
+        }
+    }
+    set start [to_dbu $x1]
+    set end [to_dbu $x2]
+    set pieces {}
+    foreach cut [lsort -integer -index 0 $cuts] {
+        lassign $cut cx1 cx2
+        if {$cx2 < $start || $cx1 >= $end} continue
+        if {$cx1 > $start} { lappend pieces [list $start $cx1] }
+        set start [expr {max($start, $cx2)}]
+    }
+    if {$start < $end} { lappend pieces [list $start $end] }
+    set strap_low [to_dbu [expr {$y - $width / 2}]]
+    set strap_high [to_dbu [expr {$y + $width / 2}]]
+    set gap [to_dbu $strap_clearance]
+    set ends {}
+    foreach piece $pieces {
+        lassign $piece px1 px2
+        foreach box [dict get $shapes $net_name] {
+            lassign $box bx1 by1 bx2 by2
+            if {$by1 >= $strap_high || $by2 <= $strap_low} continue
+            if {$bx2 <= $px1 && $px1 - $bx2 < $gap} { set px1 [expr {$px1 - $gap}] }
+            if {$bx1 >= $px2 && $bx1 - $px2 < $gap} { set px2 [expr {$px2 + $gap}] }
+        }
+        lappend ends [list $px1 $px2]
+    }
+    set pieces $ends
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set laid 0
+    foreach piece $pieces {
+        lassign $piece px1 px2
+        set joins {}
+        set first [expr {int(ceil(($px1 / double($dbu) + 0.6 - [dict get $strap_offsets $net_name]) / 5.4))}]
+        for {set index $first} {[set center [expr {[dict get $strap_offsets $net_name] + 5.4 * $index}]] + 0.6 <= $px2 / double($dbu)} {incr index} {
+            set cx1 [to_dbu [expr {$center - 0.6}]]
+            set cx2 [to_dbu [expr {$center + 0.6}]]
+            set landed 0
+            foreach box [dict get $shapes $net_name] {
+                lassign $box bx1 by1 bx2 by2 is_via
+                if {$is_via && $bx1 < $cx2 && $cx1 < $bx2 && $by1 < $strap_high && $strap_low < $by2} {
+                    set landed 1
+                    break
+                }
+            }
+            if {$landed} { lappend joins $center }
+        }
+        if {![llength $joins]} continue
+        odb::dbSBox_create $swire $strap_layer $px1 $strap_low $px2 $strap_high STRIPE
+        # A stack pad of its own net that the strap's edge cuts, or that lies just beyond
+        # it, is joined to the strap by a tab at least 0.04 um high, the M8 minimum step.
+        foreach box [dict get $shapes $net_name] {
+            lassign $box bx1 by1 bx2 by2 is_via
+            if {!$is_via || $bx2 <= $px1 || $bx1 >= $px2} continue
+            if {$by2 > $strap_high && $by1 < $strap_high + $gap} {
+                odb::dbSBox_create $swire $strap_layer $bx1 $strap_high $bx2 [expr {max($by2, $strap_high + 40)}] STRIPE
+            } elseif {$by1 < $strap_low && $by2 > $strap_low - $gap} {
+                odb::dbSBox_create $swire $strap_layer $bx1 [expr {min($by1, $strap_low - 40)}] $bx2 $strap_low STRIPE
+            }
+        }
+        dict lappend shapes $net_name [list $px1 $strap_low $px2 $strap_high 0]
+        incr laid
+    }
+    return $laid
+}
+
+set core_box [$block getCoreArea]
+set core_x2 [expr {[$core_box xMax] / double($dbu)}]
+set core_y2 [expr {[$core_box yMax] / double($dbu)}]
+set macro_margin 1.6
+set blocked [list $keepout]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend blocked [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+}
+set cluster_west [expr {$west_column_end - $file_width - 9.5}]
+lappend blocked [list $cluster_west 0.0 $core_x2 $cluster_top]
+set row_straps 0
+for {set row 1} {$row * 0.27 < $core_y2 - 0.27} {incr row} {
+    switch [expr {$row % 8}] {
+        0 { set net_name VSS }
+        3 { set net_name VDD }
+        default { continue }
+    }
+    set y [expr {$row * 0.27}]
+    set cuts {}
+    foreach box $blocked {
+        lassign $box x1 y1 x2 y2
+        if {$y1 - $macro_margin < $y + 0.2 && $y - 0.2 < $y2 + $macro_margin} {
+            lappend cuts [list [expr {$x1 - $macro_margin}] [expr {$x2 + $macro_margin}]]
+        }
+    }
+    set start 0.0
+    foreach cut [lsort -real -index 0 $cuts] {
+        lassign $cut x1 x2
+        if {$x1 > $start} { incr row_straps [lay_strap $net_name $y 0.4 $start $x1] }
+        set start [expr {max($start, $x2)}]
+    }
+    if {$core_x2 > $start} { incr row_straps [lay_strap $net_name $y 0.4 $start $core_x2] }
+}
+
+# Over the register files the straps lie on rails of their own net that come within
+# 0.16 um of a supply pin row of that net, so that the pin's stack lands in the strap, and
+# at least 0.5 um apart.
+set lines {}
+foreach inst $register_files {
+    if {[lindex [$inst getOrigin] 0] < [to_dbu $east_column]} continue
+    set origin_y [expr {[lindex [$inst getOrigin] 1] / double($dbu)}]
+    foreach {net_name first parity} {VSS 0.096 0 VDD 0.864 1} {
+        for {set y [expr {$origin_y + $first}]} {$y < $origin_y + $file_height} {set y [expr {$y + 1.536}]} {
+            set rail [expr {0.54 * round(($y - 0.27 * $parity) / 0.54) + 0.27 * $parity}]
+            if {abs($rail - $y) <= 0.16} { lappend lines [list $rail $net_name] }
+        }
+    }
+}
+set cluster_straps 0
+set previous -1.0
+foreach line [lsort -real -index 0 -unique $lines] {
+    lassign $line y net_name
+    if {$y - $previous < 0.5 || $y < 0.3} continue
+    incr cluster_straps [lay_strap $net_name $y 0.4 $cluster_west $core_x2]
+    set previous $y
+}
+puts "pdn: $row_straps M8 straps over the rows, $cluster_straps over the cluster"

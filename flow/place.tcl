@@ -61,6 +61,11 @@ report_tns -digits 1
 write_db $build/place/global.odb
 write_def $build/place/global.def
 
+# PORT BUFFERS
+# Each port that switches gets a buffer of its own next to its pin, so that the chip sees
+# one known cell at every pin whatever repair does to the logic behind it.
+buffer_ports
+
 # REPAIR
 repair_design
 estimate_parasitics -placement
@@ -91,6 +96,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -digits 1
+
+# WORST ENDPOINTS
+# The 20 worst setup endpoints, one path each, with the module that holds the endpoint.
+set worst [open $build/place/worst_paths.txt w]
+puts $worst [format "%-10s %-18s %-62s %s" slack_ps module endpoint startpoint]
+set rows {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set module [lindex [split $endpoint .] 0]
+    if {$module eq $endpoint} { set module drsd }
+    lappend rows [list [get_property $path slack] $module $endpoint [get_full_name [get_property $path startpoint]]]
+}
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+    puts $worst [format "%-10.1f %-18s %-62s %s" {*}$row]
+}
+close $worst
+
 write_db $build/place/placed.odb
 write_def $build/place/placed.def
 write_verilog $build/place/placed.v

@@ -2,7 +2,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$build/synth/drsd.v"}]
-set sdc_file constraints/drsd.sdc
+if {![info exists sdc_file]} { set sdc_file constraints/drsd.sdc }
 set top drsd
 set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
 
@@ -21,17 +21,31 @@ if {[info exists start_db]} {
 }
 
 # LIBERTY
-# Slow corner only until the clock tree, LVT and SLVT as in synthesis.
+# Slow corner only until the clock tree, LVT and SLVT as in synthesis. A stage that sets
+# fast_corner reads the fast corner too, for hold. A timing view is written in a session of
+# its own corner (FLOW_CORNER), since a second corner in the session leaks into the first
+# one's clock-to-output times. The macros have a typical view only, which both corners share.
 set lib_dir $platform/lib/NLDM
-foreach vt {L SL} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner_codes [dict get {slow {{} SS} fast {{} FF}} $::env(FLOW_CORNER)]
+} elseif {[info exists fast_corner]} {
+    define_corners slow fast
+    set corner_codes {slow SS fast FF}
+} else {
+    set corner_codes {{} SS}
 }
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
-foreach master $macro_masters {
-    read_liberty $lib_dir/$master.lib
+foreach {corner code} $corner_codes {
+    set corner_option [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach vt {L SL} {
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}VT_${code}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${code}_nldm_220122.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}VT_${code}_nldm_211120.lib.gz
+        read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${code}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_LVT_${code}_nldm_220123.lib
+    foreach master $macro_masters {
+        read_liberty {*}$corner_option $lib_dir/$master.lib
+    }
 }
 
 # NETLIST
@@ -55,3 +69,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG
 
 # WIRES
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021).
+# These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,10 +1,13 @@
 include = "signoff/drsd.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/drsd.v"
-def = "build/flow/final/drsd.def"
-gds = "build/flow/final/drsd.gds"
+synth = "$build/synth/drsd.v"
+def = "$build/final/drsd.def"
+gds = "$build/final/drsd.gds"
 
 [[mode]]
 name = "func"
@@ -97,3 +100,9 @@ reason = "the layout swaps flip-flops for scan flip-flops and stitches the chain
 
 [power]
 workload = "test=workload"
+# Bumps of each rail on the chip's 50 um grid, VSS offset from VDD by half a pitch both ways,
+# so that VSS bumps also stand on the block's west and south edges. A bump feeds every strap
+# of its net under its 16 um pad, at the pad's centre line (1 um inside the edge for a bump
+# on the edge).
+sources.VDD = [["M9", 19.9, 25.0], ["M9", 25.3, 25.0], ["M9", 30.7, 25.0], ["M9", 68.5, 25.0], ["M9", 73.9, 25.0], ["M9", 79.3, 25.0], ["M9", 117.1, 25.0], ["M9", 122.5, 25.0], ["M9", 127.9, 25.0], ["M9", 171.1, 25.0], ["M9", 176.5, 25.0], ["M9", 181.9, 25.0], ["M9", 219.7, 25.0], ["M9", 225.1, 25.0], ["M9", 230.5, 25.0], ["M9", 19.9, 75.0], ["M9", 25.3, 75.0], ["M9", 30.7, 75.0], ["M9", 68.5, 75.0], ["M9", 73.9, 75.0], ["M9", 79.3, 75.0], ["M9", 117.1, 75.0], ["M9", 122.5, 75.0], ["M9", 127.9, 75.0], ["M9", 171.1, 75.0], ["M9", 176.5, 75.0], ["M9", 181.9, 75.0], ["M9", 219.7, 75.0], ["M9", 225.1, 75.0], ["M9", 230.5, 75.0], ["M9", 19.9, 125.0], ["M9", 25.3, 125.0], ["M9", 30.7, 125.0], ["M9", 68.5, 125.0], ["M9", 73.9, 125.0], ["M9", 79.3, 125.0], ["M9", 117.1, 125.0], ["M9", 122.5, 125.0], ["M9", 127.9, 125.0], ["M9", 171.1, 125.0], ["M9", 176.5, 125.0], ["M9", 181.9, 125.0], ["M9", 219.7, 125.0], ["M9", 225.1, 125.0], ["M9", 230.5, 125.0]]
+sources.VSS = [["M9", 1.0, 1.0], ["M9", 6.4, 1.0], ["M9", 44.2, 1.0], ["M9", 49.6, 1.0], ["M9", 55.0, 1.0], ["M9", 92.8, 1.0], ["M9", 98.2, 1.0], ["M9", 103.6, 1.0], ["M9", 146.8, 1.0], ["M9", 152.2, 1.0], ["M9", 157.6, 1.0], ["M9", 195.4, 1.0], ["M9", 200.8, 1.0], ["M9", 206.2, 1.0], ["M9", 1.0, 50.0], ["M9", 6.4, 50.0], ["M9", 44.2, 50.0], ["M9", 49.6, 50.0], ["M9", 55.0, 50.0], ["M9", 92.8, 50.0], ["M9", 98.2, 50.0], ["M9", 103.6, 50.0], ["M9", 146.8, 50.0], ["M9", 152.2, 50.0], ["M9", 157.6, 50.0], ["M9", 195.4, 50.0], ["M9", 200.8, 50.0], ["M9", 206.2, 50.0], ["M9", 1.0, 100.0], ["M9", 6.4, 100.0], ["M9", 44.2, 100.0], ["M9", 49.6, 100.0], ["M9", 55.0, 100.0], ["M9", 92.8, 100.0], ["M9", 98.2, 100.0], ["M9", 103.6, 100.0], ["M9", 146.8, 100.0], ["M9", 152.2, 100.0], ["M9", 157.6, 100.0], ["M9", 195.4, 100.0], ["M9", 200.8, 100.0], ["M9", 206.2, 100.0], ["M9", 1.0, 150.0], ["M9", 6.4, 150.0], ["M9", 44.2, 150.0], ["M9", 49.6, 150.0], ["M9", 55.0, 150.0], ["M9", 92.8, 150.0], ["M9", 98.2, 150.0], ["M9", 103.6, 150.0], ["M9", 146.8, 150.0], ["M9", 152.2, 150.0], ["M9", 157.6, 150.0], ["M9", 195.4, 150.0], ["M9", 200.8, 150.0], ["M9", 206.2, 150.0]]

@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
+        # A macro behind its own clock gate keeps its pin: the gate sits beside it and joins the
+        # register tree as a leaf.
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 2} continue
         lappend macro_clocks [list $iterm [$net getName]]
         $iterm disconnect
     }

@@ -2,6 +2,7 @@
 module cell_state (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            occ_valid,
   output logic            occ_ready,
   input  logic [1:0]      occ_carrier,
@@ -157,6 +158,7 @@ module cell_state (
     assign ram_read[c] = (issue_scan || issue_snapshot) && (read_carrier == 2'(c));
 
     ram_cell_state u_ram (
+      .test_mode(test_mode),
       .wclk(clk),
       .wen_in(ram_write[c]),
       .waddr_in(write_address),

@@ -149,6 +149,7 @@ module drsd (
   history_writer u_history_writer (
     .clk(clk),
     .core_rst_n(core_rst_n),
+    .test_mode(test_mode),
     .rx0_valid(rx0_valid),
     .rx0_data(rx0_data),
     .rx1_valid(rx1_valid),
@@ -298,6 +299,7 @@ module drsd (
   cell_state u_cell_state (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .occ_valid(occ_valid),
     .occ_ready(occ_ready),
     .occ_carrier(occ_carrier),

@@ -4,6 +4,7 @@ module history_writer
 (
   input  logic                clk,
   input  logic                core_rst_n,
+  input  logic                test_mode,
   input  logic                rx0_valid,
   input  logic [63:0]         rx0_data,
   input  logic                rx1_valid,
@@ -111,6 +112,7 @@ module history_writer
 
     ram_history u_bank (
       .clk(clk),
+      .test_mode(test_mode),
       .chip_enable(chip_enable),
       .write_enable(write_go[b]),
       .address(address),

@@ -1,6 +1,7 @@
 // History memory bank: one 256 x 64 single-port macro.
 module ram_history (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        chip_enable,
   input  logic        write_enable,
   input  logic [7:0]  address,
@@ -8,8 +9,19 @@ module ram_history (
   output logic [63:0] read_data
 );
 
-  fakeram_256x64 u_macro (
+  logic bank_clk;
+
+  // The macro draws its clock energy on every edge, so it is clocked only in cycles that
+  // access it.
+  clock_gate u_clock_gate (
     .clk(clk),
+    .enable(chip_enable),
+    .test_mode(test_mode),
+    .gated_clk(bank_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk(bank_clk),
     .ce_in(chip_enable),
     .we_in(write_enable),
     .addr_in(address),

@@ -8,7 +8,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan eqcheck bench ci
+.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan eqcheck bench ci scan-checks
 
 all: gds
 
@@ -28,8 +28,8 @@ floorplan: synth
 
 # PLACEMENT
 place: floorplan
-	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl \
-	    --outputs $(BUILD)/place/placed.def $(BUILD)/place/placed.v --log $(BUILD)/place/log.txt \
+	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
+	    --outputs $(BUILD)/place/placed.def $(BUILD)/place/placed.v $(BUILD)/place/scan_chains.txt --log $(BUILD)/place/log.txt \
 	    -- $(LAYOUT) flow/place.tcl
 
 # CLOCK TREE AND TIMING REPAIR
@@ -65,6 +65,8 @@ signoff:
 	$(SIGNOFF) run signoff/drsd.toml --out build/flow/signoff || status=1; \
 	python3 scripts/check_floorplan.py --def build/flow/final/drsd.def --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
 	$(MAKE) BUILD=build/flow clock-report || status=1; \
+	$(MAKE) BUILD=build/flow scan-flush SCAN_NETLIST=build/flow/final/drsd.v || status=1; \
+	$(MAKE) BUILD=build/flow four-state || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
@@ -89,8 +91,14 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
 
 bench:
-	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k bench place eqcheck early check-floorplan
+	$(MAKE) -k -j 2 bench scan-checks
+
+scan-checks:
+	$(MAKE) -k place eqcheck early check-floorplan scan-flush scan-flush-broken four-state four-state-broken
+
+# Kept last, so that the scan targets don't become the default goal.
+include flow/scan.mk

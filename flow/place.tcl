@@ -54,6 +54,11 @@ check_power_grid -net VSS -floorplanning
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6 -random_seed 1
+
+# SCAN CHAINS
+# Chains are stitched by location once the first placement gives the flip-flops their places.
+source flow/scan_stitch.tcl
+
 estimate_parasitics -placement
 puts "place: global placement"
 report_worst_slack -max -digits 1

@@ -76,12 +76,6 @@ modes = ["func"]
 reason = "each reset enters its own domain through a two-stage synchronizer (reset_sync) for assertion and release"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, so the ports drive the internal resets directly while scan shifts"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.u_config_crossing.cfg_req", "u_apb_regs.u_config_crossing.cfg_ack", "u_apb_regs.u_status_crossing.status_req", "u_apb_regs.u_status_crossing.status_ack"]
 reason = "request and acknowledge toggles of the configuration and status transfers, each through sync_bit"
@@ -90,6 +84,17 @@ reason = "request and acknowledge toggles of the configuration and status transf
 scheme = "qualified"
 from = ["u_apb_regs.u_config_crossing.cfg_bus_*", "u_apb_regs.u_status_crossing.status_bus_*"]
 reason = "held buses, loaded only while no transfer is in flight and captured when the synchronized toggle differs from the acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register is wider than 24 bits, so the top byte of a write is never stored"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
 
 # SCAN
 [[inserted]]

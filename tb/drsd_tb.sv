@@ -909,6 +909,10 @@ module drsd_tb;
       skipped = counts_end.skip - counts_start.skip;
       if (!skips_allowed && skipped != 0)
         fail($sformatf("%s: SKIP_COUNT rose by %0d, the case leaves the array enough time", label, skipped));
+      // A candidate that confirms nothing leaves no report, so a late drop must be seen in the counter.
+      if (!skips_allowed && counts_end.job_late != counts_start.job_late)
+        fail($sformatf("%s: JOB_LATE rose by %0d, the case leaves the verifier enough time", label,
+                       16'(counts_end.job_late - counts_start.job_late)));
 
       // Candidates found do not depend on the verifier, so accepted and dropped ones add up to the model's count.
       if (have_expected_total && 16'(accepted + refused) != expected_counts[2][15:0])

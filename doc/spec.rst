@@ -433,8 +433,8 @@ bench cases use two sets, which we recommend as starting points:
      - 48
      - 140
 
-The overload case lowers thr_pss to 16 and sets thr_sss to 54 on purpose, to raise more candidates than the
-verifier can serve.
+The overload case lowers thr_pss to 16 and thr_sss to 32 on purpose, to raise more candidates than the verifier
+can serve.
 
 Verifier cycle budget
 ~~~~~~~~~~~~~~~~~~~~~
@@ -548,6 +548,13 @@ Memories
 The macros total 12,533 um2. None is reset. Our simulation models return the old word on the read port in a write
 cycle and hold their output while `ce_in` is low.
 
+Each history bank and each port of a register file has a clock gate of its own, enabled by the bank's chip enable
+or the port's enable, so a macro is clocked only in the cycles that access it. The macros' Liberty charges
+clock-pin energy on every edge, accessed or not. Without the gates the sign-off power report of the first full
+flow gave 3.1 mW per history bank and 6.1 mW per register file from that energy alone, and that current caused
+most of the static IR drop. The DFT macro runs on the verifier's gated clock. In `test_mode` every one of these
+gates is on.
+
 Clocks, crossings and resets
 ----------------------------
 
@@ -638,13 +645,40 @@ There are two modes: `func`, and `shift` (scan shift at 100 MHz on both clocks, 
 synchronizers. The flow's own constraints leave the gate enables free in shift, so that the flow times and
 repairs hold behind the gates. Sign-off holds them by case analysis.
 
-The RTL has the scan ports and ties `scan_out` to 0. The flow swaps in scan flip-flops and stitches the chains
-by location after a first global placement:
+The RTL has the scan ports and ties `scan_out` to 0. After the floorplan the flow swaps every flip-flop for the
+scan flip-flop of the same drive (SDFH), and after the first global placement it stitches the chains by location.
+The chains as built:
 
-- 16 chains, whose lengths lie within 10% of each other
-- a chain holds flip-flops of one clock, unless a lockup latch separates the clocks
-- no chain ends on a synchronizer's first stage, so no port is driven by a flip-flop that may be metastable in
-  functional mode
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - As built
+   * - Chains
+     - 16, chain i from `scan_in[i]` to `scan_out[i]`, each output behind a buffer of its own
+   * - Flip-flops
+     - 13,912, that is 869 or 870 per chain (the rule is lengths within 10% of each other)
+   * - Order
+     - serpentine through bands 4.32 um high, the pclk flip-flops inserted as one run where they add the least
+       wire
+   * - Clocks
+     - one clock per segment, with a lockup latch (DLLx1, clocked by the launching flip-flop's clock) at each of
+       the two places where the chain passes between clk and pclk
+   * - Synchronizers
+     - each first stage is followed directly by its own second stage, so no chain ends on a first stage and no
+       port is driven by a flip-flop that may be metastable in functional mode
+   * - Polarity
+     - SDFH has only an inverted output, so every flip-flop of a chain inverts the shifted bit
+   * - `scan_en`, `test_mode`
+     - buffered by the flow's design repair
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2144ef6, the commit that gives each SRAM its own clock gate. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and its commit names that reason. The
+outline and the pin places are fixed with the freeze (section Outline) and stay for the final drop.
 
 Physical plan
 -------------
@@ -652,58 +686,135 @@ Physical plan
 Outline
 ~~~~~~~
 
-The outline is a rectangle of about 1.5:1 (width to height). The final drop's standard-cell area is to be 48% of
-the core area less the macros and the keep-out, which puts the base near 44%. The first estimate:
+The core fills the die, 240.192 x 159.84 um (38,392 um2). It is sized so that the final drop's standard cells fill
+48% of the core less the macros and the keep-out, at a width-to-height ratio of 1.5:1. The area starts from the
+placed three-lane base, with 10% added for clock tree, hold buffers and repair up to routing and 8% for the final
+drop:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Final drop cells, 8,300 um2 at 48%
-     - 17,292
+   * - Placed standard cells of the base (64,274 cells)
+     - 10,074
+   * - Routed base estimate, placed x 1.10
+     - 11,081
+   * - Final drop, routed base x 1.08
+     - 11,968
+   * - Free core at 48%
+     - 24,934
    * - Macros (16 x 702.2, 361.2, 4 x 234.1)
      - 12,533
    * - Keep-out
      - 900
    * - Core
-     - 30,725, about 215 x 143 um
+     - 38,367
+   * - Outline at 1.5:1 on the row and site grid
+     - 240.192 x 159.84 = 38,392
 
-None of scan, clock tree, hold buffers on the 1,825 SRAM inputs or repair exists at the first synthesis. The
-outline is therefore fixed at RTL freeze from the routed base's cell area plus 8%, and stays for the final drop.
-The first synthesis at three lanes already gives 8,520 um2 of standard cells for the base (21,053 um2 with the
-macros), above the 8,300 um2 assumed here for the final drop, so the outline will be larger than this estimate.
+The height is a multiple of 2.16 um and the width of 0.432 um, where rows, sites and the M4 and M5 pin tracks line
+up. The routed base of the first full flow measured 10,559 um2, 42.3% of the free core, so the final drop lands
+near 45.7% by the same 8%. The plan's first outline of about 215 x 143 um was sized for 8,300 um2 of final-drop
+cells and proved too small, because the base alone placed 10,722 um2 in it at four lanes. The runs are recorded
+in *R02: first placement on the first outline* and *R04: derived outline and the first flow to GDS*.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-- Eight history macros along the south edge and eight along the north edge, flush with the core edge. Their
-  pins are on one 42 um side (M4). Each row is four face-to-face pairs (MY then R0), so that the pin sides of a
-  pair share a channel, and the pairs abut back to back. Each channel is at least 8 um wide and holds its pair's
-  write registers, first read-select stage and SRAM hold buffers. Soft blockages at the channel mouths keep other
-  logic out. A row is 8 x 16.72 + 4 x 8 = 166 um and ends about 170 um from the west edge.
-- The band between the rows (about 59 um high) runs west to east in data-flow order: carrier input registers and
+- Eight history macros stand along the south edge (carriers 0 and 1) and eight along the north edge (carriers 2
+  and 3), flush with the core edge, west to east in bank order. Their pins are on one 42 um side (M4). Each row is
+  four face-to-face pairs (MY then R0) at a pitch of 42.5 um, so that the pin sides of a pair share a channel of
+  9.06 um, and the pairs abut back to back. A row ends 170 um from the west edge.
+- Each channel holds its pair's write registers, first read-select stage and SRAM hold buffers. Soft blockages
+  3 um deep at the channel mouths keep other logic out.
+- The band between the rows (75.84 um high) runs west to east in data-flow order: carrier input registers and
   history writer, last read-select stage and sample bus register, delay line and lanes, peak picker, verifier and
   cell state, report FIFO.
-- The DFT macro and the four cell-state macros form a cluster of face-to-face pairs at the east end of the band,
-  south of the keep-out, with the verifier and cell-state logic around them. The register file and report port
-  sit at the east edge below the keep-out.
+- The four register files stand in two columns flush with the south and east edges, the west column MY and the
+  east column R0, so that every pin edge faces one 9 um channel. The DFT macro tops the west column and faces the
+  same channel. The verifier and cell-state logic lie around this cluster.
 - The keep-out is the 30 x 30 um square at the north-east corner, for the chip's process and temperature
-  monitor. It holds no cell, wire or via on any layer.
+  monitor. It holds no cell, wire or via on any layer (a placement blockage and obstructions on M1 to M9).
 
-Pins, layers and power
-~~~~~~~~~~~~~~~~~~~~~~
+Pins
+~~~~
 
-- West edge: carrier ports in carrier order from south to north, each carrier's group contiguous, `rx_time` in
-  the middle, `clk` and `rst_n` in the middle.
-- East edge below the keep-out: result port, APB and `irq`.
-- South edge: test pins.
+- West edge (M4), between the history rows: carrier ports in carrier order from south to north, each carrier's
+  group contiguous, with `rx_time`, `clk` and `rst_n` in the middle.
+- East edge (M4), between the cluster and the keep-out: result port, APB, `pclk`, `presetn` and `irq`.
+- South edge (M5), between the south history row and the DFT macro: `scan_en`, `test_mode`, `scan_in` and
+  `scan_out`.
+- Every port that switches has a buffer of its own beside its pin, so that the chip sees one known cell at each
+  pin whatever repair does behind it.
 - The pin order is designed once for both revisions and is written to the outline and pin DEF at base sign-off.
-- Signals and clocks use M1 to M7. Power is a mesh on M8 and M9, joined by via stacks to the M1 and M2 rails and
-  to the macros' M4 pins. There are no supply straps on M3 to M7. The block's supply pins are its M9 straps.
-- Static IR drop stays within 3% of each rail at SS (0.63 V, 100 C), with 0.4 mW per history macro and 2 mW per
-  other macro.
-- Flip-flops and the clock tree are LVT. SLVT is used on at most 28% of cells.
+
+Power grid
+~~~~~~~~~~
+
+The block's supply pins (VDD, VSS) are its M9 straps. There are no supply straps on M3 to M7.
+
+- M1 and M2 followpin rails under the rows.
+- M9 straps 1.2 um wide at a pitch of 5.4 um over the whole block, so that both nets cross every macro.
+- Single-column via stacks from the rails to M9, each taking a track or two of M3 to M7.
+- M8 straps 0.4 um wide, each centred on a rail of its own net, every eighth row for each net over the rows and
+  on the rails beside the supply pins over the register files. They are drawn by script after the grid
+  generator, because the generator's own M8 straps block the stacks of the other net's rails.
+- M8 straps and via stacks join the macros' M4 supply pins to the M9 straps.
+
+The kit gives M8 and M9 no resistance, so the flow sets the extraction rules' values for them. The static IR
+check feeds each rail from bumps on the chip's 50 um grid, VSS offset by half a pitch, each bump feeding the
+straps of its net under its 16 um pad. Static IR drop is to stay within 3% of each rail at SS (0.63 V, 100 C),
+with 0.4 mW per history macro and 2 mW per other macro on top of the macros' Liberty. The grid at the macro pins
+is not final (section Verification status).
+
+Clock tree
+~~~~~~~~~~
+
+- The tree uses LVT buffers only (BUFx4, BUFx6f, BUFx8 and BUFx12 at the root), with a skew bound of 25 ps.
+  It is estimated with M5's wire values, since it is routed on M4 to M7 and the kit's average clock wire is
+  two and a half times more resistive.
+- Each history bank and register-file port sits behind its own clock gate, which joins the register tree as a
+  leaf. The DFT macro, on the verifier's gated clock, has a buffer of its own beside its pin, fed in parallel
+  with the nearest leaf buffer, so that it is clocked with that leaf's flip-flops and its pin stays off their
+  net.
+- Six buffers at the `pclk` root bring the APB tree's mean insertion delay up to the core tree's. In shift mode
+  both clocks run at 10 ns and the crossings between them are timed as one domain with hold.
+- Nets between tree cells get double spacing. The width stays single, because the kit allows no double width on
+  M4 to M7.
+- The constraints are read again once the tree stands, because the port budgets count from the registers' mean
+  clock arrival. Setup is then repaired at SS and hold at FF with a 15 ps margin, using the kit's delay cells
+  (HB) for hold only.
+
+At sign-off of the first full flow, before the SRAM clock gates, the clock skew was 15 ps and the clock slew
+23.6 ps at TT (limit 60 ps). The mean arrival at SS was 250.5 ps for `clk` and 258.4 ps for `pclk`, and every
+port register of `clk` lay within 5.1 ps of its mean.
+
+Routing
+~~~~~~~
+
+- Signals use M2 to M7 (M1 only inside cells) and clocks M4 to M7. The global router holds back a fifth of each
+  layer's tracks for pin and via access, and a tenth on M6, the one layer that crosses the macros east to west
+  between their supply stacks.
+- Timing is repaired on the global routes, setup at SS and hold at FF, with slew repair after hold repair.
+- Only plain fillers go in after routing, because decap cells placed then can break spacing to the wires.
+- The GDS merges the routed layout with the kit's cell layouts. The three SRAM types have no layout in the kit
+  and stay empty cells.
+
+The first full flow had no global-route overflow and no router violation.
+
+Hand-off
+~~~~~~~~
+
+`make handoff` writes the abstract (LEF), a Liberty view for each of the slow and fast corners, the routed
+netlist, the SPEF, the SDC and the GDS. Each Liberty view is written in a session of its own corner, from
+constraints without `set_driving_cell`, so that the chip's own drivers don't count twice. The list is in *drsd
+integration notes*, section Hand-off views.
+
+Cells
+~~~~~
+
+Flip-flops and the clock tree are LVT. SLVT is used on at most 28% of cells.
 
 Timing budget
 -------------
@@ -736,6 +847,11 @@ first to a flip-flop. After its 450 ps budget it has about 380 ps for its input 
 (the 65 output flip-flops and the FIFO read), which is why those flip-flops sit at the east pins.
 
 The port budgets are given in *drsd integration notes*, section Port timing.
+
+At sign-off of the first full flow every path met timing at SS, TT and FF in both modes. The worst setup slack
+was +24.6 ps at SS (a correlator lane), the SRAM read path and the running-maximum loop among the paths that met,
+and the worst hold slack was +2.3 ps (shift mode, FF). Slacks of paths through the SRAMs rest on the typical-only
+models and are estimates.
 
 Final drop
 ----------
@@ -780,12 +896,16 @@ the simulator, and each run is chosen by `+test=NAME`:
      - two three-sector sites on all four carriers, the second 420 samples later, at line rate, all 24
        confirmed, with symbol-7 jobs waiting while others are served. Cells closer than about 412 samples
        overlap each other's PSS, SSS and CRS symbols in the stimulus, so the case keeps the sites further
-       apart. Co-timed cells on one carrier get orthogonal antenna gain vectors.
+       apart. Co-timed cells on one carrier get orthogonal antenna gain vectors. The review's geometry, with
+       the second site 150 samples after the first, is planned for this case.
    * - overload
      - more candidates than the verifier can serve at a compressed spacing: JOB_LATE > 0 and CAND_DROP > 0,
        reports checked as a subset
    * - samepss
-     - two cells with the same N_ID_2, 4 samples apart (both reported) and 40 samples apart (as the model says)
+     - two cells with the same N_ID_2, 4 samples apart (both reported) and 40 samples apart (as the model says).
+       The run also drives the slots case, in which two cells with the same N_ID_2, 8 samples apart, take entry
+       2 of their candidate group, and the SSS job of a flushed cell that keeps no hypothesis runs between the
+       pair's SSS and CRS7 jobs. The case rests on its fixed noise and gain seeds.
    * - celltable
      - more than 32 cells on one carrier over several windows: jitter matching, replacement of the entry unseen
        longest, no thrashing
@@ -810,6 +930,8 @@ the simulator, and each run is chosen by `+test=NAME`:
 
 All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
 the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.
+After each case it reads the final cell table over APB and compares it with the model's, and it checks the
+candidate totals (accepted plus dropped) wherever the model gives them.
 
 Sign-off is the installed `signoff` command with signoff/drsd.toml, in modes func and shift, against the limits
 in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not measure:
@@ -820,5 +942,100 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 - pin identity between the two revisions (name, layer and position)
 - a scan shift simulation through every chain
 - a short four-state simulation in which no control output is unknown after reset
+
+Verification status
+-------------------
+
+All figures are taken at LANES = 3. The bench runs are on the frozen RTL. The coverage and mutant figures were
+taken on the RTL before the SRAM clock gates (commit 2144ef6) and have not been taken again since.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Bench
+     - all twelve runs pass, about 23 to 30 s in all. The workload run measured 25.46 correlations per
+       microsecond against the 23.04 needed.
+   * - Line coverage
+     - 99.6% (2,525 of 2,535 lines)
+   * - Branch coverage
+     - 98.8% (1,370 of 1,386 branches)
+   * - Mutants, all modules
+     - 26 of 30 caught (85% required), 2 more proved equivalent
+   * - Mutants, control logic
+     - 18 of 20 caught (70% required)
+   * - Scan flush
+     - passes. Each chain of the placed netlist shifts 0011 and a walking one in a four-state gate simulation,
+       and `scan_out` is checked. It fails when a link skips a flip-flop.
+   * - Four-state reset run
+     - passes. The RTL starts from x, both resets are applied at their minimum lengths, and no control output is
+       x after reset. It fails when the report FIFO's fill count loses its reset.
+
+The four survivors among all modules cannot be seen at the ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Why the ports can't see it
+   * - 6
+     - the CRS detector updates `pass_first` one step early
+     - its inputs are already final at that step
+   * - 12
+     - one bit of the reset value of `ws_time`
+     - the register is written at every window start before it is used
+   * - 22
+     - a clock gate's test pin stuck at 1
+     - the gate only stays open longer, which costs power alone
+   * - 28
+     - one bit of the SSS write-count compare stuck at 0
+     - that bit is constant at the compare
+
+The two survivors in control logic (97, the correlator's gate enable stuck at 1, and 106, one bit of the
+candidate position's write select stuck at 1) have not been judged yet.
+
+The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
+Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline
+and the first flow to GDS*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - Setup, hold
+     - pass, worst setup +24.6 ps (SS), worst hold +2.3 ps (shift mode, FF)
+   * - Clocks, electrical
+     - pass, clock slew 23.6 ps at TT
+   * - SDC, constrained, exceptions, corners, parasitics
+     - pass
+   * - Power
+     - 109.2 mW on the workload run at SS
+   * - Routing, LVS
+     - pass, no router violation, no open or short
+   * - DRC
+     - pass. The deck ran on 80 of the die's 400 windows, and its markers lie only in rules that stock blocks
+       break too.
+   * - Gate simulation, equivalence, size
+     - pass. All twelve runs pass on the synthesized and the final netlist, and the final netlist is proved
+       equal to the synthesized one. Against the RTL its outputs, clocks, resets, macro inputs and 13,143 of
+       13,913 register next states are proved, and 64 random runs of 20,000 cycles show no difference.
+   * - Static IR drop
+     - open, 16.2% on VDD and 15.7% on VSS against 3%, at the history banks
+   * - Structure
+     - open, the scan ports were constant or unread before stitching. `apb_pwdata[31:24]` are unread, since no
+       register uses them.
+   * - Crossings
+     - open on one entry. The entry for `presetn` in shift mode finds no crossing that the reset entry has not
+       already taken. The configuration crossings and the reset synchronizers pass.
+   * - Record
+     - open, since it is written only once a whole run passes
+
+The SRAM clock gates went in to lower the IR drop, and the IR check has not been run on them yet.
 
 Flat timing across a hierarchy is not needed while the block is flat.

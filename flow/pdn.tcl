@@ -45,7 +45,7 @@ pdngen -failed_via_report $build/floorplan/failed_vias.txt
 # its net at the via stacks of the rail beneath it.
 # The register files draw most current of all macros from the fewest M9 straps, and the east
 # column sits clear of the straps that the bumps feed. Straps of the same kind therefore run
-# over the register files too, from 9.5 um west of the west column, across the M9 straps
+# over the register files too, from 20.5 um west of the west column, across the M9 straps
 # that the bumps there feed, to the east edge, and the straps over the rows keep clear of
 # that area.
 # Every strap is cut 0.045 um clear of each M8 shape of the other net, and a piece that
@@ -77,7 +77,7 @@ foreach net_name {VDD VSS} {
 }
 set strap_offsets {VSS 1.0 VDD 3.7}
 
-proc lay_strap {net_name y width x1 x2} {
+proc lay_strap {net_name y width x1 x2 {anchored 1}} {
     global shapes strap_clearance strap_layer block strap_offsets dbu
     set other [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]
     set low [to_dbu [expr {$y - $width / 2 - $strap_clearance}]]
@@ -133,7 +133,7 @@ proc lay_strap {net_name y width x1 x2} {
             }
             if {$landed} { lappend joins $center }
         }
-        if {![llength $joins]} continue
+        if {$anchored && ![llength $joins]} continue
         odb::dbSBox_create $swire $strap_layer $px1 $strap_low $px2 $strap_high STRIPE
         # A stack pad of its own net that the strap's edge cuts, or that lies just beyond
         # it, is joined to the strap by a tab at least 0.04 um high, the M8 minimum step.
@@ -162,8 +162,56 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     lappend blocked [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
 }
-set cluster_west [expr {$west_column_end - $file_width - 9.5}]
+set cluster_west [expr {$west_column_end - $file_width - 20.5}]
 lappend blocked [list $cluster_west 0.0 $core_x2 $cluster_top]
+
+# BRIDGES ALONG THE HISTORY ROWS
+# pdngen keeps each history macro's M8 straps over the macro, so a bank with no bump of a
+# net above it was fed only through the M9 straps from the rows beyond it. Every strap is
+# therefore carried across the channels and the gaps between abutting banks, and east of
+# the last bank across the bumps there, on a strap 0.4 um wide that is centred on a rail
+# of its own net. It overlaps the banks' straps by only 0.3 um, since a run of 1.8 um beside
+# a wide strap of the other net needs 0.5 um of M8 spacing. Its width is trimmed where an
+# edge would leave a step of less than 0.04 um against the wider strap (M8 MINSTEP).
+set history_end [expr {$history_row_end + 13.5}]
+set joint 0.3
+set bridges 0
+foreach net_name {VDD VSS} {
+    set lines {}
+    foreach box [dict get $shapes $net_name] {
+        lassign $box bx1 by1 bx2 by2 is_via
+        if {$is_via || $by2 - $by1 != [to_dbu 0.6]} continue
+        dict lappend lines [expr {($by1 + $by2) / 2}] [list $bx1 $bx2]
+    }
+    set parity [expr {$net_name eq "VDD" ? 0.27 : 0.0}]
+    dict for {center pieces} $lines {
+        set c [expr {$center / double($dbu)}]
+        set rail [expr {0.54 * round(($c - $parity) / 0.54) + $parity}]
+        set half 0.0
+        foreach candidate {0.2 0.18 0.16 0.14 0.12} {
+            set top [expr {abs($rail + $candidate - $c - 0.3)}]
+            set bottom [expr {abs($rail - $candidate - $c + 0.3)}]
+            if {($top < 0.001 || $top >= 0.04) && ($bottom < 0.001 || $bottom >= 0.04) && $rail + $candidate - $c + 0.3 >= 0.1 && $c + 0.3 - $rail + $candidate >= 0.1} {
+                set half $candidate
+                break
+            }
+        }
+        if {$half == 0.0} continue
+        set pieces [lsort -integer -index 0 $pieces]
+        set spans {}
+        for {set i 1} {$i < [llength $pieces]} {incr i} {
+            set west_end [lindex $pieces [expr {$i - 1}] 1]
+            set east_start [lindex $pieces $i 0]
+            if {$east_start > $west_end} { lappend spans [list [expr {$west_end / double($dbu) - $joint}] [expr {$east_start / double($dbu) + $joint}]] }
+        }
+        set last_end [expr {[lindex $pieces end 1] / double($dbu)}]
+        if {$last_end < $history_end} { lappend spans [list [expr {$last_end - $joint}] $history_end] }
+        foreach span $spans {
+            incr bridges [lay_strap $net_name $rail [expr {2 * $half}] {*}$span 0]
+        }
+    }
+}
+
 set row_straps 0
 for {set row 1} {$row * 0.27 < $core_y2 - 0.27} {incr row} {
     switch [expr {$row % 8}] {
@@ -210,4 +258,93 @@ foreach line [lsort -real -index 0 -unique $lines] {
     incr cluster_straps [lay_strap $net_name $y 0.4 $cluster_west $core_x2]
     set previous $y
 }
-puts "pdn: $row_straps M8 straps over the rows, $cluster_straps over the cluster"
+
+# STACKS ALONG THE MACRO PINS
+# pdngen joins each macro supply pin with one single-cut stack a strap, about 40 ohm from
+# M4 to M8, which alone left 12 mV under a history bank. Copies of each stack up to M8 are
+# added along the pin, 1.92 um apart over the history banks and 0.96 um over the other
+# macros, wherever an M8 strap of the pin's net lies above and no shape of the other net
+# is near. The steps keep every copy on the M5 and M7 tracks.
+set stack_copies 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_masters} continue
+    set step [expr {$master eq "fakeram_256x64" ? 1.92 : 0.96}]
+    set box [$inst getBBox]
+    set mx1 [expr {[$box xMin] + [to_dbu 0.3]}]
+    set mx2 [expr {[$box xMax] - [to_dbu 0.3]}]
+    set parts {}
+    set straps {}
+    set bases {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox xMax] < [$box xMin] || [$sbox xMin] > [$box xMax] || [$sbox yMax] < [$box yMin] || [$sbox yMin] > [$box yMax]} continue
+                set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+                set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+                if {[$sbox isVia]} {
+                    set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                    set bottom [[$via getBottomLayer] getName]
+                    if {$bottom eq "M4"} { lappend bases [list $net_name $swire $x $y] }
+                    if {$bottom in {M4 M5 M6 M7}} { lappend parts [list $net_name via $via $x $y [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] }
+                } else {
+                    set layer [$sbox getTechLayer]
+                    if {[$layer getName] ni {M5 M6 M7 M8}} continue
+                    if {[$layer getName] eq "M8" && [$sbox getWireShapeType] ne "DRCFILL"} {
+                        lappend straps [list $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                        continue
+                    }
+                    lappend parts [list $net_name wire $layer $x $y [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                }
+            }
+        }
+    }
+    set taken {}
+    foreach base $bases { lappend taken [list [lindex $base 2] [lindex $base 3]] }
+    foreach base $bases {
+        lassign $base net_name swire bx by
+        set stack {}
+        foreach part $parts {
+            lassign $part part_net kind object x y
+            if {$part_net eq $net_name && abs($x - $bx) <= 60 && abs($y - $by) <= 60} { lappend stack $part }
+        }
+        for {set k -8} {$k <= 8} {incr k} {
+            if {$k == 0} continue
+            set dx [to_dbu [expr {$k * $step}]]
+            set x [expr {$bx + $dx}]
+            if {$x < $mx1 || $x > $mx2} continue
+            set clear 1
+            foreach spot $taken {
+                if {abs([lindex $spot 0] - $x) < [to_dbu 0.5] && abs([lindex $spot 1] - $by) < [to_dbu 0.3]} { set clear 0; break }
+            }
+            if {!$clear} continue
+            set landed 0
+            foreach strap $straps {
+                lassign $strap strap_net sx1 sy1 sx2 sy2
+                if {$sx1 <= $x - 100 && $x + 100 <= $sx2 && $sy1 <= $by - 20 && $by + 20 <= $sy2} {
+                    if {$strap_net eq $net_name} { set landed 1 } else { set clear 0 }
+                } elseif {$strap_net ne $net_name && $sx1 < $x + 200 && $x - 200 < $sx2 && $sy1 < $by + 200 && $by - 200 < $sy2} {
+                    set clear 0
+                }
+            }
+            if {!$landed || !$clear} continue
+            foreach part $parts {
+                lassign $part part_net kind object px py
+                if {$part_net ne $net_name && abs($px - $x) < 250 && abs($py - $by) < 250} { set clear 0; break }
+            }
+            if {!$clear} continue
+            foreach part $stack {
+                lassign $part part_net kind object px py x1 y1 x2 y2
+                if {$kind eq "via"} {
+                    odb::dbSBox_create $swire $object [expr {$px + $dx}] $py STRIPE
+                } else {
+                    odb::dbSBox_create $swire $object [expr {$x1 + $dx}] $y1 [expr {$x2 + $dx}] $y2 DRCFILL
+                }
+            }
+            lappend taken [list $x $by]
+            incr stack_copies
+        }
+    }
+}
+
+puts "pdn: $row_straps M8 straps over the rows, $bridges bridges along the history rows, $cluster_straps over the cluster, $stack_copies added pin stacks"

@@ -55,6 +55,7 @@ module cell_state (
   logic        scan_issued_all;
   logic        issue_scan;
   logic        issue_snapshot;
+  logic [3:0]  snapshot_timer;
   logic [1:0]  read_carrier;
 
   logic        a_scan;
@@ -139,7 +140,16 @@ module cell_state (
   end
 
   // READ PORT
-  // The table word of CELL_SELECT is read in every idle cycle, and writes happen only outside idle.
+  // The table word of CELL_SELECT is read in one idle cycle of every sixteen, and writes happen only
+  // outside idle. Reading in every idle cycle kept the read clock of the macro running and drew most
+  // of its power.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      snapshot_timer <= 4'd0;
+    else
+      snapshot_timer <= snapshot_timer + 4'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       scan_issued_all <= 1'b0;
@@ -150,7 +160,7 @@ module cell_state (
   end
 
   assign issue_scan = (state == SCAN) && !scan_issued_all;
-  assign issue_snapshot = (state == IDLE);
+  assign issue_snapshot = (state == IDLE) && (snapshot_timer == 4'd0);
   assign read_carrier = issue_scan ? work_carrier : cell_select[7:6];
   assign read_address = issue_scan ? {1'b0, issue_index} : cell_select[5:0];
 

@@ -56,9 +56,13 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
+# The SDC times scan_in and scan_out in func mode at a quarter of the core period, so that the
+# chain ends stay registered next to their pins; the limits give them no functional budget.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
+input_ns = [0.0, 0.226]
+output_ns = [0.0, 0.226]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 

@@ -8,7 +8,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan eqcheck bench ci scan-checks
+.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken eqcheck bench ci scan-checks
 
 all: gds
 
@@ -90,6 +90,13 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
 
+# The rules must fail on a placement whose cells are all SLVT.
+check-floorplan-broken: place
+	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/all_slvt.log 2>&1; then echo "check-floorplan-broken: an all-SLVT placement passed"; exit 1; fi
+	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
+
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
@@ -98,7 +105,7 @@ ci:
 	$(MAKE) -k -j 2 bench scan-checks
 
 scan-checks:
-	$(MAKE) -k place eqcheck early check-floorplan scan-flush scan-flush-broken four-state four-state-broken
+	$(MAKE) -k place eqcheck early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken
 
 # Kept last, so that the scan targets don't become the default goal.
 include flow/scan.mk

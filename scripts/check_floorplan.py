@@ -19,6 +19,7 @@ CHANNEL_MIN = 8.0                  # shared pin channel of a face-to-face pair, 
 SIGNAL_TOP_LAYER = 7               # signals and clocks on M1 to M7
 SUPPLY_STRAP_LAYERS = {"M1", "M2", "M8", "M9"}
 CHAINS = 16
+SLVT_SHARE_LIMIT = 28.0            # percent of standard cells
 CHAIN_SPREAD = 0.10                # chain lengths within 10% of each other
 MACROS = {"fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"}
 FLIPPED = {"FN": "MY", "N": "R0", "FS": "MX", "S": "R180"}
@@ -179,6 +180,15 @@ def check_utilization(design, sizes, report):
     report.rule("utilization", utilization <= CORE_UTILIZATION_LIMIT,
                 f"{utilization:.1f}% = standard cells {cell_area:.0f} um2 / (core {core:.0f} - macros {macro_area:.0f}"
                 f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, limit {CORE_UTILIZATION_LIMIT}%")
+
+
+def check_slvt(design, report):
+    cells = [c["master"] for c in design["components"].values()
+             if c["master"] not in MACROS and not re.match(r"(TAPCELL|FILLER|DECAP)", c["master"])]
+    slvt = sum(1 for master in cells if master.endswith("_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    report.rule("slvt_share", bool(cells) and share <= SLVT_SHARE_LIMIT,
+                f"{share:.1f}% = {slvt} SLVT of {len(cells)} standard cells, limit {SLVT_SHARE_LIMIT}%")
 
 
 def check_keepout(design, sizes, report):
@@ -415,22 +425,50 @@ def check_scan(design, pins_of, report):
             net = net_of.get((driver[0], upstream))
         return None
 
+    # Scan inputs that a net reaches through buffers, inverters, delay cells and lockup latches.
+    def next_scan_inputs(net):
+        found = []
+        latched = False
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in loads_of.get(current, []):
+                master = components.get(instance, {}).get("master", "")
+                if pin == "SI" and instance in flops:
+                    found.append(instance)
+                elif pin == "A" and re.match(r"(BUF|INV|HB)", master):
+                    frontier.append(net_of.get((instance, "Y")))
+                elif pin == "D" and master.startswith("DLL"):
+                    frontier.append(net_of.get((instance, "Q")))
+                    latched = True
+            frontier = [n for n in frontier if n]
+        return found, latched
+
     chains = []
     for port in sorted((p for p in design["pins"] if p.startswith("scan_in")), key=bus_key):
         length = 0
-        clocks = set()
+        unlatched = False
+        previous_clock = None
         net = next((n for n, d in driver_of.items() if d == ("PIN", port)), None)
         visited = set()
         while net:
-            stage = [load for load in loads_of.get(net, []) if load[1] == "SI" and load[0] in flops and load[0] not in visited]
+            stage, latched = next_scan_inputs(net)
+            stage = [flop for flop in stage if flop not in visited]
             if len(stage) != 1:
                 break
-            flop = stage[0][0]
+            flop = stage[0]
             visited.add(flop)
             length += 1
-            clocks.add(clock_of(flop))
+            clock = clock_of(flop)
+            if previous_clock is not None and clock != previous_clock and not latched:
+                unlatched = True
+            previous_clock = clock
             net = net_of.get((flop, "QN"))
-        chains.append((port, length, clocks))
+        chains.append((port, length, unlatched))
     lengths = [length for _, length, _ in chains]
     problems = []
     if len(chains) != CHAINS:
@@ -441,9 +479,9 @@ def check_scan(design, pins_of, report):
         problems.append(f"lengths {min(lengths)} to {max(lengths)}")
     if sum(lengths) != len(flops):
         problems.append(f"{sum(lengths)} of {len(flops)} flip-flops on chains")
-    mixed = [port for port, _, clocks in chains if len(clocks) > 1]
+    mixed = [port for port, _, unlatched in chains if unlatched]
     if mixed:
-        problems.append("clocks mixed on " + " ".join(mixed))
+        problems.append("clocks change without a lockup latch on " + " ".join(mixed))
     report.rule("chains", not problems, f"{len(chains)} chains, lengths {lengths}" + ("; " + ", ".join(problems) if problems else ""))
 
 
@@ -472,6 +510,7 @@ def main():
 
     report = Report(read_pending(arguments.pending))
     check_utilization(design, sizes, report)
+    check_slvt(design, report)
     check_keepout(design, sizes, report)
     check_pins(design, report)
     check_macros(design, sizes, report)

@@ -89,6 +89,13 @@ scheme = "qualified"
 from = ["u_apb_regs.u_config_crossing.cfg_bus_*", "u_apb_regs.u_status_crossing.status_bus_*"]
 reason = "held buses, loaded only while no transfer is in flight and captured when the synchronized toggle differs from the acknowledge"
 
+[[crossing]]
+scheme = "other"
+from = ["u_apb_regs.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a scan chain that ends on a register-file flip-flop drives its scan_out port, which only the tester reads, in shift mode; in func mode the port carries no data to any receiver"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -145,6 +145,27 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $count buffers at the APB tree's root, core tree [format %.1f [mean_arrival clk]] ps, APB tree [format %.1f [mean_arrival pclk]] ps"
 
+# SYNCHRONIZER INPUTS
+# In shift mode both clocks come from one 10 ns tester clock, so the toggles between the domains
+# are timed for hold with both trees' latencies, which the flow's constraints leave out since they
+# time the crossings as asynchronous. The full sign-off of commit 692c519 missed that hold by
+# 0.9 ps at FF (status_ack into the core's acknowledge synchronizer). A delay cell ahead of each
+# toggle synchronizer's first stage covers the few picoseconds between the trees.
+set synchronizer_inputs [get_pins -quiet {*u_req_sync.sync_first*/D *u_ack_sync.sync_first*/D}]
+puts "cts: [llength $synchronizer_inputs] toggle synchronizer inputs get a delay cell"
+set count 0
+foreach pin $synchronizer_inputs {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    lassign [$inst getLocation] x y
+    incr count
+    insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name synchronizer_delay_$count -net_name synchronizer_delay_$count
+}
+set_dont_touch [get_cells -quiet synchronizer_delay_*]
+detailed_placement
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # The port budgets count from the registers' mean clock arrival, which only exists once
 # the tree stands, so the constraints are read again before repair.

@@ -101,8 +101,9 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
      - serious
      - The power corner is SS in the locked limits.
      - power and IR checks of the full sign-off run
-     - run and open. The IR check runs at SS and fails with 16.2% on VDD and 15.7% on VSS against 3% (run
-       r18). The SRAM clock gates of the frozen RTL have not been through it yet.
+     - run and open. The IR check runs at SS in the whole sign-off run. After the SRAM clock gates and the
+       grid rework VDD passes and VSS reads 3.23% against 3% in the east cluster (run R06); before them 16.2%
+       and 15.7% (run r18).
    * - DR-12
      - Offsets on both sides of the subframe boundary (1918, then 1) failed a plain difference test.
      - minor
@@ -121,7 +122,9 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
      - minor
      - The flow's constraints leave the enables free, sign-off holds them by case analysis.
      - shift-mode hold at FF in the full sign-off run
-     - run in the first full flow, shift-mode hold at FF passes with +2.3 ps worst (run r18)
+     - run and passed. Shift-mode hold at FF missed by 0.9 ps on one toggle synchronizer in the first whole
+       run; with a delay cell ahead of each toggle synchronizer it passes, +7.4 ps at FF and +5.2 ps worst
+       (run R06).
    * - DR-15
      - The SRAM read wire of up to 150 um was not in the stage budget.
      - minor

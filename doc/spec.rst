@@ -1036,6 +1036,11 @@ and the first flow to GDS*:
    * - Record
      - open, since it is written only once a whole run passes
 
-The SRAM clock gates went in to lower the IR drop, and the IR check has not been run on them yet.
+The SRAM clock gates, the snapshot read and the grid rework then lowered the drop (*R05: static IR drop at the
+SRAMs*). The whole sign-off run of the frozen base with stitched chains (*R06: whole sign-off of the frozen
+base*, layout of commit ce913c5) passes 27 checks: setup +45.6 ps (func, SS), hold +5.2 ps (shift, SS) and
++10.1 ps (func, FF), structure, crossings, clocks, electrical, power (40.1 mW), routing, DRC, LVS, gate
+simulation, equivalence, bench, coverage and mutants. Static IR drop on VSS (3.23% against 3%, in the east
+cluster) is the one open item, so the block is not signed off.
 
 Flat timing across a hierarchy is not needed while the block is flat.

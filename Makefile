@@ -8,7 +8,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken eqcheck bench ci scan-checks
+.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -79,10 +79,10 @@ handoff: route gds
 	done
 
 # CHECKS
-eqcheck: place
-	$(STAGE) $(BUILD)/eqcheck.stamp --inputs $(BUILD)/place/placed.v $(BUILD)/synth/files.f $(BUILD)/synth/stages $(RTL) tools/eqcheck.sh \
-	    --outputs $(BUILD)/eqcheck/report.json --log $(BUILD)/eqcheck.log \
-	    -- $(EQUIVALENCE) $(BUILD)/place/placed.v $(BUILD)/synth/files.f $(BUILD)/synth/stages $(BUILD)/eqcheck
+equivalence: place
+	$(STAGE) $(BUILD)/equivalence.stamp --inputs $(BUILD)/place/placed.v $(BUILD)/synth/files.f $(BUILD)/synth/stages $(RTL) $(EQUIVALENCE_SCRIPT) \
+	    --outputs $(BUILD)/equivalence/report.json --log $(BUILD)/equivalence.log \
+	    -- $(EQUIVALENCE) $(BUILD)/place/placed.v $(BUILD)/synth/files.f $(BUILD)/synth/stages $(BUILD)/equivalence
 
 early: place
 	$(SIGNOFF) run signoff/drsd.toml --early $(BUILD)/place/placed.def
@@ -105,7 +105,13 @@ ci:
 	$(MAKE) -k -j 2 bench scan-checks
 
 scan-checks:
-	$(MAKE) -k place eqcheck early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken
+	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken
 
 # Kept last, so that the scan targets don't become the default goal.
 include flow/scan.mk
+
+# Every tool that the flow calls must be installed; a missing one fails here, not later as a skipped step.
+tools-present:
+	@for tool in $(REQUIRED_TOOLS) signoff verilator python3; do \
+	    command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed"; exit 1; }; \
+	done

@@ -16,7 +16,7 @@ global placement overflow    0.099
 WNS / TNS, global placement  -30.4 / -48.5 ps
 WNS / TNS, detailed          -70.2 / -129.9 ps
 SLVT share                   6%
-eqcheck                      equivalent
+equivalence                  proved
 ===========================  ==========
 
 The worst path ran from the configuration register ``period`` into ``u_dmtc_timer.next_open``, a 24-bit add

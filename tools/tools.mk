@@ -10,3 +10,9 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 # Equivalence of a layout netlist with the RTL in functional mode:
 # tools/eqcheck.sh NETLIST FILE_LIST STAGES_DIR OUT_DIR
 EQUIVALENCE = env FLOW_THREADS=$(THREADS) tools/eqcheck.sh
+
+# The equivalence script, an input of its stage
+EQUIVALENCE_SCRIPT = tools/eqcheck.sh
+
+# Commands that CI needs on the machine
+REQUIRED_TOOLS = gatesyn laypnr eqcheck poppy

@@ -2,9 +2,10 @@ drsd design review findings
 ===========================
 
 The plan of drsd was reviewed in three passes (ordinary operation, limits and errors, budgets), which gave
-DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. Each finding rests on a concrete failing case. The
-fixes are part of *drsd specification and plan* and *drsd interface*. Each finding has a covering bench run or
-layout run. All twelve bench runs pass on the frozen RTL (commit 2144ef6) with LANES = 3. The layout covers come
+DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. The final drop's specification was reviewed on its
+own, which gave R3-1 to R3-11. Each finding rests on a concrete failing case. The fixes are part of *drsd
+specification and plan* and *drsd interface*. Each finding has a covering bench run or layout run. The covers of
+R3-1 to R3-11 are cases written by the reference model, and none of them has run on the final drop's RTL yet. All twelve bench runs pass on the frozen RTL (commit 2144ef6) with LANES = 3. The layout covers come
 from the first full flow and its sign-off run, on a routed base without scan chains and on the RTL before the
 SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and r18).
 
@@ -180,8 +181,8 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
        and was lost.
      - serious
      - Four slots per carrier and reference. A candidate with no free slot is dropped and counted.
-     - bench runs cluster and overload, cluster (sites 420 samples apart). The 150-sample geometry of the case
-       is planned. The slots case in bench run samepss has a pair take the third slot of its group.
+     - bench runs cluster (second site 150 samples after the first, all 24 candidates accepted) and overload.
+       The slots case in bench run samepss has a pair take the third slot of its group.
      - run on the RTL at LANES = 3 (bench runs cluster, overload and samepss pass)
    * - R2-5
      - A reset assertion that reached synchronous-reset flip-flops inside their setup window could make port
@@ -191,3 +192,88 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
      - bench run reset_min, crossings check of the full sign-off run
      - run on the RTL at LANES = 3 (bench run reset_min passes). The crossings check of run r9 passes the reset
        synchronizers and leaves one entry open, `presetn` in shift mode, which finds no crossing of its own.
+   * - R3-1
+     - A CSI job's s lies ahead of W_C when the job is created, so the base readiness, read as unsigned, found
+       it ready and its load late.
+     - serious
+     - Readiness reads (W_C - s) mod 2^16 as a signed 16-bit number, at least 128. The base jobs, whose s lies
+       behind W_C, keep their readiness.
+     - bench runs csi_one and csi_cluster (JOB_LATE unchanged)
+     - case written, not yet run
+   * - R3-2
+     - A carrier disabled while its candidates held CSI contexts froze W_C, so they held slots and contexts and
+       later measured samples from after the gap.
+     - serious
+     - Each capture that clears CTRL bit C ends every candidate of carrier C waiting for CSI9 or CSI10 and frees
+       its slot and context. A running CSI job of carrier C hands on nothing. The first decision needs the
+       carrier enabled.
+     - bench run csi_disable (new)
+     - case written, not yet run
+   * - R3-3
+     - The measured result of a replaced cell is discarded.
+     - moderate
+     - No change. The result accumulates into a table entry, a cell no longer in the table has no word, and no
+       value is reported that the table does not hold. CSI_DROP counts it.
+     - bench run csi_replace (CSI_DROP 1)
+     - not changed
+   * - R3-4
+     - In csi_replace the pair's second replacement followed the first with nothing written between, so word 32
+       could not show each clear. The base said that two new live cells never evict each other.
+     - moderate
+     - A new cell 420 samples after the pair replaces entry 0 after the second cell's update, so a missing clear
+       reads x + y. The pair stays for CSI_DROP. The base text says when new cells evict each other.
+     - bench run csi_replace
+     - case written, not yet run
+   * - R3-5
+     - The csi_reset_apb run had no expected end state.
+     - moderate
+     - The case folder holds cell_table_apb.hex and csi_table_apb.hex, listed in the case-file table.
+     - bench run csi_reset_apb
+     - case written, not yet run
+   * - R3-6
+     - The base misses the VSS drop limit in the east cluster (3.23% against 3%, run R06), and the final drop
+       adds switching logic while its power workload runs no CSI job.
+     - moderate
+     - The grid change goes into the flow for both revisions. The CSI contexts' registers load only while their
+       job runs. The missing CSI switching in csi_workload is stated as a known limit.
+     - IR check of the final drop's sign-off run
+     - open, grid change not yet run
+   * - R3-7
+     - The CSI measure was planned at 400 cycles, against about 600 from the CRS detector's figures for four
+       sequences.
+     - minor
+     - Derived per sequence (127 cycles of setup and 4 an element): 607 cycles for CSI9 and 655 for CSI10. The
+       job, candidate and cluster budgets and the generator's schedule use them.
+     - generator schedule of csi_cluster (last CRS4 load 150 samples before its deadline)
+     - done in the model, RTL cycles not measured
+   * - R3-8
+     - CSIRS_CFG and CSIRS_ID may reach the core in different transfers, and a decision between them mixes old
+       and new fields.
+     - minor
+     - The interface gives the order (identity before enable, enable cleared before an identity change) and
+       what a decision in between uses.
+     - bench run csi_one (its timed writes keep the order)
+     - case written, not yet run
+   * - R3-9
+     - The interface did not say what JOB_LATE and CONFIRM_COUNT count for CSI work.
+     - minor
+     - A late CSI load ends only the CSI measure, counts in JOB_LATE and sets IRQ bit 3. CONFIRM_COUNT counts
+       occasions as in the base.
+     - the final drop's bench runs (CONFIRM_COUNT). No case has a late CSI load.
+     - case written, not yet run
+   * - R3-10
+     - "Exactly like the base" included job timing, which the CSI word clear at each type 1 occasion moves by a
+       cycle.
+     - minor
+     - With every resource disabled the reports and counters are the base's, and job timing may differ by one
+       cycle per type 1 occasion.
+     - every base run on the final drop
+     - not yet run
+   * - R3-11
+     - csi_one and csi_two measured 9 of the 12 configurations, and the order of type 4, type 5 and the
+       occasion's report was not checked.
+     - minor
+     - Both cases now measure all twelve, and configuration 4 must stay unmeasured. The bench checks type 4
+       before type 5 and both after the occasion's type 1 or 2 report.
+     - bench runs csi_one and csi_two
+     - case written, not yet run

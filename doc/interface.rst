@@ -4,7 +4,8 @@ drsd interface
 drsd takes four carrier sample streams and a timestamp on `clk`, gives one report word per confirmed DRS
 occasion on a valid/ready port, and is configured and read over APB3 on `pclk`. Every input except `rpt_ready`
 goes first to a flip-flop, and every output comes from a flip-flop. The top has no parameters. What the block
-computes is defined in *drsd specification and plan*.
+computes is defined in *drsd specification and plan*. The sections up to Resets describe the base, and the final
+drop differs from it only as section Final drop states, with the same ports.
 
 Ports
 -----
@@ -549,3 +550,136 @@ No transfer is accepted in reset:
 - `rpt_valid` is 0 while the core is in reset. Carrier samples follow the rule in Carrier ports.
 
 The scan ports are used in shift mode only. In functional mode `scan_en` and `test_mode` are 0.
+
+Final drop
+----------
+
+The final drop adds the CSI-RS resource registers, two counters and the report types 4 and 5. Everything else
+in this document holds for it unchanged. With every resource disabled, which is the reset state, it gives the
+same reports in the same order and the same counters as the base. Their timing may differ by one clk cycle per
+type 1 occasion, which the cell state spends clearing the entry's CSI word.
+
+Registers
+~~~~~~~~~
+
+The new registers take the start of the range that the base reserves. C is the carrier (0 to 3) and r the
+resource (0 or 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 7 38 23
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset value
+   * - 0x400 + 0x10 C + 0x8 r
+     - CSIRS_CFG_C_r
+     - RW
+     - [0] enable, [1] scrambling identity from the PCI, [12:8] CSI-RS configuration number
+     - 0
+   * - 0x404 + 0x10 C + 0x8 r
+     - CSIRS_ID_C_r
+     - RW
+     - [8:0] scrambling identity
+     - 0
+   * - 0x440
+     - CSI_COUNT
+     - RO
+     - [15:0] CSI updates applied to the cell table, wraps
+     - 0 until the first snapshot
+   * - 0x444
+     - CSI_DROP
+     - RO
+     - [15:0] CSI updates discarded because their cell had been replaced, saturates
+     - 0 until the first snapshot
+   * - 0x448 to 0x7FC
+     - reserved
+     -
+     - Reads 0, writes are ignored, no error at word addresses.
+     -
+
+- A resource is measured only when it is enabled and its configuration is one of 1, 2, 3, 6, 7, 8, 12, 13,
+  14, 15, 16 and 17 (the configurations with elements in symbols 9 and 10). Other numbers are stored and read
+  back as written.
+- The resource registers reach the core with the next configuration transfer, like every other RW register, and
+  a write never reloads an opening.
+- CSIRS_CFG_C_r and CSIRS_ID_C_r may reach the core in different transfers. Software therefore writes the
+  identity before it sets the enable bit, and clears the enable bit before it changes the identity or the
+  configuration. Otherwise a decision that falls between the two transfers uses the fields as they stand, for
+  example the new enable bit with the old identity.
+- CSI_COUNT and CSI_DROP are snapshots like the other counters. They restart from 0 at a core reset and do not
+  change at an APB reset alone. A write to either answers an error.
+- JOB_LATE also counts a late CSI load. Such a load ends only the CSI measure of its candidate, whose occasions
+  have already been reported, and sets IRQ_STATUS bit 3 like any late load.
+- CONFIRM_COUNT counts the occasions the cell state takes, as in the base. CSI updates are not counted there.
+- No interrupt bit is added. IRQ_STATUS and IRQ_ENABLE keep bits 0 to 4.
+- CELL_SELECT index 32 + i selects the CSI word of entry i, whose format is in *drsd specification and plan*,
+  section Final drop. CELL_VALID reads 0 for it, and the word is meaningful only while entry i is valid.
+
+Reports
+~~~~~~~
+
+Types 4 and 5 use the base's report format. Each applied CSI update pushes one report per measured resource.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Type 4 and 5 field
+   * - [63:61]
+     - 4 for resource 0, 5 for resource 1
+   * - [60:59]
+     - carrier
+   * - [58:50]
+     - PCI of the occasion
+   * - [49]
+     - SSS subframe of the occasion (0 = subframe 0, 1 = subframe 5)
+   * - [48:38]
+     - offset of the occasion in samples from the opening of the DMTC window, mod 1920
+   * - [37:14]
+     - timestamp of the first sample of the occasion's PSS (Ts, mod 2^24)
+   * - [13:0]
+     - csi_rsrp of this occasion and resource
+
+Order of reports within one carrier:
+
+- Type 1 and 2 reports keep the base's order (candidate position, then reference, then hypothesis rank).
+- The type 4 and 5 reports of one occasion leave after its type 1 or 2 report, and type 4 leaves ahead of type 5.
+- Otherwise the order of type 4 and 5 reports against the other reports of the carrier is free.
+
+Between carriers the order is free, as in the base.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A cell's entry is replaced before its CSI result
+     - The replacing occasion clears the CSI word of the entry. The CSI update of the replaced cell is discarded,
+       with no report and no write, and CSI_DROP counts it. The replacing cell gets its own CSI reports.
+   * - Resource register written while a window is open
+     - The core uses the new value for every candidate decided after the write reaches it, about 30 ns after
+       the write. A candidate already decided keeps its decision, as *drsd specification and plan*, section
+       Final drop, defines.
+   * - Both resources of a carrier
+     - Measured on the same symbols 9 and 10. Two resources with equal configuration and identity give equal
+       values, each in its own report.
+   * - `rst_n` alone with CSI measurements pending
+     - They are lost with every other pending job. No type 4 or 5 report follows the reset, CSI_COUNT and
+       CSI_DROP restart from 0.
+   * - CTRL bit C cleared with CSI measurements of carrier C pending
+     - Each of them ends without a report or a count once the write reaches the core, a measurement in progress
+       included, and its candidate slot is freed. Measurements of the other carriers go on.
+   * - `presetn` alone with CSI measurements pending
+     - The defaults disable every carrier and every resource, so every pending CSI measurement ends as in the
+       row above.
+   * - CSI report and type 1 or 2 report of another cell
+     - Free within the carrier, subject to the order above.
+   * - Type 4 or 5 report into a full FIFO
+     - Dropped and counted in RPT_DROP, as every report. The CSI word is updated all the same.

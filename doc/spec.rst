@@ -504,7 +504,10 @@ Occasions are handled one at a time. The unit reads entries 0 to 31 one per cycl
   count = 1, last_seen = win_num[C], acc = rsrp, and its valid bit is set. The report has type 1.
 
 win_num[C] is the timer's window counter of carrier C when the occasion is handled. Replacing the entry unseen
-longest lets dead cells leave the table, and two new live cells never evict each other.
+longest lets dead cells leave the table. A new cell replaces a cell seen in the current window only when every
+entry was seen in that window, since such an entry has age 0. Two new live cells of one window therefore never
+evict each other as long as at least one entry is unseen in this window when the second one arrives. Once every
+entry has been seen in the window, a new cell takes the lowest-indexed entry, which may hold the other new cell.
 
 When idle, the unit reads the word selected by CELL_SELECT and hands it with its valid bit (0 for index 32 and
 up) to the status snapshot, so a register read never sees a half-updated entry.
@@ -856,19 +859,354 @@ models and are estimates.
 Final drop
 ----------
 
-The final drop adds CSI-RSRP. For each confirmed cell, up to two configured non-zero-power CSI-RS resources are
-transformed by the verifier, descrambled with their own Gold sequence and measured in the central six resource
-blocks. Results accumulate in words 32 to 63 of the cell-state register files and leave as reports of types 4
-and 5. The CSI-RS configuration uses registers 0x400 to 0x7FC.
+The final drop adds CSI-RSRP. For each confirmed occasion, up to two configured non-zero-power CSI-RS
+resources of its carrier are transformed by the verifier, descrambled with their own Gold sequence and
+measured in the central six resource blocks. The results accumulate in words 32 to 63 of the cell-state
+register files and leave as reports of types 4 and 5 in the base's report format. Software configures the
+resources in registers 0x400 to 0x43C (*drsd interface*, section Final drop).
 
-The CSI-RS symbols end several hundred samples after the PSS (symbols 9 and 10 end at about p + 676), so they
-enter the verifier's job list as deferred jobs with their own earliest start and deadline, and the verifier
-serves other candidates meanwhile. The base job list has room for them. The drop adds about 8% logic on the
-verifier scheduler and the cell-state update path, and no port.
+The CSI-RS symbols end several hundred samples after the PSS, so they enter the verifier's job list as two
+deferred jobs per candidate with their own earliest start and deadline, and the verifier serves other
+candidates meanwhile. The drop adds no port and keeps LANES = 3. About 8% more logic goes on the verifier
+scheduler, a CSI measure datapath built like the CRS detector, and the cell-state update path.
 
-It is a patch set in eco/ that make applies to a copy of the frozen base RTL and testbench. It is built by the
-same flow from the base's outline and pin DEF, and signed off by its own configuration with the same limits and a
-`[frozen]` table that keeps the pins, the pin order and the outline.
+With every resource disabled, which is the reset state, no CSI job is created, and the final drop gives the
+same reports and counters as the base. Its job timing may differ by one cycle per type 1 occasion, because the
+cell state also clears the entry's CSI word (section Cell state below) before it takes the next request.
+
+The final drop is a patch set in eco/ that make applies to a copy of the frozen base RTL and testbench. It is
+built by the same flow from the base's outline and pin DEF, and signed off by its own configuration with the
+same limits and a `[frozen]` table that keeps the pins, the pin order and the outline.
+
+CSI-RS resources
+~~~~~~~~~~~~~~~~
+
+A resource is measured in the subframe of the occasion's SSS and PSS (sf = 0 or 5, from the kept hypothesis),
+in slot ns = 2 sf + 1. We support the CSI-RS configurations of 3GPP TS 36.211, table 6.10.5.2-1 (normal cyclic
+prefix, one or two ports) whose elements lie in symbols 2 and 3 of that slot, which are symbols 9 and 10 of the
+subframe. Their useful parts start at::
+
+    s9  = p + 412        (l = 2)
+    s10 = p + 549        (l = 3)         (mod 2^16, like every position)
+
+and symbol 10 ends at p + 676. Port 15 is measured in the elements of the central six resource blocks::
+
+    kre_j = k' + 12 j,  j = 0 .. 5
+
+mapped to DFT bins exactly as the base maps kre (section DFT). The measurable configurations and their k':
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - k'
+     - Configuration
+     - k'
+   * - 1
+     - 11
+     - 13
+     - 4
+   * - 2
+     - 9
+     - 14
+     - 3
+   * - 3
+     - 7
+     - 15
+     - 2
+   * - 6
+     - 10
+     - 16
+     - 1
+   * - 7
+     - 8
+     - 17
+     - 0
+   * - 8
+     - 6
+     - 12
+     - 5
+
+Any other configuration number (0 to 31) is stored and read back as written but never measured. A resource is
+measurable when its enable bit is set and its configuration is in this table.
+
+Sequence
+~~~~~~~~
+
+The sequence is that of 3GPP TS 36.211, section 6.10.5.1, from the pseudo-random sequence c(i) of section 7.2
+that the CRS detector uses::
+
+    c_init = 2^10 * (7 (ns + 1) + l + 1) * (2 N_ID + 1) + 2 N_ID + 1      (ns = 2 sf + 1, l = 2 or 3)
+    q(j)   = (1 - 2 c(104 + 2j)) + j (1 - 2 c(105 + 2j)),  j = 0 .. 5      (m' = 52 + j, unnormalized QPSK)
+
+m' = 52 + j holds for a carrier with an even number of resource blocks (100 for LAA at 20 MHz), whose central
+six resource blocks are aligned with kre.
+
+N_ID is the resource's scrambling identity (9 bits, 504 to 511 used as written), or the occasion's PCI when the
+resource's identity-from-PCI bit is set. The two symbols of one resource thus carry different sequences, and
+two occasions of one candidate with identity from PCI get their own.
+
+Measure
+~~~~~~~
+
+The measure reuses the CRS arithmetic and widths. It is differential over neighbouring elements, 12
+subcarriers apart, so a delay inside the cyclic prefix is a constant phase that the magnitude of R does not
+see, and the noise of independent elements does not bias it. For one occasion and one resource, over symbols 9
+and 10::
+
+    D_a(j)   = Y_a[kre_j] * conj(q(j))                     (10 bits signed per component)
+    Dre      = Yre * qre + Yim * qim
+    Dim      = Yim * qre - Yre * qim
+    Qsym(j)  = sum_a D_a(j) * conj(D_a(j+1)),  j = 0 .. 4
+    R        = sum of Qsym(j) over both symbols and j      (complex, 25 bits signed per component)
+    M        = |R.re| + |R.im|
+    csi_rsrp = min(M >> 5, 16383)                          (14 bits)
+
+R sums 40 products of at most 2 x 256^2, which stays below 2^23, so it never overflows. There is no threshold
+test, and every measured resource gives a value. The shift is one less than the CRS rsrp's, because R has 10
+products per antenna against the CRS test's 22, so a resource sent at the CRS level reads about the same.
+
+The two kept hypotheses that CRS7 confirmed (the occasions) are each measured, for each of the two resources, on
+the same two transforms, as the CRS test does. Both resources always share symbols 9 and 10, so a candidate needs
+two CSI transforms whatever it measures, and two resources with the same configuration and identity give the
+same value.
+
+The cover of ports 15 and 16 is +1, +1 and +1, -1 over the two symbols. The differential products square the
+cover away, so port 16 of a two-port resource adds its power to the value. The testbench cases send port 15
+only.
+
+Jobs
+~~~~
+
+A candidate gets two more jobs after CRS7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - s
+     - D
+     - Needs
+   * - CSI9
+     - p + 412
+     - 1420
+     - a free CSI context
+   * - CSI10
+     - p + 549
+     - 1557
+     - the context its CSI9 took
+
+D is 1008 beyond s, as for CRS7. The choice of the smallest remaining = p + D - W_C, the tie rule (lowest slot
+index), the scan and the late rule at the grant are those of the base jobs. Readiness differs, because s of a
+CSI job lies ahead of W_C when the job is created, and the base rule read as unsigned would find it ready and
+then late. In the final drop every job is ready when::
+
+    (W_C - s) mod 2^16, read as a signed 16-bit number, >= 128
+
+A CSI9 job is thus ready once W_C reaches p + 540, a CSI10 job once it reaches p + 677. For the base jobs s
+already lies behind W_C when the candidate is handed on (CRS7 at p + 138 against W_C of about p + 258), so the
+rule gives them the readiness of the base. The two readings would differ only for a job that has waited more
+than 32,000 samples, 32 times its late limit.
+
+The first decision is taken when the last confirmed occasion of CRS7 has been taken by the cell state. The
+candidate goes on to CSI9 when both hold:
+
+- at least one kept hypothesis passed the CRS test
+- in the core's configuration in that cycle, the carrier is enabled (CTRL bit C) and has at least one
+  measurable resource
+
+The slot then stays valid with the next job CSI9 and keeps a 2-bit mask of the confirmed hypotheses. Otherwise
+the slot is freed exactly as in the base. Either way the CRS context is freed at this point.
+
+There are two CSI contexts. The second decision is taken when a CSI9 job takes a free context, at the clear
+pulse that follows its transform (where CRS4 takes its CRS context). The context then holds a snapshot of the
+carrier's two resources as the core's configuration has them in that cycle (enable, configuration,
+identity-from-PCI bit and scrambling identity) and the partial sums R for 2 occasions x 2 resources. A
+resource is measured when it is measurable in the snapshot. If the snapshot has none, the candidate finishes
+there without result and frees its slot and the context. The registers of a context load only while a CSI9 or
+CSI10 job that holds it runs (behind a clock gate or a load enable), so an idle context does not switch.
+
+After CSI10 each confirmed occasion with at least one measured resource is handed to the cell state as a CSI
+update, the first-ranked occasion first. It carries the carrier, PCI, sf, offset(p) and time(p) (from ws[C] and
+ws_time[C] as they stand when CSI10 finishes, as the base does at CRS7), the mask of measured resources and
+csi_rsrp of each. The slot and the context are freed when the last update has been taken. A late CSI9 or CSI10
+load drops the candidate's CSI measure, frees its slot and any context it holds, and counts in job_late. Its
+occasions were already reported.
+
+A confirmed candidate with a resource enabled holds its slot until about p + 700, against about p + 290 in the
+base. Cells of one N_ID_2 on one carrier that come more often than four per 700 samples therefore find their
+four slots taken, and the excess is dropped and counted in cand_drop.
+
+The CSI10 load is granted by W_C = p + 1557 at the latest, and its transform and measure take about 2,500 cycles
+more. The carrier's next window must not open before then, or the update takes its offset and time from the new
+window and finds no entry. Every DMTC period of 40 ms or more leaves a wide margin.
+
+Cell state
+~~~~~~~~~~
+
+Word 32 + i of a carrier's register file belongs to entry i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [7:0]
+     - resource-0 count (saturating at 255)
+   * - [31:8]
+     - resource-0 accumulator (24 bits, saturating sum of csi_rsrp)
+   * - [39:32]
+     - resource-1 count (saturating at 255)
+   * - [63:40]
+     - resource-1 accumulator (24 bits, saturating sum of csi_rsrp)
+
+When an occasion takes entry i as a new cell (type 1, into a free entry or by replacement), the unit also writes
+word 32 + i with 0 before it takes the next request. The word is thus cleared whenever its entry changes cell,
+and it is meaningful only while entry i is valid. The register files are not reset, so the word of an entry
+that was never taken holds no defined value.
+
+The cell state takes occasions and CSI updates one at a time, in the order the verifier hands them on. A CSI
+update is matched against the carrier's table with the occasion's rule (valid, PCI equal, cyclic offset distance
+within jitter_tol, lowest index). On a match at entry i the unit reads word 32 + i, adds each measured resource
+(count + 1 and accumulator + csi_rsrp, both saturating), writes the word back and pushes one report per measured
+resource, type 4 for resource 0 ahead of type 5 for resource 1. csi_count (16 bits, wraps) counts the update.
+The entry word, its last-seen window and its valid bit do not change.
+
+With no match the cell has been replaced since its occasion. Nothing is written, no report is pushed, and
+csi_drop (16 bits, saturating) counts the update. A value is reported only together with its accumulation in
+the table, and a cell no longer in the table has no word to hold it.
+
+Reports of types 4 and 5 carry the carrier, PCI, sf, offset and timestamp of the update in the base's fields,
+and csi_rsrp of this occasion in the measured-value field. A cell's type 4 and 5 reports leave after the type 1
+or 2 report of the same occasion. Otherwise their order against other reports of the carrier is free. The
+format is in *drsd interface*, section Final drop.
+
+Configuration and resets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resource registers travel to the core on the held configuration bus with the rest of the configuration and
+take effect when the core captures the bus, like every other field. The core reads them only at the two
+decisions above, so a write in mid-window changes only the decisions taken after it reaches the core. A
+candidate past the first decision keeps going to CSI9 after its carrier's resources are disabled, and then ends
+at the second decision. A candidate that passed the first decision with nothing enabled is not measured, even if
+a resource is enabled before its CSI9 would have been ready.
+
+A core reset alone clears the slots, both CSI contexts and the counters like every other job and counter. No
+CSI update and no type 4 or 5 report follow the reset. The words 32 to 63 keep their contents, and each is
+cleared when its entry is next taken.
+
+A disabled carrier takes no samples, so W_C stands still, and a candidate waiting for CSI9 or CSI10 would wait
+until software enables the carrier again and then measure samples from after the gap. The core therefore ends
+the CSI work of carrier C at every configuration capture that clears CTRL bit C:
+
+- Before the next job choice, every candidate of carrier C whose next job is CSI9 or CSI10 is finished without
+  a CSI update, whether it holds a CSI context or not, and frees its slot and its context.
+- A CSI9 or CSI10 job of carrier C that runs at the capture completes its transform but hands on nothing, and
+  its candidate is then finished in the same way.
+- Candidates of carrier C in SSS, CRS4 or CRS7 are not touched, as in the base. One whose CRS7 job ends while
+  the carrier is disabled stops at the first decision.
+
+The other carriers' CSI jobs go on and take the contexts that are freed. An APB reset alone sends the defaults
+(cfg_defaults = 1), which disable every carrier and every resource, so its capture ends the CSI work of every
+carrier that was enabled.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Entry replaced between an occasion and its CSI update
+     - The replacing occasion clears word 32 + i. The update finds no entry, writes nothing, pushes no report and
+       counts in csi_drop.
+   * - Co-timed cells of one carrier, the second new with the table full
+     - The second cell's occasion comes first (its CRS7 job is ready at p + 266 and has the earlier deadline),
+       so it replaces before the first cell's update arrives at p + 677 or later.
+   * - Both resources in symbols 9 and 10
+     - Both are measured on the same two transforms in one CSI9 and one CSI10 job. Equal configuration and
+       identity give equal values.
+   * - Resource register written in mid-window
+     - Used from the first decision after the write reaches the core. Snapshots taken earlier keep their values.
+   * - Core reset alone with CSI jobs pending
+     - Slots and contexts cleared, no CSI report, CSI_COUNT and CSI_DROP restart at 0.
+   * - CTRL bit C cleared with CSI jobs of carrier C pending
+     - Every candidate of carrier C waiting for CSI9 or CSI10 ends without update, and a running CSI job of
+       carrier C hands on nothing. Slots and contexts are free before the carrier is enabled again, and the
+       other carriers' CSI jobs take the contexts.
+   * - APB reset alone with CSI jobs pending
+     - The defaults clear every CTRL bit, so the row above holds for every carrier that was enabled.
+   * - CSI update and occasion at the cell state
+     - One at a time, in the verifier's hand-over order.
+   * - CSI update of a cell, and a new cell of the carrier at least 412 samples later that replaces its entry
+     - The update comes first. Its CSI10 job is ready at p + 677 with the deadline p + 1557, and the new cell's
+       CRS7 job is ready after it and has the later deadline. The replacement then clears the updated word.
+   * - Type 4 or 5 report into a full FIFO
+     - Dropped and counted in RPT_DROP, as every report. The cell word is updated all the same.
+
+CSI cycle budget
+~~~~~~~~~~~~~~~~
+
+We derive the measure from the CRS detector. For each sequence it spends 127 cycles of setup (selection, seed,
+116 Gold steps and the pipeline) and 4 cycles an element, and after the second symbol 12 more for the final
+test. With 3 cycles to start and finish this gives the CRS detector's figures, 2 x (127 + 12 x 4) + 3 = 353
+cycles for symbol 4 and 353 + 2 x 12 = 377 for symbol 7. A CSI job measures four sequences (2 occasions x 2
+resources) of 6 elements:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - CSI9 cycles
+     - CSI10 cycles
+     - Basis
+   * - Job choice
+     - 51
+     - 51
+     - scan of the 48 slots
+   * - Load
+     - 128
+     - 128
+     - 128 samples
+   * - Transform
+     - 1,848
+     - 1,848
+     - as for the base jobs
+   * - Measure
+     - 607
+     - 655
+     - 4 x (127 + 6 x 4) + 3, and 4 x 12 for the final test after symbol 10
+   * - Total
+     - 2,634
+     - 2,682
+     -
+   * - Grant wait
+     - up to 390
+     - up to 390
+     - one position set
+
+A candidate with CSI-RS thus takes about 14,800 cycles, and at most about 16,900 with every grant wait. The CSI
+jobs do not count against the base's 14,000-cycle ceiling, which protects symbol 4. Their deadline p + 1420 lies
+beyond the SSS and CRS4 deadlines of every candidate up to 686 samples younger, so earliest deadline first serves
+those ahead of them.
+
+DR-5 cluster. A three-sector site seen on all four carriers hands on 12 candidates together at about p + 258. At
+line rate their SSS, CRS4 and CRS7 jobs (12 x 9,500 = 114,000 cycles, 198 samples) end by about p + 460, before
+any CSI9 job is ready at p + 540. With two contexts the CSI jobs then run as A9, B9, a wait for p + 677, then A10,
+C9, B10, D9 and so on. The 22 jobs after p + 677 take about 22 x 3,050 = 67,100 cycles (117 samples) with every
+grant wait, so the last CSI9 starts by about p + 780 and the last CSI10 ends by about p + 795, against the CSI9
+deadline p + 1420 and the CSI10 deadline p + 1557. Symbol 9 of the cluster is overwritten when sample p + 1436
+is written, 650 samples after the last CSI9 load.
+
+A second site 420 samples later hands on its 12 candidates at about p + 680, and their SSS jobs (deadline
+p + 1154) run first. Their CRS4 jobs need the two CRS contexts, which only their own CRS7 jobs free, and a CRS7
+job (deadline p + 1566) waits behind the first site's CSI jobs (p + 1420 and p + 1557). The second site's CRS4
+jobs therefore alternate with the first site's CSI jobs. The job-list schedule that model/gen_cases.py runs on
+the csi_cluster case at the worst job lengths (every grant wait included) puts the last CRS4 load of the second
+site 150 samples before its deadline and the last CSI9 load of the first site 524 samples before its own. A
+third site 420 samples after the second would meet the same coupling, with the CRS4 deadline as the limit.
 
 Verification plan
 -----------------
@@ -893,11 +1231,11 @@ the simulator, and each run is chosen by `+test=NAME`:
      - four carriers with cells 20 dB apart in level between carriers, PSS at every residue of p mod L, exact
        set of reports
    * - cluster
-     - two three-sector sites on all four carriers, the second 420 samples later, at line rate, all 24
-       confirmed, with symbol-7 jobs waiting while others are served. Cells closer than about 412 samples
-       overlap each other's PSS, SSS and CRS symbols in the stimulus, so the case keeps the sites further
-       apart. Co-timed cells on one carrier get orthogonal antenna gain vectors. The review's geometry, with
-       the second site 150 samples after the first, is planned for this case.
+     - two three-sector sites on all four carriers, the second 150 samples after the first and 6 dB weaker, at
+       line rate, with symbol-7 jobs waiting while others are served. All 24 candidates are accepted (four
+       slots per carrier and reference) and verified with no late job. At this distance each site's symbols
+       fill the other site's transforms, so only the first site's 12 cells confirm, and the case expects 12
+       reports. Co-timed cells on one carrier get orthogonal antenna gain vectors.
    * - overload
      - more candidates than the verifier can serve at a compressed spacing: JOB_LATE > 0 and CAND_DROP > 0,
        reports checked as a subset
@@ -905,7 +1243,10 @@ the simulator, and each run is chosen by `+test=NAME`:
      - two cells with the same N_ID_2, 4 samples apart (both reported) and 40 samples apart (as the model says).
        The run also drives the slots case, in which two cells with the same N_ID_2, 8 samples apart, take entry
        2 of their candidate group, and the SSS job of a flushed cell that keeps no hypothesis runs between the
-       pair's SSS and CRS7 jobs. The case rests on its fixed noise and gain seeds.
+       pair's SSS and CRS7 jobs. The case rests on its fixed noise and gain seeds. The run then drives the
+       positions case, two cells of carrier 2 with different N_ID_2 at positions 509 and 515, which differ in
+       bits 1 to 9. The second candidate is accepted while the first one waits for its CRS7 job, and both are
+       reported with their own offsets.
    * - celltable
      - more than 32 cells on one carrier over several windows: jitter matching, replacement of the entry unseen
        longest, no thrashing
@@ -932,6 +1273,114 @@ All twelve runs together take under 40 s in Verilator on the full RTL. Before it
 the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.
 After each case it reads the final cell table over APB and compares it with the model's, and it checks the
 candidate totals (accepted plus dropped) wherever the model gives them.
+
+Final drop runs
+~~~~~~~~~~~~~~~
+
+Every base run also runs on the final drop, with the same case files and expected results, since those cases
+enable no resource. The apb run there uses the final drop's register map, in which 0x400 to 0x444 hold the CSI
+registers and the reserved range starts at 0x448. The final drop adds these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - What it shows
+   * - csi_one
+     - one cell on each carrier in two windows, with resource 0 alone. Between the windows timed writes move
+       each carrier's resource to another configuration (enable cleared, identity written, enable set), so the
+       windows measure configurations 1, 8, 12 and 17, then 3, 14, 15 and 6. Each window has the identity
+       from the register on two carriers and from the PCI on the other two, and subframes 0 and 5. The second
+       window's occasions are type 2, and each CSI word holds two values. Exact set of reports, CSI_COUNT, the
+       cell words 32 to 63, and JOB_LATE unchanged.
+   * - csi_two
+     - both resources on every carrier: configurations 2 and 13 with their own identities on carrier 0, both on
+       configuration 7 with the identity from the PCI on carrier 1 (equal values), resource 1 alone on
+       configuration 16 on carrier 2, whose resource 0 is disabled on a measurable configuration, and on
+       carrier 3 resource 0 on configuration 12 beside resource 1 enabled on configuration 4, which is not
+       measurable (type 4 alone). With csi_one it measures all twelve configurations of section CSI-RS
+       resources.
+   * - csi_cluster
+     - two three-sector sites on all four carriers, the second 420 samples after the first, at line rate, with
+       both resources on every carrier. All 24 occasions confirm and all 48 CSI reports arrive with JOB_LATE
+       unchanged, while the CSI jobs of the first site wait behind the second site's SSS and CRS4 jobs.
+   * - csi_replace
+     - sixteen sites of two co-timed cells, 420 samples apart, fill one carrier's table within one window, so
+       every entry was seen in that window. Two new co-timed cells then replace entry 0 in turn. The first
+       one's CSI update finds no entry (CSI_DROP 1), and the second one's is applied. A new cell 420 samples
+       later replaces entry 0 once more, after that update, so word 32 ends with the third cell's value alone
+       and would hold both values (count 2) without the clear. The pair's two clears follow each other with
+       nothing written between, so the case does not tell them apart.
+   * - csi_disable
+     - a site of three cells on carrier 0 and one cell on each other carrier, all at one position, and the same
+       cells in a second window, resource 0 on every carrier. A timed CTRL write disables carrier 0 at
+       p + 600, when by the tie rule its first two cells hold both CSI contexts and wait for CSI10 and the
+       third waits for CSI9, and enables it 40 samples later. Carrier 0's three CSI measures end without update,
+       and the other carriers' CSI9 jobs take the freed contexts. In the second window every cell is type 2 and
+       measured, so carrier 0's CSI words hold one value and the others' two. Exact set of reports, CSI_COUNT
+       9, CSI_DROP 0 and JOB_LATE unchanged.
+   * - csi_workload
+     - the workload run with both resources enabled on every carrier. It prints
+       `FIGURE correlations_per_us`, fails below 23.04, and expects no report and CSI_COUNT 0. Noise confirms no
+       cell, so the run has no CSI job, and the final drop's power figure taken from it carries no CSI
+       switching. This is a known limit of the final drop's power and IR checks.
+   * - csi_reset_core
+     - the csi_reset case with `rst_n` alone at the period in params word 9, while the second cell waits for
+       CSI9 and its type 1 report has left. The reports before the reset are exactly those of
+       expected_reset.hex, no report follows, and CSI_COUNT and CSI_DROP read 0. After a fresh opening the
+       case runs again in full.
+   * - csi_reset_apb
+     - the csi_reset case with `presetn` alone at the same period. The CSI registers read 0, the waiting
+       candidate ends without update, and CSI_COUNT has risen by params word 11 and stays there. Programmed
+       again, the case runs in full with types 1 read as 2, CSI_COUNT rises by exactly expected_counts word 3
+       and CSI_DROP stays unchanged. The run ends with the tables of cell_table_apb.hex and csi_table_apb.hex.
+   * - csi_config
+     - resource registers written in mid-window at the periods of apb_timed.hex, between the two decisions of a
+       candidate and between candidates, including a resource enabled after a candidate's first decision (no
+       result) and disabled after it (ended at CSI9)
+
+The bench compares type 4 and 5 reports with the expected ones as a set per carrier, field by field, and type 1
+and 2 reports as in the base. Within each occasion it checks that the type 4 report leaves before the type 5
+report and both after the occasion's type 1 or 2 report. CONFIRM_COUNT counts the occasions the cell state
+takes, as in the base, and no CSI update. An applied CSI update pushes one report per measured resource.
+
+The final drop's cases add these files and fields to a case folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Content
+   * - params.hex
+     - four words after the base's eight: word 8 the number of timed APB writes, word 9 the sample period at
+       which the reset runs assert their reset (0 for none), word 10 the number of reports in
+       expected_reset.hex, word 11 the rise of CSI_COUNT before the reset. A base case has eight words, and the
+       missing ones read as 0.
+   * - apb.hex
+     - the initial writes, which now include CSIRS_CFG_C_r and CSIRS_ID_C_r
+   * - apb_timed.hex
+     - present when params word 8 is not 0. One timed write a line, as the sample period (8 hex digits), the
+       address (3) and the data (8), in period order. A write is issued once the sample of its period has been
+       driven. The model applies it to the decisions from that period on and, for CTRL, to the samples of the
+       following periods. The generator keeps it at least 40 samples before and 80 after each decision of a
+       candidate of the carriers it changes, and a write that disables a carrier at least 40 samples before the
+       CSI10 job of each candidate whose CSI work it ends.
+   * - expected_counts.hex
+     - word 3 the rise of CSI_COUNT and word 4 the rise of CSI_DROP. A base case lacks both, and the bench then
+       expects both counters unchanged. All ones means not checked.
+   * - csi_table.hex
+     - words 32 to 63 of each carrier in use, in carrier order, 32 lines each as a defined bit above the 64-bit
+       word. The bit is 1 where entry i is valid at the end of the case. The bench reads word 32 + i through
+       CELL_SELECT and compares it where the bit is 1, and CELL_VALID must read 0 there.
+   * - expected_reset.hex
+     - present when params word 9 is not 0 (the csi_reset case). The reports that leave before the reset.
+   * - cell_table_apb.hex, csi_table_apb.hex
+     - present with expected_reset.hex. The final cell table and words 32 to 63 of the csi_reset_apb run, in
+       the formats of cell_table.hex and csi_table.hex. They hold the occasions and CSI updates before the reset
+       and then the whole case once more, whose window numbers follow those opened before the reset. The
+       csi_reset_core run ends with cell_table.hex and csi_table.hex.
 
 Sign-off is the installed `signoff` command with signoff/drsd.toml, in modes func and shift, against the limits
 in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not measure:
@@ -995,8 +1444,21 @@ The four survivors among all modules cannot be seen at the ports:
      - one bit of the SSS write-count compare stuck at 0
      - that bit is constant at the compare
 
-The two survivors in control logic (97, the correlator's gate enable stuck at 1, and 106, one bit of the
-candidate position's write select stuck at 1) have not been judged yet.
+The two survivors in control logic were judged since:
+
+- Mutant 106, one bit of the candidate position's write select stuck at 1, rewrites bit 9 of the position in
+  slot 28 (carrier 2, reference 1, entry 0) whenever any candidate is accepted. The positions case in the
+  samepss run catches it: on a copy of the RTL with this mutant the first cell's report is missing and JOB_LATE
+  rises.
+- Mutant 97, the correlator's gate enable stuck at 1, cannot be seen at the ports. The scheduler raises
+  pass_step only together with pass_sample, and the gate is open in every pass read and the 17 cycles after it.
+  The delay line and the broadcast coefficients are loaded again from free-clock registers and the sample bus
+  before the first step of a pass reads them, the accumulators clear in every cycle without a step, and the
+  drain, antenna total and metric registers load only under free-clock enables that rise within 14 cycles of the
+  last read. With the gate always open these registers load the same values in those cycles and other values
+  only where nothing reads them, so the enable costs power alone. The correlator's outputs and the ports were
+  compared cycle by cycle between the RTL and a copy with this mutant in all twelve runs, and they did not
+  differ.
 
 The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
 Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline

@@ -1,10 +1,12 @@
+import copy
 import re
 from dataclasses import dataclass, field
 from pathlib import Path
 
 import numpy as np
 
-from tables import crs_kre, crs_qpsk, kre_to_bin, pss_reference, sss_sequence, twiddles
+from tables import (CSI_KPRIME, crs_kre, crs_qpsk, csi_kre, csi_qpsk, kre_to_bin, pss_reference, sss_sequence,
+                    twiddles)
 
 CARRIERS = 4
 ANTENNAS = 4
@@ -18,6 +20,16 @@ SHIFTS = (1, 0, 1, 0, 1, 0, 1)
 SSS_LEAD = 137
 CRS4_LEAD = 274
 CRS7_LAG = 138
+CSI9_LAG = 412
+CSI10_LAG = 549
+
+# Samples after p at which the model hands a result on: CRS7 ready, CSI9 ready, CSI10 ready
+OCCASION_EVENT = 266
+CSI_SNAPSHOT_EVENT = 540
+CSI_EVENT = 677
+
+# A CRS7 job of a candidate this much younger is ready after a CSI10 job and has the later deadline
+CSI_LEAD = CSI_EVENT - OCCASION_EVENT + 1
 
 ADDR_CTRL = 0x010
 ADDR_PSS_THRESHOLD = 0x014
@@ -27,6 +39,8 @@ ADDR_JITTER = 0x020
 ADDR_DMTC_OPEN = 0x040
 ADDR_DMTC_PERIOD = 0x044
 ADDR_DMTC_DURATION = 0x048
+ADDR_CSIRS = 0x400
+ADDR_CSIRS_END = 0x440
 
 
 def read_lanes(package=Path(__file__).resolve().parent.parent / "rtl" / "drsd_pkg.sv"):
@@ -61,6 +75,8 @@ class Config:
     period: list = field(default_factory=lambda: [1228800] * CARRIERS)
     duration: list = field(default_factory=lambda: [184320] * CARRIERS)
     armed: list = field(default_factory=lambda: [False] * CARRIERS)
+    csi_cfg: list = field(default_factory=lambda: [[0, 0] for _ in range(CARRIERS)])
+    csi_id: list = field(default_factory=lambda: [[0, 0] for _ in range(CARRIERS)])
 
     def apply(self, addr, data):
         if addr == ADDR_CTRL:
@@ -83,6 +99,50 @@ class Config:
                 self.period[carrier] = data & TIME_MASK
             elif register == 0x8:
                 self.duration[carrier] = data & TIME_MASK
+        elif ADDR_CSIRS <= addr < ADDR_CSIRS_END and addr & 3 == 0:
+            carrier = (addr - ADDR_CSIRS) >> 4
+            resource = addr >> 3 & 1
+            if addr & 4:
+                self.csi_id[carrier][resource] = data & 0x1FF
+            else:
+                self.csi_cfg[carrier][resource] = data & 0x1F03
+
+    def csi_resources(self, carrier):
+        """Measurable resources of a carrier as (resource, configuration, identity from PCI, identity)."""
+        resources = []
+        for resource in range(2):
+            value = self.csi_cfg[carrier][resource]
+            configuration = value >> 8 & 0x1F
+            if value & 1 and configuration in CSI_KPRIME:
+                resources.append((resource, configuration, value >> 1 & 1, self.csi_id[carrier][resource]))
+        return resources
+
+
+def config_at(config, timed_writes, period):
+    """Configuration in force at a sample period, with the timed writes up to that period applied."""
+    if not timed_writes:
+        return config
+    current = copy.deepcopy(config)
+    for write_period, addr, data in timed_writes:
+        if write_period <= period:
+            current.apply(addr, data)
+    return current
+
+
+def carrier_timeline(config, timed_writes, carrier, periods):
+    """Whether each sample period finds the carrier enabled, and the periods of the writes that disable it.
+    A timed write is issued after the sample of its own period, so it acts from the next sample on."""
+    enable = config.enable >> carrier & 1
+    writes = [(period, data >> carrier & 1) for period, addr, data in timed_writes if addr == ADDR_CTRL]
+    clears = [period for (period, bit), before in zip(writes, [enable] + [b for _, b in writes]) if before and not bit]
+    taken = []
+    index = 0
+    for period in range(periods):
+        while index < len(writes) and writes[index][0] < period:
+            enable = writes[index][1]
+            index += 1
+        taken.append(bool(enable))
+    return taken, clears
 
 
 # CONSTANT TABLES
@@ -204,6 +264,22 @@ def crs_detect(transforms, pci, subframe, thr_crs):
     return metric, energy, (metric << 8) > thr_crs * energy, min(metric >> 6, 16383)
 
 
+def csi_measure(transforms, configuration, n_id, subframe):
+    """csi_rsrp of one occasion and resource over the symbol 9 and 10 transforms."""
+    bins = np.array([kre_to_bin(k) for k in csi_kre(configuration)])
+    r_re = 0
+    r_im = 0
+    for (y_re, y_im), symbol in zip(transforms, (2, 3)):
+        q = np.array(csi_qpsk(n_id, 2 * subframe + 1, symbol), dtype=np.int64)
+        yr = y_re[bins]
+        yi = y_im[bins]
+        d_re = yr * q[:, 0:1] + yi * q[:, 1:2]
+        d_im = yi * q[:, 0:1] - yr * q[:, 1:2]
+        r_re += int((d_re[:-1] * d_re[1:] + d_im[:-1] * d_im[1:]).sum())
+        r_im += int((d_im[:-1] * d_re[1:] - d_re[:-1] * d_im[1:]).sum())
+    return min((abs(r_re) + abs(r_im)) >> 5, 16383)
+
+
 # CELL STATE
 
 @dataclass
@@ -215,10 +291,15 @@ class Entry:
     count: int = 0
     last_seen: int = 0
     acc: int = 0
+    csi_count: list = field(default_factory=lambda: [0, 0])
+    csi_acc: list = field(default_factory=lambda: [0, 0])
 
     def word(self):
         return (self.pci | self.offset << 9 | self.subframe_bit << 20 | self.count << 21
                 | self.last_seen << 29 | self.acc << 37)
+
+    def csi_word(self):
+        return (self.csi_count[0] | self.csi_acc[0] << 8 | self.csi_count[1] << 32 | self.csi_acc[1] << 40)
 
 
 def report_word(kind, carrier, pci, subframe_bit, offset, time, rsrp):
@@ -226,19 +307,40 @@ def report_word(kind, carrier, pci, subframe_bit, offset, time, rsrp):
             | (time & TIME_MASK) << 14 | rsrp)
 
 
-def cell_update(table, occasion, jitter, win_num):
-    def distance(a, b):
-        d = abs(a - b)
-        return min(d, SUBFRAME - d)
+def cyclic_distance(a, b):
+    d = abs(a - b)
+    return min(d, SUBFRAME - d)
 
+
+def cell_match(table, pci, offset, jitter):
     for index, entry in enumerate(table):
-        if entry.valid and entry.pci == occasion["pci"] and distance(entry.offset, occasion["offset"]) <= jitter:
-            entry.offset = occasion["offset"]
-            entry.subframe_bit = occasion["subframe_bit"]
-            entry.count = min(entry.count + 1, 255)
-            entry.last_seen = win_num
-            entry.acc = min(entry.acc + occasion["rsrp"], (1 << 27) - 1)
-            return 2, index
+        if entry.valid and entry.pci == pci and cyclic_distance(entry.offset, offset) <= jitter:
+            return index
+    return None
+
+
+def csi_update(table, update, jitter):
+    """Apply a CSI update; returns the entry index, or None when the cell was replaced since."""
+    index = cell_match(table, update["pci"], update["offset"], jitter)
+    if index is None:
+        return None
+    entry = table[index]
+    for resource, value in update["values"]:
+        entry.csi_count[resource] = min(entry.csi_count[resource] + 1, 255)
+        entry.csi_acc[resource] = min(entry.csi_acc[resource] + value, (1 << 24) - 1)
+    return index
+
+
+def cell_update(table, occasion, jitter, win_num):
+    index = cell_match(table, occasion["pci"], occasion["offset"], jitter)
+    if index is not None:
+        entry = table[index]
+        entry.offset = occasion["offset"]
+        entry.subframe_bit = occasion["subframe_bit"]
+        entry.count = min(entry.count + 1, 255)
+        entry.last_seen = win_num
+        entry.acc = min(entry.acc + occasion["rsrp"], (1 << 27) - 1)
+        return 2, index
     free = [i for i, e in enumerate(table) if not e.valid]
     if free:
         index = free[0]
@@ -286,9 +388,9 @@ def find_windows(config, carrier, times):
     return windows
 
 
-def split_samples(words, carrier):
-    """(re, im) arrays (samples, antennas) and period numbers of one carrier's samples."""
-    periods = [t for t, (mask, _) in enumerate(words) if mask >> carrier & 1]
+def split_samples(words, carrier, taken=None):
+    """(re, im) arrays (samples, antennas) and period numbers of the samples one carrier takes."""
+    periods = [t for t, (mask, _) in enumerate(words) if mask >> carrier & 1 and (taken is None or taken[t])]
     data = np.array([words[t][1][carrier] for t in periods], dtype=np.uint64).reshape(-1)
     re_ = np.zeros((len(periods), ANTENNAS), dtype=np.int64)
     im_ = np.zeros((len(periods), ANTENNAS), dtype=np.int64)
@@ -300,14 +402,74 @@ def split_samples(words, carrier):
     return re_, im_, periods
 
 
-def run(config, start_time, words):
+def sample_period(periods, index):
+    return periods[min(index, len(periods) - 1)]
+
+
+def table_events(events, shift=None):
+    """Events in hand-over order. shift(pos, ref) gives a candidate's delays of its occasions and of its CSI
+    updates, which move them within their jobs' deadlines to show that a case's outcome does not rest on the
+    order of unrelated events. A candidate's CSI updates always follow its occasions, and they stay ahead of
+    the occasions of every candidate at least CSI_LEAD samples younger, whose CRS7 job is ready later and has
+    the later deadline, so that earliest deadline first serves the CSI10 job first."""
+    def key(event):
+        (time, ref, rank, kind), fields = event
+        delay = shift(fields["pos"], ref) if shift else (0, 0)
+        occasion_time = fields["pos"] + OCCASION_EVENT + delay[0]
+        if kind == 0:
+            return (occasion_time, ref, rank, kind)
+        return (max(time + delay[1], occasion_time + 1), ref, rank, kind)
+
+    keys = [key(event) for event in events]
+    if shift:
+        occasions = [(event[1]["pos"], k[0]) for event, k in zip(events, keys) if event[0][3] == 0]
+        for index, (event, k) in enumerate(zip(events, keys)):
+            later = [time for pos, time in occasions if pos >= event[1]["pos"] + CSI_LEAD]
+            if event[0][3] == 1 and later and min(later) <= k[0]:
+                keys[index] = (min(later) - 0.5,) + k[1:]
+    return [events[i] for i in sorted(range(len(events)), key=keys.__getitem__)]
+
+
+def process_events(result, carrier, events, jitter, table=None):
+    table = table if table is not None else [Entry() for _ in range(CELLS)]
+    reports = result["reports"][carrier]
+    for (_, _, _, kind), event in events:
+        if kind == 0:
+            index_kind, index = cell_update(table, event, jitter, event["window"])
+            event["type"] = index_kind
+            event["entry"] = index
+            event["word"] = report_word(index_kind, carrier, event["pci"], event["subframe_bit"], event["offset"],
+                                        event["time"], event["rsrp"])
+            result["occasions"].append(event)
+            reports.append(event["word"])
+            continue
+        index = csi_update(table, event, jitter)
+        event["entry"] = index
+        event["words"] = []
+        if index is None:
+            result["csi_drop"] += 1
+        else:
+            result["csi_count"] += 1
+            for resource, value in event["values"]:
+                event["words"].append(report_word(4 + resource, carrier, event["pci"], event["subframe_bit"],
+                                                  event["offset"], event["time"], value))
+            reports.extend(event["words"])
+        result["csi_updates"].append(event)
+    return table
+
+
+def run(config, start_time, words, timed_writes=()):
     """Run the chain on a case. words[t] = (mask, [w0, w1, w2, w3]). Returns a result dictionary."""
     result = {"reports": {c: [] for c in range(CARRIERS)}, "candidates": [], "occasions": [],
-              "windows": {}, "positions": 0, "tables": {}, "debug": {}, "open_windows": False}
+              "windows": {}, "positions": 0, "tables": {}, "debug": {}, "open_windows": False,
+              "csi_updates": [], "csi_count": 0, "csi_drop": 0, "events": {}, "periods": {}}
+    timed_writes = sorted(timed_writes, key=lambda write: write[0])
     for carrier in range(CARRIERS):
-        if not config.enable >> carrier & 1:
+        taken, clears = carrier_timeline(config, timed_writes, carrier, len(words))
+        if not any(taken):
             continue
-        re_, im_, periods = split_samples(words, carrier)
+        re_, im_, periods = split_samples(words, carrier, taken)
+        result["periods"][carrier] = periods
         if len(periods) >= 1 << 16:
             raise ValueError("sample index wraps; the model assumes fewer than 65536 samples per carrier")
         times = [(start_time + 16 * t) & TIME_MASK for t in periods]
@@ -346,12 +508,12 @@ def run(config, start_time, words):
         candidates.sort(key=lambda c: (c[0], c[1]))
         result["debug"][carrier] = (re_, im_, metrics, energy)
 
-        table = [Entry() for _ in range(CELLS)]
+        events = []
         for pos, ref, window, peak in candidates:
             set_start = pos - (pos - window.start) % LANES
             candidate = {"carrier": carrier, "ref": ref, "pos": pos, "window": window.number,
                          "pss_ratio": (peak << 4) / max(1, config.thr_pss * (int(energy[set_start]) >> 8)),
-                         "kept": []}
+                         "kept": [], "csi": None, "csi_end": None}
             result["candidates"].append(candidate)
             if pos - CRS4_LEAD < 0 or pos + CRS7_LAG + 128 > len(periods):
                 raise ValueError(f"carrier {carrier}: candidate at {pos} lacks samples for its jobs")
@@ -363,6 +525,7 @@ def run(config, start_time, words):
                 continue
             transforms = [dft128(re_[s:s + 128], im_[s:s + 128])
                           for s in (pos - CRS4_LEAD, pos + CRS7_LAG)]
+            confirmed = []
             for rank, (h, m_sss) in enumerate(kept):
                 pci = 3 * (h // 2) + ref
                 subframe = 5 * (h % 2)
@@ -376,13 +539,46 @@ def run(config, start_time, words):
                             "offset": (pos - window.start) % SUBFRAME,
                             "time": (window.start_time + 16 * (pos - window.start)) & TIME_MASK,
                             "rsrp": rsrp, "pos": pos, "ref": ref, "rank": rank, "window": window.number}
-                kind, index = cell_update(table, occasion, config.jitter, window.number)
-                occasion["type"] = kind
-                occasion["entry"] = index
-                occasion["word"] = report_word(kind, carrier, pci, h % 2, occasion["offset"],
-                                               occasion["time"], rsrp)
-                result["occasions"].append(occasion)
-                result["reports"][carrier].append(occasion["word"])
+                confirmed.append(occasion)
+                events.append(((pos + OCCASION_EVENT, ref, rank, 0), occasion))
+            if not confirmed:
+                continue
+
+            # CSI decisions at the end of CRS7 and when CSI9 takes its context
+            decided_period = sample_period(periods, pos + OCCASION_EVENT)
+            decided = config_at(config, timed_writes, decided_period)
+            if not decided.enable >> carrier & 1 or not decided.csi_resources(carrier):
+                continue
+
+            # Disabling the carrier ends the CSI work that has not handed its updates on
+            update_period = periods[pos + CSI_EVENT] if pos + CSI_EVENT < len(periods) else len(words)
+            ended = [period for period in clears if decided_period < period < update_period]
+            if ended:
+                candidate["csi"] = decided.csi_resources(carrier)
+                candidate["csi_end"] = ended[0]
+                continue
+            snapshot = config_at(config, timed_writes, sample_period(periods, pos + CSI_SNAPSHOT_EVENT))
+            resources = snapshot.csi_resources(carrier)
+            candidate["csi"] = resources
+            if not resources:
+                continue
+            if pos + CSI10_LAG + 128 > len(periods):
+                raise ValueError(f"carrier {carrier}: candidate at {pos} lacks samples for its CSI jobs")
+            csi_transforms = [dft128(re_[s:s + 128], im_[s:s + 128])
+                              for s in (pos + CSI9_LAG, pos + CSI10_LAG)]
+            for occasion in confirmed:
+                values = []
+                for resource, configuration, from_pci, identity in resources:
+                    n_id = occasion["pci"] if from_pci else identity
+                    values.append((resource, csi_measure(csi_transforms, configuration, n_id,
+                                                         5 * occasion["subframe_bit"])))
+                update = {key: occasion[key] for key in ("carrier", "pci", "subframe_bit", "offset", "time",
+                                                          "pos", "ref", "rank", "window")}
+                update["values"] = values
+                events.append(((pos + CSI_EVENT, ref, occasion["rank"], 1), update))
+
+        result["events"][carrier] = events
+        table = process_events(result, carrier, table_events(events), config.jitter)
         result["tables"][carrier] = table
     result["cand_count"] = len(result["candidates"])
     result["confirm_count"] = len(result["occasions"])

@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import bisect
+import copy
 import math
 import sys
 from dataclasses import dataclass, field
@@ -66,6 +68,10 @@ class Case:
     overrun: bool = False          # the spacing is meant to be too short for the array or the verifier
     length: int = 0
     notes: list = field(default_factory=list)
+    final: bool = False            # a final-drop case, written with the final drop's extra files and fields
+    csi_registers: dict = None     # carrier -> [(CSIRS_CFG, CSIRS_ID) of resource 0, of resource 1]
+    timed_writes: list = field(default_factory=list)     # (sample period, address, data)
+    reset_period: int = 0
 
 
 # CASES
@@ -262,12 +268,251 @@ def burst():
                 thresholds=THRESHOLDS_SITES, tail=250, seed=19)
 
 
-BUILDERS = [workload, detect, cluster, overload, samepss, slots, celltable, wrap, single, burst]
+# Two cells on one carrier with different N_ID_2, six samples apart on either side of sample 512, so that their
+# positions differ in bits 1 to 9. The second candidate is accepted about two samples before the first one's
+# symbol-7 job can load, so the first still holds entry 0 of its group when the second position is written.
+POSITIONS_FIRST = 509
+
+
+def positions():
+    rng = np.random.default_rng(20)
+    carrier = 2
+    levels = {carrier: (3.0, 24.0)}
+    cells = [Cell(carrier, 304, POSITIONS_FIRST, 0, 0.0, 0.0, orthogonal_gains(rng, 0)),
+             Cell(carrier, 143, POSITIONS_FIRST + 6, 5, 0.0, 0.0, orthogonal_gains(rng, 2))]
+    return Case("positions", SINGLE_SPACING, levels, cells, open_sample=300, duration=400, tail=150,
+                thresholds=THRESHOLDS_SITES, seed=20)
+
+
+BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst]
+
+
+# FINAL DROP CASES
+
+def csi_register(configuration, identity=0, from_pci=False, enable=True):
+    """(CSIRS_CFG, CSIRS_ID) of one resource."""
+    return (int(enable) | int(from_pci) << 1 | configuration << 8, identity)
+
+
+CSI_OFF = csi_register(0, enable=False)
+
+
+# The same cell on each carrier in two windows. Between the windows every carrier moves resource 0 to another
+# configuration, so csi_one measures eight configurations and csi_two the other four. The writes follow the
+# software rule for the resource registers: enable cleared, identity written, then enabled.
+CSI_ONE_PERIOD = 2000
+CSI_ONE_WRITE = 1400
+CSI_ONE_PLAN = [    # pci, subframe, then per window: configuration, identity (None: from the PCI), level in dB
+    (18, 0, (1, 100, 0.0), (3, None, 0.0)),
+    (253, 5, (8, None, 0.0), (14, 222, -3.0)),
+    (91, 0, (12, 311, -3.0), (15, None, 0.0)),
+    (432, 5, (17, None, 3.0), (6, 9, 0.0))]
+
+
+def csi_one():
+    levels = {c: (3.0, 24.0) for c in range(4)}
+    cells = []
+    registers = {}
+    writes = []
+    for carrier, (pci, subframe, *windows) in enumerate(CSI_ONE_PLAN):
+        for number, (configuration, identity, level) in enumerate(windows):
+            sent = pci if identity is None else identity
+            position = 400 + 25 * carrier + carrier % LANES + CSI_ONE_PERIOD * number
+            cells.append(Cell(carrier, pci, position, subframe, 0.0, 0.1 * carrier,
+                              csi=[(configuration, sent, level)]))
+        first, second = [csi_register(configuration, identity or 0, identity is None)
+                         for configuration, identity, _ in windows]
+        registers[carrier] = [first, CSI_OFF]
+        address = model.ADDR_CSIRS + 0x10 * carrier
+        writes += [(CSI_ONE_WRITE, address, first[0] & ~1), (CSI_ONE_WRITE, address + 4, second[1]),
+                   (CSI_ONE_WRITE, address, second[0])]
+    return Case("csi_one", FOUR_SPACING, levels, cells, open_sample=300, duration=400, period=CSI_ONE_PERIOD,
+                windows=2, tail=150, thresholds=THRESHOLDS_CLEAN, seed=21, final=True, csi_registers=registers,
+                timed_writes=writes)
+
+
+# Carrier 2 keeps resource 0 disabled on a measurable configuration and carrier 3 enables resource 1 on
+# configuration 4, whose elements lie outside symbols 9 and 10, so neither is measured.
+def csi_two():
+    levels = {c: (3.0, 24.0) for c in range(4)}
+    cells = [Cell(0, 146, 400, 0, 0.0, 0.2, csi=[(2, 11, 0.0), (13, 300, -6.0)]),
+             Cell(1, 7, 426, 5, 0.0, 0.0, csi=[(7, 7, 0.0)]),
+             Cell(2, 320, 452, 0, 0.0, 0.4, csi=[(3, 5, 0.0), (16, 499, -3.0)]),
+             Cell(3, 499, 476, 5, 0.0, 0.1, csi=[(12, 200, 0.0)])]
+    registers = {0: [csi_register(2, 11), csi_register(13, 300)],
+                 1: [csi_register(7, 0, True), csi_register(7, 0, True)],
+                 2: [csi_register(3, 5, enable=False), csi_register(16, 499)],
+                 3: [csi_register(12, 200), csi_register(4, 200)]}
+    return Case("csi_two", FOUR_SPACING, levels, cells, open_sample=300, duration=400, tail=150,
+                thresholds=THRESHOLDS_CLEAN, seed=22, final=True, csi_registers=registers)
+
+
+# The review's cluster with CSI-RS, on the geometry in which both sites confirm: the second site 420 samples
+# after the first, at line rate. Resource 0 takes its identity from the PCI and resource 1 has one identity per
+# carrier, which every cell of the carrier sends, so co-timed cells are told apart only by their orthogonal
+# antenna gains. The first site's CSI jobs become ready at p+540 and wait behind the second site's SSS and CRS4
+# jobs, whose deadlines are earlier. The seed was chosen among 29 for all 24 cells confirmed and the widest CRS
+# margin.
+CSI_CLUSTER_SEED = 22
+
+
+def csi_cluster():
+    rng = np.random.default_rng(CSI_CLUSTER_SEED)
+    levels = {c: (3.0, 24.0) for c in range(4)}
+    configurations = ((1, 15), (2, 16), (7, 12), (8, 17))
+    cells = []
+    registers = {}
+    for carrier, (first, second) in enumerate(configurations):
+        identity = 40 + carrier
+        for number, position in enumerate((450, 450 + SITE_SPACING)):
+            group = site(rng, carrier, position, triple_pcis(number), subframe=5 * number,
+                         rotation=carrier + number)
+            for cell in group:
+                cell.csi = [(first, cell.pci, 0.0), (second, identity, -3.0)]
+            cells += group
+        registers[carrier] = [csi_register(first, 0, True), csi_register(second, identity)]
+    return Case("csi_cluster", LINE_RATE, levels, cells, open_sample=300, duration=1000, tail=150,
+                thresholds=THRESHOLDS_SITES, seed=CSI_CLUSTER_SEED, final=True, csi_registers=registers)
+
+
+# An entry written in the current window has age 0, and a new cell replaces the entry of the largest age, so it
+# replaces a cell of its own window only when every entry was seen in that window. Sixteen sites of two co-timed
+# cells therefore fill the table within one window (entries 0 to 31), and a seventeenth site holds two new cells.
+# Its reference-0 cell replaces entry 0 (all ages 0, lowest index), and the reference-1 cell, handed over right
+# after it at p+266, replaces entry 0 again. The first cell's CSI update comes at p+677 or later, finds no entry
+# and is dropped, while the second cell's update is applied. The CSI update can't overtake the co-timed occasion,
+# because the occasion's CRS7 job is ready 411 samples earlier and has the earlier deadline.
+# A new cell 420 samples later replaces entry 0 once more. Its CRS7 job is ready 9 samples after the second
+# cell's CSI10 job and has the later deadline, so the second cell's value is in word 32 when the replacement
+# clears it, and a missing clear would leave both values there.
+# Sites of three cells lose the SSS ranking too often to fill the table exactly, and CSI-RS on every site lies on
+# the next site's PSS and symbol-7 transform, so only the first and the last two sites send it. The other cells
+# are measured on noise. The seed was chosen among 40 for all 35 cells confirmed, none false, and the widest CRS
+# margin.
+REPLACE_SITES = 16
+REPLACE_SEED = 12
+
+
+def csi_replace():
+    rng = np.random.default_rng(REPLACE_SEED)
+    carrier = 2
+    levels = {carrier: (3.0, 24.0)}
+    cells = []
+    for number in range(REPLACE_SITES + 2):
+        pcis = triple_pcis(40 + number)[:1 if number > REPLACE_SITES else 2]
+        group = site(rng, carrier, 360 + SITE_SPACING * number, pcis, subframe=5 * (number % 2), rotation=number)
+        if number in (0, REPLACE_SITES, REPLACE_SITES + 1):
+            for cell in group:
+                cell.csi = [(14, cell.pci, 0.0)]
+        cells += group
+    registers = {carrier: [csi_register(14, 0, True), CSI_OFF]}
+    duration = SITE_SPACING * (REPLACE_SITES + 1) + 200
+    return Case("csi_replace", SINGLE_SPACING, levels, cells, open_sample=300, duration=duration, tail=150,
+                period=duration + MIN_WINDOW_GAP, thresholds=THRESHOLDS_SITES, seed=REPLACE_SEED, final=True, csi_registers=registers)
+
+
+def csi_workload():
+    case = workload()
+    case.name = "csi_workload"
+    case.final = True
+    case.csi_registers = {c: [csi_register(3 + c, 0, True), csi_register(12 + c, 17 * c)] for c in range(4)}
+    return case
+
+
+# Two cells on one carrier. The reset comes once the second cell's type 1 report has left (p+266 and a CRS7
+# job) and before its CSI9 job is ready (p+540).
+RESET_CELLS = (400, 1450)
+
+
+def csi_reset():
+    carrier = 0
+    levels = {carrier: (3.0, 24.0)}
+    cells = [Cell(carrier, 150, RESET_CELLS[0], 0, 0.0, 0.3, csi=[(3, 150, 0.0), (14, 77, -2.0)]),
+             Cell(carrier, 283, RESET_CELLS[1], 5, -2.0, 0.0, csi=[(3, 283, 0.0), (14, 77, 0.0)])]
+    registers = {carrier: [csi_register(3, 0, True), csi_register(14, 77)]}
+    return Case("csi_reset", SINGLE_SPACING, levels, cells, open_sample=300, duration=1300, tail=150,
+                thresholds=THRESHOLDS_CLEAN, seed=24, final=True, csi_registers=registers,
+                reset_period=RESET_CELLS[1] + 420)
+
+
+# Five cells 1050 samples apart on one carrier, so each cell's CSI symbols lie clear of its neighbours' DRS
+# symbols. Every cell sends the three CSI-RS signals that the resources take in turn. The writes, in samples after
+# the cell they follow:
+#   after cell 0 (+800): resource 0 to configuration 12 with the PCI, resource 1 enabled on configuration 6
+#   after cell 1 (+800): both resources disabled, so cell 2 stops at its first decision
+#   after cell 2 (+400): resource 0 enabled again, too late for cell 2, whose slot is already free
+#   after cell 3 (+400): resource 0 disabled, so cell 3 ends at its second decision without result
+#   after cell 3 (+750): resource 1 enabled alone, so cell 4 gives a type 5 report alone
+CONFIG_SPACING = 1050
+
+
+def csi_config():
+    carrier = 1
+    levels = {carrier: (3.0, 24.0)}
+    pcis = (150, 283, 61, 424, 97)
+    positions = [400 + CONFIG_SPACING * k for k in range(5)]
+    cells = [Cell(carrier, pci, position, 5 * (k % 2), 0.0, 0.1 * k,
+                  csi=[(1, 100, 0.0), (12, pci, -2.0), (6, 7, 2.0)])
+             for k, (pci, position) in enumerate(zip(pcis, positions))]
+    first = model.ADDR_CSIRS + 0x10 * carrier
+    second = first + 0x8
+    writes = [(positions[0] + 800, first, csi_register(12, 0, True)[0]),
+              (positions[0] + 800, second + 4, 7),
+              (positions[0] + 800, second, csi_register(6)[0]),
+              (positions[1] + 800, first, csi_register(12, 0, True, enable=False)[0]),
+              (positions[1] + 800, second, csi_register(6, enable=False)[0]),
+              (positions[2] + 400, first, csi_register(12, 0, True)[0]),
+              (positions[3] + 400, first, csi_register(12, 0, True, enable=False)[0]),
+              (positions[3] + 750, second, csi_register(6)[0])]
+    registers = {carrier: [csi_register(1, 100), CSI_OFF]}
+    duration = positions[-1] - 300 + 200
+    return Case("csi_config", SINGLE_SPACING, levels, cells, open_sample=300, duration=duration, tail=150,
+                period=duration + MIN_WINDOW_GAP, thresholds=THRESHOLDS_CLEAN, seed=25, final=True, csi_registers=registers, timed_writes=writes)
+
+
+# A site of three cells on carrier 0 and one cell on each other carrier, all at position 450, and the same cells
+# in a second window. Carrier 0 is disabled at p+600, when its first two cells hold both CSI contexts and wait for
+# CSI10 and the third and the other carriers' cells wait for a context, and enabled again 40 samples later. The
+# write ends the CSI work of carrier 0, and the other carriers' CSI9 jobs take the contexts it frees. Carrier 0
+# takes no samples meanwhile, so its positions in the second window lie 40 below the other carriers'. The seed
+# was chosen among 30 for no candidate beyond the twelve cells and the widest CRS margin.
+DISABLE_POSITION = 450
+DISABLE_PERIOD = 2000
+DISABLE_WRITES = ((DISABLE_POSITION + 600, 0xE), (DISABLE_POSITION + 640, 0xF))
+DISABLE_SEED = 22
+
+
+def csi_disable():
+    rng = np.random.default_rng(DISABLE_SEED)
+    levels = {c: (3.0, 24.0) for c in range(4)}
+    configurations = (1, 13, 8, 16)
+    cells = []
+    for number in range(2):
+        position = DISABLE_POSITION + DISABLE_PERIOD * number
+        group = site(rng, 0, position, triple_pcis(5))
+        for carrier in range(1, 4):
+            group.append(Cell(carrier, triple_pcis(6)[carrier - 1], position, 5, 0.0, 0.2 * carrier,
+                              orthogonal_gains(rng, carrier)))
+        for cell in group:
+            cell.csi = [(configurations[cell.carrier], cell.pci, 0.0)]
+        cells += group
+    registers = {carrier: [csi_register(configuration, 0, True), CSI_OFF]
+                 for carrier, configuration in enumerate(configurations)}
+    writes = [(period, model.ADDR_CTRL, data) for period, data in DISABLE_WRITES]
+    return Case("csi_disable", FOUR_SPACING, levels, cells, open_sample=300, duration=400, period=DISABLE_PERIOD,
+                windows=2, tail=150, thresholds=THRESHOLDS_SITES, seed=DISABLE_SEED, final=True,
+                csi_registers=registers, timed_writes=writes)
+
+
+FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable]
 
 
 # APB
 
 def apb_writes(case):
+    # A window that lasts a period or longer opens again while it is open, which no case means.
+    if case.duration >= case.period:
+        raise ValueError(f"{case.name}: DMTC duration {case.duration} is not shorter than the period {case.period}")
     enable = sum(1 << c for c in case.carriers)
     writes = [(0x010, enable), (0x014, case.thresholds[0]), (0x018, case.thresholds[1]),
               (0x01C, case.thresholds[2]), (0x020, case.jitter)]
@@ -276,6 +521,13 @@ def apb_writes(case):
         writes.append((base + 0x4, SAMPLE_TS * case.period))
         writes.append((base + 0x8, SAMPLE_TS * case.duration))
         writes.append((base, (case.start_time + SAMPLE_TS * case.open_sample) & model.TIME_MASK))
+    if case.csi_registers:
+        resources = []
+        for carrier in sorted(case.csi_registers):
+            for resource, (configuration, identity) in enumerate(case.csi_registers[carrier]):
+                address = model.ADDR_CSIRS + 0x10 * carrier + 0x8 * resource
+                resources += [(address, configuration), (address + 4, identity)]
+        writes[5:5] = resources
     return writes
 
 
@@ -292,13 +544,18 @@ def crs_ratio(debug, pos, pci, subframe, thr_crs):
     return ratio(metric, 8, thr_crs, energy)
 
 
+def cell_index(result, cell):
+    """Sample index of a cell's PSS on its carrier, which differs from its period after a disabled stretch."""
+    return bisect.bisect_left(result["periods"][cell.carrier], cell.pss_pos)
+
+
 def margins(case, config, result):
     found = {"pss": [], "sss": [], "crs": []}
     false = {"pss": [0.0], "sss": [0.0], "crs": [0.0]}
     missed = []
     for cell in case.cells:
         hits = [o for o in result["occasions"] if o["carrier"] == cell.carrier and o["pci"] == cell.pci
-                and o["subframe_bit"] == (cell.subframe == 5) and abs(o["pos"] - cell.pss_pos) <= 8]
+                and o["subframe_bit"] == (cell.subframe == 5) and abs(o["pos"] - cell_index(result, cell)) <= 8]
         if not hits:
             missed.append(f"c{cell.carrier} pci {cell.pci} at {cell.pss_pos}")
     for carrier, windows in result["windows"].items():
@@ -306,7 +563,7 @@ def margins(case, config, result):
         for window in windows:
             end = window.end if window.end is not None else len(re_) - 127 - LANES
             for ref in range(3):
-                near = [c.pss_pos for c in case.cells if c.carrier == carrier and c.pci % 3 == ref]
+                near = [cell_index(result, c) for c in case.cells if c.carrier == carrier and c.pci % 3 == ref]
                 for q in range(window.start, end):
                     if any(abs(q - p) <= 3 for p in near):
                         continue
@@ -316,7 +573,7 @@ def margins(case, config, result):
     for candidate in result["candidates"]:
         carrier = candidate["carrier"]
         planted = [c for c in case.cells if c.carrier == carrier and c.pci % 3 == candidate["ref"]
-                   and abs(c.pss_pos - candidate["pos"]) <= 8]
+                   and abs(cell_index(result, c) - candidate["pos"]) <= 8]
         true_h = {2 * (c.pci // 3) + (c.subframe == 5): c for c in planted}
         sss = candidate["sss_metric"]
         energy = candidate["sss_energy"]
@@ -382,13 +639,276 @@ def check_subset(case, result):
                                  "on the order")
 
 
+# FINAL DROP CHECKS
+
+CSI_WINDOW_GAP = 1800          # the CSI10 load of the last occasion is granted by p+1557
+DECISION_MARGIN = 40
+RESET_MARGIN = 60
+
+# Job lengths in cycles, each with the slot scan and a grant wait of one position set at the worst. A detector
+# step costs 3 cycles, and each sequence its setup (selection, seed, 116 Gold steps and the pipeline) and 4 cycles
+# an element, with 12 more for the final test on the second symbol. The CRS detector's 353 and 377 cycles for two
+# sequences of 12 elements give these figures, and a CSI job measures four sequences of 6 elements.
+SEQUENCE_SETUP = 127
+ELEMENT_CYCLES = 4
+FINAL_CYCLES = 12
+
+
+def detector_cycles(sequences, elements, final):
+    return 3 + sequences * (SEQUENCE_SETUP + ELEMENT_CYCLES * elements + (FINAL_CYCLES if final else 0))
+
+
+JOB_OVERHEAD = 51 + 390 + 128 + 1848
+JOB_CYCLES = {"sss": JOB_OVERHEAD + 2835, "crs4": JOB_OVERHEAD + detector_cycles(2, 12, False),
+              "crs7": JOB_OVERHEAD + detector_cycles(2, 12, True),
+              "csi9": JOB_OVERHEAD + detector_cycles(4, 6, False), "csi10": JOB_OVERHEAD + detector_cycles(4, 6, True)}
+JOB_START = {"sss": -137, "crs4": -274, "crs7": 138, "csi9": 412, "csi10": 549}
+JOB_DEADLINE = {"sss": 734, "crs4": 734, "crs7": 1146, "csi9": 1420, "csi10": 1557}
+
+
+def candidate_jobs(candidate):
+    if not candidate["kept"]:
+        return ["sss"]
+    jobs = ["sss", "crs4", "crs7"]
+    if candidate["csi"] is not None:
+        jobs.append("csi9")
+        if candidate["csi"]:
+            jobs.append("csi10")
+    return jobs
+
+
+def simulate_verifier(case, result):
+    """Earliest-deadline-first job list with slots and contexts, at the worst job lengths. Raises when a load
+    would be late, a candidate finds its slots taken, or a job never gets its samples. A write that disables a
+    carrier ends the CSI work of its candidates. Returns the smallest distance of a load to its deadline, in
+    samples, and the state of each candidate so ended. Each candidate gets the period at which its last job
+    ends."""
+    if case.spacing < len(case.carriers) * ARRAY_CYCLES and not case.overrun:
+        raise ValueError(f"{case.name}: spacing {case.spacing} below the array's "
+                         f"{len(case.carriers) * ARRAY_CYCLES:.1f} cycles per sample")
+    periods = result["periods"]
+
+    def cycle_of(carrier, index):
+        taken = periods[carrier]
+        return taken[index] * case.spacing if index < len(taken) else math.inf
+
+    def written(carrier, time):
+        return bisect.bisect_right(periods[carrier], time // case.spacing) - 1
+
+    arrivals = sorted((cycle_of(c["carrier"], c["pos"] + CANDIDATE_DELAY), c["pos"], c["carrier"], c["ref"],
+                       id(c), c) for c in result["candidates"])
+    clears = sorted((period * case.spacing, period) for period in
+                    {c["csi_end"] for c in result["candidates"] if c["csi_end"] is not None})
+    alive = []
+    contexts = {"crs": 0, "csi": 0}
+    time = 0
+    slack = None
+    ended = []
+    while arrivals or alive:
+        while arrivals and arrivals[0][0] <= time:
+            _, pos, carrier, ref, _, candidate = arrivals.pop(0)
+            taken = [a["entry"] for a in alive if a["group"] == (carrier, ref)]
+            if len(taken) >= 4:
+                raise ValueError(f"{case.name}: a fifth candidate of c{carrier} r{ref} at p {pos}")
+            entry = min(set(range(4)) - set(taken))
+            alive.append({"pos": pos, "group": (carrier, ref), "entry": entry, "jobs": candidate_jobs(candidate),
+                          "slot": (3 * carrier + ref) * 4 + entry, "candidate": candidate})
+        while clears and clears[0][0] <= time:
+            _, period = clears.pop(0)
+            for slot in [a for a in alive if a["candidate"]["csi_end"] == period]:
+                job = slot["jobs"][0]
+                if job not in ("csi9", "csi10"):
+                    raise ValueError(f"{case.name}: the write at {period} finds p {slot['pos']} before CSI9")
+                state = "holds a CSI context" if job == "csi10" else "waits for CSI9"
+                ended.append(f"c{slot['group'][0]} r{slot['group'][1]} p {slot['pos']} {state}")
+                contexts["csi"] -= job == "csi10"
+                alive.remove(slot)
+        ready = []
+        for slot in alive:
+            job = slot["jobs"][0]
+            carrier = slot["group"][0]
+            start = slot["pos"] + JOB_START[job]
+            needs = {"crs4": "crs", "csi9": "csi"}.get(job)
+            if written(carrier, time) - start >= 128 and (needs is None or contexts[needs] < 2):
+                ready.append((slot["pos"] + JOB_DEADLINE[job] - written(carrier, time), slot["slot"], slot))
+        if not ready:
+            upcoming = [arrivals[0][0]] if arrivals else []
+            upcoming += [clears[0][0]] if clears else []
+            upcoming += [cycle_of(s["group"][0], s["pos"] + JOB_START[s["jobs"][0]] + 128) for s in alive]
+            upcoming = [t for t in upcoming if time < t < math.inf]
+            if not upcoming:
+                raise ValueError(f"{case.name}: the verifier waits for ever")
+            time = min(upcoming)
+            continue
+        remaining, _, slot = min(ready, key=lambda r: (r[0], r[1]))
+        job = slot["jobs"].pop(0)
+        carrier = slot["group"][0]
+        slack = remaining if slack is None else min(slack, remaining)
+        if remaining < 0 or written(carrier, time) - (slot["pos"] + JOB_START[job]) > 1008:
+            raise ValueError(f"{case.name}: {job} of c{carrier} r{slot['group'][1]} p {slot['pos']} loads late")
+        if slot["pos"] + JOB_START[job] + 128 > len(periods[carrier]):
+            raise ValueError(f"{case.name}: {job} of p {slot['pos']} lacks samples")
+        time += JOB_CYCLES[job]
+        if job == "crs4":
+            contexts["crs"] += 1
+        if job == "crs7":
+            contexts["crs"] -= 1
+        if job == "csi9":
+            contexts["csi"] += 1
+        if job == "csi10" or (job == "csi9" and not slot["jobs"]):
+            contexts["csi"] -= 1
+        if job == "csi10" and slot["candidate"]["csi_end"] is not None:
+            raise ValueError(f"{case.name}: p {slot['pos']} ends its CSI10 job before the write that disables "
+                             "its carrier")
+        if not slot["jobs"]:
+            slot["candidate"]["finish"] = time / case.spacing
+            alive.remove(slot)
+    return slack, ended
+
+
+def write_carriers(case, addr, data, before):
+    """Carriers whose decisions a timed write can change."""
+    if model.ADDR_CSIRS <= addr < model.ADDR_CSIRS_END:
+        return {(addr - model.ADDR_CSIRS) >> 4}
+    if addr == model.ADDR_CTRL:
+        return {c for c in range(4) if (data ^ before) >> c & 1}
+    return set(range(4))
+
+
+def check_timed_writes(case, config, result):
+    """Keep every timed write clear of both CSI decisions of every candidate of the carriers it changes, so that
+    the write's transfer time and the verifier's load cannot move it to the other side of a decision. A write
+    that disables a carrier must also come well before the CSI10 job of each candidate whose CSI work it ends,
+    and after the last hand-over of the others."""
+    enable = config.enable
+    for period, addr, data in case.timed_writes:
+        for carrier in write_carriers(case, addr, data, enable):
+            written = bisect.bisect_right(result["periods"][carrier], period) - 1
+            clear = addr == model.ADDR_CTRL and enable >> carrier & 1 and not data >> carrier & 1
+            for candidate in result["candidates"]:
+                if candidate["carrier"] != carrier:
+                    continue
+                pos = candidate["pos"]
+                events = [model.OCCASION_EVENT] if candidate["csi_end"] else \
+                    [model.OCCASION_EVENT, model.CSI_SNAPSHOT_EVENT]
+                for event in events:
+                    if -DECISION_MARGIN < written - (pos + event) < 80:
+                        raise ValueError(f"{case.name}: write at {period} meets a decision of p {pos}")
+                if not clear or candidate["csi"] is None:
+                    continue
+                if candidate["csi_end"] == period:
+                    if written > pos + model.CSI_EVENT - DECISION_MARGIN:
+                        raise ValueError(f"{case.name}: write at {period} comes late for the CSI10 job of p {pos}")
+                elif candidate["csi_end"] is None and written > pos + model.OCCASION_EVENT and \
+                        period < candidate["finish"] + 80:
+                    raise ValueError(f"{case.name}: write at {period} meets the CSI jobs of p {pos}")
+        if addr == model.ADDR_CTRL:
+            enable = data & 0xF
+
+
+def outcome(result):
+    reports = {carrier: sorted(words) for carrier, words in result["reports"].items()}
+    tables = {carrier: [(e.valid, e.word(), e.csi_word()) for e in table]
+              for carrier, table in result["tables"].items()}
+    return reports, tables, result["csi_count"], result["csi_drop"]
+
+
+ORDER_VARIANTS = 16
+
+
+def check_order(case, config, result):
+    """Delay every occasion by one amount, which keeps their order, and each candidate's CSI updates by an amount
+    of their own, each up to the distance from readiness to deadline (880 samples). The reports (as a set per
+    carrier), the tables and the counters must stay the same."""
+    reference = outcome(result)
+    rng = np.random.default_rng(7)
+    for _ in range(ORDER_VARIANTS):
+        occasion_delay = int(rng.integers(0, 881))
+        delays = {}
+
+        def shift(pos, ref):
+            if (pos, ref) not in delays:
+                delays[(pos, ref)] = (occasion_delay, int(rng.integers(0, 881)))
+            return delays[(pos, ref)]
+
+        variant = {"reports": {c: [] for c in result["reports"]}, "occasions": [], "csi_updates": [],
+                   "csi_count": 0, "csi_drop": 0, "tables": {}}
+        for carrier, events in result["events"].items():
+            events = copy.deepcopy(events)
+            variant["tables"][carrier] = model.process_events(variant, carrier, model.table_events(events, shift),
+                                                              config.jitter)
+        if outcome(variant) != reference:
+            raise ValueError(f"{case.name}: the outcome rests on the order of occasions and CSI updates")
+
+
+def apb_reset_tables(case, config, result):
+    """Cell tables at the end of the APB reset run: the hand-overs before the reset, then the whole case again,
+    whose windows count on from those opened before the reset."""
+    tables = {}
+    scratch = {"reports": {c: [] for c in result["reports"]}, "occasions": [], "csi_updates": [], "csi_count": 0,
+               "csi_drop": 0}
+    for carrier, events in result["events"].items():
+        periods = result["periods"][carrier]
+        ordered = copy.deepcopy(model.table_events(events))
+        before = [event for event in ordered if model.sample_period(periods, event[0][0]) < case.reset_period]
+        table = model.process_events(scratch, carrier, before, config.jitter)
+        opened = sum(1 for window in result["windows"][carrier] if periods[window.start] < case.reset_period)
+        again = copy.deepcopy(model.table_events(events))
+        for _, event in again:
+            event["window"] = (event["window"] + opened) % 256
+        tables[carrier] = model.process_events(scratch, carrier, again, config.jitter, table)
+    return tables
+
+
+def final_fields(case, config, result):
+    fields = {"csi_counts": [result["csi_count"], result["csi_drop"]], "expected_reset": [], "reset_csi_count": 0,
+              "apb_tables": None}
+    if not case.reset_period:
+        return fields
+    fields["apb_tables"] = apb_reset_tables(case, config, result)
+    for carrier, events in result["events"].items():
+        for (time, _, _, kind), event in model.table_events(events):
+            if abs(time - case.reset_period) < RESET_MARGIN:
+                raise ValueError(f"{case.name}: a hand-over at {time} lies near the reset")
+            if time < case.reset_period:
+                fields["expected_reset"] += [event["word"]] if kind == 0 else event["words"]
+                fields["reset_csi_count"] += kind == 1 and event["entry"] is not None
+    for candidate in result["candidates"]:
+        csi_start = candidate["pos"] + model.CSI_SNAPSHOT_EVENT
+        if candidate["csi"] and csi_start - RESET_MARGIN < case.reset_period < csi_start + 200:
+            raise ValueError(f"{case.name}: the reset meets the CSI jobs of p {candidate['pos']}")
+    return fields
+
+
 # FILES
 
-def write_case(case, writes, words, expected, counts, totals, tables):
+def write_case(case, writes, words, expected, counts, totals, tables, final=None):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
     params = [len(words), case.spacing, case.start_time, len(writes), len(expected), 0, case.mode,
               case.open_sample]
+    if final is not None:
+        params += [len(case.timed_writes), case.reset_period, len(final["expected_reset"]),
+                   final["reset_csi_count"]]
+        counts = (counts or [0xFFFF_FFFF, 0xFFFF_FFFF]) + [totals if totals is not None else 0xFFFF_FFFF]
+        counts += final["csi_counts"]
+        totals = None
+        if case.timed_writes:
+            (folder / "apb_timed.hex").write_text(HEADER + "".join(f"{t:08x}{a:03x}{d:08x}\n"
+                                                                    for t, a, d in case.timed_writes))
+        lines = [f"{int(entry.valid) << 64 | entry.csi_word():017x}\n" for carrier in sorted(tables)
+                 for entry in tables[carrier]]
+        (folder / "csi_table.hex").write_text(HEADER + "".join(lines))
+        if case.reset_period:
+            (folder / "expected_reset.hex").write_text(HEADER + "".join(f"{w:016x}\n"
+                                                                         for w in final["expected_reset"]))
+            apb_tables = final["apb_tables"]
+            lines = [f"{int(entry.valid) << 64 | entry.word():017x}\n" for carrier in sorted(apb_tables)
+                     for entry in apb_tables[carrier]]
+            (folder / "cell_table_apb.hex").write_text(HEADER + "".join(lines))
+            lines = [f"{int(entry.valid) << 64 | entry.csi_word():017x}\n" for carrier in sorted(apb_tables)
+                     for entry in apb_tables[carrier]]
+            (folder / "csi_table_apb.hex").write_text(HEADER + "".join(lines))
     (folder / "params.hex").write_text(HEADER + "".join(f"{v:08x}\n" for v in params))
     (folder / "apb.hex").write_text(HEADER + "".join(f"{a:03x}{d:08x}\n" for a, d in writes))
     lines = []
@@ -414,7 +934,7 @@ def write_case(case, writes, words, expected, counts, totals, tables):
 
 def run_case(case, write=True):
     last_end = case.open_sample + case.duration + max(0, case.windows - 1) * case.period
-    last_cell = max([c.pss_pos + 266 for c in case.cells], default=0)
+    last_cell = max([c.pss_pos + (model.CSI_EVENT if case.final else 266) for c in case.cells], default=0)
     if not case.length:
         case.length = max(last_end + 127 + LANES, last_cell) + case.tail
     writes = apb_writes(case)
@@ -422,19 +942,29 @@ def run_case(case, write=True):
     for addr, data in writes:
         config.apply(addr, data)
     words = build(case.length, case.cells, case.carriers, case.seed)
-    result = model.run(config, case.start_time, words)
+    result = model.run(config, case.start_time, words, case.timed_writes)
+    window_gap = CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP
 
     for carrier, windows in result["windows"].items():
         for before, after in zip(windows, windows[1:]):
             last = max([c["pos"] for c in result["candidates"] if c["carrier"] == carrier
                         and c["window"] == before.number], default=before.start)
-            if after.start - last < MIN_WINDOW_GAP:
+            if after.start - last < window_gap:
                 raise ValueError(f"{case.name}: window {after.number} opens {after.start - last} samples "
                                  f"after the last candidate of window {before.number}")
     if case.windows and any(len(w) != case.windows for w in result["windows"].values()):
         raise ValueError(f"{case.name}: expected {case.windows} windows per carrier")
 
-    check_throughput(case, result)
+    slack = None
+    ended = []
+    if case.final:
+        slack, ended = simulate_verifier(case, result)
+        check_timed_writes(case, config, result)
+        check_order(case, config, result)
+        final = final_fields(case, config, result)
+    else:
+        check_throughput(case, result)
+        final = None
     if case.mode == MODE_SUBSET:
         check_subset(case, result)
 
@@ -442,7 +972,7 @@ def run_case(case, write=True):
     counts = [result["cand_count"], result["confirm_count"]] if case.counts else None
     totals = result["cand_count"] if case.totals else None
     if write:
-        write_case(case, writes, words, expected, counts, totals, result["tables"])
+        write_case(case, writes, words, expected, counts, totals, result["tables"], final)
 
     summary, missed = margins(case, config, result)
     cycles = case.length * case.spacing
@@ -454,10 +984,19 @@ def run_case(case, write=True):
         print(f"  {stage}: lowest true ratio {true_text}, highest false ratio {false_max:.2f}")
     for occasion in result["occasions"]:
         planted = any(c.carrier == occasion["carrier"] and c.pci == occasion["pci"]
-                      and abs(c.pss_pos - occasion["pos"]) <= 8 for c in case.cells)
+                      and abs(cell_index(result, c) - occasion["pos"]) <= 8 for c in case.cells)
         print(f"  c{occasion['carrier']} w{occasion['window']} p {occasion['pos']} pci {occasion['pci']} "
               f"sf {5 * occasion['subframe_bit']} off {occasion['offset']} type {occasion['type']} "
               f"entry {occasion['entry']} rsrp {occasion['rsrp']}{'' if planted else '  NOT PLANTED'}")
+    for update in result["csi_updates"]:
+        values = " ".join(f"r{resource} {value}" for resource, value in update["values"])
+        state = "dropped" if update["entry"] is None else f"entry {update['entry']}"
+        print(f"  c{update['carrier']} p {update['pos']} pci {update['pci']} csi {values} {state}")
+    if case.final:
+        print(f"  csi_count {result['csi_count']}, csi_drop {result['csi_drop']}, "
+              f"smallest load slack {slack} samples")
+    for text in ended:
+        print(f"  ended by the carrier's disable: {text}")
     for text in missed:
         print(f"  missed: {text}")
     return cycles
@@ -466,7 +1005,7 @@ def run_case(case, write=True):
 def main():
     names = sys.argv[1:]
     total = 0
-    for builder in BUILDERS:
+    for builder in BUILDERS + FINAL_BUILDERS:
         case = builder()
         if case is None or (names and case.name not in names):
             continue

@@ -3,12 +3,13 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from tables import crs_kre, crs_qpsk, kre_to_bin, pss_sequence, sss_sequence
+from tables import crs_kre, crs_qpsk, csi_kre, csi_qpsk, kre_to_bin, pss_sequence, sss_sequence
 
 ANTENNAS = 4
 CARRIERS = 4
 PSS_START = 832         # useful part of symbol 6 from the subframe start
 DRS_SYMBOLS = (0, 4, 5, 6, 7, 11)
+CSI_SYMBOLS = (0, 4, 5, 6, 7, 9, 10, 11)
 
 
 def symbol_start(symbol):
@@ -26,6 +27,7 @@ class Cell:
     level_db: float = 0.0         # PSS symbol power relative to the carrier's reference level
     delay: float = 0.0            # fractional timing offset in samples
     gains: list = None
+    csi: list = None              # CSI-RS sent on port 15, as (configuration, scrambling identity, level in dB)
 
 
 def symbol_spectrum(cell, symbol):
@@ -43,6 +45,11 @@ def symbol_spectrum(cell, symbol):
     if index in (0, 4):
         for kre, (q_re, q_im) in zip(crs_kre(cell.pci, index), crs_qpsk(cell.pci, slot, index)):
             spectrum[kre_to_bin(kre)] = complex(q_re, q_im) / math.sqrt(2)
+    if symbol in (9, 10):
+        for configuration, identity, level_db in cell.csi:
+            scale = 10 ** (level_db / 20) / math.sqrt(2)
+            for kre, (q_re, q_im) in zip(csi_kre(configuration), csi_qpsk(identity, slot, index)):
+                spectrum[kre_to_bin(kre)] += complex(q_re, q_im) * scale
     return spectrum
 
 
@@ -52,7 +59,7 @@ def cell_waveform(cell, amplitude):
     ramp = np.exp(-2j * np.pi * frequency * cell.delay / 128)
     subframe_start = cell.pss_pos - PSS_START
     pieces = []
-    for symbol in DRS_SYMBOLS:
+    for symbol in CSI_SYMBOLS if cell.csi else DRS_SYMBOLS:
         useful = np.fft.ifft(symbol_spectrum(cell, symbol) * ramp) * 128 * amplitude
         start, cp = symbol_start(symbol)
         pieces.append((subframe_start + start - cp, np.concatenate((useful[-cp:], useful))))

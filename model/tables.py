@@ -122,3 +122,19 @@ def crs_kre(pci, symbol):
     """Resource element indices of the port-0 CRS in symbol 0 or 4 of a slot, m = 0..11."""
     v = 0 if symbol == 0 else 3
     return [6 * m + (v + pci % 6) % 6 for m in range(12)]
+
+
+# CSI-RS configurations of TS 36.211 table 6.10.5.2-1 (normal CP, 1 or 2 ports) in slot 1, l' = 2, as k'
+CSI_KPRIME = {1: 11, 2: 9, 3: 7, 6: 10, 7: 8, 8: 6, 12: 5, 13: 4, 14: 3, 15: 2, 16: 1, 17: 0}
+
+
+def csi_kre(configuration):
+    """Resource element indices of port 15 in the central six resource blocks, j = 0..5."""
+    return [CSI_KPRIME[configuration] + 12 * j for j in range(6)]
+
+
+def csi_qpsk(n_id, slot, symbol):
+    """Unnormalized CSI-RS values (re, im) of the central six resource blocks, m' = 52 + j."""
+    c_init = 1024 * (7 * (slot + 1) + symbol + 1) * (2 * n_id + 1) + 2 * n_id + 1
+    c = gold_sequence(c_init, 116)
+    return [(1 - 2 * c[104 + 2 * j], 1 - 2 * c[105 + 2 * j]) for j in range(6)]

@@ -1326,6 +1326,8 @@ module drsd_tb;
         reset_length = (pass == 0) ? 8 : 150;
         released = 1'b0;
 
+        // The period count restarts here, so that the reset waits for period reset_at of this pass.
+        sample_next = 0;
         fork
           drive_samples(0, reset_at + 200);
           begin
@@ -1407,6 +1409,8 @@ module drsd_tb;
         apb_read(REG_SNAPSHOT, snapshot_before);
         reset_length = (pass == 0) ? 4 : 7;
 
+        // The period count restarts here, so that the reset waits for period reset_at of this pass.
+        sample_next = 0;
         fork
           drive_samples(0, reset_at + 200);
           begin
@@ -1671,10 +1675,11 @@ module drsd_tb;
       "detect":       sequences.run_case("detect");
       "cluster":      sequences.run_case("cluster");
       "overload":     sequences.run_case("overload");
-      // The slots case runs here as well, because the bench has at most twelve runs.
+      // The slots and positions cases run here as well, because the bench has at most twelve runs.
       "samepss": begin
         sequences.run_case("samepss");
         sequences.run_case("slots");
+        sequences.run_case("positions");
       end
       "celltable":    sequences.run_case("celltable");
       "wrap":         sequences.run_case("wrap");

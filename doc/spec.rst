@@ -689,38 +689,39 @@ Physical plan
 Outline
 ~~~~~~~
 
-The core fills the die, 240.192 x 159.84 um (38,392 um2). It is sized so that the final drop's standard cells fill
-48% of the core less the macros and the keep-out, at a width-to-height ratio of 1.5:1. The area starts from the
-placed three-lane base, with 10% added for clock tree, hold buffers and repair up to routing and 8% for the final
-drop:
+The core fills the die, 237.6 x 157.68 um (37,465 um2). It is sized so that the final drop's standard cells fill
+48% of the core less the macros and the keep-out, at a width-to-height ratio of 1.5:1. We define utilization
+that way throughout: standard-cell area without fill, taps and endcaps, over the core less the macros and the
+keep-out (scripts/check_floorplan.py). The area comes from a placement of the final drop's RTL in the earlier
+outline and the base's routed-to-placed ratio in the same flow (run *R07: outline check with the final drop's
+RTL*):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - Placed standard cells of the base (64,274 cells)
-     - 10,074
-   * - Routed base estimate, placed x 1.10
-     - 11,081
-   * - Final drop, routed base x 1.08
-     - 11,968
+   * - Placed standard cells of the final drop (66,086 cells after synthesis)
+     - 11,101
+   * - Routed final drop, placed x 1.040 (the base's routed-to-placed ratio)
+     - 11,546
    * - Free core at 48%
-     - 24,934
+     - 24,054
    * - Macros (16 x 702.2, 361.2, 4 x 234.1)
      - 12,533
    * - Keep-out
      - 900
    * - Core
-     - 38,367
+     - 37,488
    * - Outline at 1.5:1 on the row and site grid
-     - 240.192 x 159.84 = 38,392
+     - 237.6 x 157.68 = 37,465
 
 The height is a multiple of 2.16 um and the width of 0.432 um, where rows, sites and the M4 and M5 pin tracks line
-up. The routed base of the first full flow measured 10,559 um2, 42.3% of the free core, so the final drop lands
-near 45.7% by the same 8%. The plan's first outline of about 215 x 143 um was sized for 8,300 um2 of final-drop
-cells and proved too small, because the base alone placed 10,722 um2 in it at four lanes. The runs are recorded
-in *R02: first placement on the first outline* and *R04: derived outline and the first flow to GDS*.
+up. The earlier outline of 240.192 x 159.84 um came from the placed base with 10% for the tree and repair and 8%
+for the drop; the final drop would have filled only 46.3% of it. In the new outline the routed base measures
+44.9% and the final drop's estimate is 48.5%. The outline, rows, tracks and pins of both revisions stand in the
+outline-and-pin DEF, flow/drsd_outline.def, which make outline-def writes from this derivation; the floorplan of
+each revision reads it and places no pin itself.
 
 Macro placement
 ~~~~~~~~~~~~~~~

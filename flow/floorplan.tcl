@@ -16,30 +16,45 @@ proc instances_of {master} {
     return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# OUTLINE
-# The core holds the final drop's standard cells at 48% of what the macros and the keep-out
-# leave, at 1.5:1. The base places 10,074 um2 of standard cells. Clock tree, hold buffers and
-# repair add about 10% by routing, and the final drop 8% more. Height and width snap to
-# 2.16 um and 0.432 um, where rows, sites and the M4 and M5 pin tracks line up.
-set placed_cell_area 10074.0
-set final_cell_area [expr {$placed_cell_area * 1.10 * 1.08}]
-set target_utilization 0.48
-set aspect_ratio 1.5
+# OUTLINE AND PINS
+# Both revisions start from the committed outline-and-pin DEF (die, core, rows, tracks and
+# every pin). Only the make target that writes that file derives the outline and places the
+# pins (FLOW_DERIVE_OUTLINE=1).
+set derive_outline [expr {[info exists ::env(FLOW_DERIVE_OUTLINE)] && $::env(FLOW_DERIVE_OUTLINE)}]
+set outline_def [expr {[info exists ::env(FLOW_OUTLINE_DEF)] ? $::env(FLOW_OUTLINE_DEF) : "flow/drsd_outline.def"}]
 set keepout_size 30.0
-set macro_area 0.0
-foreach master $macro_masters {
-    foreach inst [instances_of $master] {
-        set shape [$inst getMaster]
-        set macro_area [expr {$macro_area + [$shape getWidth] * [$shape getHeight] / double($dbu * $dbu)}]
+if {$derive_outline} {
+    # The core holds the final drop's standard cells at 48% of what the macros and the keep-out
+    # leave, at 1.5:1. Run R07 placed the final drop's patched RTL in the first outline at
+    # 11,101 um2 of standard cells, and the base of the same flow grew from 10,246 um2 placed
+    # to 10,657 um2 routed (clock tree, hold buffers and repair), a ratio of 1.040. Height and
+    # width snap to 2.16 um and 0.432 um, where rows, sites and the M4 and M5 pin tracks line up.
+    set final_placed_area 11101.0
+    set routed_to_placed 1.040
+    set final_cell_area [expr {$final_placed_area * $routed_to_placed}]
+    set target_utilization 0.48
+    set aspect_ratio 1.5
+    set macro_area 0.0
+    foreach master $macro_masters {
+        foreach inst [instances_of $master] {
+            set shape [$inst getMaster]
+            set macro_area [expr {$macro_area + [$shape getWidth] * [$shape getHeight] / double($dbu * $dbu)}]
+        }
     }
+    set core_area [expr {$final_cell_area / $target_utilization + $macro_area + $keepout_size ** 2}]
+    set core_height [expr {2.16 * round(sqrt($core_area / $aspect_ratio) / 2.16)}]
+    set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+    puts "floorplan: macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
+    initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+        -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
+    source $platform/openRoad/make_tracks.tcl
+} else {
+    read_def -floorplan_initialize $outline_def
+    set die [$block getDieArea]
+    set core_width [expr {[$die xMax] / double($dbu)}]
+    set core_height [expr {[$die yMax] / double($dbu)}]
+    puts "floorplan: outline from $outline_def, core [format %.3f $core_width] x [format %.3f $core_height] um"
 }
-set core_area [expr {$final_cell_area / $target_utilization + $macro_area + $keepout_size ** 2}]
-set core_height [expr {2.16 * round(sqrt($core_area / $aspect_ratio) / 2.16)}]
-set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
-puts "floorplan: macros [format %.1f $macro_area] um2, core [format %.3f $core_width] x [format %.3f $core_height] um"
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
-source $platform/openRoad/make_tracks.tcl
 
 # Signals and clocks stay on M2 to M7 (M1 only inside cells), supplies on M1, M2 and M9.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -134,49 +149,59 @@ foreach channel $channels {
 }
 
 # PINS
-# Ports are spread evenly over a span of one edge, in the order given.
-proc place_edge_pins {names edge layer from to} {
-    global core_width core_height
-    set count [llength $names]
-    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
-    set index 0
-    foreach name $names {
-        set along [expr {$from + $index * $step}]
-        set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
-        switch $edge {
-            west  { set location [list 0.0 $along] }
-            east  { set location [list $core_width $along] }
-            south { set location [list $along 0.0] }
+if {$derive_outline} {
+    # Ports are spread evenly over a span of one edge, in the order given.
+    proc place_edge_pins {names edge layer from to} {
+        global core_width core_height
+        set count [llength $names]
+        set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+        set index 0
+        foreach name $names {
+            set along [expr {$from + $index * $step}]
+            set along [expr {0.012 + 0.048 * round(($along - 0.012) / 0.048)}]
+            switch $edge {
+                west  { set location [list 0.0 $along] }
+                east  { set location [list $core_width $along] }
+                south { set location [list $along 0.0] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+            incr index
         }
-        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
-        incr index
     }
-}
-proc port_names {patterns} {
-    set names {}
-    foreach pattern $patterns {
-        set group [lmap port [get_ports $pattern] {get_full_name $port}]
-        lappend names {*}[lsort -dictionary $group]
+    proc port_names {patterns} {
+        set names {}
+        foreach pattern $patterns {
+            set group [lmap port [get_ports $pattern] {get_full_name $port}]
+            lappend names {*}[lsort -dictionary $group]
+        }
+        return $names
     }
-    return $names
+
+    # Carrier ports on the west edge between the history rows, south to north in carrier
+    # order, with the timestamp, clock and reset in the middle.
+    set west_order [port_names {rx0_valid rx0_data* rx1_valid rx1_data* rx_time* clk rst_n rx2_valid rx2_data* rx3_valid rx3_data*}]
+    place_edge_pins $west_order west M4 [expr {$history_height + 1.0}] [expr {$core_height - $history_height - 1.0}]
+
+    # Result port, APB and interrupt on the east edge between the cluster and the keep-out.
+    set east_order [port_names {rpt_valid rpt_data* rpt_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr pclk presetn irq}]
+    place_edge_pins $east_order east M4 [expr {$cluster_top + 1.0}] [expr {$core_height - $keepout_size - 1.0}]
+
+    # Test ports on the south edge between the history row and the cluster.
+    set south_order [port_names {scan_en test_mode scan_in* scan_out*}]
+    place_edge_pins $south_order south M5 [expr {$history_row_end + 1.0}] [expr {$west_column_end - $dft_width - 1.0}]
+
+    # The outline-and-pin DEF takes the die, rows, tracks and pins from here.
+    file mkdir $build/floorplan
+    write_def $build/floorplan/outline_full.def
 }
 
-# Carrier ports on the west edge between the history rows, south to north in carrier
-# order, with the timestamp, clock and reset in the middle.
-set west_order [port_names {rx0_valid rx0_data* rx1_valid rx1_data* rx_time* clk rst_n rx2_valid rx2_data* rx3_valid rx3_data*}]
-place_edge_pins $west_order west M4 [expr {$history_height + 1.0}] [expr {$core_height - $history_height - 1.0}]
-
-# Result port, APB and interrupt on the east edge between the cluster and the keep-out.
-set east_order [port_names {rpt_valid rpt_data* rpt_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr pclk presetn irq}]
-place_edge_pins $east_order east M4 [expr {$cluster_top + 1.0}] [expr {$core_height - $keepout_size - 1.0}]
-
-# Test ports on the south edge between the history row and the cluster.
-set south_order [port_names {scan_en test_mode scan_in* scan_out*}]
-place_edge_pins $south_order south M5 [expr {$history_row_end + 1.0}] [expr {$west_column_end - $dft_width - 1.0}]
-
-set placed [llength [concat $west_order $east_order $south_order]]
-if {$placed != [llength [get_ports *]]} {
-    error "floorplan: $placed of [llength [get_ports *]] ports have a place"
+# Every port needs a placed pin, from the DEF or from the lines above.
+set unplaced {}
+foreach port [$block getBTerms] {
+    if {[$port getFirstPinPlacementStatus] in {NONE UNPLACED} || [llength [$port getBPins]] == 0} { lappend unplaced [$port getName] }
+}
+if {[llength $unplaced]} {
+    error "floorplan: ports without a pin: [lrange $unplaced 0 9]"
 }
 
 source flow/scan.tcl

@@ -11,7 +11,8 @@ import os
 import re
 import sys
 
-CORE_UTILIZATION_LIMIT = 48.0      # final drop; the base lands near 44
+CORE_UTILIZATION_LIMIT = 48.0      # the base must leave the final drop its 48%
+FINAL_UTILIZATION = (47.0, 49.0)   # the final drop's own target, 48% of the free core
 KEEPOUT = 30.0                     # square at the north-east corner, um
 HISTORY_ROW_END = 170.0            # east end of both history rows, um
 ROW_END_TOLERANCE = 5.0
@@ -109,7 +110,9 @@ def box_of(component, sizes):
     width, height = sizes[component["master"]]
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
-    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+    # Rounded to the 1 nm grid, so that a macro flush with the core edge stays inside it.
+    return tuple(round(value, 3) for value in
+                 (component["x"], component["y"], component["x"] + width, component["y"] + height))
 
 
 def overlaps(a, b):
@@ -156,7 +159,7 @@ def read_pending(path):
 
 
 # RULES
-def check_utilization(design, sizes, report):
+def check_utilization(design, sizes, report, revision):
     x1, y1, x2, y2 = design["die"]
     core = (x2 - x1) * (y2 - y1)
     macro_area = 0.0
@@ -177,9 +180,16 @@ def check_utilization(design, sizes, report):
         return
     free = core - macro_area - KEEPOUT * KEEPOUT
     utilization = 100.0 * cell_area / free
-    report.rule("utilization", utilization <= CORE_UTILIZATION_LIMIT,
+    if revision == "final":
+        low, high = FINAL_UTILIZATION
+        passed = low <= utilization <= high
+        target = f"target {low} to {high}%"
+    else:
+        passed = utilization <= CORE_UTILIZATION_LIMIT
+        target = f"limit {CORE_UTILIZATION_LIMIT}%"
+    report.rule("utilization", passed,
                 f"{utilization:.1f}% = standard cells {cell_area:.0f} um2 / (core {core:.0f} - macros {macro_area:.0f}"
-                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, limit {CORE_UTILIZATION_LIMIT}%")
+                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}")
 
 
 def check_slvt(design, report):
@@ -491,6 +501,7 @@ def main():
     parser.add_argument("--layers", nargs="+", required=True, help="flow scripts that set the routing layers")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cell and macro LEFs)")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--revision", choices=["base", "final"], default="base")
     arguments = parser.parse_args()
 
     if arguments.lef:
@@ -509,7 +520,7 @@ def main():
         sys.exit(f"check_floorplan: {arguments.def_file} has no components or pins")
 
     report = Report(read_pending(arguments.pending))
-    check_utilization(design, sizes, report)
+    check_utilization(design, sizes, report, arguments.revision)
     check_slvt(design, report)
     check_keepout(design, sizes, report)
     check_pins(design, report)

@@ -39,6 +39,28 @@ add_pdn_connect -grid cluster -layers {M4 M9} -max_columns 1
 
 pdngen -failed_via_report $build/floorplan/failed_vias.txt
 
+# M9 BESIDE THE KEEP-OUT
+# pdngen ends an M9 strap 1 um short of the keep-out's south edge when it runs within the
+# wide-metal spacing of the keep-out's west edge. A bump of the package may stand on that
+# strap further north, so the strap goes on to the core's north edge at 0.96 um, which
+# needs only 0.5 um to the keep-out.
+set keepout_x1 [to_dbu [lindex $keepout 0]]
+set core_top [[$block getCoreArea] yMax]
+set extended 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+            if {[$sbox xMax] > $keepout_x1 - [to_dbu 0.5] || [$sbox xMax] < $keepout_x1 - [to_dbu 2.5]} continue
+            if {[$sbox yMax] >= $core_top - [to_dbu 1.0]} continue
+            odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {[$sbox yMax] - [to_dbu 0.6]}] \
+                [expr {[$sbox xMin] + [to_dbu 0.96]}] $core_top STRIPE
+            incr extended
+        }
+    }
+}
+puts "pdn: $extended M9 straps carried on beside the keep-out"
+
 # M8 STRAPS OVER THE ROWS AND THE CLUSTER
 # Over the rows a strap is 0.4 um wide and centred on a rail of its own net, every
 # eighth row for each net, and stops 1.6 um short of the macros. It joins the M9 straps of
@@ -250,13 +272,28 @@ foreach inst $register_files {
         }
     }
 }
+# The cluster's VSS current leaves west to the nearest VSS bumps, 20 to 35 um away, while the
+# VDD bumps stand right above it. From the west edge of the cluster area to the east edge every
+# VSS rail therefore gets a strap, unless a VDD line crosses its rail, which more than doubles
+# the VSS metal along that path. The strap lines above stay over the east column, where they
+# reach the VDD straps on both sides of it, and every second VDD line stays over the west
+# column, where the pins of the other lines reach M9 through their own stacks.
+set east_span [list [expr {$east_column - 2.0}] $core_x2]
+set west_span [list [expr {$west_column_end - $file_width - 0.5}] [expr {$west_column_end + 0.5}]]
 set cluster_straps 0
 set previous -1.0
+set vdd_lines 0
 foreach line [lsort -real -index 0 -unique $lines] {
     lassign $line y net_name
     if {$y - $previous < 0.5 || $y < 0.3} continue
-    incr cluster_straps [lay_strap $net_name $y 0.4 $cluster_west $core_x2]
+    incr cluster_straps [lay_strap $net_name $y 0.4 {*}$east_span]
+    if {$net_name eq "VDD" && [incr vdd_lines] % 2 == 1} {
+        incr cluster_straps [lay_strap VDD $y 0.4 {*}$west_span]
+    }
     set previous $y
+}
+for {set y 0.54} {$y < $cluster_top - 0.3} {set y [expr {$y + 0.54}]} {
+    incr cluster_straps [lay_strap VSS $y 0.4 $cluster_west $core_x2]
 }
 
 # STACKS ALONG THE MACRO PINS

@@ -1,30 +1,42 @@
 include tools/tools.mk
 
 BUILD ?= build/flow
+DESIGN ?= design.json
 SIGNOFF ?= signoff
 STAGE = python3 scripts/stage.py
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: all synth outline-def floorplan eco final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
 # SYNTHESIS
 synth:
 	@mkdir -p $(BUILD)/synth
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))" > $(BUILD)/synth/files.f
+	@python3 -c "import json; print('\n'.join(json.load(open('$(DESIGN)'))['files']))" > $(BUILD)/synth/files.f
 	$(STAGE) $(BUILD)/synth/stamp --inputs $(BUILD)/synth/files.f $(RTL) tools/synth.tcl $(SDC) \
 	    --outputs $(BUILD)/synth/drsd.v $(BUILD)/synth/reference.v --log $(BUILD)/synth/log.txt \
 	    -- $(SYNTHESIZE) $(BUILD)/synth $(BUILD)/synth/files.f $(SDC)
 
 # FLOORPLAN, GRID AND SCAN FLIP-FLOPS
 floorplan: synth
-	$(STAGE) $(BUILD)/floorplan/stamp --inputs $(BUILD)/synth/drsd.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl \
+	$(STAGE) $(BUILD)/floorplan/stamp --inputs $(BUILD)/synth/drsd.v $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(OUTLINE_DEF) \
 	    --outputs $(BUILD)/floorplan/floorplan.odb --log $(BUILD)/floorplan/log.txt \
 	    -- $(LAYOUT) flow/floorplan.tcl
+
+# OUTLINE AND PINS
+# The committed outline-and-pin DEF is written here: the floorplan derives the outline and
+# places the pins once, and the file keeps the die, rows, tracks and pins for both revisions.
+OUTLINE_DEF := flow/drsd_outline.def
+outline-def: synth
+	mkdir -p $(BUILD)/outline
+	env FLOW_DERIVE_OUTLINE=1 FLOW_BUILD=$(BUILD)/outline FLOW_NETLIST=$(BUILD)/synth/drsd.v \
+	    $(LAYOUT) flow/floorplan.tcl > $(BUILD)/outline/log.txt 2>&1 || { tail -20 $(BUILD)/outline/log.txt; exit 1; }
+	python3 scripts/outline_def.py $(BUILD)/outline/floorplan/outline_full.def $(OUTLINE_DEF) \
+	    --source "the derived floorplan of flow/floorplan.tcl (make outline-def)"
 
 # PLACEMENT
 place: floorplan
@@ -56,27 +68,83 @@ image: route
 clock-report: route
 	$(LAYOUT) scripts/clock_report.tcl
 
+# FINAL DROP
+# The final drop's RTL and bench are the frozen base's with the patches of eco/ applied, in a
+# copy under build/final_drop/src that design_final.json names. The same flow builds it from
+# the same outline-and-pin DEF.
+FINAL_BUILD = build/final_drop
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
+eco:
+	rm -rf $(FINAL_BUILD)/src
+	mkdir -p $(FINAL_BUILD)/src
+	cp -r rtl tb $(FINAL_BUILD)/src/
+	for patch in $(ECO_PATCHES); do \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(FINAL_BUILD)/src < $$patch || exit 1; \
+	done
+
+final-drop: eco
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json gds
+
+bench-final: eco
+	$(SIGNOFF) run signoff/drsd_final.toml --only lock,design,bench,coverage,mutants -j 8 --out $(FINAL_BUILD)/signoff_function
+
+# Every pin of both layouts must match the outline-and-pin DEF, and the checker must fail on
+# a layout with one pin moved by a track.
+pin-identity:
+	python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/drsd.def $(FINAL_BUILD)/final/drsd.def
+
+pin-identity-broken:
+	python3 scripts/move_pin.py build/flow/final/drsd.def build/flow/final/moved_pin.def
+	@if python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/moved_pin.def; then \
+	    echo "pin-identity-broken: a moved pin passed"; exit 1; fi
+
 # SIGN-OFF
-# A clean checkout builds to GDS first; the sign-off configuration reads build/flow. Our own
-# floorplan and clock checks run on the final layout after the command, and any failure fails.
+# A clean checkout builds both revisions to GDS first; the sign-off configurations read
+# build/flow and build/final_drop. Our own checks run on each final layout after the command,
+# and any failure fails. SIGNOFF_ARGS may add --record.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) BUILD=build/flow gds
+	$(MAKE) final-drop
 	status=0; \
-	$(SIGNOFF) run signoff/drsd.toml --out build/flow/signoff || status=1; \
-	python3 scripts/check_floorplan.py --def build/flow/final/drsd.def --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
-	$(MAKE) BUILD=build/flow clock-report || status=1; \
-	$(MAKE) BUILD=build/flow scan-flush SCAN_NETLIST=build/flow/final/drsd.v || status=1; \
-	$(MAKE) BUILD=build/flow four-state || status=1; \
+	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff || status=1; \
+	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff || status=1; \
+	$(MAKE) own-checks BUILD=build/flow || status=1; \
+	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
+	$(MAKE) pin-identity pin-identity-broken || status=1; \
+	exit $$status
+
+# Our own checks of one revision's final layout: floorplan and SLVT rules, clock report, scan
+# flush of the routed netlist and the four-state reset run.
+REVISION ?= base
+own-checks:
+	status=0; \
+	python3 scripts/check_floorplan.py --revision $(REVISION) --def $(BUILD)/final/drsd.def \
+	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v || status=1; \
+	$(MAKE) four-state || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS
+# Into $(BUILD)/handoff: GDS, database and DEF, abstract LEF, netlist, SPEF, the SDC of each
+# mode and a Liberty timing view at the slow and the fast corner, each view in a session of
+# its own. handoff-all writes them for both revisions.
 handoff: route gds
-	$(STAGE) $(BUILD)/handoff/stamp --inputs $(BUILD)/final/drsd.odb $(BUILD)/final/drsd.gds $(SETUP) flow/handoff.tcl \
-	    --outputs $(BUILD)/handoff/drsd.lef --log $(BUILD)/handoff/log.txt \
-	    -- $(LAYOUT) flow/handoff.tcl
-	for corner in slow fast; do \
-	    env FLOW_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(BUILD)/handoff/$$corner.log || exit 1; \
+	for mode in func shift; do \
+	    env SIGNOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$$mode.log 2>&1 \
+	        || { tail -20 $(BUILD)/handoff_$$mode.log; exit 1; }; \
 	done
+	for corner in slow fast; do \
+	    env FLOW_CORNER=$$corner $(LAYOUT) flow/timing_model.tcl > $(BUILD)/handoff_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/handoff_list.py $(BUILD)/handoff
+
+handoff-all:
+	$(MAKE) BUILD=build/flow handoff
+	$(MAKE) eco
+	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json handoff
 
 # CHECKS
 equivalence: place

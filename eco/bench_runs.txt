@@ -19,3 +19,4 @@
 +test=csi_reset_core
 +test=csi_reset_apb
 +test=csi_config
++test=csi_pair

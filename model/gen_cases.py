@@ -504,7 +504,22 @@ def csi_disable():
                 csi_registers=registers, timed_writes=writes)
 
 
-FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable]
+def csi_pair():
+    # Two cells with the same N_ID_2, 4 samples apart, share one candidate whose two kept
+    # hypotheses are both confirmed, so the candidate hands on two CSI updates.
+    levels = {0: (3.0, 24.0)}
+    rng = np.random.default_rng(15)
+    cells = [Cell(0, 30, 500, 0, 0.0, 0.0, orthogonal_gains(rng, 0), csi=[(1, 30, 0.0), (13, 77, -3.0)]),
+             Cell(0, 237, 504, 0, 0.0, 0.3, orthogonal_gains(rng, 2), csi=[(1, 237, 3.0), (13, 77, 0.0)]),
+             Cell(0, 61, 1000, 5, 0.0, 0.0, orthogonal_gains(rng, 1), csi=[(6, 61, 0.0), (13, 77, 0.0)]),
+             Cell(0, 424, 1040, 5, -1.0, 0.0, orthogonal_gains(rng, 3), csi=[(6, 424, 0.0)])]
+    registers = {0: [csi_register(1, 0, True), csi_register(13, 77)]}
+    return Case("csi_pair", SINGLE_SPACING, levels, cells, open_sample=300, duration=800, tail=200,
+                thresholds=THRESHOLDS_SITES, seed=15, final=True, csi_registers=registers)
+
+
+FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable,
+                  csi_pair]
 
 
 # APB

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth outline-def floorplan eco final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: all synth outline-def floorplan eco eco-route final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -53,19 +53,28 @@ cts: place
 # ROUTING, FILL AND FINAL VIEWS
 route: cts
 	$(STAGE) $(BUILD)/route/stamp --inputs $(BUILD)/cts/cts.odb $(SETUP) flow/route.tcl \
-	    --outputs $(BUILD)/final/drsd.def $(BUILD)/final/drsd.v $(BUILD)/final/drsd.odb --log $(BUILD)/route/log.txt \
+	    --outputs $(BUILD)/route/filled.odb --log $(BUILD)/route/log.txt \
 	    -- $(LAYOUT) flow/route.tcl
 
+# ECO ON THE ROUTED DATABASE
+# Hold repair in shift mode and then in functional mode, each in a session of its own, with
+# the layout's own extraction; it writes the final views.
+eco-route: route
+	$(STAGE) $(BUILD)/eco/stamp --inputs $(BUILD)/route/filled.odb $(SETUP) flow/eco.tcl \
+	    --outputs $(BUILD)/final/drsd.def $(BUILD)/final/drsd.v $(BUILD)/final/drsd.odb $(BUILD)/final/drsd.spef \
+	    --log $(BUILD)/eco/log.txt \
+	    -- sh -c 'env FLOW_ECO_MODE=shift $(LAYOUT) flow/eco.tcl && env FLOW_ECO_MODE=func $(LAYOUT) flow/eco.tcl'
+
 # GDS from the final DEF, the kit's cell layouts and its layer map
-gds: route
+gds: eco-route
 	$(STAGE) $(BUILD)/final/gds.stamp --inputs $(BUILD)/final/drsd.def scripts/merge_gds.py \
 	    --outputs $(BUILD)/final/drsd.gds --log $(BUILD)/final/gds.log \
 	    -- python3 scripts/merge_gds.py $(BUILD)/final/drsd.def $(BUILD)/final/drsd.gds
 
-image: route
+image: gds
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -no_init scripts/layout_image.tcl
 
-clock-report: route
+clock-report: gds
 	$(LAYOUT) scripts/clock_report.tcl
 
 # FINAL DROP
@@ -86,7 +95,7 @@ final-drop: eco
 	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json gds
 
 bench-final: eco
-	$(SIGNOFF) run signoff/drsd_final.toml --only lock,design,bench,coverage,mutants -j 8 --out $(FINAL_BUILD)/signoff_function
+	$(SIGNOFF) run signoff/drsd_final.toml --only lock,design,bench,coverage,mutants -j 6 --out $(FINAL_BUILD)/signoff_function
 
 # Every pin of both layouts must match the outline-and-pin DEF, and the checker must fail on
 # a layout with one pin moved by a track.
@@ -130,7 +139,7 @@ own-checks:
 # Into $(BUILD)/handoff: GDS, database and DEF, abstract LEF, netlist, SPEF, the SDC of each
 # mode and a Liberty timing view at the slow and the fast corner, each view in a session of
 # its own. handoff-all writes them for both revisions.
-handoff: route gds
+handoff: gds
 	for mode in func shift; do \
 	    env SIGNOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$$mode.log 2>&1 \
 	        || { tail -20 $(BUILD)/handoff_$$mode.log; exit 1; }; \
@@ -166,11 +175,11 @@ check-floorplan-broken: place
 	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
 
 bench:
-	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k -j 2 bench scan-checks
+	$(MAKE) -k -j 3 bench bench-final scan-checks
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken

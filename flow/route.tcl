@@ -55,16 +55,12 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
 global_connect
 check_placement -verbose
 
-# FINAL VIEWS
-# The database and the DEF are written before extraction, which drops the router's patches.
-write_db $build/final/drsd.odb
-write_def $build/final/drsd.def
-write_verilog $build/final/drsd.v
-write_sdc -no_timestamp $build/final/drsd.sdc
+# The database is written before extraction, which drops the router's patches. The ECO stage
+# takes it from here and writes the final views.
+write_db $build/route/filled.odb
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/drsd.spef
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts "route: extracted"
 foreach corner {slow fast} {
     puts "route: corner $corner"

@@ -17,8 +17,8 @@ proc instances_of {master} {
 }
 
 # OUTLINE AND PINS
-# Both revisions start from the committed outline-and-pin DEF (die, core, rows, tracks and
-# every pin). Only the make target that writes that file derives the outline and places the
+# Both revisions start from the committed outline-and-pin DEF (die, core, rows, tracks, the
+# macros' places and every pin). Only the make target that writes that file derives the outline and places the
 # pins (FLOW_DERIVE_OUTLINE=1).
 set derive_outline [expr {[info exists ::env(FLOW_DERIVE_OUTLINE)] && $::env(FLOW_DERIVE_OUTLINE)}]
 set outline_def [expr {[info exists ::env(FLOW_OUTLINE_DEF)] ? $::env(FLOW_OUTLINE_DEF) : "flow/drsd_outline.def"}]
@@ -50,6 +50,10 @@ if {$derive_outline} {
     source $platform/openRoad/make_tracks.tcl
 } else {
     read_def -floorplan_initialize $outline_def
+    # The DEF also holds the macros' places, which the lines below set again exactly.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
     set die [$block getDieArea]
     set core_width [expr {[$die xMax] / double($dbu)}]
     set core_height [expr {[$die yMax] / double($dbu)}]

@@ -5,9 +5,9 @@ The plan of drsd was reviewed in three passes (ordinary operation, limits and er
 DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. The final drop's specification was reviewed on its
 own, which gave R3-1 to R3-11. Each finding rests on a concrete failing case. The fixes are part of *drsd
 specification and plan* and *drsd interface*. Each finding has a covering bench run or layout run. The covers of
-R3-1 to R3-11 are cases written by the reference model, and none of them has run on the final drop's RTL yet. All twelve bench runs pass on the frozen RTL (commit 2144ef6) with LANES = 3. The layout covers come
-from the first full flow and its sign-off run, on a routed base without scan chains and on the RTL before the
-SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and r18).
+R3-1 to R3-11 are cases written by the reference model, and they run in the final drop's bench (eco/tb.patch).
+All twelve base bench runs pass on the frozen RTL with LANES = 3. The layout covers of the first rows come from
+the first full flow (*R04: derived outline and the first flow to GDS*), later ones from the runs they name.
 
 .. list-table::
    :header-rows: 1
@@ -92,19 +92,23 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
      - Sized from the synthesized cell area, the outline left no room for hold buffers, clock tree and repair,
        which push the final drop to 48.5 to 49.7%.
      - serious
-     - The outline is fixed at RTL freeze from the placed base area with 10% to routing and 8% for the final
-       drop, 240.192 x 159.84 um.
+     - The outline is derived from a placement of the final drop's RTL, at 48% of the core less the macros and
+       the keep-out, with the base's routed-to-placed ratio: 237.6 x 157.68 um (run R07). The first outline,
+       240.192 x 159.84 um from the placed base with 10% to routing and 8% for the final drop, would have left
+       the final drop at 46.3%.
      - full sign-off run and the utilization script
-     - run in the first full flow. The routed base measured 10,559 um2, 42.3% of the free core, so the final
-       drop lands near 45.7%, within 48%.
+     - run. In the new outline the routed base measures 44.9% of the free core and the final drop's estimate
+       is 48.5% (run R07). The utilization script confirms the base at 10,791 um2, 44.9%, on the layout of the
+       whole sign-off run R09. The final drop's routed utilization has not been checked yet.
    * - DR-11
      - IR drop judged at the typical corner read about 2.4% where SS reads about 3.0%.
      - serious
      - The power corner is SS in the locked limits.
      - power and IR checks of the full sign-off run
-     - run and open. The IR check runs at SS in the whole sign-off run. After the SRAM clock gates and the
-       grid rework VDD passes and VSS reads 3.23% against 3% in the east cluster (run R06); before them 16.2%
-       and 15.7% (run r18).
+     - run and passed on the base. The IR check runs at SS in the whole sign-off run. With VSS on every rail
+       across the east cluster (run R08) the drop is 2.13% on VDD and 2.12% on VSS in the outline of R07, and
+       the whole run R09 measures the same. Before that VSS read 3.23% (run R06), and before the SRAM clock
+       gates 16.2% and 15.7% (run r18). The final drop's IR check has not run yet.
    * - DR-12
      - Offsets on both sides of the subframe boundary (1918, then 1) failed a plain difference test.
      - minor
@@ -152,8 +156,8 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
        nearest 50,000 placed cells. The first synthesis counted 60,624 cells at three lanes, 64,908 at four and
        68,160 at five, so LANES = 3.
      - placed cell count reported against 50,000 with each routed run
-     - run. The sign-off run of r18 counted 68,105 placed cells against the planned 50,000. LANES = 3 stays
-       the count nearest the plan.
+     - run. The sign-off run of r18 counted 68,105 placed cells, and R09 70,791, against the planned 50,000.
+       LANES = 3 stays the count nearest the plan.
    * - R2-1
      - A core reset alone reloaded the stored DMTC opening, which no longer lies on the window grid after a
        timestamp wrap, so every later window missed the DRS.
@@ -237,7 +241,8 @@ SRAM clock gates (*R04: derived outline and the first flow to GDS*, runs r9 and 
      - The grid change goes into the flow for both revisions. The CSI contexts' registers load only while their
        job runs. The missing CSI switching in csi_workload is stated as a known limit.
      - IR check of the final drop's sign-off run
-     - open, grid change not yet run
+     - open. The grid change is in the flow for both revisions, and the base passes with 2.13% on VDD and
+       2.12% on VSS (runs R08 and R09). The final drop's IR check has not run yet.
    * - R3-7
      - The CSI measure was planned at 400 cycles, against about 600 from the CRS detector's figures for four
        sequences.

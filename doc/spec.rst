@@ -6,8 +6,9 @@ confirmed cell with its timing and RSRP. Each DRS occasion floats inside the car
 listen-before-talk may delay it by whole subframes. The block correlates every sample position in the window
 with the three PSS references, verifies each peak with the SSS and the port-0 CRS, and tracks up to 32 cells
 per carrier. It is one flat block (top module and level `drsd`) in ASAP7, clocked at 1105.92 MHz, with 21 SRAM
-macros and three correlator lanes. It was planned at about 50,000 placed cells, and the first synthesis counts
-60,624. Two revisions share one outline and pin order: the base, and the final drop, which adds CSI-RSRP.
+macros and three correlator lanes. It was planned at about 50,000 placed cells, and the routed base holds 70,791
+standard cells of 10,791 um2 (run R09, section Throughput and size). Two revisions share one outline and pin
+order: the base, and the final drop, which adds CSI-RSRP.
 
 The ports, the report word and the registers are defined in *drsd interface*. This note defines what the
 block computes, how it is built, and how we verify it.
@@ -123,13 +124,94 @@ and SLVT cells once for each of three lane counts, with nothing else changed:
      - 14,890
 
 One lane costs about 3,800 cells. Every count lies above the planned 50,000 placed cells, so we set LANES = 3,
-the nearest. The cells the plan did not foresee are mostly in the verifier and the crossing buses. The runs are
-recorded in *R01: first synthesis and the lane count*.
+the smallest count that meets the throughput below and the nearest to the plan. The runs are recorded in *R01:
+first synthesis and the lane count*.
 
 At three lanes a pass takes 130 cycles and yields 3 correlations, which gives 25.52 M correlations/s against the
 23.04 M/s needed. The workload run measured 25.46 correlations per microsecond on the RTL. One carrier needs
 130 cycles per sample, so four carriers at line rate take 520 of every 576 cycles, and the passes leave about 56
 cycles of each sample period on the sample bus to the verifier's loads.
+
+The routed base measures as follows by unit (scripts/unit_size.py --unattributed-ok on the sign-off netlist of
+run R09). Without the option the script stops on the 300 cells that timing repair rebuilt, since their names
+carry no unit. Fill, taps, endcaps and the 21 macros (12,533 um2) are left out, and a combinational cell that
+feeds registers of several units is counted with the unit that has most of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - history
+     - 4,248
+     - 686.6
+   * - correlator array
+     - 13,771
+     - 2,244.7
+   * - peak picker
+     - 1,914
+     - 339.6
+   * - verifier job list and scheduler
+     - 8,603
+     - 1,429.6
+   * - verifier DFT engine
+     - 3,396
+     - 512.9
+   * - verifier SSS detector
+     - 8,199
+     - 1,351.5
+   * - verifier CRS detector
+     - 5,470
+     - 888.0
+   * - verifier RAM wrapper
+     - 162
+     - 18.0
+   * - verifier clock gate
+     - 2
+     - 0.4
+   * - cell state
+     - 2,349
+     - 363.8
+   * - report port
+     - 4,101
+     - 675.1
+   * - APB registers and crossings
+     - 5,295
+     - 930.7
+   * - DMTC timer
+     - 1,225
+     - 210.5
+   * - pass scheduler
+     - 2,111
+     - 300.6
+   * - reset synchronizers
+     - 6
+     - 1.7
+   * - scan lockup latches
+     - 2
+     - 0.4
+   * - clock tree
+     - 805
+     - 146.9
+   * - hold and repair buffers
+     - 8,832
+     - 657.1
+   * - unattributed (logic rebuilt by timing repair)
+     - 300
+     - 32.3
+   * - total
+     - 70,791
+     - 10,790.5
+
+The plan's 50,000 cells were an estimate made before the RTL. Synthesis gave about 61,000 cells. The cells the
+estimate did not foresee are mostly in the verifier (job list, DFT, SSS with eight hypotheses per read and CRS,
+about 25,700 cells together) and in the crossing buses of the registers, and synthesis keeps every register,
+constant or equal ones included, so that the layout can be proved register by register against the RTL. The
+layout then added about 9,900 cells, a seventh of the count but about 8% of the area: 4,821 hold buffers, 3,502
+repair buffers, 459 port buffers beside the pins, 46 slew buffers, the clock tree and 300 cells of logic that
+timing repair after placement rebuilt.
 
 History
 -------
@@ -680,8 +762,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2144ef6, the commit that gives each SRAM its own clock gate. From here on an RTL
-change needs a reason from a report, a review finding or a failing test, and its commit names that reason. The
-outline and the pin places are fixed with the freeze (section Outline) and stay for the final drop.
+change needs a reason from a report, a review finding or a failing test, and its commit names that reason. One
+such change followed (commit fd9d9d4, the cell-table snapshot read once in sixteen idle cycles, from the power
+report). The final drop changes the RTL only through its patch set in eco/. The outline and the pin places are
+fixed in the outline-and-pin DEF (section Outline) and stay for the final drop.
 
 Physical plan
 -------------
@@ -751,7 +835,8 @@ Pins
   `scan_out`.
 - Every port that switches has a buffer of its own beside its pin, so that the chip sees one known cell at each
   pin whatever repair does behind it.
-- The pin order is designed once for both revisions and is written to the outline and pin DEF at base sign-off.
+- The pin order is designed once for both revisions and stands in the outline-and-pin DEF, which both
+  floorplans read.
 
 Power grid
 ~~~~~~~~~~
@@ -769,8 +854,10 @@ The block's supply pins (VDD, VSS) are its M9 straps. There are no supply straps
 The kit gives M8 and M9 no resistance, so the flow sets the extraction rules' values for them. The static IR
 check feeds each rail from bumps on the chip's 50 um grid, VSS offset by half a pitch, each bump feeding the
 straps of its net under its 16 um pad. Static IR drop is to stay within 3% of each rail at SS (0.63 V, 100 C),
-with 0.4 mW per history macro and 2 mW per other macro on top of the macros' Liberty. The grid at the macro pins
-is not final (section Verification status).
+with 0.4 mW per history macro and 2 mW per other macro on top of the macros' Liberty. Across the east cluster,
+from its west edge to the block's east edge, every VSS rail carries an M8 strap unless a VDD line crosses it,
+because the cluster's VSS current flows 20 to 35 um west to the nearest VSS bumps while VDD bumps stand above it
+(run *R08: VSS drop in the east cluster*: VDD 2.13%, VSS 2.12%).
 
 Clock tree
 ~~~~~~~~~~
@@ -1396,8 +1483,10 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 Verification status
 -------------------
 
-All figures are taken at LANES = 3. The bench runs are on the frozen RTL. The coverage and mutant figures were
-taken on the RTL before the SRAM clock gates (commit 2144ef6) and have not been taken again since.
+All figures are taken at LANES = 3. The bench, coverage and mutant figures come from the whole sign-off run R09
+of the base (commit 0f38fe7, *R09: whole sign-off of the base on the new outline, and the ECO stage*), on the RTL
+with the SRAM clock gates. The scan flush and the four-state run are our own checks after R09, on the layout
+they rebuilt with the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -1406,24 +1495,27 @@ taken on the RTL before the SRAM clock gates (commit 2144ef6) and have not been 
    * - Check
      - Result
    * - Bench
-     - all twelve runs pass, about 23 to 30 s in all. The workload run measured 25.46 correlations per
-       microsecond against the 23.04 needed.
+     - all twelve runs pass, 40 s in all. The workload run measured 25.46 correlations per microsecond against
+       the 23.04 needed.
    * - Line coverage
-     - 99.6% (2,525 of 2,535 lines)
+     - 99.6% (2,529 of 2,539 lines)
    * - Branch coverage
-     - 98.8% (1,370 of 1,386 branches)
+     - 98.8% (1,372 of 1,388 branches)
    * - Mutants, all modules
-     - 26 of 30 caught (85% required), 2 more proved equivalent
+     - 27 of 30 drawn caught (90%, 85% required), 2 more proved equivalent and 1 set aside
    * - Mutants, control logic
-     - 18 of 20 caught (70% required)
+     - 19 of 20 drawn caught (95%, 70% required)
    * - Scan flush
-     - passes. Each chain of the placed netlist shifts 0011 and a walking one in a four-state gate simulation,
-       and `scan_out` is checked. It fails when a link skips a flip-flop.
+     - passes. Each chain of the routed netlist shifts 0011 and a walking one in a four-state gate simulation,
+       and `scan_out` is checked (28,864 bits at each of two `pclk` offsets). It fails when a link skips a
+       flip-flop.
    * - Four-state reset run
      - passes. The RTL starts from x, both resets are applied at their minimum lengths, and no control output is
        x after reset. It fails when the report FIFO's fill count loses its reset.
 
-The four survivors among all modules cannot be seen at the ports:
+In R09 the mutant check set aside 16 further mutants by rule, without proof, and drew others in their place. Each
+of them changes only a RAM's idle pins, unused reads or word order, or scan mode. The three survivors among all
+modules cannot be seen at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -1433,33 +1525,32 @@ The four survivors among all modules cannot be seen at the ports:
      - Change
      - Why the ports can't see it
    * - 6
-     - the CRS detector updates `pass_first` one step early
-     - its inputs are already final at that step
+     - the CRS detector's final-step condition inverted in the load of `pass_first`, so that the register
+       loads in every cycle of the first hypothesis except the last final step
+     - `pass_first` then holds the value of step 10 instead of step 11. The threshold product is complete after
+       step 9 and the metric after step 1, so both values are equal, and `pass_first` is read only after the
+       second hypothesis's final steps.
    * - 12
-     - one bit of the reset value of `ws_time`
+     - bit 21 of the reset value of `ws_time` inverted
      - the register is written at every window start before it is used
-   * - 22
-     - a clock gate's test pin stuck at 1
-     - the gate only stays open longer, which costs power alone
    * - 28
-     - one bit of the SSS write-count compare stuck at 0
-     - that bit is constant at the compare
+     - bit 1 of the SSS write count stuck at 0 in the compare with 60
+     - the count stops at 61, and 62 is the only other count that reads as 60 with that bit at 0
 
-The two survivors in control logic were judged since:
+The survivor in control logic is mutant 97, the correlator's gate enable stuck at 1. It cannot be seen at the
+ports. The scheduler raises pass_step only together with pass_sample, and the gate is open in every pass read and
+the 17 cycles after it. The delay line and the broadcast coefficients are loaded again from free-clock registers
+and the sample bus before the first step of a pass reads them, the accumulators clear in every cycle without a
+step, and the drain, antenna total and metric registers load only under free-clock enables that rise within 14
+cycles of the last read. With the gate always open these registers load the same values in those cycles and
+other values only where nothing reads them, so the enable costs power alone. The correlator's outputs and the
+ports were compared cycle by cycle between the RTL and a copy with this mutant in all twelve runs, and they did
+not differ.
 
-- Mutant 106, one bit of the candidate position's write select stuck at 1, rewrites bit 9 of the position in
-  slot 28 (carrier 2, reference 1, entry 0) whenever any candidate is accepted. The positions case in the
-  samepss run catches it: on a copy of the RTL with this mutant the first cell's report is missing and JOB_LATE
-  rises.
-- Mutant 97, the correlator's gate enable stuck at 1, cannot be seen at the ports. The scheduler raises
-  pass_step only together with pass_sample, and the gate is open in every pass read and the 17 cycles after it.
-  The delay line and the broadcast coefficients are loaded again from free-clock registers and the sample bus
-  before the first step of a pass reads them, the accumulators clear in every cycle without a step, and the
-  drain, antenna total and metric registers load only under free-clock enables that rise within 14 cycles of the
-  last read. With the gate always open these registers load the same values in those cycles and other values
-  only where nothing reads them, so the enable costs power alone. The correlator's outputs and the ports were
-  compared cycle by cycle between the RTL and a copy with this mutant in all twelve runs, and they did not
-  differ.
+Mutant 106, one bit of the candidate position's write select stuck at 1, rewrites bit 9 of the position in slot
+28 (carrier 2, reference 1, entry 0) whenever any candidate is accepted. It is caught in R09, where the cluster
+run is the first to fail on it. The positions case in the samepss run was written for it, and on a copy of the
+RTL with this mutant that case loses the first cell's report and JOB_LATE rises.
 
 The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
 Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline
@@ -1504,6 +1595,16 @@ SRAMs*). The whole sign-off run of the frozen base with stitched chains (*R06: w
 base*, layout of commit ce913c5) passes 27 checks: setup +45.6 ps (func, SS), hold +5.2 ps (shift, SS) and
 +10.1 ps (func, FF), structure, crossings, clocks, electrical, power (40.1 mW), routing, DRC, LVS, gate
 simulation, equivalence, bench, coverage and mutants. Static IR drop on VSS (3.23% against 3%, in the east
-cluster) is the one open item, so the block is not signed off.
+cluster) was its one open item, and the grid change of *R08: VSS drop in the east cluster* brought the drop to
+2.13% on VDD and 2.12% on VSS.
+
+The whole sign-off run R09 of the base on the outline of R07 and the grid of R08 passed 27 checks, among them
+static IR drop (2.13% on VDD, 2.12% on VSS), DRC, LVS, gate simulation, equivalence, power (40.7 mW) and setup
+(+42.5 ps at SS). It failed the slack check on hold: -34.0 ps in shift mode at SS (-22.0 ps at TT, -16.8 ps at
+FF) from `scan_in[4]` to the first flip-flop of chain 4, a `pclk` register of the status crossing, and -1.0 ps
+in functional mode at FF on a write-data input of history bank 15. The ECO stage added to the flow after R09
+inserted 49 delay cells on a copy of R09's layout, and the slack check alone then passed (hold +6.4 ps, setup
++42.5 ps). The whole run has not been repeated with the ECO stage, and the final drop has no whole sign-off run
+yet, so the block is not signed off.
 
 Flat timing across a hierarchy is not needed while the block is flat.

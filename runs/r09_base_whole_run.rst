@@ -15,8 +15,9 @@ from an empty build folder, then ``signoff run signoff/drsd.toml --record``) pas
     PASS  ir           2 of 2 items passed
     figures: setup_slack_ns=0.042523 hold_slack_ns=-0.033973 power_mw=40.74 cell_area_um2=10791
 
-Our own checks passed on that layout (floorplan rules, clock report, scan flush of the routed netlist, four-state
-run).
+Our own checks passed (floorplan rules, clock report, scan flush of the routed netlist, four-state run), but only
+the floorplan rules read R09's own layout: the Makefile gained the ECO stage while they ran, so the clock report
+and the scan flush ran on the layout rebuilt with the ECO.
 
 Causes:
 

@@ -38,7 +38,7 @@ REPAIR = "hold and repair buffers"
 UNATTRIBUTED = "unattributed"
 CLOCK_PREFIXES = ("clkbuf", "clkload", "macro_clock_buffer", "pclk_delay")
 REPAIR_PREFIXES = ("hold", "rebuffer", "split", "wire", "input", "output", "max_cap", "load_slew",
-                   "synchronizer_delay")
+                   "synchronizer_delay", "remap", "eco_hold")
 UNNAMED = re.compile(r"_\d+_$")
 LABELS = dict(UNITS)
 

@@ -25,7 +25,7 @@ scan-flush-broken: place
 # FOUR-STATE RESET RUN
 # The RTL starts from x, and both resets are applied at their minimum lengths.
 four-state:
-	python3 scripts/four_state.py --simulate "$(SIMULATE)" --out $(BUILD)/four_state
+	python3 scripts/four_state.py --simulate "$(SIMULATE)" --design $(DESIGN) --out $(BUILD)/four_state
 
 # The run must fail on a copy of the RTL whose report FIFO fill count has no reset.
 four-state-broken:

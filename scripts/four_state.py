@@ -48,6 +48,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--remove-reset", help="FILE:REGISTER, for a copy of the RTL that must fail")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--design", default="design.json", help="the design file that lists the RTL")
     options = parser.parse_args()
 
     if shutil.which(shlex.split(options.simulate)[0]) is None:
@@ -56,7 +57,7 @@ def main():
     result_file = os.path.join(options.out, "result.txt")
     if os.path.exists(result_file):
         os.remove(result_file)
-    with open("design.json") as handle:
+    with open(options.design) as handle:
         files = json.load(handle)["files"]
     for path in (*files, *MODELS, BENCH):
         if not os.path.exists(path):

@@ -17,8 +17,15 @@ r04 r9                 routed, sign-off           +41.6        0           +4.1 
 r04 r18                routed, sign-off           +24.6        0           +2.3         0         0      10,559
 r06 first whole run    sign-off (fd9d9d4)         +37.1        0           -0.9         0         0      10,675
 r06 second whole run   sign-off (ce913c5)         +45.6        0           +5.2         0         0      10,670
+r07 outline check      placement, final drop      n/a          n/a         n/a          n/a       n/a    11,101
+r07 new outline        routed (base)              +21.1 flow   0           n/a          0         n/a    10,791
+r08 run 5 (grid)       sign-off --only ir etc.    n/a          n/a         n/a          0         0      n/a
+r09 whole run          sign-off (0f38fe7)         +42.5        0           -34.0        0         0      10,791
+r09 + ECO (copy)       sign-off --only slack      +42.5        0           +6.4         0         0      n/a
+fd1 final drop         sign-off --only slack, ir  +73.7        0           +8.0         0         n/a    11,660
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
-"GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate.
+"GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"
+the flow's own report. From r07 on the outline is 237.6 x 157.68 um; the final drop's rows are its own layout.
 Figures resting on paths through the SRAMs use the kit's typical-only SRAM views with a 10% derate and are
 estimates.

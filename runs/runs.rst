@@ -22,6 +22,7 @@ r07 new outline        routed (base)              +21.1 flow   0           n/a  
 r08 run 5 (grid)       sign-off --only ir etc.    n/a          n/a         n/a          0         0      n/a
 r09 whole run          sign-off (0f38fe7)         +42.5        0           -34.0        0         0      10,791
 r09 + ECO (copy)       sign-off --only slack      +42.5        0           +6.4         0         0      n/a
+r10 base sign-off      SIGNOFF PASS (d030477)     +42.5        0           +6.4         0         0      10,796
 fd1 final drop         sign-off --only slack, ir  +73.7        0           +8.0         0         n/a    11,660
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth outline-def floorplan eco eco-route final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: all synth outline-def floorplan eco eco-route signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -112,16 +112,24 @@ pin-identity-broken:
 # build/flow and build/final_drop. Our own checks run on each final layout after the command,
 # and any failure fails. SIGNOFF_ARGS may add --record.
 SIGNOFF_ARGS ?=
+# The two sign-off runs go side by side; the final drop's, with its longer bench, sets the time.
 signoff:
-	$(MAKE) BUILD=build/flow gds
-	$(MAKE) final-drop
+	$(MAKE) -j 2 signoff-builds
 	status=0; \
-	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff || status=1; \
-	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff || status=1; \
+	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	tail -3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
 	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
 	$(MAKE) pin-identity pin-identity-broken || status=1; \
 	exit $$status
+
+signoff-builds: base-gds final-drop
+
+base-gds:
+	$(MAKE) BUILD=build/flow gds
 
 # Our own checks of one revision's final layout: floorplan and SLVT rules, clock report, scan
 # flush of the routed netlist and the four-state reset run.

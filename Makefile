@@ -120,7 +120,7 @@ signoff:
 	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 & final=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
-	tail -3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
+	tail -n 3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
 	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
 	$(MAKE) pin-identity pin-identity-broken || status=1; \

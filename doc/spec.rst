@@ -1408,6 +1408,15 @@ registers and the reserved range starts at 0x448. The final drop adds these runs
        and the other carriers' CSI9 jobs take the freed contexts. In the second window every cell is type 2 and
        measured, so carrier 0's CSI words hold one value and the others' two. Exact set of reports, CSI_COUNT
        9, CSI_DROP 0 and JOB_LATE unchanged.
+   * - csi_rescan
+     - the csi_disable case with carrier 0 disabled at periods 1079 and 3079 and enabled 40 samples later,
+       chained after the apb run. Each write is timed so that its capture falls in the cycle in which the
+       verifier's slot scan reads a carrier-0 slot waiting for CSI9 that the capture frees. The scan must start
+       again and leave that read out; a scan that chose the freed slot would run a CSI9 job whose context no
+       CSI10 job frees. Carrier 0's six CSI measures end without update. Exact set of reports, CSI_COUNT 6,
+       CSI_DROP 0 and JOB_LATE unchanged. The timing rests on the cycle timing of this RTL and bench and on
+       the start values of unreset registers, which can move the case start by one `pclk` period: in Verilator
+       the first capture meets the read with the start values of the sign-off's runs, and not with all others.
    * - csi_workload
      - the workload run with both resources enabled on every carrier. It prints
        `FIGURE correlations_per_us`, fails below 23.04, and expects no report and CSI_COUNT 0. Noise confirms no
@@ -1551,6 +1560,33 @@ Mutant 106, one bit of the candidate position's write select stuck at 1, rewrite
 28 (carrier 2, reference 1, entry 0) whenever any candidate is accepted. It is caught in R09, where the cluster
 run is the first to fail on it. The positions case in the samepss run was written for it, and on a copy of the
 RTL with this mutant that case loses the first cell's report and JOB_LATE rises.
+
+The final drop's function check (`make bench-final`: lock, design, bench, coverage and mutants of its own
+sign-off configuration, at the commit that adds the csi_rescan case to the apb run, with 4 cores) passed: all twelve runs pass, 110 s in all; lines 99.6% (2,749 of
+2,761) and branches 98.7% (1,491 of 1,511); 26 of 30 mutants drawn over all modules caught (86.7%, 85%
+required), 2 more proved equivalent and 1 set aside, and 19 of 20 in control logic (95%, 70% required). Its
+survivors 6, 12 and 30 and its control survivor 98 are changes of the kinds of the base's survivors 6, 12 and
+28 and of mutant 97 above; those arguments were not repeated on the final drop's RTL.
+
+Mutant 2 of the final drop's draw holds at 1 the carrier compare in the read enable of carrier 3's register file in
+the cell state (`read_carrier == 2'(c)` for c = 3), so that this register file is read at every cell-state read of
+any carrier. It cannot be seen at the ports. The cell state uses read data only from `ram_data[a_carrier]`, and
+only in the cycle after a read of carrier `a_carrier`: stage B and the snapshot in the cycle after a scan or
+snapshot read, the CSI word in CSI_FETCH after the read of CSI_READ. A read of carrier 3 returns the same word with
+or without the mutant, so the extra reads change only the macro's read pins and its output in cycles where nothing
+uses it. The ports (`rpt_valid`, `rpt_data`, `scan_out` and `irq` at every `clk` edge, the APB outputs at every
+`pclk` edge) were compared by a hash over each run between the final drop's RTL and a copy with this mutant, in
+Verilator with the start values of the sign-off's runs, in all twelve runs of the final drop, and they did not
+differ. That comparison is a probe that was not kept, and it was not shown to tell apart a mutant that does change
+the ports.
+
+Mutant 91 of the same draw holds at 1 the term `!scan_restart` in the load of `fetch_live` in the verifier, so
+that a scan that starts again still passes on the slot it read in the restart cycle. The csi_rescan case
+(section Final drop runs) catches it in Verilator with the start values of the sign-off's runs: the freed
+slot's CSI9 job keeps a CSI context, and in the second window three type 4 reports are missing and CSI_COUNT
+rises by 3 instead of 6. With start values that move the case start by one `pclk` period, the capture meets
+the scan one slot later and the run passes on this mutant, so the case shows the mutant only for some start
+values.
 
 The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
 Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline

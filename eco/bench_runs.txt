@@ -20,3 +20,4 @@
 +test=csi_reset_apb
 +test=csi_config
 +test=csi_pair
++test=csi_rescan

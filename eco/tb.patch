@@ -951,7 +951,7 @@
    initial begin
      if (!$value$plusargs("cases_dir=%s", cases_dir))
        cases_dir = "tests/cases";
-@@ -1670,26 +2147,48 @@
+@@ -1670,26 +2147,49 @@
      sequences.wait_clk(1);
      note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
  
@@ -1011,6 +1011,7 @@
 +        "csi_replace":  sequences.run_case("csi_replace");
 +        "csi_disable":  sequences.run_case("csi_disable");
 +        "csi_config":   sequences.run_case("csi_config");
++        "csi_rescan":   sequences.run_case("csi_rescan");
 +        "csi_pair":     sequences.run_case("csi_pair");
 +        "csi_workload": sequences.run_workload("csi_workload");
 +        "csi_reset_core": sequences.run_csi_reset(1'b1);

@@ -504,6 +504,23 @@ def csi_disable():
                 csi_registers=registers, timed_writes=writes)
 
 
+# The csi_disable cells with carrier 0 disabled in both windows. Each write lands while the verifier scans the
+# slots over the waiting candidates, and its period puts the capture in the cycle in which the scan reads a
+# carrier-0 slot waiting for CSI9, which the write frees. These periods hold for the RTL and bench of the final
+# drop with the run chained after the apb run, and a change of the cycle timing of either moves the capture.
+# In Verilator the first capture meets that read with the start values of the sign-off's runs (seed 1, random
+# reset 1), and misses it by one cycle with some other start values, which move the case start by one pclk
+# period. The second capture met no such read with any start values tried.
+RESCAN_WRITES = ((1079, 0xE), (1119, 0xF), (3079, 0xE), (3119, 0xF))
+
+
+def csi_rescan():
+    case = csi_disable()
+    case.name = "csi_rescan"
+    case.timed_writes = [(period, model.ADDR_CTRL, data) for period, data in RESCAN_WRITES]
+    return case
+
+
 def csi_pair():
     # Two cells with the same N_ID_2, 4 samples apart, share one candidate whose two kept
     # hypotheses are both confirmed, so the candidate hands on two CSI updates.
@@ -519,7 +536,7 @@ def csi_pair():
 
 
 FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable,
-                  csi_pair]
+                  csi_rescan, csi_pair]
 
 
 # APB

@@ -112,14 +112,13 @@ pin-identity-broken:
 # build/flow and build/final_drop. Our own checks run on each final layout after the command,
 # and any failure fails. SIGNOFF_ARGS may add --record.
 SIGNOFF_ARGS ?=
-# The two sign-off runs go side by side; the final drop's, with its longer bench, sets the time.
+# The two sign-off runs go one after the other: side by side, their gate simulations share the
+# cores and the base's longest run came within 15% of its time-out.
 signoff:
 	$(MAKE) -j 2 signoff-builds
 	status=0; \
-	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 & base=$$!; \
-	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 & final=$$!; \
-	wait $$base || status=1; \
-	wait $$final || status=1; \
+	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
 	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \

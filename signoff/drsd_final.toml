@@ -1,5 +1,8 @@
 include = "signoff/drsd.limits.toml"
 design = "design_final.json"
+# The final drop's runs chain a CSI case after each base run, so a run of the routed netlist
+# simulates up to 3 ms, about 20 minutes at 2.5 us/s, which is the gate simulation's time-out.
+patience = 3
 
 [vars]
 build = "build/final_drop"

@@ -1566,7 +1566,9 @@ sign-off configuration, at the commit that adds the csi_rescan case to the apb r
 2,761) and branches 98.7% (1,491 of 1,511); 26 of 30 mutants drawn over all modules caught (86.7%, 85%
 required), 2 more proved equivalent and 1 set aside, and 19 of 20 in control logic (95%, 70% required). Its
 survivors 6, 12 and 30 and its control survivor 98 are changes of the kinds of the base's survivors 6, 12 and
-28 and of mutant 97 above; those arguments were not repeated on the final drop's RTL.
+28 and of mutant 97 above; those arguments were not repeated on the final drop's RTL. The final drop's release run of
+*FD2: whole sign-off of both revisions, and release 1.0* gave the same coverage and mutant figures and the same
+survivors, and its gate simulation passed all twelve runs on both netlists from all four starts.
 
 Mutant 2 of the final drop's draw holds at 1 the carrier compare in the read enable of carrier 3's register file in
 the cell state (`read_carrier == 2'(c)` for c = 3), so that this register file is read at every cell-state read of

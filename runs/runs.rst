@@ -24,6 +24,10 @@ r09 whole run          sign-off (0f38fe7)         +42.5        0           -34.0
 r09 + ECO (copy)       sign-off --only slack      +42.5        0           +6.4         0         0      n/a
 r10 base sign-off      SIGNOFF PASS (d030477)     +42.5        0           +6.4         0         0      10,796
 fd1 final drop         sign-off --only slack, ir  +73.7        0           +8.0         0         n/a    11,660
+fd2 base record        SIGNOFF PASS (6a729dc)     +42.5        0           +6.4         0         0      10,796
+fd2 final record       gatesim fail (6a729dc)     +73.7        0           +8.0         0         0      11,660
+fd2 base release       SIGNOFF PASS (9fa1858)     +42.5        0           +6.4         0         0      10,796
+fd2 final release      SIGNOFF PASS (9fa1858)     +73.7        0           +8.0         0         0      11,660
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

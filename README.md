@@ -20,47 +20,56 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-The **base is signed off**: the whole sign-off run R10 (commit d030477, built from an empty folder) ends in
-`SIGNOFF PASS drsd` with 28 checks passed, and our own checks pass on the same layout (floorplan and SLVT rules,
-clock report, scan flush of the routed netlist, four-state reset run). signoff/pending is empty.
+**Release 1.0**: both revisions are signed off from one outline-and-pin DEF. Record FD2 holds the runs, made on
+clean clones with build folders that started empty:
 
-The **final drop is not yet signed off** as a whole: its first layout (record FD1, commit e581a9c's RTL patch)
-passes the sign-off's slack, electrical, IR and size checks and the frozen-outline check, our own checks and the
-pin identity, and CI passes its bench, coverage and mutant checks; the whole run of both revisions in one
-`make signoff` has not finished at this commit. **Release 1.0 is not marked**: `signoff run --release` has not
-passed for both configurations.
+- The **base** ends in `SIGNOFF PASS drsd` with `signoff run signoff/drsd.toml --record` (commit 6a729dc, 28
+  checks passed, the figures of R10 unchanged) and with `--release` (commit 9fa1858, 29 passed).
+- The **final drop** ends in `SIGNOFF PASS drsd_final` with `signoff run signoff/drsd_final.toml --release`
+  (commit 9fa1858, 30 passed). Its record run (commit 6a729dc) passed 28 checks and failed the gate simulation
+  on time-outs alone, which the longer time-out of its sign-off configuration (commit 56d68df) mends.
+- Our own checks (floorplan and SLVT rules, clock report, scan flush of the routed netlist, four-state reset run)
+  and the pin identity check pass on both layouts, and `make handoff-all` writes every hand-off view of both.
+- signoff/pending is empty.
 
-Figures come from the run named in the last column; paths through the SRAMs rest on typical-only views and are
-estimates.
+Figures come from the run named in the last column (R10 and FD2 for the base give the same figures); paths
+through the SRAMs rest on typical-only views and are estimates.
 
 | Target | Required | Base | Final drop | Source |
 |---|---|---|---|---|
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +42.5 ps worst slack | +73.7 ps | R10, FD1 |
-| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +6.4 ps worst; shift SS +20.4 ps | +8.0 ps worst | R10, FD1 |
-| APB clock | 100 MHz, asynchronous | met; crossings checked | met (slack check) | R10, FD1 |
-| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | slack check passes | R10, FD1 |
-| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 869 to 870 flip-flops, flush passes | 16 chains of 940 to 941, flush passes | R10, FD1 |
-| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 38,393) | same DEF, frozen check passes | R07, R10, FD1 |
-| utilization | base about 44%, final drop 48% | 44.9% | 48.5% | R10, FD1 (check_floorplan) |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +42.5 ps worst slack | +73.7 ps | R10, FD2 |
+| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +6.4 ps worst; shift SS +20.4 ps | +8.0 ps worst; shift SS +26.0 ps | R10, FD2 |
+| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | FD2 |
+| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | FD2 |
+| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 869 to 870 flip-flops, flush passes | 16 chains of 940 to 941, flush passes | FD2 |
+| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 38,393) | same DEF, frozen check passes | R07, FD2 |
+| utilization | base about 44%, final drop 48% | 44.9% | 48.5% | FD2 (check_floorplan) |
 | keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | check_floorplan |
 | pins | carriers west; result, APB, irq east; same in both | 470 pins on their edges, in order | identical to the DEF in name, layer, shape, position | check_floorplan, pin_identity |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | R10 |
-| Vt mix | SLVT at most 28% of cells | 11.3% | 11.8% | R10, FD1 |
-| static IR drop | within 3% per rail at SS | VDD 2.13%, VSS 2.12% | VDD 2.12%, VSS 2.05% | R10, FD1 |
-| size | about 50,000 cells (54,000 final), 21 macros | 61,026 synthesized, 70,840 placed; LANES = 3 | 65,554 synthesized (+7.4%), 76,635 placed | R10, FD1 |
-| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | R10, CI |
-| DRC, LVS, routing | clean | pass, 0 router violations | not run yet | R10 |
-| power | (reported) | 40.7 mW on the workload at SS | not run yet | R10 |
-| CSI-RSRP | reports checked against the model | n/a | 9 CSI cases in the bench, all pass | CI |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | FD2 |
+| Vt mix | SLVT at most 28% of cells | 11.2% | 11.8% | FD2 (check_floorplan) |
+| static IR drop | within 3% per rail at SS | VDD 2.13%, VSS 2.12% | VDD 2.12%, VSS 2.05% | FD2 |
+| size | about 50,000 cells (54,000 final), 21 macros | 61,026 synthesized, 70,840 placed; LANES = 3 | 65,533 synthesized (+7.4%), 76,635 placed | FD2 |
+| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | FD2 |
+| DRC, LVS, routing | clean | pass, 0 router violations | pass, 0 router violations | FD2 |
+| power | (reported) | 40.7 mW on the workload at SS | 41.4 mW on the CSI workload at SS | FD2 |
+| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | FD2 |
 
-Closed: the base (RTL, bench, layout, sign-off), the outline-and-pin DEF shared by both revisions
+Closed: both revisions (RTL, bench, layout, sign-off, release), the outline-and-pin DEF shared by both
 (flow/drsd_outline.def, `make outline-def`), the pin identity check (`make pin-identity`, seen to fail on a moved
-pin), the hand-off targets (`make handoff`, `make handoff-all`), the final drop's specification, review (R3-1 to
+pin), the hand-off views (`make handoff`, `make handoff-all`), the final drop's specification, review (R3-1 to
 R3-11), model, cases, RTL patch and bench patch.
 
-Open: the final drop's whole sign-off and the release; the survivors of the final drop's mutant check that are
-new (a cell-state read select and a job-scan restart), which are being given tests; the final drop's bench takes
-87 s in CI against the 40 s that the sign-off command asks for, which makes its gate simulation and mutants slow.
+Open:
+
+- The final drop's bench takes 81 to 92 s over its twelve runs against the 40 s that the sign-off command
+  advises, so its gate simulation needs three times the usual time-out and its whole sign-off takes about 90
+  minutes on 15 cores.
+- `make signoff` was not run as one command in its present form. Its parts (both builds, both sign-offs, our own
+  checks of each revision and the pin identity) were run on clean clones, as record FD2 lists.
+- Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
+  control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The csi_rescan case
+  catches the final drop's mutant 91 only with the start values of the sign-off's runs.
 
 ## Building and testing
 

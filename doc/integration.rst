@@ -89,7 +89,9 @@ registers' clock pins as the mean of early and late arrival (scripts/clock_repor
 The port budgets count from the mean of each group. The figures come from the base's own checks after R09, on
 R09's clock tree. Those checks rebuilt the routed layout with the ECO stage first (49 hold delay cells on data
 nets, *R09: whole sign-off of the base on the new outline, and the ECO stage*), so the report was taken on that
-layout. The final drop's clock report has not been taken yet.
+layout. The same checks repeated in *FD2: whole sign-off of both revisions, and release 1.0* gave the same
+figures. The final drop's report from FD2 is the second table below. Its mean arrivals lie within 7.1 ps of the
+base's, so the chip can time both revisions with one set of port latencies and a margin of that size.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +174,49 @@ For comparison, the whole `clk` tree (12,897 registers) spans 290.0 to 331.7 ps 
 172.5 to 197.7 ps at FF, and the whole `pclk` tree (1,040 registers) 311.2 to 315.0 ps at SS and 180.8 to
 184.5 ps at FF. Each port group spans less than 10 ps, so the chip can balance each interface against one
 insertion delay per clock and corner.
+
+The final drop's port registers at the slow corner are below (FD2). Its carrier inputs span 11.0 ps, the other
+groups less than 3 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 10 10 10 10
+
+   * - Port registers
+     - Clock
+     - Count
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - carrier inputs, `rx_time`, `rpt_ready`
+     - clk
+     - 358
+     - 283.6
+     - 290.1
+     - 294.6
+     - 11.0
+   * - `rpt_valid`, `rpt_data`
+     - clk
+     - 65
+     - 288.8
+     - 289.7
+     - 290.8
+     - 2.0
+   * - APB inputs
+     - pclk
+     - 522
+     - 317.5
+     - 318.7
+     - 320.2
+     - 2.7
+   * - APB outputs, `irq`
+     - pclk
+     - 35
+     - 317.5
+     - 318.2
+     - 319.1
+     - 1.6
 
 Outline and pins
 ----------------
@@ -264,8 +309,9 @@ and macro pin. In a hierarchy the specification's limit is shared between the le
 the drop of its own package, bumps and grid to what the block leaves. The base measured 2.13% (13.4 mV) on VDD
 and 2.12% (13.3 mV) on VSS in *R08: VSS drop in the east cluster*, run 5, so the chip has 0.87 points on VDD and
 0.88 points on VSS. The whole sign-off run R09 measured the same, 2.13% on VDD and 2.12% on VSS, both worst at
-the register files in the south-east corner. The final drop's drop has not been measured yet. We aim at 2.7%
-for it, which leaves its added logic about 0.57 points on each rail and the chip at least 0.3 points.
+the register files in the south-east corner. The final drop measured 2.12% (13.4 mV) on VDD and 2.05% (12.9 mV)
+on VSS in *FD2: whole sign-off of both revisions, and release 1.0*, so its added logic did not raise the drop,
+and the chip has at least 0.87 points on each rail with either revision.
 
 Scan
 ----
@@ -280,7 +326,8 @@ chain. In shift mode both clocks run at 100 MHz with `scan_en` = 1 and `test_mod
 - The chain order (chain, position, instance, kind and clock) is written by the placement stage to
   place/scan_chains.txt in each revision's build folder. `make handoff` does not copy it.
 - A scan flush through every chain passes in a four-state gate simulation of the base's routed netlist (own
-  checks after R09, 28,864 bits compared at each of two `pclk` offsets). It has not run on the final drop yet.
+  checks after R09, 28,864 bits compared at each of two `pclk` offsets), and in the final drop's (own checks
+  of FD2, 31,136 bits at each offset).
 
 Hand-off views
 --------------
@@ -321,11 +368,9 @@ views is committed.
 `make handoff` ends with a list of the views and fails if one is missing or empty. The routed database, DEF,
 netlist, constraints, SPEF and GDS of each revision are also in its final/ folder.
 
-Neither revision is signed off yet, and no hand-off views have been written from the layouts of R09. The base's
-whole sign-off run R09 passed 27 checks and failed hold by up to 34 ps, on the first flip-flop of scan chain 4
-in shift mode and by 1 ps on a write-data input of history bank 15 at FF. The ECO stage now in the flow passed
-the slack check on a copy of that layout, and the whole run has not been repeated with it. The final drop has no
-whole sign-off run yet. The open items are listed in *drsd specification and plan*, section Verification status.
+Both revisions are signed off in *FD2: whole sign-off of both revisions, and release 1.0*, and `make
+handoff-all` wrote every view of both from those layouts. In the fast view the clock-to-output of `rpt_valid`
+is 231 to 341 ps, against 400 to 639 ps in the slow one, so the fast view does not carry the slow delays.
 
 Software bring-up
 -----------------

@@ -117,13 +117,30 @@ The last line is the check seen to fail on a layout with one pin moved by a trac
 one corner loaded. The fast view's clock-to-output of `rpt_valid` is 231 to 341 ps against 400 to 639 ps in the
 slow one, so it does not carry the slow delays.
 
+One `make signoff`
+------------------
+
+A third clean clone of commit 43e3164, with an empty build folder, ran `make signoff` as one command: both
+builds, the two sign-offs in turn, our own checks of each revision and the pin identity. It ended with exit 0 in
+89 minutes (base sign-off 28 minutes, final drop 57, with the cores to themselves)::
+
+    ==> build/flow/signoff.log <==
+    SIGNOFF PASS drsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ==> build/final_drop/signoff.log <==
+    SIGNOFF PASS drsd_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    scan_flush: PASS, 28864 bits checked at each of 2 pclk offsets
+    scan_flush: PASS, 31136 bits checked at each of 2 pclk offsets
+    PASS pin_identity build/flow/final/drsd.def: 470 signal pins identical in name, layer, shape and position
+    PASS pin_identity build/final_drop/final/drsd.def: 470 signal pins identical ...
+
+The figures equal those of the record and release runs above. The final drop's gate simulation took 3,272 s
+and its bench 74 s.
+
 Open
 ----
 
-- The final drop's bench takes 81 to 92 s over its twelve runs against the 40 s that the sign-off command
+- The final drop's bench takes 74 to 92 s over its twelve runs against the 40 s that the sign-off command
   advises. Its gate simulation and mutant checks are slow for that reason, and need the longer time-out.
-- `make signoff` was not run as one command in its present form. Its parts (both builds, both sign-offs, our
-  own checks of each revision and the pin identity) were run on clean clones as above.
 - The survivors of the final drop's mutant draw (2, 6, 12 and 30 over all modules, 98 in control logic) are
   argued in *drsd specification and plan*, section Verification status, and not caught. The csi_rescan case
   catches mutant 91 only with the start values of the sign-off's runs.

@@ -28,6 +28,7 @@ fd2 base record        SIGNOFF PASS (6a729dc)     +42.5        0           +6.4 
 fd2 final record       gatesim fail (6a729dc)     +73.7        0           +8.0         0         0      11,660
 fd2 base release       SIGNOFF PASS (9fa1858)     +42.5        0           +6.4         0         0      10,796
 fd2 final release      SIGNOFF PASS (9fa1858)     +73.7        0           +8.0         0         0      11,660
+fd2 make signoff       both PASS (43e3164)        +42.5/+73.7  0           +6.4/+8.0    0         0      n/a
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

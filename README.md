@@ -28,8 +28,10 @@ clean clones with build folders that started empty:
 - The **final drop** ends in `SIGNOFF PASS drsd_final` with `signoff run signoff/drsd_final.toml --release`
   (commit 9fa1858, 30 passed). Its record run (commit 6a729dc) passed 28 checks and failed the gate simulation
   on time-outs alone, which the longer time-out of its sign-off configuration (commit 56d68df) mends.
-- Our own checks (floorplan and SLVT rules, clock report, scan flush of the routed netlist, four-state reset run)
-  and the pin identity check pass on both layouts, and `make handoff-all` writes every hand-off view of both.
+- `make signoff` on a clean checkout of commit 43e3164 rebuilt both revisions and ended with exit 0 in 89
+  minutes: `SIGNOFF PASS` for both, and our own checks (floorplan and SLVT rules, clock report, scan flush of
+  the routed netlist, four-state reset run) and the pin identity check pass on both layouts.
+- `make handoff-all` writes every hand-off view of both revisions.
 - signoff/pending is empty.
 
 Figures come from the run named in the last column (R10 and FD2 for the base give the same figures); paths
@@ -62,11 +64,9 @@ R3-11), model, cases, RTL patch and bench patch.
 
 Open:
 
-- The final drop's bench takes 81 to 92 s over its twelve runs against the 40 s that the sign-off command
-  advises, so its gate simulation needs three times the usual time-out and its whole sign-off takes about 90
-  minutes on 15 cores.
-- `make signoff` was not run as one command in its present form. Its parts (both builds, both sign-offs, our own
-  checks of each revision and the pin identity) were run on clean clones, as record FD2 lists.
+- The final drop's bench takes 74 to 92 s over its twelve runs against the 40 s that the sign-off command
+  advises, so its gate simulation needs three times the usual time-out and its sign-off takes about an hour on
+  15 cores.
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
   control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The csi_rescan case
   catches the final drop's mutant 91 only with the start values of the sign-off's runs.

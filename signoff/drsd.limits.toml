@@ -80,7 +80,8 @@ top_supply_layer = "M9"
 figure = "bench_correlations_per_us"
 min = 23.04
 
-# Outline fixed at RTL freeze: 240.192 x 159.84 um, sized for the final drop at 48% utilization.
+# Outline fixed at base sign-off for both revisions: 237.6 x 157.68 um, sized for the final
+# drop at 48% utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 38393
+max = 37466

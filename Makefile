@@ -120,6 +120,9 @@ signoff:
 	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
+	for build in build/flow $(FINAL_BUILD); do \
+	    python3 scripts/worst_paths.py $$build/signoff/timing --count 3 > $$build/worst_paths.rst || status=1; \
+	done; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
 	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
 	$(MAKE) pin-identity pin-identity-broken || status=1; \

@@ -8,6 +8,7 @@
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/metal_tie.sv",
     "rtl/ram_history.sv",
     "rtl/ram_dft.sv",
     "rtl/ram_cell_state.sv",

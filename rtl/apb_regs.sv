@@ -43,7 +43,10 @@ module apb_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h44525344;
-  localparam logic [31:0] CAPS_VALUE = {24'd0, 4'd4, 4'(drsd_pkg::LANES)};
+  localparam logic        CSI_RSRP = 1'b0;           // CAPS bit 8
+  localparam logic [31:0] CAPS_VALUE = {23'd0, CSI_RSRP, 4'd4, 4'(drsd_pkg::LANES)};
+  localparam logic [3:0]  RTL_REVISION = 4'd0;
+  localparam logic [3:0]  METAL_REVISION = 4'd0;     // what the tie cells give as drawn
   localparam logic [23:0] PERIOD_RESET = 24'd1228800;
   localparam logic [23:0] DURATION_RESET = 24'd184320;
 
@@ -94,6 +97,14 @@ module apb_regs (
   logic        snapshot_new;
   logic [15:0] snapshot_count;
 
+  // REVISION
+  logic [3:0] metal_revision;
+
+  metal_tie #(.VALUE(METAL_REVISION[0])) u_metal_bit0 (.level(metal_revision[0]));
+  metal_tie #(.VALUE(METAL_REVISION[1])) u_metal_bit1 (.level(metal_revision[1]));
+  metal_tie #(.VALUE(METAL_REVISION[2])) u_metal_bit2 (.level(metal_revision[2]));
+  metal_tie #(.VALUE(METAL_REVISION[3])) u_metal_bit3 (.level(metal_revision[3]));
+
   // TRANSFER CONTROL
   logic        core_configured;
   logic        config_in_flight;
@@ -128,6 +139,7 @@ module apb_regs (
     case (apb_paddr)
       12'h000: read_value = ID_VALUE;
       12'h004: read_value = CAPS_VALUE;
+      12'h00C: read_value = {24'd0, RTL_REVISION, metal_revision};
       12'h010: begin
         read_value = {28'd0, reg_enable};
         read_only = 1'b0;

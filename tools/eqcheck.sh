@@ -23,6 +23,7 @@ cp "$lib_dir"/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib "$lib_dir"/fakeram_256x64.l
 mapfile -t files < "$file_list"
 gatesyn ref --top drsd --threads "$threads" \
     --lib "$out/in/lib/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+    --lib "$out/in/lib/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib" \
     --lib "$out/in/lib/fakeram_256x64.lib" --lib "$out/in/lib/fakeram7_128x64.lib" \
     --lib "$out/in/lib/fakeregfile_64x64.lib" \
     --remove-port scan_out --findings "$out/in/reference.findings" \

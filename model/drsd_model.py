@@ -31,6 +31,9 @@ CSI_EVENT = 677
 # A CRS7 job of a candidate this much younger is ready after a CSI10 job and has the later deadline
 CSI_LEAD = CSI_EVENT - OCCASION_EVENT + 1
 
+ADDR_ID = 0x000
+ADDR_CAPS = 0x004
+ADDR_REVISION = 0x00C
 ADDR_CTRL = 0x010
 ADDR_PSS_THRESHOLD = 0x014
 ADDR_SSS_THRESHOLD = 0x018
@@ -51,6 +54,18 @@ def read_lanes(package=Path(__file__).resolve().parent.parent / "rtl" / "drsd_pk
 
 
 LANES = read_lanes()
+
+# IDENTITY REGISTERS
+ID_VALUE = 0x44525344
+METAL_REVISION = 0
+
+
+def identity_registers(final=False):
+    """ID, CAPS and REVISION of the base or the final drop, by address. The final drop sets CAPS bit 8
+    (CSI-RSRP) and RTL revision 1 in REVISION[7:4]; both revisions read metal revision 0 in REVISION[3:0]."""
+    caps = int(final) << 8 | CARRIERS << 4 | LANES
+    revision = int(final) << 4 | METAL_REVISION
+    return {ADDR_ID: ID_VALUE, ADDR_CAPS: caps, ADDR_REVISION: revision}
 
 
 def signed24(value):

@@ -243,8 +243,13 @@ from the core (see Requests that meet).
    * - 0x004
      - CAPS
      - RO
-     - [3:0] LANES, [7:4] carriers
-     - 0x43 (3 lanes)
+     - [3:0] LANES, [7:4] carriers, [8] CSI-RSRP present
+     - 0x043 (3 lanes)
+   * - 0x00C
+     - REVISION
+     - RO
+     - [3:0] metal revision, [7:4] RTL revision
+     - 0x00000000
    * - 0x010
      - CTRL
      - RW
@@ -367,6 +372,10 @@ from the core (see Requests that meet).
      - reserved for the CSI-RS configuration of the final drop. Reads 0, writes are ignored, no error.
      -
 
+ID, CAPS and REVISION are constants of each revision. Software tells the revisions apart by REVISION and finds
+CSI-RSRP by CAPS bit 8. The metal revision changes only with a metal-only fix of the layout, and the RTL revision
+only with a new RTL release.
+
 C is the carrier, 0 to 3. The counters of the core restart from 0 at a core reset and do not change at an APB
 reset alone. The cell word has the entry format of *drsd specification and plan*, section Cell state (PCI in
 [8:0], offset in [19:9], subframe in [20], count in [28:21], last-seen window in [36:29], RSRP accumulator in
@@ -409,7 +418,7 @@ Errors
 
 - an address that no register occupies (for example 0x008, 0x04C, 0x0AC, 0x800)
 - an address with `apb_paddr[1:0]` other than 0, the reserved range included
-- a write to a RO register (ID, CAPS, STATUS, the counters, SNAPSHOT_COUNT, the cell words)
+- a write to a RO register (ID, CAPS, REVISION, STATUS, the counters, SNAPSHOT_COUNT, the cell words)
 
 Reads of any register in the map and writes to RW and W1C registers answer OKAY. The reserved range answers
 OKAY, at word addresses.
@@ -554,10 +563,11 @@ The scan ports are used in shift mode only. In functional mode `scan_en` and `te
 Final drop
 ----------
 
-The final drop adds the CSI-RS resource registers, two counters and the report types 4 and 5. Everything else
-in this document holds for it unchanged. With every resource disabled, which is the reset state, it gives the
-same reports in the same order and the same counters as the base. Their timing may differ by one clk cycle per
-type 1 occasion, which the cell state spends clearing the entry's CSI word.
+The final drop adds the CSI-RS resource registers, two counters and the report types 4 and 5, and it reads its
+own CAPS and REVISION values. Everything else in this document holds for it unchanged. With every resource
+disabled, which is the reset state, it gives the same reports in the same order and the same counters as the
+base. Their timing may differ by one clk cycle per type 1 occasion, which the cell state spends clearing the
+entry's CSI word.
 
 Registers
 ~~~~~~~~~
@@ -600,6 +610,8 @@ resource (0 or 1).
      - Reads 0, writes are ignored, no error at word addresses.
      -
 
+- CAPS reads 0x143, with bit 8 (CSI-RSRP present) set, and REVISION reads 0x00000010 (RTL revision 1, metal
+  revision 0).
 - A resource is measured only when it is enabled and its configuration is one of 1, 2, 3, 6, 7, 8, 12, 13,
   14, 15, 16 and 17 (the configurations with elements in symbols 9 and 10). Other numbers are stored and read
   back as written.

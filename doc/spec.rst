@@ -767,6 +767,16 @@ such change followed (commit fd9d9d4, the cell-table snapshot read once in sixte
 report). The final drop changes the RTL only through its patch set in eco/. The outline and the pin places are
 fixed in the outline-and-pin DEF (section Outline) and stay for the final drop.
 
+A second change after the freeze adds the REVISION register and CAPS bit 8 (*drsd design review findings*,
+R4-1). Before it the base and the final drop read the same ID and CAPS, and neither software nor a metal-only fix
+could tell them apart. The fields come from these sources:
+
+- CAPS[8] (CSI-RSRP present) and REVISION[7:4] (RTL revision) are localparams of apb_regs, 0 in the base. The
+  final drop's patch sets both to 1.
+- Each bit of REVISION[3:0] (metal revision) comes from its own metal_tie instance, `u_metal_bit0` to
+  `u_metal_bit3` in apb_regs, and its net reaches the read mux from a tie cell (section Revision ties). The
+  localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions.
+
 Physical plan
 -------------
 
@@ -906,6 +916,19 @@ Cells
 ~~~~~
 
 Flip-flops and the clock tree are LVT. SLVT is used on at most 28% of cells.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each metal revision bit has a pair of kit tie cells, TIEHIx1 (`u_high`) and TIELOx1 (`u_low`), under
+`u_apb_regs.u_metal_bitN`. The bit's net runs from one cell's output to the read mux, and the other cell's output
+is left open. Both cells must survive synthesis and layout, and neither may be merged with another tie cell or
+folded into the mux as a constant. In both revisions every bit is drawn on its TIELO cell.
+
+A metal revision change moves the bit's net from the output pin of one cell of the pair to that of the other.
+The output pins are on M1, so the change touches M1, V1 and M2 at the pair and the layers of the net's route
+near it, and no base layer. The pair must therefore stand side by side in one row. METAL_REVISION in the RTL is
+changed to match, so that the equivalence proof of the changed netlist still holds.
 
 Timing budget
 -------------

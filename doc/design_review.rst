@@ -3,7 +3,7 @@ drsd design review findings
 
 The plan of drsd was reviewed in three passes (ordinary operation, limits and errors, budgets), which gave
 DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. The final drop's specification was reviewed on its
-own, which gave R3-1 to R3-11. Each finding rests on a concrete failing case. The fixes are part of *drsd
+own, which gave R3-1 to R3-11. R4-1 was found on both revisions after the RTL freeze. Each finding rests on a concrete failing case. The fixes are part of *drsd
 specification and plan* and *drsd interface*. Each finding has a covering bench run or layout run. The covers of
 R3-1 to R3-11 are cases written by the reference model, and they run in the final drop's bench (eco/tb.patch).
 All twelve base bench runs pass on the frozen RTL with LANES = 3. The layout covers of the first rows come from
@@ -282,3 +282,14 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
        before type 5 and both after the occasion's type 1 or 2 report.
      - bench runs csi_one and csi_two
      - case written, not yet run
+   * - R4-1
+     - The base and the final drop read the same ID and CAPS, and CAPS has no bit for CSI-RSRP, so neither
+       software nor a metal-only fix can tell the revisions apart.
+     - moderate
+     - REVISION at 0x00C (RO), with the metal revision in [3:0] from four pairs of tie cells and the RTL revision
+       in [7:4], and CAPS bit 8 for CSI-RSRP. The base reads CAPS 0x043 and REVISION 0x00, the final drop 0x143
+       and 0x10.
+     - bench runs `+test=apb` of the base and of the final drop, which read both registers at their exact values
+     - open. RTL, RTL patch and model are changed, and the benches still expect the old values. The base's apb
+       run fails only on the read of 0x00C, which it takes for unmapped, and every run of the final drop fails
+       only on CAPS, which it expects at 0x043.

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth outline-def floorplan eco eco-route signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -96,6 +96,37 @@ final-drop: eco
 
 bench-final: eco
 	$(SIGNOFF) run signoff/drsd_final.toml --only lock,design,bench,coverage,mutants -j 6 --out $(FINAL_BUILD)/signoff_function
+
+# PORT COMPARISON
+# The final drop's bench runs on its RTL and on a copy with one change, from three starts each, and
+# every port is compared at every clk and pclk edge. The copies are the survivors of the mutant
+# draw that the specification argues: carrier 3's register file read at every cell-state read, the
+# CRS pass flag loaded outside the final step, bit 21 of the window-start time's reset value, bit 1
+# of the SSS write count left out of its compare, and the correlator's clock gate always open. Each
+# must leave the ports as they are. A scan that goes on past a restart changes them, and the
+# comparison must say so.
+PORT_COMPARE = python3 scripts/port_compare.py --simulate "$(COMPARE_SIMULATE)" --design design_final.json --jobs 1
+PORT_OUT = $(FINAL_BUILD)/port_compare
+port-compare: eco
+	$(PORT_COMPARE) --out $(PORT_OUT)/read_enable --file cell_state.sv \
+	    --change "(read_carrier == 2'(c));" "(read_carrier == 2'(c) || c == 3);"
+	$(PORT_COMPARE) --out $(PORT_OUT)/final_step --file crs_detector.sv \
+	    --change "      pass_first <= 1'b0;\n" "" \
+	    --change "        pass_first <= final_kept && final_pass;\n" "" \
+	    --change "  // RESULT\n" "  // RESULT\n  always_ff @(posedge clk) begin\n    if (!rst_n) begin\n      pass_first <= 1'b0;\n    end else if (!(state == FINAL && step == 7'(FINAL_STEPS)) && !hypothesis) begin\n      pass_first <= final_kept && final_pass;\n    end\n  end\n\n"
+	$(PORT_COMPARE) --out $(PORT_OUT)/ws_time_reset --file history_writer.sv \
+	    --change "ws_time[c] <= '0;" "ws_time[c] <= 24'h20_0000;"
+	$(PORT_COMPARE) --out $(PORT_OUT)/write_count --file sss_detector.sv \
+	    --change "write_issue && write_count == 6'(LAST_Z);" "write_issue && {write_count[5:2], 1'b0, write_count[0]} == 6'(LAST_Z);"
+	$(PORT_COMPARE) --out $(PORT_OUT)/gate_enable --file correlator.sv \
+	    --change "pass_sample | (active_count != '0);" "1'b1;"
+
+port-compare-broken: eco
+	@mkdir -p $(PORT_OUT)
+	@if $(PORT_COMPARE) --out $(PORT_OUT)/scan_restart --file verifier.sv --runs "+test=apb,csi_rescan" \
+	    --change "!scan_complete && !scan_restart;" "!scan_complete;" > $(PORT_OUT)/scan_restart.txt 2>&1; then \
+	    echo "port-compare-broken: a scan that ignores its restart left the ports equal"; exit 1; fi
+	grep -m 1 "DIFFERS" $(PORT_OUT)/scan_restart.txt
 
 # Every pin of both layouts must match the outline-and-pin DEF, and the checker must fail on
 # a layout with one pin moved by a track.
@@ -186,7 +217,7 @@ bench:
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k -j 3 bench bench-final scan-checks
+	$(MAKE) -k -j 3 bench bench-final scan-checks port-compare port-compare-broken
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken

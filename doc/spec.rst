@@ -1561,34 +1561,90 @@ Mutant 106, one bit of the candidate position's write select stuck at 1, rewrite
 run is the first to fail on it. The positions case in the samepss run was written for it, and on a copy of the
 RTL with this mutant that case loses the first cell's report and JOB_LATE rises.
 
-The final drop's function check (`make bench-final`: lock, design, bench, coverage and mutants of its own
-sign-off configuration, at the commit that adds the csi_rescan case to the apb run, with 4 cores) passed: all twelve runs pass, 110 s in all; lines 99.6% (2,749 of
-2,761) and branches 98.7% (1,491 of 1,511); 26 of 30 mutants drawn over all modules caught (86.7%, 85%
-required), 2 more proved equivalent and 1 set aside, and 19 of 20 in control logic (95%, 70% required). Its
-survivors 6, 12 and 30 and its control survivor 98 are changes of the kinds of the base's survivors 6, 12 and
-28 and of mutant 97 above; those arguments were not repeated on the final drop's RTL. The final drop's release run of
-*FD2: whole sign-off of both revisions, and release 1.0* gave the same coverage and mutant figures and the same
-survivors, and its gate simulation passed all twelve runs on both netlists from all four starts.
+We ran the final drop's function check again on commit e61031d, with the command of `make bench-final` (lock,
+design, bench, coverage and mutants of its own sign-off configuration) on 4 cores. All twelve runs pass, 92 s in
+all. Lines reach 99.6% (2,749 of 2,761) and branches 98.7% (1,491 of 1,511). The mutant check caught 26 of 30
+drawn over all modules (86.7%, 85% required), proved 2 more equivalent and set 1 aside, and caught 19 of 20 in
+control logic (95%, 70% required). It set aside 17 further mutants by rule and drew others in their place. The
+draw, the verdicts and the survivors are those of the run at the commit that adds the csi_rescan case to the apb
+run, which took 110 s for the twelve runs, and of the release run of *FD2: whole sign-off of both revisions, and
+release 1.0*, whose gate simulation passed all twelve runs on both netlists from all four starts.
 
-Mutant 2 of the final drop's draw holds at 1 the carrier compare in the read enable of carrier 3's register file in
-the cell state (`read_carrier == 2'(c)` for c = 3), so that this register file is read at every cell-state read of
-any carrier. It cannot be seen at the ports. The cell state uses read data only from `ram_data[a_carrier]`, and
-only in the cycle after a read of carrier `a_carrier`: stage B and the snapshot in the cycle after a scan or
-snapshot read, the CSI word in CSI_FETCH after the read of CSI_READ. A read of carrier 3 returns the same word with
-or without the mutant, so the extra reads change only the macro's read pins and its output in cycles where nothing
-uses it. The ports (`rpt_valid`, `rpt_data`, `scan_out` and `irq` at every `clk` edge, the APB outputs at every
-`pclk` edge) were compared by a hash over each run between the final drop's RTL and a copy with this mutant, in
-Verilator with the start values of the sign-off's runs, in all twelve runs of the final drop, and they did not
-differ. That comparison is a probe that was not kept, and it was not shown to tell apart a mutant that does change
-the ports.
+The final drop's survivors cannot be seen at the ports. Line numbers are those of the final drop's RTL as `make
+eco` writes it. `correlator.sv` and `correlator_lane.sv` are the base's files unchanged.
 
-Mutant 91 of the same draw holds at 1 the term `!scan_restart` in the load of `fetch_live` in the verifier, so
-that a scan that starts again still passes on the slot it read in the restart cycle. The csi_rescan case
-(section Final drop runs) catches it in Verilator with the start values of the sign-off's runs: the freed
-slot's CSI9 job keeps a CSI context, and in the second window three type 4 reports are missing and CSI_COUNT
-rises by 3 instead of 6. With start values that move the case start by one `pclk` period, the capture meets
-the scan one slot later and the run passes on this mutant, so the case shows the mutant only for some start
-values.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Why the ports can't see it
+   * - 2
+     - `cell_state.sv` line 206, the carrier compare in the read enable of carrier 3's register file held at 1,
+       so that this register file is read at every cell-state read of any carrier
+     - Read data is taken only as `ram_data[a_carrier]` (line 240), and only in the cycle after a read of
+       carrier `a_carrier` (line 236): by the snapshot under `a_snapshot` (line 252), by stage B under
+       `b_scan` (lines 296 and 307) and by the CSI word in CSI_FETCH (line 359). The mutant leaves the write
+       port and the contents alone, so a read of carrier 3 returns the same word with or without it. The extra
+       reads change only the macro's read pins, and its output in cycles that follow no read of carrier 3,
+       where no user takes it.
+   * - 6
+     - `crs_detector.sv` line 631, the final-step condition inverted in the load of `pass_first`, so that the
+       register loads in every cycle with `hypothesis` at 0 except the final step
+     - `pass_first` is read only when a CRS7 job ends (`verifier.sv` lines 772 and 775). Such a job passes FINAL
+       with `hypothesis` at 0 for steps 0 to 11 and then with `hypothesis` at 1 (`crs_detector.sv` lines 159 and
+       249 to 252), and `hypothesis` stays 1 through REPORT and the cycle of `done`. The mutant's last load is thus
+       at step 10 of the first hypothesis. `threshold_energy` is complete after step 9 (lines 591 to 600), `metric`
+       after step 2 (lines 587 to 602) and `final_kept` is fixed for the job, so `final_pass` has the same value at
+       steps 10 and 11. Other jobs make the mutant load other values, but their ends do not read `pass_first`.
+   * - 12
+     - `history_writer.sv` line 157, bit 21 of the reset value of `ws_time` inverted (of one carrier)
+     - `ws_time[C]` is read only for `occ_time` (`verifier.sv` line 779), when a CRS7 or CSI10 job of carrier
+       C ends. The job's candidate comes from a pass of carrier C after the core reset, since the reset clears
+       the slots (`verifier.sv` line 239). The scheduler runs passes only for a carrier with `started`
+       (`pass_scheduler.sv` line 91), which the reset clears (line 188) and only a window start sets (line
+       237). The history writer writes `ws_time[C]` (`history_writer.sv` line 172) at the edge at which it
+       raises `window_start[C]` (line 166), under the same condition, so the reset value is replaced before
+       any read.
+   * - 30
+     - `sss_detector.sv` line 66, bit 1 of the write count stuck at 0 in its compare with 60
+     - The count restarts at 0 when an SSS job starts (line 101) and rises with each Z write (line 110). A job
+       writes Z(0) to Z(60), which is 61 writes (`write_pending`, lines 331 to 337), so the compare sees
+       counts 0 to 60 only. 60 matches as before, and 62, the only other count that reads as 60 with bit 1 at
+       0, is never compared. A core reset clears `write_pending` (line 332), and no write follows until the
+       next job restarts the count.
+   * - 98 (control)
+     - `correlator.sv` line 43, the correlator's gate enable held at 1
+     - The gate is open in every pass read and for 17 cycles after the last (lines 34 to 43), and the last
+       load of a gated value, into `metric`, comes 14 cycles after the last read. The gated registers either
+       load only under free-clock enables that are true only inside that time (`correlator_lane.sv` lines 93,
+       238 and 251), or restart from zero in every cycle without a step (line 90, and the window energy in
+       `correlator.sv` line 208), or are read only through these and through `energy_kept` (line 212), whose
+       enable is also true only inside that time. These are the delay line, the broadcast, the products, the
+       antenna select, the squares and their sums. With the gate always open they load other values only where
+       the gate was closed, and each is loaded again from the free clock's registers and the sample bus after
+       the next pass opens the gate and before a step or an enable reads it. The enable costs power alone.
+
+We checked these arguments with a port comparison (scripts/port_compare.py, `make port-compare` at commit 94b2753,
+12 minutes). It runs the twelve runs of the final drop's bench on the final drop's RTL and on a copy with one
+survivor written into its source, in the simulator with the DUT in two states from the start values of seeds 1, 2
+and 3, and compares `rpt_valid`, `rpt_data`, `scan_out` and `irq` at every `clk` edge and `apb_prdata`,
+`apb_pready`, `apb_pslverr` and `irq` at every `pclk` edge. The copies of mutants 2, 6, 12, 30 and 98 gave the same
+ports as the RTL in all 36 runs each. The copy of mutant 12 inverts bit 21 of the reset value for all four
+carriers. The comparison shows only the bench's stimulus from three starts, and the arguments above cover the rest.
+
+`make port-compare-broken` runs the comparison on mutant 91 in the apb,csi_rescan run. Mutant 91 holds at 1 the
+term `!scan_restart` in the load of `fetch_live` in the verifier (`verifier.sv` line 498), so that a scan that
+starts again still passes on the slot it read in the restart cycle. From starts 2 and 3 the ports differ (the
+first difference is a type 4 report of carrier 3 that leaves 2,184 `clk` cycles late), and the bench fails with
+three type 4 reports missing and CSI_COUNT rising by 3 instead of 6. From start 1 they do not differ. The
+comparison thus tells a mutant that changes the ports from one that does not.
+
+The csi_rescan case (section Final drop runs) catches mutant 91 only for some start values, because start values
+that move the case start by one `pclk` period make the capture meet the scan one slot later. In Verilator it
+catches the mutant with the start values of the sign-off's runs, and in the simulator from starts 2 and 3 but not
+from start 1.
 
 The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
 Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline

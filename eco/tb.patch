@@ -1,6 +1,6 @@
 --- a/tb/drsd_tb.sv
 +++ b/tb/drsd_tb.sv
-@@ -28,6 +28,10 @@
+@@ -29,10 +29,14 @@
    localparam logic [11:0] REG_CELL_WORD_LO  = 12'h0A0;
    localparam logic [11:0] REG_CELL_WORD_HI  = 12'h0A4;
    localparam logic [11:0] REG_CELL_VALID    = 12'h0A8;
@@ -10,8 +10,14 @@
 +  localparam logic [11:0] REG_CSI_DROP      = 12'h444;
  
    localparam logic [31:0] ID_VALUE       = 32'h4452_5344;
+-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;   // RTL revision [7:4], metal revision [3:0]
+-  localparam logic        CSI_PRESENT    = 1'b0;            // CAPS bit 8
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0010;   // RTL revision [7:4], metal revision [3:0]
++  localparam logic        CSI_PRESENT    = 1'b1;            // CAPS bit 8
    localparam logic [31:0] PERIOD_RESET   = 32'd1228800;
-@@ -51,6 +55,7 @@
+   localparam logic [31:0] DURATION_RESET = 32'd184320;
+ 
+@@ -54,6 +58,7 @@
    localparam int REPORT_CAPACITY = 17;       // 16 FIFO words and the output register
    localparam int MAX_ERRORS      = 40;
    localparam real MIN_CORRELATIONS_PER_US = 23.04;
@@ -19,7 +25,7 @@
  
    typedef struct packed {
      logic [31:0] corr;
-@@ -60,9 +65,11 @@
+@@ -63,9 +68,11 @@
      logic [15:0] job_late;
      logic [15:0] confirm;
      logic [15:0] rpt_drop;
@@ -32,7 +38,7 @@
  
    // CLOCKS
    real clk_period_ns;
-@@ -227,20 +234,31 @@
+@@ -230,20 +237,31 @@
    int           lanes;               // from CAPS, so the netlist runs need no package
    longint       watchdog_cycles;
  
@@ -66,7 +72,7 @@
    bit           skips_allowed;
    logic [3:0]   open_mask;
    logic [23:0]  open_value [0:3];
-@@ -255,6 +273,7 @@
+@@ -258,6 +276,7 @@
    bit           monitor_enable;
    logic [63:0]  got_words [$];
    real          got_times [$];
@@ -74,7 +80,7 @@
  
    int           core_low_count;
    int           core_high_count;
-@@ -437,6 +456,8 @@
+@@ -440,6 +459,8 @@
    // The sequences live in a class because the simulator copies every module task into each caller.
    class bench_sequences;
  
@@ -83,7 +89,7 @@
      // WAITS
      task automatic wait_clk(input int cycles);
        repeat (cycles) @(negedge clk);
-@@ -459,6 +480,8 @@
+@@ -462,6 +483,8 @@
          default: begin
            if (addr >= 12'h040 && addr <= 12'h07C && addr[1:0] == 2'b00 && addr[3:0] <= 4'h8)
              return 32'h00FF_FFFF;
@@ -92,10 +98,10 @@
            return 32'h0;
          end
        endcase
-@@ -482,11 +505,12 @@
+@@ -485,11 +508,12 @@
  
      function automatic bit is_readonly(input logic [11:0] addr);
-       return addr == REG_ID || addr == REG_CAPS || addr == REG_STATUS ||
+       return addr == REG_ID || addr == REG_CAPS || addr == REG_REVISION || addr == REG_STATUS ||
 -             (addr >= REG_CORR_COUNT && addr <= REG_CELL_VALID && addr[1:0] == 2'b00);
 +             (addr >= REG_CORR_COUNT && addr <= REG_CELL_VALID && addr[1:0] == 2'b00) ||
 +             addr == REG_CSI_COUNT || addr == REG_CSI_DROP;
@@ -107,7 +113,7 @@
      endfunction
  
      function automatic void shadow_reset();
-@@ -506,6 +530,10 @@
+@@ -509,6 +533,10 @@
      task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                  output logic [31:0] rdata, output logic slverr, input bit back_to_back);
        int waits;
@@ -118,7 +124,7 @@
        if (!back_to_back)
          @(negedge pclk);
        apb_psel = 1'b1;
-@@ -530,6 +558,7 @@
+@@ -533,6 +561,7 @@
        @(negedge pclk);
        apb_psel = 1'b0;
        apb_penable = 1'b0;
@@ -126,7 +132,7 @@
      endtask
  
      task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
-@@ -581,12 +610,16 @@
+@@ -584,12 +613,16 @@
        values.confirm = data[15:0];
        apb_read(REG_RPT_DROP, data);
        values.rpt_drop = data[15:0];
@@ -145,7 +151,7 @@
      endfunction
  
      task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string label,
-@@ -670,16 +703,50 @@
+@@ -673,16 +706,50 @@
      endtask
  
      // CASE FILES
@@ -197,7 +203,7 @@
        $readmemh({folder, "params.hex"}, params);
        if (params[0] === 32'hFFFF_FFFF || params[6] === 32'hFFFF_FFFF)
          fatal_fail({"case ", name, ": params.hex missing or short"});
-@@ -698,6 +765,14 @@
+@@ -701,6 +768,14 @@
          fatal_fail($sformatf("case %s: compare mode %0d unknown", name, compare_mode));
        if (params[5] > params[0])
          fatal_fail($sformatf("case %s: APB period %0d after the last sample", name, params[5]));
@@ -212,7 +218,7 @@
  
        // Marks around the last line catch a file shorter or longer than params.hex says.
        rx_mark = {4'hA, {16{16'h5A3C}}};
-@@ -717,6 +792,28 @@
+@@ -720,6 +795,28 @@
            fatal_fail($sformatf("case %s: apb.hex does not hold exactly %0d lines", name, apb_count));
        end
  
@@ -241,7 +247,7 @@
        report_mark = 64'hFFFF_FFFF_FFFF_FFFF;
        expected_words[expected_count] = report_mark;
        if (expected_count > 0) begin
-@@ -726,12 +823,33 @@
+@@ -729,12 +826,33 @@
            fatal_fail($sformatf("case %s: expected.hex does not hold exactly %0d lines", name, expected_count));
        end
  
@@ -276,7 +282,7 @@
  
        open_mask = '0;
        for (int i = 0; i < apb_count; i++)
-@@ -741,20 +859,19 @@
+@@ -744,20 +862,19 @@
              open_value[c] = apb_words[i][23:0];
            end
  
@@ -305,7 +311,7 @@
      endtask
  
      // The timestamp goes back to that of sample 0 before a case is programmed or replayed, as a front end would run.
-@@ -841,43 +958,115 @@
+@@ -844,43 +961,115 @@
      endtask
  
      // REPORT COMPARISON
@@ -437,7 +443,7 @@
                  found = i;
              if (found >= 0)
                fail($sformatf("%s: report arrived twice at %0.1f ns: %s", label, got_times[g], describe(got_words[g])));
-@@ -886,12 +1075,130 @@
+@@ -889,12 +1078,130 @@
            end
          end
          if (compare_mode == 0)
@@ -572,7 +578,7 @@
      endtask
  
      // COUNTER CHECKS
-@@ -902,6 +1209,8 @@
+@@ -905,6 +1212,8 @@
        logic [15:0] accepted;
        logic [15:0] refused;
        logic [15:0] skipped;
@@ -581,7 +587,7 @@
        confirmed = counts_end.confirm - counts_start.confirm;
        dropped = counts_end.rpt_drop - counts_start.rpt_drop;
        accepted = counts_end.cand - counts_start.cand;
-@@ -919,7 +1228,7 @@
+@@ -922,7 +1231,7 @@
          fail($sformatf("%s: CAND_COUNT rose by %0d and CAND_DROP by %0d, the model finds %0d candidates", label,
                         accepted, refused, expected_counts[2]));
        if (int'(confirmed) != reports + int'(dropped))
@@ -590,7 +596,7 @@
                         confirmed, reports, dropped));
        if (!drops_allowed && dropped != 0)
          fail($sformatf("%s: RPT_DROP rose by %0d", label, dropped));
-@@ -929,6 +1238,22 @@
+@@ -932,6 +1241,22 @@
          if (confirmed != expected_counts[1][15:0])
            fail($sformatf("%s: CONFIRM_COUNT rose by %0d, model says %0d", label, confirmed, expected_counts[1]));
        end
@@ -613,7 +619,7 @@
      endtask
  
      // Without a reset in between, each of the four event bits shows whether its counter ever moved.
-@@ -960,6 +1285,8 @@
+@@ -963,6 +1288,8 @@
        int mismatches;
        if (!have_expected_cells)
          fatal_fail({label, ": cell_table.hex missing or short"});
@@ -622,7 +628,7 @@
        table_index = 0;
        mismatches = 0;
        for (int c = 0; c < 4; c++) begin
-@@ -978,6 +1305,23 @@
+@@ -981,6 +1308,23 @@
              fail($sformatf("%s: carrier %0d entry %0d reads valid %0d word %08h%08h, expected valid %0d word %016h",
                             label, c, i, valid, word_high, word_low, expected[64], expected[63:0]));
            end
@@ -646,7 +652,7 @@
          end
          table_index++;
        end
-@@ -985,17 +1329,30 @@
+@@ -988,17 +1332,30 @@
        note($sformatf("%s: cell table read back, %0d entries differ", label, mismatches));
      endtask
  
@@ -679,7 +685,7 @@
      endtask
  
      // First pass of a case from a fresh start, with the configuration at period params[5].
-@@ -1004,22 +1361,31 @@
+@@ -1007,22 +1364,31 @@
        read_counters(counts_start);
        got_words.delete();
        got_times.delete();
@@ -716,7 +722,7 @@
      endtask
  
      // RUN: CASE
-@@ -1040,7 +1406,7 @@
+@@ -1043,7 +1409,7 @@
      endtask
  
      // RUN: WORKLOAD
@@ -725,7 +731,7 @@
        counters_t counts_end;
        counters_t counts_start;
        logic [31:0] start_count;
-@@ -1052,14 +1418,14 @@
+@@ -1055,14 +1421,14 @@
        real rate;
        logic [31:0] irq_status;
  
@@ -742,7 +748,7 @@
  
        // Steady stretch from a quarter to seven eighths of the samples
        start_period = sample_count / 4;
-@@ -1077,32 +1443,124 @@
+@@ -1080,32 +1446,124 @@
        join
  
        rate = real'(end_count - start_count) / (real'(end_cycle - start_cycle) * clk_period_ns / 1000.0);
@@ -880,7 +886,7 @@
      endtask
  
      // RUN: APB
-@@ -1126,6 +1584,8 @@
+@@ -1130,6 +1588,8 @@
        check_shadow("reset value");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after reset");
@@ -889,7 +895,7 @@
        apb_expect(REG_CELL_VALID, 32'h0, 32'hFFFF_FFFF, "CELL_VALID after reset");
        wait_status(32'hFFFF_FFFF, STATUS_CONFIGURED | STATUS_NEED_OPEN, 50, "STATUS after reset", status);
        wait_snapshots(2);
-@@ -1151,6 +1611,19 @@
+@@ -1155,6 +1615,19 @@
        apb_write(REG_IRQ_ENABLE, 32'h0);
        check_shadow("values restored");
  
@@ -909,26 +915,26 @@
        // Back-to-back transfers
        apb_transfer(1'b1, REG_JITTER, 32'h0000_0123, data, slverr, 1'b0);
        apb_transfer(1'b0, REG_JITTER, 32'h0, data, slverr, 1'b1);
-@@ -1165,7 +1638,7 @@
+@@ -1169,7 +1642,7 @@
        // Errors on unmapped addresses
-       unmapped = '{12'h008, 12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
+       unmapped = '{12'h008, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
                     12'h0B0, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h810, 12'h814, 12'hC10, 12'hFFC,
 -                   12'h011, 12'h012, 12'h013};
 +                   12'h011, 12'h012, 12'h013, 12'h401, 12'h406, 12'h443, 12'h449};
        foreach (unmapped[i]) begin
          apb_transfer(1'b0, unmapped[i], 32'h0, data, slverr, 1'b0);
          if (slverr !== 1'b1 || data !== 32'h0)
-@@ -1179,7 +1652,7 @@
+@@ -1183,7 +1656,7 @@
        // Errors on writes to read-only registers
-       readonly = '{REG_ID, REG_CAPS, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT, REG_CAND_DROP,
-                    REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO, REG_CELL_WORD_HI,
--                   REG_CELL_VALID};
-+                   REG_CELL_VALID, REG_CSI_COUNT, REG_CSI_DROP};
+       readonly = '{REG_ID, REG_CAPS, REG_REVISION, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT,
+                    REG_CAND_DROP, REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO,
+-                   REG_CELL_WORD_HI, REG_CELL_VALID};
++                   REG_CELL_WORD_HI, REG_CELL_VALID, REG_CSI_COUNT, REG_CSI_DROP};
        foreach (readonly[i]) begin
          apb_transfer(1'b1, readonly[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b1)
-@@ -1189,10 +1662,12 @@
-       apb_expect(REG_CAPS, {24'h0, 4'd4, 4'(lanes)}, 32'hFFFF_FFFF, "CAPS after write");
+@@ -1194,10 +1667,12 @@
+       apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after write");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after write");
 +      apb_expect(REG_CSI_COUNT, 32'h0, 32'hFFFF_FFFF, "CSI_COUNT after write");
@@ -942,7 +948,7 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1661,6 +2136,8 @@
+@@ -1666,6 +2141,8 @@
    bench_sequences sequences;
  
    // MAIN
@@ -951,7 +957,7 @@
    initial begin
      if (!$value$plusargs("cases_dir=%s", cases_dir))
        cases_dir = "tests/cases";
-@@ -1670,26 +2147,49 @@
+@@ -1675,26 +2152,49 @@
      sequences.wait_clk(1);
      note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
  

@@ -5,6 +5,7 @@ module drsd_tb;
   // REGISTER MAP
   localparam logic [11:0] REG_ID            = 12'h000;
   localparam logic [11:0] REG_CAPS          = 12'h004;
+  localparam logic [11:0] REG_REVISION      = 12'h00C;
   localparam logic [11:0] REG_CTRL          = 12'h010;
   localparam logic [11:0] REG_PSS_THRESHOLD = 12'h014;
   localparam logic [11:0] REG_SSS_THRESHOLD = 12'h018;
@@ -30,6 +31,8 @@ module drsd_tb;
   localparam logic [11:0] REG_CELL_VALID    = 12'h0A8;
 
   localparam logic [31:0] ID_VALUE       = 32'h4452_5344;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;   // RTL revision [7:4], metal revision [3:0]
+  localparam logic        CSI_PRESENT    = 1'b0;            // CAPS bit 8
   localparam logic [31:0] PERIOD_RESET   = 32'd1228800;
   localparam logic [31:0] DURATION_RESET = 32'd184320;
 
@@ -481,7 +484,7 @@ module drsd_tb;
     endfunction
 
     function automatic bit is_readonly(input logic [11:0] addr);
-      return addr == REG_ID || addr == REG_CAPS || addr == REG_STATUS ||
+      return addr == REG_ID || addr == REG_CAPS || addr == REG_REVISION || addr == REG_STATUS ||
              (addr >= REG_CORR_COUNT && addr <= REG_CELL_VALID && addr[1:0] == 2'b00);
     endfunction
 
@@ -665,8 +668,8 @@ module drsd_tb;
       wait_config_done("initial reset");
       apb_read(REG_CAPS, data);
       lanes = int'(data[3:0]);
-      if (lanes < 3 || lanes > 6 || data[31:4] !== 28'h4)
-        fail($sformatf("CAPS %08h, expected 4 carriers and 3 to 6 lanes", data));
+      if (lanes < 3 || lanes > 6 || data[31:4] !== {23'h0, CSI_PRESENT, 4'd4})
+        fail($sformatf("CAPS %08h, expected 4 carriers, 3 to 6 lanes and CSI-RSRP bit %0d", data, CSI_PRESENT));
     endtask
 
     // CASE FILES
@@ -1122,7 +1125,8 @@ module drsd_tb;
 
       // Reset values
       apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-      apb_expect(REG_CAPS, {24'h0, 4'd4, 4'(lanes)}, 32'hFFFF_FFFF, "CAPS");
+      apb_expect(REG_CAPS, {23'h0, CSI_PRESENT, 4'd4, 4'(lanes)}, 32'hFFFF_FFFF, "CAPS");
+      apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION");
       check_shadow("reset value");
       for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
         apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after reset");
@@ -1163,7 +1167,7 @@ module drsd_tb;
       apb_write(REG_JITTER, 32'd3);
 
       // Errors on unmapped addresses
-      unmapped = '{12'h008, 12'h00C, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
+      unmapped = '{12'h008, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
                    12'h0B0, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h810, 12'h814, 12'hC10, 12'hFFC,
                    12'h011, 12'h012, 12'h013};
       foreach (unmapped[i]) begin
@@ -1177,16 +1181,17 @@ module drsd_tb;
       check_shadow("after writes to unmapped addresses");
 
       // Errors on writes to read-only registers
-      readonly = '{REG_ID, REG_CAPS, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT, REG_CAND_DROP,
-                   REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO, REG_CELL_WORD_HI,
-                   REG_CELL_VALID};
+      readonly = '{REG_ID, REG_CAPS, REG_REVISION, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT,
+                   REG_CAND_DROP, REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO,
+                   REG_CELL_WORD_HI, REG_CELL_VALID};
       foreach (readonly[i]) begin
         apb_transfer(1'b1, readonly[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
         if (slverr !== 1'b1)
           fail($sformatf("write to read-only %03h gave no PSLVERR", readonly[i]));
       end
       apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
-      apb_expect(REG_CAPS, {24'h0, 4'd4, 4'(lanes)}, 32'hFFFF_FFFF, "CAPS after write");
+      apb_expect(REG_CAPS, {23'h0, CSI_PRESENT, 4'd4, 4'(lanes)}, 32'hFFFF_FFFF, "CAPS after write");
+      apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after write");
       for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
         apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after write");
       check_shadow("after writes to read-only registers");

@@ -40,7 +40,7 @@ outline-def: synth
 
 # PLACEMENT
 place: floorplan
-	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
+	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.txt \
 	    --outputs $(BUILD)/place/placed.def $(BUILD)/place/placed.v $(BUILD)/place/scan_chains.txt --log $(BUILD)/place/log.txt \
 	    -- $(LAYOUT) flow/place.tcl
 

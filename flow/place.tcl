@@ -59,6 +59,9 @@ global_placement -timing_driven -density 0.6 -random_seed 1
 # Chains are stitched by location once the first placement gives the flip-flops their places.
 source flow/scan_stitch.tcl
 
+# SPARE CELLS
+source flow/spares.tcl
+
 estimate_parasitics -placement
 puts "place: global placement"
 report_worst_slack -max -digits 1

@@ -42,6 +42,21 @@ unset_dont_use $tree_buffers
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
     -apply_ndr none -max_skew 25
 
+# SPARE FLIP-FLOPS
+# They stay free of dont_touch up to here, because the tree builder stops on a flip-flop under
+# dont_touch. From here on they are kept like the other spares.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+        lappend spare_flops [$inst getName]
+    }
+}
+if {![llength $spare_flops]} {
+    error "cts: no spare flip-flops"
+}
+set_dont_touch [get_cells $spare_flops]
+puts "cts: [llength $spare_flops] spare flip-flops under dont_touch"
+
 # MACROS ON THE REGISTER TREE
 # Leaf nets of the tree below a clock net.
 proc tree_leaves {net_name} {

@@ -174,12 +174,21 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
 
-# The rules must fail on a placement whose cells are all SLVT.
+# The rules must fail on a placement whose cells are all SLVT, on one that has lost a spare
+# cell and on one with a spare cell moved 20 um off its planned place.
 check-floorplan-broken: place
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/all_slvt.log 2>&1; then echo "check-floorplan-broken: an all-SLVT placement passed"; exit 1; fi
 	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
+	grep -v '^ *- spare_g17_xor ' $(BUILD)/place/placed.def > $(BUILD)/place/no_spare.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/no_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/no_spare.log 2>&1; then echo "check-floorplan-broken: a placement without spare_g17_xor passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g17_xor missing" $(BUILD)/place/no_spare.log
+	awk '$$2 == "spare_g03_nand0" { $$7 += 20000 } { print }' $(BUILD)/place/placed.def > $(BUILD)/place/moved_spare.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g03_nand0 .* from its planned place" $(BUILD)/place/moved_spare.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

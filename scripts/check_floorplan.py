@@ -23,6 +23,9 @@ CHAINS = 16
 SLVT_SHARE_LIMIT = 28.0            # percent of standard cells
 CHAIN_SPREAD = 0.10                # chain lengths within 10% of each other
 MACROS = {"fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64"}
+ROW_HEIGHT = 0.27
+SPARE_SHIFT = 5.0                  # legalisation move of a spare from its planned place, um
+REVISION_BITS = 4                  # TIEHI and TIELO pairs of the metal revision
 FLIPPED = {"FN": "MY", "N": "R0", "FS": "MX", "S": "R180"}
 
 
@@ -158,12 +161,47 @@ def read_pending(path):
     return rows
 
 
+def read_spare_plan(path):
+    cells, groups = [], []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] in ("cell", "tie") and len(words) == 4 and words[3] in ("0", "1"):
+                cells.append((words[0], words[1], words[2], int(words[3])))
+            elif words[0] == "group" and len(words) == 4:
+                groups.append((words[1], float(words[2]), float(words[3])))
+            else:
+                sys.exit(f"check_floorplan: {path}:{number}: cannot read '{line.rstrip()}'")
+    if not cells or not groups:
+        sys.exit(f"check_floorplan: {path} names no cells or no groups")
+    return cells, groups
+
+
+def planned_spares(plan, sizes):
+    """Name, master, kind, group and planned lower-left corner of every spare cell."""
+    cells, groups = plan
+    spares = {}
+    for group, x, y in groups:
+        ends = {}
+        for kind, name, master, row in cells:
+            if master not in sizes:
+                sys.exit(f"check_floorplan: no LEF size for the spare master {master}")
+            left = ends.get(row, x)
+            spares[f"spare_{group}_{name}"] = {"master": master, "kind": kind, "group": group,
+                                               "x": left, "y": y + row * ROW_HEIGHT}
+            ends[row] = left + sizes[master][0]
+    return spares
+
+
 # RULES
-def check_utilization(design, sizes, report, revision):
+def check_utilization(design, sizes, report, revision, spares):
     x1, y1, x2, y2 = design["die"]
     core = (x2 - x1) * (y2 - y1)
     macro_area = 0.0
     cell_area = 0.0
+    spare_area = 0.0
     unknown = set()
     for name, component in design["components"].items():
         master = component["master"]
@@ -175,6 +213,8 @@ def check_utilization(design, sizes, report, revision):
             macro_area += width * height
         elif not re.match(r"(TAPCELL|FILLER|DECAP)", master):
             cell_area += width * height
+            if name in spares:
+                spare_area += width * height
     if unknown:
         report.rule("utilization", False, f"no LEF size for {sorted(unknown)[:5]}")
         return
@@ -189,7 +229,7 @@ def check_utilization(design, sizes, report, revision):
         target = f"limit {CORE_UTILIZATION_LIMIT}%"
     report.rule("utilization", passed,
                 f"{utilization:.1f}% = standard cells {cell_area:.0f} um2 / (core {core:.0f} - macros {macro_area:.0f}"
-                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}")
+                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}; spares {spare_area:.1f} um2 of the cells")
 
 
 def check_slvt(design, report):
@@ -392,12 +432,15 @@ def check_layers(design, scripts, report):
                 "supply wires on " + " ".join(sorted(wires)) + (f"; straps on {' '.join(straps)}" if straps else ", vias between"))
 
 
-def check_scan(design, pins_of, report):
+def check_scan(design, pins_of, report, spares):
     components = design["components"]
-    flops = {name: c for name, c in components.items() if re.match(r"(DFF|SDF)", c["master"])}
+    # The planned spare flip-flops stay out of the chains; the spares rule checks them.
+    flops = {name: c for name, c in components.items() if re.match(r"(DFF|SDF)", c["master"])
+             and not (name in spares and c["master"] == spares[name]["master"])}
     plain = [name for name, c in flops.items() if c["master"].startswith("DFF")]
     report.rule("scan_cells", not plain and flops,
-                f"{len(flops)} flip-flops, {len(plain)} without scan" + (f" (first {plain[0]})" if plain else ""))
+                f"{len(flops)} flip-flops, {len(plain)} without scan" + (f" (first {plain[0]})" if plain else "")
+                + f", {sum(1 for s in spares.values() if s['master'].startswith('DFF'))} spare flip-flops apart")
 
     driver_of = {}
     loads_of = {}
@@ -495,6 +538,95 @@ def check_scan(design, pins_of, report):
     report.rule("chains", not problems, f"{len(chains)} chains, lengths {lengths}" + ("; " + ", ".join(problems) if problems else ""))
 
 
+def check_spares(design, sizes, pins_of, spares, report):
+    components = design["components"]
+    x1, y1, x2, y2 = design["die"]
+    keepout = (x2 - KEEPOUT, y2 - KEEPOUT, x2, y2)
+    mouths = []
+    for entry in design["blockages"]:
+        if "PLACEMENT" in entry and "SOFT" in entry:
+            rect = [float(v) / design["units"] for v in re.findall(r"-?\d+", entry.split("RECT")[-1])][:4]
+            mouths.append(tuple(rect))
+    pins = {}
+    drivers = {}
+    for net, entry in design["nets"].items():
+        for instance, pin in entry["connections"]:
+            pins.setdefault(instance, {})[pin] = net
+            master = components.get(instance, {}).get("master")
+            if pins_of.get(master, {}).get(pin) == "OUTPUT" or instance == "PIN":
+                drivers.setdefault(net, []).append(instance)
+
+    problems = []
+    shift = 0.0
+    for name, plan in sorted(spares.items()):
+        component = components.get(name)
+        if component is None:
+            problems.append(f"{name} missing")
+            continue
+        if component["master"] != plan["master"]:
+            problems.append(f"{name} is {component['master']}, not {plan['master']}")
+            continue
+        if component["status"] not in ("FIXED", "FIRM"):
+            problems.append(f"{name} not fixed")
+            continue
+        moved = abs(component["x"] - plan["x"]) + abs(component["y"] - plan["y"])
+        shift = max(shift, moved)
+        if moved > SPARE_SHIFT:
+            problems.append(f"{name} {moved:.2f} um from its planned place")
+        box = box_of(component, sizes)
+        if overlaps(box, keepout):
+            problems.append(f"{name} in the keep-out")
+        if any(overlaps(box, mouth) for mouth in mouths):
+            problems.append(f"{name} in a channel mouth")
+        # Every input on a tie net of its own group, which only spares load, and every output open.
+        for pin, direction in pins_of.get(plan["master"], {}).items():
+            net = pins.get(name, {}).get(pin)
+            if direction == "INPUT":
+                source = drivers.get(net, [])
+                loads = [instance for instance, _ in design["nets"].get(net, {}).get("connections", [])]
+                if len(source) != 1 or spares.get(source[0], {}).get("kind") != "tie" \
+                        or spares[source[0]]["group"] != plan["group"]:
+                    problems.append(f"{name}/{pin} on {net}, not on its group's tie cell")
+                elif any(load not in spares for load in loads):
+                    problems.append(f"{name}/{pin} shares {net} with cells that are no spares")
+            elif direction == "OUTPUT" and plan["kind"] == "cell" and net is not None:
+                if len(design["nets"][net]["connections"]) > 1:
+                    problems.append(f"{name}/{pin} drives {net}")
+    flops = sum(1 for plan in spares.values() if plan["master"].startswith("DFF"))
+    groups = len({plan["group"] for plan in spares.values()})
+    report.rule("spares", not problems,
+                f"{len(spares)} planned spare cells in {groups} groups, {flops} flip-flops, moved at most {shift:.2f} um"
+                f" (limit {SPARE_SHIFT} um)" + ("; " + ", ".join(problems[:6]) if problems else
+                ", each fixed, clear of the keep-out and the channel mouths, inputs tied in its group, outputs open"))
+
+    # Revision tie pairs: none, or all four, each pair abutting in one row.
+    pairs = []
+    found = 0
+    for bit in range(REVISION_BITS):
+        high = components.get(f"u_apb_regs.u_metal_bit{bit}.u_high")
+        low = components.get(f"u_apb_regs.u_metal_bit{bit}.u_low")
+        found += (high is not None) + (low is not None)
+        pairs.append((bit, high, low))
+    problems = []
+    if found not in (0, 2 * REVISION_BITS):
+        problems.append(f"{found} of the {2 * REVISION_BITS} tie cells present")
+    elif found:
+        for bit, high, low in pairs:
+            if not high["master"].startswith("TIEHI") or not low["master"].startswith("TIELO"):
+                problems.append(f"bit {bit} cells are {high['master']} and {low['master']}")
+                continue
+            if high["status"] not in ("FIXED", "FIRM") or low["status"] not in ("FIXED", "FIRM"):
+                problems.append(f"bit {bit} not fixed")
+            a, b = box_of(high, sizes), box_of(low, sizes)
+            if not near(a[1], b[1], 0.001) or not (near(a[2], b[0], 0.001) or near(b[2], a[0], 0.001)):
+                problems.append(f"bit {bit} cells do not abut in one row")
+            if overlaps(a, keepout) or overlaps(b, keepout):
+                problems.append(f"bit {bit} in the keep-out")
+    report.rule("revision_ties", not problems,
+                ("no revision tie pairs" if found == 0 else f"{REVISION_BITS} revision tie pairs")
+                + ("; " + ", ".join(problems[:6]) if problems else (", each abutting in one row and fixed" if found else "")))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
@@ -502,6 +634,7 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cell and macro LEFs)")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--revision", choices=["base", "final"], default="base")
+    parser.add_argument("--spares", default="flow/spare_plan.txt", help="spare cell plan")
     arguments = parser.parse_args()
 
     if arguments.lef:
@@ -511,7 +644,7 @@ def main():
         lefs = [os.path.join(platform, name) for name in
                 ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
         lefs += [os.path.join(platform, f"{master}.lef") for master in sorted(MACROS)]
-    for path in lefs + [arguments.def_file] + arguments.layers:
+    for path in lefs + [arguments.def_file, arguments.spares] + arguments.layers:
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: missing {path}")
     sizes, pins_of = read_lef(lefs)
@@ -519,14 +652,17 @@ def main():
     if not design["components"] or not design["pins"]:
         sys.exit(f"check_floorplan: {arguments.def_file} has no components or pins")
 
+    spares = planned_spares(read_spare_plan(arguments.spares), sizes)
+
     report = Report(read_pending(arguments.pending))
-    check_utilization(design, sizes, report, arguments.revision)
+    check_utilization(design, sizes, report, arguments.revision, spares)
     check_slvt(design, report)
     check_keepout(design, sizes, report)
     check_pins(design, report)
     check_macros(design, sizes, report)
     check_layers(design, arguments.layers, report)
-    check_scan(design, pins_of, report)
+    check_scan(design, pins_of, report, spares)
+    check_spares(design, sizes, pins_of, spares, report)
     print("check_floorplan: " + ("FAIL" if report.failed else "PASS"))
     return 1 if report.failed else 0
 

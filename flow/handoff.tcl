@@ -19,3 +19,45 @@ if {$handoff_mode eq "func"} {
     file copy -force $build/final/drsd.gds $build/handoff/drsd.gds
     file copy -force $build/final/drsd.spef $build/handoff/drsd.spef
 }
+
+# SPARE CELLS
+# Every spare cell and revision tie cell of the final database, with the nets on its pins,
+# for the metal-only fixes of this revision.
+if {$handoff_mode eq "func"} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set listed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match spare_* $name]} {
+            lappend listed [list $name spare $inst]
+        } elseif {[regexp {^u_apb_regs\.u_metal_bit\d+\.u_(high|low)$} $name]} {
+            lappend listed [list $name "revision tie" $inst]
+        }
+    }
+    if {![llength [lsearch -all -index 1 $listed spare]]} {
+        error "handoff: no spare cells in final/drsd.odb"
+    }
+    set channel [open $build/handoff/drsd_spares.csv w]
+    puts $channel "name,kind,cell,x_um,y_um,orientation,inputs,outputs"
+    foreach entry [lsort -dictionary -index 0 $listed] {
+        lassign $entry name kind inst
+        set inputs {}
+        set outputs {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+            if {[$iterm isInputSignal]} {
+                lappend inputs "[[$iterm getMTerm] getName]=$net_name"
+            } elseif {[$iterm isOutputSignal]} {
+                lappend outputs "[[$iterm getMTerm] getName]=$net_name"
+            }
+        }
+        lassign [$inst getLocation] x y
+        puts $channel [join [list $name $kind [[$inst getMaster] getName] \
+            [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] \
+            [$inst getOrient] [join $inputs " "] [join $outputs " "]] ,]
+    }
+    close $channel
+    puts "handoff: [llength $listed] spare and revision tie cells in drsd_spares.csv"
+}

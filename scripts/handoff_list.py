@@ -4,7 +4,7 @@ import os
 import sys
 
 VIEWS = ["drsd.gds", "drsd.odb", "drsd.def", "drsd.lef", "drsd.v", "drsd.spef", "drsd_func.sdc", "drsd_shift.sdc",
-         "drsd_slow.lib", "drsd_fast.lib"]
+         "drsd_slow.lib", "drsd_fast.lib", "drsd_spares.csv"]
 
 folder = sys.argv[1]
 missing = []
@@ -12,6 +12,13 @@ for name in VIEWS:
     path = os.path.join(folder, name)
     if not os.path.isfile(path) or os.path.getsize(path) == 0:
         missing.append(name)
+    elif name == "drsd_spares.csv":
+        with open(path) as handle:
+            rows = [line for line in handle if ",spare," in line]
+        if not rows:
+            missing.append(name)
+        else:
+            print(f"handoff: {path} {os.path.getsize(path):,} bytes, {len(rows)} spare cells")
     else:
         print(f"handoff: {path} {os.path.getsize(path):,} bytes")
 if missing:

@@ -2,6 +2,7 @@
 import argparse
 import csv
 import os
+import re
 import struct
 import sys
 import zlib
@@ -22,6 +23,12 @@ WHITE = (255, 255, 255)
 MACRO_FILL, MACRO_EDGE = (190, 190, 190), (90, 90, 90)
 KEEPOUT_COLOUR = (170, 0, 0)
 PIN_COLOURS = {"INPUT": (0, 0, 170), "OUTPUT": (200, 0, 0), "INOUT": (0, 0, 0)}
+SPARE_FILL, MARKER_EDGE = (255, 215, 0), (0, 0, 0)
+TIE_FILL = (0, 0, 0)
+SPARE_UNIT = "spare cells"
+REVISION_TIE = re.compile(r"^u_apb_regs\.u_metal_bit\d+\.u_(high|low)$")
+# Units under a generate block take the specification's name for what the block holds.
+GENERATE_BLOCKS = {"g_csi_context": "CSI contexts"}
 MARGIN = 10         # px around the die, room for the pin marks
 PIN_MARK = 6        # px
 
@@ -179,6 +186,20 @@ def read_def(path, masters):
     return dbu, die, components, pins, physical
 
 
+def spec_name(unit):
+    match = re.search(r"\b(g_\w+?)\[\d+\]", unit)
+    if not match:
+        return unit
+    if match.group(1) not in GENERATE_BLOCKS:
+        sys.exit(f"layout_picture: no unit name for the generate block {match.group(1)} ({unit})")
+    return unit[:match.start()] + GENERATE_BLOCKS[match.group(1)] + unit[match.end():]
+
+
+def marker(image, x, y, fill):
+    image.box(x - 3, y - 3, 7, 7, fill)
+    image.outline(x - 3, y - 3, x + 3, y + 3, MARKER_EDGE)
+
+
 # PICTURE
 def main():
     parser = argparse.ArgumentParser()
@@ -195,8 +216,8 @@ def main():
     unit_of = {}
     with open(args.units) as handle:
         for row in csv.DictReader(handle):
-            unit_of[row["instance"]] = row["unit"]
-    units = list(dict.fromkeys(unit_of.values()))
+            unit_of[row["instance"]] = spec_name(row["unit"])
+    units = list(dict.fromkeys(unit for unit in unit_of.values() if unit != SPARE_UNIT))
     if not units:
         sys.exit(f"layout_picture: {args.units} maps no instance")
     spare = iter(PALETTE)
@@ -217,7 +238,7 @@ def main():
     scale = (args.width - 2 * MARGIN) / die_width
     plot_width = args.width - 2 * MARGIN
     plot_height = int(round(die_height * scale))
-    rows = (len(units) + 5) // 2
+    rows = (len(units) + 7) // 2
     image = Image(args.width, plot_height + 2 * MARGIN + 12 + 14 * rows)
 
     def to_pixels(x, y):
@@ -231,12 +252,20 @@ def main():
     keepout_x = die[2] - args.keepout * dbu
     keepout_y = die[3] - args.keepout * dbu
     macros = []
+    spare_groups = {}
+    revision_ties = []
     for name, master_name, x, y, orient in components:
         width, height = masters[master_name]["size"]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         if masters[master_name]["class"] == "BLOCK":
             macros.append((x, y, width, height))
+            continue
+        if REVISION_TIE.match(name):
+            revision_ties.append((x + width * dbu / 2, y + height * dbu / 2))
+        if unit_of[name] == SPARE_UNIT:
+            group = name.rsplit("_", 1)[0]
+            spare_groups.setdefault(group, []).append((x + width * dbu / 2, y + height * dbu / 2))
             continue
         if x + width * dbu > keepout_x and y + height * dbu > keepout_y:
             in_keepout += 1
@@ -278,6 +307,14 @@ def main():
     image.outline(x0, y0, x0 + side - 1, y0 + side - 1, KEEPOUT_COLOUR)
     image.outline(MARGIN - 1, MARGIN - 1, MARGIN + plot_width, MARGIN + plot_height, (0, 0, 0))
 
+    # Spare groups and revision tie pairs, as markers over the cells
+    for points in spare_groups.values():
+        px, py = to_pixels(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        marker(image, MARGIN + int(px), MARGIN + int(py), SPARE_FILL)
+    for x, y in revision_ties:
+        px, py = to_pixels(x, y)
+        image.box(MARGIN + int(px) - 2, MARGIN + int(py) - 2, 5, 5, TIE_FILL)
+
     # Pins
     for _, direction, x, y in pins:
         px, py = to_pixels(x, y)
@@ -298,17 +335,26 @@ def main():
     entries = [(unit, colours[unit]) for unit in units]
     entries += [("macro", MACRO_FILL), ("keep-out", KEEPOUT_COLOUR), ("input pin", PIN_COLOURS["INPUT"]),
                 ("output pin", PIN_COLOURS["OUTPUT"])]
+    if spare_groups:
+        entries.append(("spare cell group", None))
+    if revision_ties:
+        entries.append(("revision tie cell", TIE_FILL))
     top = 2 * MARGIN + plot_height + 6
     column_width = (args.width - 2 * MARGIN) // 2
     for number, (label, colour) in enumerate(entries):
         x = MARGIN + (number // rows) * column_width
         y = top + (number % rows) * 14
-        image.box(x, y, 10, 10, colour)
-        image.outline(x, y, x + 9, y + 9, (0, 0, 0))
+        if colour is None:
+            marker(image, x + 5, y + 5, SPARE_FILL)
+        else:
+            image.box(x, y, 10, 10, colour)
+            image.outline(x, y, x + 9, y + 9, (0, 0, 0))
         draw_text(image, x + 16, y, label, (0, 0, 0))
 
     image.write(args.png)
-    print(f"layout_picture: {len(components) - len(macros)} cells in {len(units)} units, {len(macros)} macros, "
+    print(f"layout_picture: {len(components) - len(macros)} cells in {len(units)} units, "
+          f"{sum(len(points) for points in spare_groups.values())} spare cells in {len(spare_groups)} groups, "
+          f"{len(revision_ties)} revision tie cells, {len(macros)} macros, "
           f"{len(pins)} pins, {physical} fill and tap cells not drawn, {in_keepout} cells in the keep-out, "
           f"{image.width}x{image.height} px, {scale:.2f} px/um -> {args.png}")
 

@@ -33,6 +33,7 @@ UNITS = [
     ("u_apb_reset", "reset synchronizers"),
 ]
 LOCKUP = "scan lockup latches"
+SPARES = "spare cells"
 CLOCK_TREE = "clock tree"
 REPAIR = "hold and repair buffers"
 UNATTRIBUTED = "unattributed"
@@ -189,6 +190,8 @@ def named_unit(name):
         return LABELS.get(parts[0], parts[0])
     if name.startswith("scan_lockup_"):
         return LOCKUP
+    if name.startswith("spare_"):
+        return SPARES
     if name.startswith(CLOCK_PREFIXES):
         return CLOCK_TREE
     if name.startswith(REPAIR_PREFIXES):
@@ -385,8 +388,8 @@ def main():
         area[unit or UNATTRIBUTED] += width * height
     rows = [label for label in order if label in count]
     rows += sorted(label for label in count if label not in order and label not in
-                   (LOCKUP, CLOCK_TREE, REPAIR, UNATTRIBUTED))
-    rows += [label for label in (LOCKUP, CLOCK_TREE, REPAIR, UNATTRIBUTED) if label in count]
+                   (LOCKUP, SPARES, CLOCK_TREE, REPAIR, UNATTRIBUTED))
+    rows += [label for label in (LOCKUP, SPARES, CLOCK_TREE, REPAIR, UNATTRIBUTED) if label in count]
     total_count = sum(count.values())
     total_area = sum(area.values())
     table = [(label, count[label], 100.0 * count[label] / total_count, area[label],

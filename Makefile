@@ -175,7 +175,8 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
 
 # The rules must fail on a placement whose cells are all SLVT, on one that has lost a spare
-# cell and on one with a spare cell moved 20 um off its planned place.
+# cell, on one with a spare cell moved 20 um off its planned place and on one with a single
+# revision tie cell.
 check-floorplan-broken: place
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
@@ -189,6 +190,10 @@ check-floorplan-broken: place
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi
 	grep "^FAIL spares.*spare_g03_nand0 .* from its planned place" $(BUILD)/place/moved_spare.log
+	sed -e 's/^\( *- \)spare_g17_tie0 /\1u_apb_regs.u_metal_bit0.u_low /' $(BUILD)/place/placed.def > $(BUILD)/place/one_tie.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/one_tie.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a single revision tie cell passed"; exit 1; fi
+	grep "^FAIL revision_ties: 1 of 8" $(BUILD)/place/one_tie.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

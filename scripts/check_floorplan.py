@@ -609,7 +609,7 @@ def check_spares(design, sizes, pins_of, spares, report):
         pairs.append((bit, high, low))
     problems = []
     if found not in (0, 2 * REVISION_BITS):
-        problems.append(f"{found} of the {2 * REVISION_BITS} tie cells present")
+        problems.append("a part of the pairs is present, where none or all must be")
     elif found:
         for bit, high, low in pairs:
             if not high["master"].startswith("TIEHI") or not low["master"].startswith("TIELO"):
@@ -623,8 +623,9 @@ def check_spares(design, sizes, pins_of, spares, report):
             if overlaps(a, keepout) or overlaps(b, keepout):
                 problems.append(f"bit {bit} in the keep-out")
     report.rule("revision_ties", not problems,
-                ("no revision tie pairs" if found == 0 else f"{REVISION_BITS} revision tie pairs")
-                + ("; " + ", ".join(problems[:6]) if problems else (", each abutting in one row and fixed" if found else "")))
+                (f"no revision tie cells (none or all {2 * REVISION_BITS})" if found == 0 else
+                 f"{found} of {2 * REVISION_BITS} revision tie cells")
+                + ("; " + ", ".join(problems[:6]) if problems else (", each pair abutting in one row and fixed" if found else "")))
 
 
 def main():

@@ -907,6 +907,85 @@ Cells
 
 Flip-flops and the clock tree are LVT. SLVT is used on at most 28% of cells.
 
+Spare cells
+~~~~~~~~~~~
+
+Both revisions carry the same spare cells, so that a logic fix after tape-out can be made in the metal layers
+alone. A fix in this design is mostly control logic: a count, a compare against a register field, a changed
+condition, or one more register bit. Every register here has a synchronous reset, so a spare register is a plain
+flip-flop with its reset and enable built from gates in front of D. One group holds enough for a two-bit counter
+with reset and enable, or a two-bit registered compare:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - DFFHQNx1
+     - 2
+     - state bits; an inverter gives Q from QN
+   * - XOR2x2, XNOR2x2
+     - 1 each
+     - toggle of a counter bit, one bit of a compare
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - carry, reset term, reduction of a compare
+   * - AOI22x1, AOI21x1, OAI22x1, OAI21x1
+     - 1 each
+     - load-or-hold select with reset, and-or terms
+   * - INVx1
+     - 2
+     - polarity
+   * - BUFx2
+     - 1
+     - a long net, or a few picoseconds of hold
+   * - TIELOx1
+     - 2
+     - one per row of the group, tying every input of its row, clock pins included
+
+These are LVT cells that the synthesized netlist already uses, at the sizes it uses. XOR2x2 and XNOR2x2 stand in
+for the x1 sizes, which synthesis uses only in SLVT. No fractional drive (xp) is taken, as for the rest of the
+logic.
+
+There are 42 groups, 630 gates and flip-flops, which is 1.03% of the base's 61,026 synthesized cells and 0.96% of
+the final drop's 65,533. With their tie cells they are 714 cells of 85.1 um2, 0.35 points of utilization. They
+count in utilization like any other cell, so the final drop's 47% to 49% holds with them.
+
+The groups stand on a grid that is denser where the control units are placed. The corners are listed in
+flow/spare_plan.txt:
+
+- 18 groups on a 28 x 26 um grid over the band west of the cluster (x = 14 to 154 um, y = 53, 79 and 105 um).
+- 4 groups between those points around the verifier's job list and scheduler (x = 112 and 140 um, y = 66 and
+  92 um).
+- 16 groups on a 20 x 20 um grid in the strip between the end of the history rows and the cluster (x = 178 and
+  198 um, y = 10 to 148 um), where the APB registers and crossings, the report port, the cell state and the DMTC
+  timer are placed in both revisions.
+- 4 groups above the register files, between the DFT macro and the keep-out (x = 214 and 230 um, y = 88 and
+  108 um).
+
+The east strip thus has one group per 400 um2 of core, the band one per 730 um2. No group is in the keep-out, in
+a macro channel or in a channel mouth.
+
+The groups are inserted after global placement and scan stitching, so that no chain takes a spare flip-flop.
+Each group is laid out in two rows from its corner and moved by whole sites and rows to the nearest legal place,
+at most 5 um from its planned place. Spares are placed FIRM, so that no later legalisation moves them. Their
+outputs are open. The gates, the tie cells and the tie nets are set dont_touch at once. The flip-flops are set
+dont_touch only once the clock tree is built, because the tree builder stops on a flip-flop under dont_touch.
+Their clock pins are tied low, so no clock reaches them and they are not timed.
+
+The registers hold four metal-programmable bits. Each bit is a TIEHIx1 and TIELOx1 pair
+(`u_apb_regs.u_metal_bitN.u_high` and `.u_low`, N = 0 to 3), one of which drives the bit while the other's output
+is open. Each pair is placed side by side in one row at the mean place of its bit's loads, FIRM and under
+dont_touch with its nets, so that repair neither moves, resizes, merges nor splits it. A revision then changes by
+moving the bit's wire from one output to the other. The flow accepts none or all eight cells. Note that synthesis
+removes a tie cell whose output is open unless the RTL keeps the instance (a dont_touch attribute).
+
+The floorplan check holds every spare of the plan to its master, its place within 5 um, a fixed status, and
+inputs tied in its own group only, and it holds the tie pairs to abutting cells in one row. `make handoff` lists
+every spare and tie cell of a revision with its place and its nets in drsd_spares.csv.
+
 Timing budget
 -------------
 

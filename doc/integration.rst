@@ -364,6 +364,10 @@ views is committed.
    * - drsd_views.sdc
      - the constraints the timing views were made from, the block's constraints without `set_driving_cell`, so
        that the chip's own drivers don't count twice
+   * - drsd_spares.csv
+     - every spare cell and revision tie cell of the revision, from its final database: name, kind, cell,
+       lower-left corner in um, orientation, and the nets on its inputs and outputs. Spare inputs are tied low
+       within their group and their outputs are open.
 
 `make handoff` ends with a list of the views and fails if one is missing or empty. The routed database, DEF,
 netlist, constraints, SPEF and GDS of each revision are also in its final/ folder.

@@ -40,7 +40,7 @@ outline-def: synth
 
 # PLACEMENT
 place: floorplan
-	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl \
+	$(STAGE) $(BUILD)/place/stamp --inputs $(BUILD)/floorplan/floorplan.odb $(SETUP) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_plan.txt \
 	    --outputs $(BUILD)/place/placed.def $(BUILD)/place/placed.v $(BUILD)/place/scan_chains.txt --log $(BUILD)/place/log.txt \
 	    -- $(LAYOUT) flow/place.tcl
 
@@ -208,12 +208,26 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
 
-# The rules must fail on a placement whose cells are all SLVT.
+# The rules must fail on a placement whose cells are all SLVT, on one that has lost a spare
+# cell, on one with a spare cell moved 20 um off its planned place and on one with a single
+# revision tie cell.
 check-floorplan-broken: place
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/all_slvt.log 2>&1; then echo "check-floorplan-broken: an all-SLVT placement passed"; exit 1; fi
 	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
+	grep -v '^ *- spare_g17_xor ' $(BUILD)/place/placed.def > $(BUILD)/place/no_spare.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/no_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/no_spare.log 2>&1; then echo "check-floorplan-broken: a placement without spare_g17_xor passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g17_xor missing" $(BUILD)/place/no_spare.log
+	awk '$$2 == "spare_g03_nand0" { $$7 += 20000 } { print }' $(BUILD)/place/placed.def > $(BUILD)/place/moved_spare.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g03_nand0 .* from its planned place" $(BUILD)/place/moved_spare.log
+	sed -e 's/^\( *- \)spare_g17_tie0 /\1u_apb_regs.u_metal_bit0.u_low /' $(BUILD)/place/placed.def > $(BUILD)/place/one_tie.def
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/one_tie.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a single revision tie cell passed"; exit 1; fi
+	grep "^FAIL revision_ties: 1 of 8" $(BUILD)/place/one_tie.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

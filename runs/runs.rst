@@ -29,6 +29,8 @@ fd2 final record       gatesim fail (6a729dc)     +73.7        0           +8.0 
 fd2 base release       SIGNOFF PASS (9fa1858)     +42.5        0           +6.4         0         0      10,796
 fd2 final release      SIGNOFF PASS (9fa1858)     +73.7        0           +8.0         0         0      11,660
 fd2 make signoff       both PASS (43e3164)        +42.5/+73.7  0           +6.4/+8.0    0         0      n/a
+r11 base spares        sign-off timing (eb54f91)  +54.6        0           +2.4         n/a       n/a    10,837
+r11 final spares       sign-off timing (eb54f91)  +33.7        0           +7.1         n/a       n/a    11,673
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

@@ -70,6 +70,10 @@ Open:
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
   control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The csi_rescan case
   catches the final drop's mutant 91 only with the start values of the sign-off's runs.
+- Both layouts now carry 42 spare groups for metal-only fixes (run R11, 714 cells, utilization 45.1% and 48.6%),
+  and only the timing, IR and power checks of the sign-off have run on them, all passing. The whole sign-off of
+  the layouts with spares is still to run. The base's shift hold at TT is +2.4 ps on one scan input path, and
+  the RTL's revision tie pairs must keep both cells of each pair through synthesis.
 
 ## Building and testing
 

@@ -224,10 +224,10 @@ check-floorplan-broken: place
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi
 	grep "^FAIL spares.*spare_g03_nand0 .* from its planned place" $(BUILD)/place/moved_spare.log
-	sed -e 's/^\( *- \)spare_g17_tie0 /\1u_apb_regs.u_metal_bit0.u_low /' $(BUILD)/place/placed.def > $(BUILD)/place/one_tie.def
+	sed -e '/^ *- u_apb_regs.u_metal_bit0.u_high /d' $(BUILD)/place/placed.def > $(BUILD)/place/one_tie.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/one_tie.def --layers flow/floorplan.tcl flow/place.tcl \
-	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a single revision tie cell passed"; exit 1; fi
-	grep "^FAIL revision_ties: 1 of 8" $(BUILD)/place/one_tie.log
+	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a lost revision tie cell passed"; exit 1; fi
+	grep "^FAIL revision_ties: 7 of 8" $(BUILD)/place/one_tie.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

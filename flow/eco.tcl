@@ -30,8 +30,10 @@ report_worst_slack -max -digits 1
 # nets have no wire yet, which only hides delay. Repair that re-estimates every wire would
 # fill the block with buffers for paths that meet.
 # Macro inputs get a wider margin: sign-off derates the macros' typical-only views, and read
-# up to 6 ps less hold there than this extraction.
-set hold_margin 4.0
+# up to 6 ps less hold there than this extraction. With the spare cells in place, sign-off read
+# 1.3 ps less than this extraction at the status crossing's snapshot registers in shift mode,
+# so the margin leaves room for that and 3 ps more.
+set hold_margin 6.0
 set macro_margin 10.0
 set delay_cell HB4xp67_ASAP7_75t_L
 set pins_of {}

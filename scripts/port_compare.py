@@ -10,6 +10,7 @@ import sys
 
 MODELS = (
     "sim/icg_cell_model.sv",
+    "sim/tie_cell_models.sv",
     "sim/fakeram_256x64.sv",
     "sim/fakeram7_128x64.sv",
     "sim/fakeregfile_64x64.sv",

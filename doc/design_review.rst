@@ -290,6 +290,6 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
        in [7:4], and CAPS bit 8 for CSI-RSRP. The base reads CAPS 0x043 and REVISION 0x00, the final drop 0x143
        and 0x10.
      - bench runs `+test=apb` of the base and of the final drop, which read both registers at their exact values
-     - open. RTL, RTL patch and model are changed, and the benches still expect the old values. The base's apb
-       run fails only on the read of 0x00C, which it takes for unmapped, and every run of the final drop fails
-       only on CAPS, which it expects at 0x043.
+     - closed. Both apb runs read the exact values and a write to REVISION answers PSLVERR. All bench runs of
+       both revisions pass (function check of commit 289f7f5), and the layouts keep all eight tie cells in
+       abutting pairs (floorplan check, rule revision_ties).

@@ -139,6 +139,37 @@ the capture register is clocked 39 ps before the reference register of the port 
 the report port's rows at the east edge, between the buffer and the register. The DFT path that was worst before
 has +76.4 ps.
 
+With the revision register and a 6 ps ECO margin
+------------------------------------------------
+
+The figures above were taken before the RTL gained the REVISION register, so the revision tie pairs were absent.
+With that RTL merged (commit 289f7f5) both revisions were rebuilt to GDS, and the eight tie cells stand in
+abutting pairs beside their loads (rule revision_ties passes). A timing-only sign-off of those layouts with the
+ECO stage's old 4 ps hold margin read +4.4 ps (base) and +2.7 ps (final drop) in shift mode at FF, at the status
+crossing's snapshot registers (`snap_cell_word[32]`, `snap_corr_count[8]`). The ECO stage had left those
+endpoints at exactly +4.0 ps by its own extraction, and sign-off's extraction read 1.3 ps less. That is the
+cause of the drop below 3 ps, so the margin in flow/eco.tcl was raised to 6 ps. In the final drop that added 12 delay cells in shift
+mode (239 against 227), and setup in func mode stayed as it was (+21.3 ps). Timing-only sign-off of the rebuilt layouts (commit 289f7f5, `signoff run
+--only timing`):
+
+=================================  ==========================  ===========================
+Figure                             Base                        Final drop
+=================================  ==========================  ===========================
+standard cells                     71,656                      76,894
+utilization (own definition)       45.1%                       48.7%
+SLVT share                         11.6%                       11.8%
+setup func SS                      +25.5 ps                    +21.3 ps
+setup shift SS                     +138.2 ps                   +121.1 ps
+hold func SS / TT / FF             +29.7 / +19.5 / +8.0 ps     +22.2 / +16.8 / +10.0 ps
+hold shift SS / TT / FF            +24.3 / +15.2 / +8.0 ps     +22.2 / +15.1 / +7.3 ps
+ECO delay cells, shift + func      210 + 0                     239 + 0
+=================================  ==========================  ===========================
+
+Setup fell from the figures above because synthesis of the changed RTL took other choices (the base's
+synthesis estimate moved from 3 ps to spare to 3 ps short), and repair follows. The worst paths and what would
+be tried next for margin are in the whole-run record, *R12: whole sign-off of both revisions with spares and
+the revision register, release 1.1*.
+
 Pictures
 --------
 
@@ -156,7 +187,7 @@ Not run
 - The whole sign-off of either revision with spares. Only the timing, IR and power groups ran, so lock, function,
   logic (equivalence, structure, crossings), layout (placement, routing, DRC, LVS) and project checks were not
   run on these layouts. The release of FD2 covers the layouts before R11 alone.
-- The revision tie pairs in a real build, because the RTL does not have them yet. They were tried on a scratch
-  RTL through placement only.
-- The equivalence proof of the final drop's netlist with spares, and of either routed netlist.
+- Before commit 289f7f5, the revision tie pairs in a real build. They were tried on a scratch RTL through
+  placement only, and are in both layouts from that commit on.
+- The equivalence proof of either routed netlist (the whole run of R12 has the sign-off's own proof).
 - No metal-only fix was tried on a spare.

@@ -31,6 +31,8 @@ fd2 final release      SIGNOFF PASS (9fa1858)     +73.7        0           +8.0 
 fd2 make signoff       both PASS (43e3164)        +42.5/+73.7  0           +6.4/+8.0    0         0      n/a
 r11 base spares        sign-off timing (eb54f91)  +54.6        0           +2.4         n/a       n/a    10,837
 r11 final spares       sign-off timing (eb54f91)  +33.7        0           +7.1         n/a       n/a    11,673
+r11 base, margin 6     sign-off timing (289f7f5)  +25.5        0           +8.0         n/a       n/a    10,837
+r11 final, margin 6    sign-off timing (289f7f5)  +21.3        0           +7.3         n/a       n/a    11,710
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

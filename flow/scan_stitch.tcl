@@ -138,18 +138,34 @@ if {[llength $apb_path] > 0} {
 }
 
 # CUTS
-# The path is cut at unit boundaries into chains of nearly equal flip-flop counts.
+# The path is cut at unit boundaries into chains of nearly equal flip-flop counts. A cut
+# that would end a chain on a held bus register of a crossing moves on by a unit, because
+# the chain's last flip-flop drives its scan_out port in func mode too, and that port is
+# no qualified receiver of the bus.
 set chain_count 16
 set total [dict size $flops]
+set bus_patterns {*.u_config_crossing.cfg_bus_* *.u_status_crossing.status_bus_*}
+proc crossing_bus {name} {
+    global bus_patterns
+    foreach pattern $bus_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
 set chains {}
 set chain {}
 set placed 0
+set deferred 0
 foreach unit $path {
     set members [lindex $unit 2]
     set limit [expr {double($total) * ([llength $chains] + 1) / $chain_count}]
     if {[llength $chain] > 0 && [llength $chains] < $chain_count - 1 && $placed + [llength $members] / 2.0 > $limit} {
-        lappend chains $chain
-        set chain {}
+        if {[crossing_bus [lindex $chain end]]} {
+            incr deferred
+        } else {
+            lappend chains $chain
+            set chain {}
+        }
     }
     lappend chain {*}$members
     incr placed [llength $members]
@@ -158,6 +174,12 @@ lappend chains $chain
 if {[llength $chains] != $chain_count} {
     error "scan: [llength $chains] chains instead of $chain_count"
 }
+foreach chain $chains {
+    if {[crossing_bus [lindex $chain end]]} {
+        error "scan: a chain ends on [lindex $chain end], a held bus register of a crossing"
+    }
+}
+puts "scan: $deferred cuts moved past a crossing's bus register"
 set lengths [lmap chain $chains {llength $chain}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

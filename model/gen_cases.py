@@ -504,21 +504,48 @@ def csi_disable():
                 csi_registers=registers, timed_writes=writes)
 
 
-# The csi_disable cells with carrier 0 disabled in both windows. Each write lands while the verifier scans the
-# slots over the waiting candidates, and its period puts the capture in the cycle in which the scan reads a
-# carrier-0 slot waiting for CSI9, which the write frees. These periods hold for the RTL and bench of the final
-# drop with the run chained after the apb run, and a change of the cycle timing of either moves the capture.
-# In Verilator the first capture meets that read with the start values of the sign-off's runs (seed 1, random
-# reset 1), and misses it by one cycle with some other start values, which move the case start by one pclk
-# period. The second capture met no such read with any start values tried.
-RESCAN_WRITES = ((1079, 0xE), (1119, 0xF), (3079, 0xE), (3119, 0xF))
+# The csi_disable cells in three windows, with carrier 2's cell on N_ID_2 = 2, so that it takes slot 32
+# (carrier 2, reference 2, entry 0). At p + 629 of each window two CTRL writes go out in one period, the first
+# disabling carrier 3 and the second carriers 0 and 2 as well, and all three come back 40 samples later. The
+# first capture ends carrier 3's CSI9 wait and restarts the verifier's slot scan. The second follows it by three
+# pclk periods, so it meets the scan's read of slot 32, which it frees, in the cycle in which carrier 0's CSI10
+# jobs give up both CSI contexts. The scan must leave that read out.
+#
+# Three pclk periods take 33 or 34 clk cycles, depending on where the pclk edge falls in the clk cycle, and 34
+# misses the read. The window period moves that edge by about a third of a clk cycle from window to window, at
+# the simulated clk period of 0.904 ns as well as at 0.90422 ns, so at least two windows meet the read from any
+# start. A scan that chose the freed slot runs a CSI9 job whose context no CSI10 job frees, and once both contexts
+# are lost carrier 1's CSI work never starts. One lost context alone does not show, because every CSI job still
+# meets its deadline on the other.
+#
+# The apb,csi_rescan run passes on the RTL and fails on a copy of the verifier whose scan ignores its restart
+# (CSI_COUNT rises by 1 or 2 instead of 3) in these runs: the simulator from seeds 1 to 6, a copy of the bench
+# whose pclk starts 0 to 0.85 ns later in steps of 0.1 ns (one clk cycle), and Verilator from seeds 1 to 4.
+RESCAN_PERIOD = 2095
+RESCAN_WRITES = ((629, 0x7), (629, 0x2), (669, 0xF))
 
 
 def csi_rescan():
-    case = csi_disable()
-    case.name = "csi_rescan"
-    case.timed_writes = [(period, model.ADDR_CTRL, data) for period, data in RESCAN_WRITES]
-    return case
+    rng = np.random.default_rng(DISABLE_SEED)
+    levels = {c: (3.0, 24.0) for c in range(4)}
+    configurations = (1, 13, 8, 16)
+    first, second, third = triple_pcis(6)
+    cells = []
+    writes = []
+    for number in range(3):
+        position = DISABLE_POSITION + RESCAN_PERIOD * number
+        group = site(rng, 0, position, triple_pcis(5))
+        for carrier, pci in ((1, first), (2, third), (3, second)):
+            group.append(Cell(carrier, pci, position, 5, 0.0, 0.2 * carrier, orthogonal_gains(rng, carrier)))
+        for cell in group:
+            cell.csi = [(configurations[cell.carrier], cell.pci, 0.0)]
+        cells += group
+        writes += [(position + offset, model.ADDR_CTRL, data) for offset, data in RESCAN_WRITES]
+    registers = {carrier: [csi_register(configuration, 0, True), CSI_OFF]
+                 for carrier, configuration in enumerate(configurations)}
+    return Case("csi_rescan", FOUR_SPACING, levels, cells, open_sample=300, duration=400, period=RESCAN_PERIOD,
+                windows=3, tail=150, thresholds=THRESHOLDS_SITES, seed=DISABLE_SEED, final=True,
+                csi_registers=registers, timed_writes=writes)
 
 
 def csi_pair():

@@ -1509,14 +1509,19 @@ registers and the reserved range starts at 0x448. The final drop adds these runs
        measured, so carrier 0's CSI words hold one value and the others' two. Exact set of reports, CSI_COUNT
        9, CSI_DROP 0 and JOB_LATE unchanged.
    * - csi_rescan
-     - the csi_disable case with carrier 0 disabled at periods 1079 and 3079 and enabled 40 samples later,
-       chained after the apb run. Each write is timed so that its capture falls in the cycle in which the
-       verifier's slot scan reads a carrier-0 slot waiting for CSI9 that the capture frees. The scan must start
-       again and leave that read out; a scan that chose the freed slot would run a CSI9 job whose context no
-       CSI10 job frees. Carrier 0's six CSI measures end without update. Exact set of reports, CSI_COUNT 6,
-       CSI_DROP 0 and JOB_LATE unchanged. The timing rests on the cycle timing of this RTL and bench and on
-       the start values of unreset registers, which can move the case start by one `pclk` period: in Verilator
-       the first capture meets the read with the start values of the sign-off's runs, and not with all others.
+     - the csi_disable cells in three windows 2095 periods apart, with carrier 2's cell on N_ID_2 = 2, so that it
+       takes slot 32 (carrier 2, reference 2, entry 0), chained after the apb run. At p + 629 of each window two
+       CTRL writes in one period disable carrier 3 and then carriers 0 and 2 as well, and a third enables all
+       three 40 samples later. The first capture frees carrier 3's waiting slot and so restarts the verifier's
+       slot scan. The second comes three `pclk` periods later, when the restarted scan reads slot 32, which it
+       frees, and carrier 0's CSI10 jobs give up both CSI contexts. The scan must start again and leave that read
+       out. A scan that chose the freed slot would run a CSI9 job whose context no CSI10 job frees, and once both
+       contexts are lost, carrier 1's later CSI measures never run. Three `pclk` periods take 33 or 34 `clk`
+       cycles and only 33 meets the read, but the window spacing moves the `pclk` edge by about a third of a
+       `clk` cycle from window to window, so at least two windows meet it whatever the start values. Carriers 0,
+       2 and 3 end their fifteen CSI measures without update. Exact set of reports, CSI_COUNT 3, CSI_DROP 0 and
+       JOB_LATE unchanged. The model finds one more candidate on carrier 1 in the first window, which does not
+       confirm.
    * - csi_workload
      - the workload run with both resources enabled on every carrier. It prints
        `FIGURE correlations_per_us`, fails below 23.04, and expects no report and CSI_COUNT 0. Noise confirms no
@@ -1670,6 +1675,13 @@ draw, the verdicts and the survivors are those of the run at the commit that add
 run, which took 110 s for the twelve runs, and of the release run of *FD2: whole sign-off of both revisions, and
 release 1.0*, whose gate simulation passed all twelve runs on both netlists from all four starts.
 
+We ran the same check once more on commit c7c8960, which rebuilds the csi_rescan case, again on 4 cores. All
+twelve runs pass, 142 s in all beside the coverage runs and 98 s in a bench run alone, of which the
+apb,csi_rescan run takes about 15 s. Lines reach 99.6% (2,751 of 2,763) and branches 98.7% (1,493 of 1,513). The
+mutant check caught 26 of 30 drawn over all modules (86.7%), proved 2 more equivalent and set 1 aside, and caught
+19 of 20 in control logic (95%), mutant 91 among them in the apb,csi_rescan run. The survivors are those of the
+table below.
+
 The final drop's survivors cannot be seen at the ports. Line numbers are those of the final drop's RTL as `make
 eco` writes it. `correlator.sv` and `correlator_lane.sv` are the base's files unchanged.
 
@@ -1736,15 +1748,18 @@ carriers. The comparison shows only the bench's stimulus from three starts, and 
 
 `make port-compare-broken` runs the comparison on mutant 91 in the apb,csi_rescan run. Mutant 91 holds at 1 the
 term `!scan_restart` in the load of `fetch_live` in the verifier (`verifier.sv` line 498), so that a scan that
-starts again still passes on the slot it read in the restart cycle. From starts 2 and 3 the ports differ (the
-first difference is a type 4 report of carrier 3 that leaves 2,184 `clk` cycles late), and the bench fails with
-three type 4 reports missing and CSI_COUNT rising by 3 instead of 6. From start 1 they do not differ. The
-comparison thus tells a mutant that changes the ports from one that does not.
+starts again still passes on the slot it read in the restart cycle. From all three starts the ports differ (the
+first difference is a report that leaves 9 `clk` cycles early, in the first window from starts 2 and 3 and in
+the second from start 1), and the bench fails with one or two of carrier 1's type 4 reports missing and
+CSI_COUNT rising by 2 or 1 instead of 3. The comparison thus tells a mutant that changes the ports from one that
+does not.
 
-The csi_rescan case (section Final drop runs) catches mutant 91 only for some start values, because start values
-that move the case start by one `pclk` period make the capture meet the scan one slot later. In Verilator it
-catches the mutant with the start values of the sign-off's runs, and in the simulator from starts 2 and 3 but not
-from start 1.
+The csi_rescan case (section Final drop runs) meets the scan's read through a restart that it causes itself, so
+neither the start values nor the length of the apb run before it decide whether the read is met. We ran the
+apb,csi_rescan run on the RTL and on the copy with mutant 91 in the simulator from seeds 1 to 6, in Verilator
+from seeds 1 to 4 (seed 1 gives the start values of the sign-off's runs), and in the simulator on a copy of the
+bench whose `pclk` starts 0 to 0.85 ns later in steps of 0.1 ns. The RTL passed and the copy failed in every
+run. That last copy of the bench is not kept in the repository.
 
 The first full flow was signed off on a routed base without scan chains, on the RTL before the SRAM clock gates.
 Its function and netlist checks come from run r9 and its layout checks from run r18 of *R04: derived outline

@@ -64,12 +64,12 @@ R3-11), model, cases, RTL patch and bench patch.
 
 Open:
 
-- The final drop's bench takes 74 to 92 s over its twelve runs against the 40 s that the sign-off command
-  advises, so its gate simulation needs three times the usual time-out and its sign-off takes about an hour on
-  15 cores.
+- The final drop's bench takes about 100 s over its twelve runs (98 s at commit c7c8960) against the 40 s that
+  the sign-off command advises, so its gate simulation needs three times the usual time-out and its sign-off
+  takes about an hour on 15 cores.
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
   control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The csi_rescan case
-  catches the final drop's mutant 91 only with the start values of the sign-off's runs.
+  catches the final drop's mutant 91 from every start tried.
 - Both layouts now carry 42 spare groups for metal-only fixes (run R11, 714 cells, utilization 45.1% and 48.6%),
   and only the timing, IR and power checks of the sign-off have run on them, all passing. The whole sign-off of
   the layouts with spares is still to run. The base's shift hold at TT is +2.4 ps on one scan input path, and

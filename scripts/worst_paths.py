@@ -132,9 +132,11 @@ def main():
     print(f".. list-table:: Worst paths{' of ' + args.title if args.title else ''}")
     print("   :header-rows: 1\n")
     header = ("Mode", "Corner", "Check", "Slack (ps)", "Start", "End", "Made of")
-    for row in [header] + [(mode, corner, kind, f"{path['slack'] * 1000:+.1f}", short(path["start"]),
-                            short(path["end"]), describe(path, kind)) for mode, corner, kind, path in rows]:
-        print("   * - " + "\n     - ".join(f"``{cell}``" if index in (4, 5) else cell for index, cell in enumerate(row)))
+    print("   * - " + "\n     - ".join(header))
+    for mode, corner, kind, path in rows:
+        row = (mode, corner, kind, f"{path['slack'] * 1000:+.1f}", f"``{short(path['start'])}``",
+               f"``{short(path['end'])}``", describe(path, kind))
+        print("   * - " + "\n     - ".join(row))
 
 
 if __name__ == "__main__":

@@ -977,8 +977,8 @@ These are LVT cells that the synthesized netlist already uses, at the sizes it u
 for the x1 sizes, which synthesis uses only in SLVT. No fractional drive (xp) is taken, as for the rest of the
 logic.
 
-There are 42 groups, 630 gates and flip-flops, which is 1.03% of the base's 61,026 synthesized cells and 0.96% of
-the final drop's 65,533. With their tie cells they are 714 cells of 85.1 um2, 0.35 points of utilization. They
+There are 42 groups, 630 gates and flip-flops, which is 1.04% of the base's 60,817 synthesized cells and 0.97% of
+the final drop's 65,234 (release 1.1). With their tie cells they are 714 cells of 85.1 um2, 0.35 points of utilization. They
 count in utilization like any other cell, so the final drop's 47% to 49% holds with them.
 
 The groups stand on a grid that is denser where the control units are placed. The corners are listed in

@@ -33,6 +33,8 @@ r11 base spares        sign-off timing (eb54f91)  +54.6        0           +2.4 
 r11 final spares       sign-off timing (eb54f91)  +33.7        0           +7.1         n/a       n/a    11,673
 r11 base, margin 6     sign-off timing (289f7f5)  +25.5        0           +8.0         n/a       n/a    10,837
 r11 final, margin 6    sign-off timing (289f7f5)  +21.3        0           +7.3         n/a       n/a    11,710
+r12 base record        SIGNOFF PASS (fe6d025)     +29.5        0           +7.3         0         0      10,841
+r12 final record       unfinished (fe6d025)       +41.4        0           +7.9         n/a       n/a    11,693
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

@@ -10,8 +10,9 @@ confirmed cell and reported as types 4 and 5).
 
 ![layout](runs/layout.png)
 
-The picture is the base's routed layout of R10, cells coloured by unit, macros grey, the keep-out hatched
-and the pins marked on their edges (`scripts/layout_picture.py`).
+The picture is the base's routed layout of R12, cells coloured by unit, spare groups as yellow squares, the
+revision tie cells black, macros grey, the keep-out hatched and the pins marked on their edges
+(`scripts/layout_picture.py`).
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
@@ -20,60 +21,71 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.0**: both revisions are signed off from one outline-and-pin DEF. Record FD2 holds the runs, made on
-clean clones with build folders that started empty:
+**Release 1.1** adds a REVISION register, whose metal revision comes from four metal-programmable tie pairs, and
+42 spare groups (714 cells) for metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit fe6d025, with an empty build folder, built both
+revisions and gave (record R12):
 
-- The **base** ends in `SIGNOFF PASS drsd` with `signoff run signoff/drsd.toml --record` (commit 6a729dc, 28
-  checks passed, the figures of R10 unchanged) and with `--release` (commit 9fa1858, 29 passed).
-- The **final drop** ends in `SIGNOFF PASS drsd_final` with `signoff run signoff/drsd_final.toml --release`
-  (commit 9fa1858, 30 passed). Its record run (commit 6a729dc) passed 28 checks and failed the gate simulation
-  on time-outs alone, which the longer time-out of its sign-off configuration (commit 56d68df) mends.
-- `make signoff` on a clean checkout of commit 43e3164 rebuilt both revisions and ended with exit 0 in 89
-  minutes: `SIGNOFF PASS` for both, and our own checks (floorplan and SLVT rules, clock report, scan flush of
-  the routed netlist, four-state reset run) and the pin identity check pass on both layouts.
-- `make handoff-all` writes every hand-off view of both revisions.
-- signoff/pending is empty.
+- `SIGNOFF PASS drsd` (28 checks passed): setup +29.5 ps, hold +7.3 ps, 40.7 mW, 60,817 synthesized cells.
+- The final drop's record sign-off had not ended when this session had to stop, so it has no verdict. All 22
+  checks that had finished passed (among them bench, coverage, frozen, crossings, equivalence, slack, LVS, power
+  and IR drop); gate simulation, mutants, DRC and routing had not ended. From that run's reports: setup +41.4 ps,
+  hold +7.9 ps, utilization 48.7%, VDD drop 2.71% (see Open).
+- Our own checks of both layouts (floorplan, SLVT, spare and revision-tie rules, clock report, scan flush,
+  four-state run) and the pin identity check pass.
+- `make handoff-all` on a second clean clone of the same commit, with the same final DEFs, wrote every hand-off
+  view of both revisions, the spare inventory drsd_spares.csv included.
 
-Figures come from the run named in the last column (R10 and FD2 for the base give the same figures); paths
-through the SRAMs rest on typical-only views and are estimates.
+So 1.1 is not signed off: the base is, and the final drop's sign-off must be run to its end. The release runs
+(`--release`) of 1.1 follow that. The previous release, 1.0, is commit 43e3164
+(record FD2), whose layouts have no spares.
+
+Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
+estimates, as are power and drop.
 
 | Target | Required | Base | Final drop | Source |
 |---|---|---|---|---|
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +42.5 ps worst slack | +73.7 ps | R10, FD2 |
-| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +6.4 ps worst; shift SS +20.4 ps | +8.0 ps worst; shift SS +26.0 ps | R10, FD2 |
-| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | FD2 |
-| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | FD2 |
-| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 869 to 870 flip-flops, flush passes | 16 chains of 940 to 941, flush passes | FD2 |
-| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 38,393) | same DEF, frozen check passes | R07, FD2 |
-| utilization | base about 44%, final drop 48% | 44.9% | 48.5% | FD2 (check_floorplan) |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +29.5 ps worst slack | +41.4 ps (unfinished run) | R12 |
+| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.3 ps worst; shift SS +20.0 ps | +7.9 ps worst; shift SS +25.2 ps (unfinished run) | R12 |
+| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | R12 |
+| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | R12 |
+| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | R12 |
+| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 37,466) | same DEF, frozen check passes | R07, R12 |
+| utilization | base about 44%, final drop 47% to 49% | 45.1% | 48.7% | R12 (check_floorplan) |
 | keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | check_floorplan |
 | pins | carriers west; result, APB, irq east; same in both | 470 pins on their edges, in order | identical to the DEF in name, layer, shape, position | check_floorplan, pin_identity |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | FD2 |
-| Vt mix | SLVT at most 28% of cells | 11.2% | 11.8% | FD2 (check_floorplan) |
-| static IR drop | within 3% per rail at SS | VDD 2.13%, VSS 2.12% | VDD 2.12%, VSS 2.05% | FD2 |
-| size | about 50,000 cells (54,000 final), 21 macros | 61,026 synthesized, 70,840 placed; LANES = 3 | 65,533 synthesized (+7.4%), 76,635 placed | FD2 |
-| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | FD2 |
-| DRC, LVS, routing | clean | pass, 0 router violations | pass, 0 router violations | FD2 |
-| power | (reported) | 40.7 mW on the workload at SS | 41.4 mW on the CSI workload at SS | FD2 |
-| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | FD2 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | R12 |
+| Vt mix | SLVT at most 28% of cells | 12.4% | 12.8% | R12 (check_floorplan) |
+| static IR drop | within 3% per rail at SS (2.7% for 1.1) | VDD 2.12%, VSS 2.05% | VDD 2.71%, VSS 2.40% (unfinished run; 2.7% asked) | R12 |
+| size | about 50,000 cells (54,000 final), 21 macros | 60,817 synthesized, 71,245 placed with 714 spares; LANES = 3 | 65,234 synthesized, 76,556 placed with 714 spares | R12 |
+| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | R12 |
+| DRC, LVS, routing | clean | pass, 0 router violations | LVS pass; DRC and routing not ended | R12 |
+| power | (reported) | 40.7 mW on the workload at SS | not reported | R12 |
+| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | R12 |
+| spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | R11, R12 |
+| revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | R12 |
 
-Closed: both revisions (RTL, bench, layout, sign-off, release), the outline-and-pin DEF shared by both
+Closed: both revisions' RTL, bench and layout, the base's sign-off, the REVISION register and its tie pairs (review R4-1),
+the spare cells and their inventory (`make handoff`), the outline-and-pin DEF shared by both
 (flow/drsd_outline.def, `make outline-def`), the pin identity check (`make pin-identity`, seen to fail on a moved
 pin), the hand-off views (`make handoff`, `make handoff-all`), the final drop's specification, review (R3-1 to
-R3-11), model, cases, RTL patch and bench patch.
+R3-11), model, cases, RTL patch and bench patch. The final drop's survivors are argued on its own RTL and checked
+by a port comparison (`make port-compare`), which is seen to find mutant 91 (`make port-compare-broken`).
 
 Open:
 
-- The final drop's bench takes about 100 s over its twelve runs (98 s at commit c7c8960) against the 40 s that
-  the sign-off command advises, so its gate simulation needs three times the usual time-out and its sign-off
-  takes about an hour on 15 cores.
+- The final drop's record sign-off of 1.1 to its end, then the `--release` runs of both revisions (see above).
+- The final drop's VDD drop is 2.71% at SS (R12), worst in the rows below the keep-out, against the 2.7% asked
+  for 1.1 (the limit is 3%). Its cause is not yet found; it stands in signoff/pending.
+- The final drop's bench takes about 100 s over its twelve runs against the 40 s that the sign-off command
+  advises, so its gate simulation needs three times the usual time-out and its sign-off takes about an hour on
+  15 cores.
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
-  control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The csi_rescan case
-  catches the final drop's mutant 91 from every start tried.
-- Both layouts now carry 42 spare groups for metal-only fixes (run R11, 714 cells, utilization 45.1% and 48.6%),
-  and only the timing, IR and power checks of the sign-off have run on them, all passing. The whole sign-off of
-  the layouts with spares is still to run. The base's shift hold at TT is +2.4 ps on one scan input path, and
-  the RTL's revision tie pairs must keep both cells of each pair through synthesis.
+  control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The bench does not
+  check when a report leaves the block, only its content and order.
+- Setup margin is lower than in 1.0 (base +29.5 ps against +42.5 ps) on the report port's `rpt_ready` path. R12
+  names what we would try next.
+- No metal-only fix has yet been made on a spare or a revision tie pair.
 
 ## Building and testing
 
@@ -83,15 +95,16 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench), synthesis, the
-floorplan from the outline-and-pin DEF, power grid, scan insertion and stitching and placement of the base, the
+floorplan from the outline-and-pin DEF, power grid, scan insertion and stitching, spare cells and placement of the base, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF, the floorplan and
-scan rules of `scripts/check_floorplan.py`, the scan flush and the four-state reset run, each rule and script also
-on a broken input that it must reject.
+scan, spare and revision-tie rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run and
+the final drop's port comparison, each rule and script also on a broken input that it must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
 included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on each final layout
 (floorplan rules, clock report, scan flush of the routed netlist, four-state run) and the pin identity check of
-both layouts against flow/drsd_outline.def. `make handoff-all` writes the hand-off views of both revisions. Build
+both layouts against flow/drsd_outline.def, and writes each revision's worst paths per mode and corner
+(`scripts/worst_paths.py`). `make handoff-all` writes the hand-off views of both revisions. Build
 products go to `build/`.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in

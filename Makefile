@@ -228,6 +228,13 @@ check-floorplan-broken: place
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/one_tie.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a lost revision tie cell passed"; exit 1; fi
 	grep "^FAIL revision_ties: 7 of 8" $(BUILD)/place/one_tie.log
+	sed -e 's/M9 1200 + SHAPE STRIPE ( 225100 126080 ) ( 225100 127530 )/M9 1200 + SHAPE STRIPE ( 225100 126080 ) ( 225100 127780 )/' \
+	    $(BUILD)/place/placed.def > $(BUILD)/place/strap_in_keepout.def
+	@if cmp -s $(BUILD)/place/placed.def $(BUILD)/place/strap_in_keepout.def; then \
+	    echo "check-floorplan-broken: no M9 strap under the keep-out to carry into it"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/strap_in_keepout.def --layers flow/floorplan.tcl flow/place.tcl \
+	    > $(BUILD)/place/strap_in_keepout.log 2>&1; then echo "check-floorplan-broken: an M9 strap 0.1 um into the keep-out passed"; exit 1; fi
+	grep "^FAIL keepout: .*VDD wire on M9" $(BUILD)/place/strap_in_keepout.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

@@ -264,7 +264,8 @@ its pin.
 - The block's signals use M2 to M7 (M1 only inside cells), and its clocks M4 to M7.
 - The block's supply pins (VDD, VSS) are its M9 straps, 1.2 um wide at a pitch of 5.4 um (44 VDD and 45 VSS
   straps), to be joined by the chip's bumps (section Supply bumps and IR drop). The VSS strap at x = 206.2 um
-  runs on past the keep-out to the north edge, 0.96 um wide there. The pin definitions also hold the ends of
+  runs on past the keep-out to the north edge, 0.96 um wide there; the straps under the keep-out end 0.15 um
+  short of its south edge. The pin definitions also hold the ends of
   the M1 and M2 rails and of the M8 straps where they meet the block edge.
 
 Supply bumps and IR drop

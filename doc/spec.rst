@@ -860,6 +860,10 @@ The block's supply pins (VDD, VSS) are its M9 straps. There are no supply straps
   on the rails beside the supply pins over the register files. They are drawn by script after the grid
   generator, because the generator's own M8 straps block the stacks of the other net's rails.
 - M8 straps and via stacks join the macros' M4 supply pins to the M9 straps.
+- Under the keep-out the M9 straps run on to 0.15 um short of its south edge, and every rail of their net below
+  that end has a stack to them. The grid generator ends them 1 um short, which left the three top rails there
+  (VSS at 126.90 and 127.44 um, VDD at 127.17 um) fed along the M1 and M2 rails alone from west of the keep-out
+  (run *R13: supply to the rows under the keep-out*).
 
 The kit gives M8 and M9 no resistance, so the flow sets the extraction rules' values for them. The static IR
 check feeds each rail from bumps on the chip's 50 um grid, VSS offset by half a pitch, each bump feeding the

@@ -61,6 +61,72 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $extended M9 straps carried on beside the keep-out"
 
+# M9 UNDER THE KEEP-OUT
+# pdngen ends the M9 straps under the keep-out 1 um short of its south edge, so the top
+# three rails below it (VSS at 126.90 and 127.44 um, VDD at 127.17 um) got no stack there
+# and fed the two top rows over the 0.018 um rails from west of the keep-out, 2 to 30 um
+# away: the final drop's worst VDD drop (2.71%, R12) sat at (227.3, 127.2) um on that
+# rail. Each such strap goes on to 0.15 um short of the keep-out, and the stack of its
+# topmost rail is copied, shifted a rail pitch of its net at a time, onto each rail that
+# the longer strap now covers. Nothing enters the keep-out.
+set keepout_y1 [to_dbu [lindex $keepout 1]]
+set strap_top [expr {$keepout_y1 - [to_dbu 0.15]}]
+set rail_pitch [to_dbu 0.54]
+set carried_under 0
+set stacks_under 0
+foreach net_name {VDD VSS} {
+    set swire [lindex [[$block findNet $net_name] getSWires] 0]
+    set net_boxes {}
+    foreach sw [[$block findNet $net_name] getSWires] {
+        foreach sbox [$sw getWires] { lappend net_boxes $sbox }
+    }
+    foreach sbox $net_boxes {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M9"} continue
+        if {[$sbox xMin] < $keepout_x1 - [to_dbu 0.5]} continue
+        if {[$sbox yMax] < $keepout_y1 - [to_dbu 1.2] || [$sbox yMax] > $keepout_y1 - [to_dbu 0.5]} continue
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set old_top [$sbox yMax]
+        # The stack's shapes: vias and fill patches of this net centred on the strap's
+        # centre line, at the topmost stack the strap ends over.
+        set top_y -1
+        foreach part $net_boxes {
+            if {![$part isVia]} continue
+            set px [expr {([$part xMin] + [$part xMax]) / 2}]
+            set py [expr {([$part yMin] + [$part yMax]) / 2}]
+            if {$px == $x && $py < $old_top && $py > $top_y} { set top_y $py }
+        }
+        if {$top_y < 0} { error "pdn: M9 strap at x [expr {$x / double($dbu)}] under the keep-out has no stack" }
+        set stack {}
+        foreach part $net_boxes {
+            set px [expr {([$part xMin] + [$part xMax]) / 2}]
+            set py [expr {([$part yMin] + [$part yMax]) / 2}]
+            if {abs($px - $x) > [to_dbu 0.6] || abs($py - $top_y) > [to_dbu 0.06]} continue
+            if {[$part isVia]} {
+                lappend stack [list via [expr {[$part getTechVia] ne "NULL" ? [$part getTechVia] : [$part getBlockVia]}] $px $py]
+            } elseif {[[$part getTechLayer] getName] ne "M9" && [$part getWireShapeType] eq "DRCFILL"} {
+                lappend stack [list fill [$part getTechLayer] [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+            }
+        }
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [expr {$old_top - [to_dbu 0.6]}] \
+            [$sbox xMax] $strap_top STRIPE
+        incr carried_under
+        # The M9 pad of the V8 cut reaches 0.04 um above and below the rail.
+        for {set dy $rail_pitch} {$top_y + $dy + [to_dbu 0.04] <= $strap_top} {incr dy $rail_pitch} {
+            foreach part $stack {
+                if {[lindex $part 0] eq "via"} {
+                    lassign $part kind via px py
+                    odb::dbSBox_create $swire $via $px [expr {$py + $dy}] STRIPE
+                } else {
+                    lassign $part kind layer x1 y1 x2 y2
+                    odb::dbSBox_create $swire $layer $x1 [expr {$y1 + $dy}] $x2 [expr {$y2 + $dy}] DRCFILL
+                }
+            }
+            incr stacks_under
+        }
+    }
+}
+puts "pdn: $carried_under M9 straps carried on under the keep-out, $stacks_under stacks added on the rails there"
+
 # M8 STRAPS OVER THE ROWS AND THE CLUSTER
 # Over the rows a strap is 0.4 um wide and centred on a rail of its own net, every
 # eighth row for each net, and stops 1.6 um short of the macros. It joins the M9 straps of

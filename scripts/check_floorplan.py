@@ -259,10 +259,17 @@ def check_keepout(design, sizes, report):
             x = points[-1][0] if x == "*" else float(x) / units
             y = points[-1][1] if y == "*" else float(y) / units
             points.append((x, y))
-        xs = [p[0] for p in points]
-        ys = [p[1] for p in points]
-        shape = (min(xs) - width / 2, min(ys) - width / 2, max(xs) + width / 2, max(ys) + width / 2)
-        if overlaps(shape, keepout):
+        # A special wire ends flush with its end points (the database's box of a strap from
+        # 0 to 237.6 um is 0 to 237.6 um), so a segment is widened across its run only.
+        shapes = []
+        for (ax, ay), (bx, by) in zip(points, points[1:]):
+            if ay == by:
+                shapes.append((min(ax, bx), ay - width / 2, max(ax, bx), ay + width / 2))
+            else:
+                shapes.append((ax - width / 2, min(ay, by), ax + width / 2, max(ay, by)))
+        if len(points) == 1:
+            shapes.append((points[0][0], points[0][1], points[0][0], points[0][1]))
+        if any(overlaps(shape, keepout) for shape in shapes):
             problems.append(f"{net} wire on {layer}")
     routed = [name for name, net in design["nets"].items() if net["layers"]]
     covered_layers = set()

@@ -1,19 +1,19 @@
 name,figure,value
 drsd,bench_correlations_per_us,25.464
 drsd,bench_cycles,202010
-drsd,cell_area_um2,10840.8
+drsd,cell_area_um2,10803.7
 drsd,core_area_um2,37464.8
 drsd,die_area_um2,37464.8
 drsd,excepted_endpoints,7342
 drsd,exceptions,10
-drsd,hold_slack_ns,0.007306
+drsd,hold_slack_ns,0.007731
 drsd,max_delays_ns,0.9
 drsd,period_ns,0.90422
-drsd,power_mw,40.6577
-drsd,setup_slack_ns,0.029549
+drsd,power_mw,40.6005
+drsd,setup_slack_ns,0.024434
 drsd,synth_cells,60817
 drsd,timed_endpoints,59004
-drsd,wire_length_um,460967
+drsd,wire_length_um,461259
 drsd_final,bench_correlations_per_us,25.464
 drsd_final,bench_cycles,202375
 drsd_final,cell_area_um2,11660.1

@@ -1,5 +1,10 @@
 include = "signoff/drsd.limits.toml"
 design = "design.json"
+# The base's runs of the routed netlist took up to about 15 minutes with the sign-off alone on the
+# machine (record run of commit 4994067), and ten of them ran out of the 20-minute time-out with the
+# final drop's sign-off beside it (release run of commit 0b24ce4, load about 30 on 15 cores). Twice
+# the time-out covers a release run beside the other revision's.
+patience = 2
 
 [vars]
 build = "build/flow"

@@ -16,16 +16,16 @@ drsd,timed_endpoints,59004
 drsd,wire_length_um,461259
 drsd_final,bench_correlations_per_us,25.464
 drsd_final,bench_cycles,202375
-drsd_final,cell_area_um2,11660.1
+drsd_final,cell_area_um2,11707.9
 drsd_final,core_area_um2,37464.8
 drsd_final,die_area_um2,37464.8
-drsd_final,excepted_endpoints,8634
+drsd_final,excepted_endpoints,8638
 drsd_final,exceptions,10
-drsd_final,hold_slack_ns,0.008044
+drsd_final,hold_slack_ns,0.008685
 drsd_final,max_delays_ns,0.9
 drsd_final,period_ns,0.90422
-drsd_final,power_mw,41.3709
-drsd_final,setup_slack_ns,0.073653
-drsd_final,synth_cells,65533
+drsd_final,power_mw,41.2079
+drsd_final,setup_slack_ns,0.085246
+drsd_final,synth_cells,65213
 drsd_final,timed_endpoints,63560
-drsd_final,wire_length_um,487658
+drsd_final,wire_length_um,498474

@@ -35,6 +35,10 @@ r11 base, margin 6     sign-off timing (289f7f5)  +25.5        0           +8.0 
 r11 final, margin 6    sign-off timing (289f7f5)  +21.3        0           +7.3         n/a       n/a    11,710
 r12 base record        SIGNOFF PASS (fe6d025)     +29.5        0           +7.3         0         0      10,841
 r12 final record       unfinished (fe6d025)       +41.4        0           +7.9         n/a       n/a    11,693
+r13 keep-out rails     sign-off ir (4994067)      n/a          n/a         n/a          n/a       n/a    n/a
+r14 base record        SIGNOFF PASS (4994067)     +24.4        0           +7.7         0         0      10,804
+r14 final record       SIGNOFF PASS (4994067)     +85.2        0           +8.7         0         0      11,708
+r14 base release       SIGNOFF PASS (77c338f)     +24.4        0           +7.7         0         0      10,804
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

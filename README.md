@@ -10,7 +10,7 @@ confirmed cell and reported as types 4 and 5).
 
 ![layout](runs/layout.png)
 
-The picture is the base's routed layout of R12, cells coloured by unit, spare groups as yellow squares, the
+The picture is the base's routed layout of R14, cells coloured by unit, spare groups as yellow squares, the
 revision tie cells black, macros grey, the keep-out hatched and the pins marked on their edges
 (`scripts/layout_picture.py`).
 
@@ -23,68 +23,70 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 **Release 1.1** adds a REVISION register, whose metal revision comes from four metal-programmable tie pairs, and
 42 spare groups (714 cells) for metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit fe6d025, with an empty build folder, built both
-revisions and gave (record R12):
+`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 4994067, with an empty build folder, built both
+revisions and gave (record R14):
 
-- `SIGNOFF PASS drsd` (28 checks passed): setup +29.5 ps, hold +7.3 ps, 40.7 mW, 60,817 synthesized cells.
-- The final drop's record sign-off had not ended when this session had to stop, so it has no verdict. All 22
-  checks that had finished passed (among them bench, coverage, frozen, crossings, equivalence, slack, LVS, power
-  and IR drop); gate simulation, mutants, DRC and routing had not ended. From that run's reports: setup +41.4 ps,
-  hold +7.9 ps, utilization 48.7%, VDD drop 2.71% (see Open).
-- Our own checks of both layouts (floorplan, SLVT, spare and revision-tie rules, clock report, scan flush,
-  four-state run) and the pin identity check pass.
-- `make handoff-all` on a second clean clone of the same commit, with the same final DEFs, wrote every hand-off
+- `SIGNOFF PASS drsd` (28 checks passed): setup +24.4 ps, hold +7.7 ps, 40.6 mW, 60,817 synthesized cells.
+- `SIGNOFF PASS drsd_final` (29 checks passed): setup +85.2 ps, hold +8.7 ps, 41.2 mW, 65,213 synthesized cells,
+  utilization 48.7%, static drop VDD 2.12% and VSS 2.07%.
+- Our own checks of both layouts (floorplan, keep-out, SLVT, spare and revision-tie rules, clock report, scan
+  flush, four-state run) and the pin identity check pass; `make signoff` exits 0.
+- The base's release run (`signoff run signoff/drsd.toml --release`, commit 77c338f, the same layouts) gives
+  `SIGNOFF PASS drsd` with its figures within 2% of the record (record 17 of 17).
+- `make handoff-all` on a second clean clone, whose builds gave byte-identical final DEFs, wrote every hand-off
   view of both revisions, the spare inventory drsd_spares.csv included.
 
-So 1.1 is not signed off: the base is, and the final drop's sign-off must be run to its end. The release runs
-(`--release`) of 1.1 follow that. The previous release, 1.0, is commit 43e3164
-(record FD2), whose layouts have no spares.
+The final drop's release run (`--release`) has not been run yet, so release 1.1 is not yet marked: both
+revisions are signed off by the record run, and the base has passed its release bars. The previous release,
+1.0, is commit 43e3164 (record FD2), whose layouts have no spares.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
 
 | Target | Required | Base | Final drop | Source |
 |---|---|---|---|---|
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +29.5 ps worst slack | +41.4 ps (unfinished run) | R12 |
-| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.3 ps worst; shift SS +20.0 ps | +7.9 ps worst; shift SS +25.2 ps (unfinished run) | R12 |
-| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | R12 |
-| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | R12 |
-| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | R12 |
-| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 37,466) | same DEF, frozen check passes | R07, R12 |
-| utilization | base about 44%, final drop 47% to 49% | 45.1% | 48.7% | R12 (check_floorplan) |
-| keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | check_floorplan |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +24.4 ps worst slack | +85.2 ps worst slack | R14 |
+| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.7 ps worst; shift SS +20.9 ps | +8.7 ps worst; shift SS +22.7 ps | R14 |
+| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | R14 |
+| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | R14 |
+| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | R14 |
+| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 37,466) | same DEF, frozen check passes | R07, R14 |
+| utilization | base about 44%, final drop 47% to 49% | 45.0% | 48.7% | R14 (check_floorplan) |
+| keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | R14 (check_floorplan) |
 | pins | carriers west; result, APB, irq east; same in both | 470 pins on their edges, in order | identical to the DEF in name, layer, shape, position | check_floorplan, pin_identity |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | R12 |
-| Vt mix | SLVT at most 28% of cells | 12.4% | 12.8% | R12 (check_floorplan) |
-| static IR drop | within 3% per rail at SS (2.7% for 1.1) | VDD 2.12%, VSS 2.05% | VDD 2.71%, VSS 2.40% (unfinished run; 2.7% asked) | R12 |
-| size | about 50,000 cells (54,000 final), 21 macros | 60,817 synthesized, 71,245 placed with 714 spares; LANES = 3 | 65,234 synthesized, 76,556 placed with 714 spares | R12 |
-| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | R12 |
-| DRC, LVS, routing | clean | pass, 0 router violations | LVS pass; DRC and routing not ended | R12 |
-| power | (reported) | 40.7 mW on the workload at SS | not reported | R12 |
-| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | R12 |
-| spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | R11, R12 |
-| revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | R12 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | R14 |
+| Vt mix | SLVT at most 28% of cells | 12.2% | 12.2% | R14 (check_floorplan) |
+| static IR drop | within 3% per rail at SS (2.7% for 1.1) | VDD 2.12%, VSS 2.05% | VDD 2.12%, VSS 2.07% | R13, R14 |
+| size | about 50,000 cells (54,000 final), 21 macros | 60,817 synthesized, 71,185 placed with 714 spares; LANES = 3 | 65,213 synthesized, 76,720 placed with 714 spares | R14 |
+| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | R14 |
+| DRC, LVS, routing | clean | pass, 0 router violations | pass, 0 router violations | R14 |
+| power | (reported) | 40.6 mW on the workload at SS | 41.2 mW on the workload at SS | R14 |
+| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | R14 |
+| spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | R11, R14 |
+| revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | R12, R14 |
 
-Closed: both revisions' RTL, bench and layout, the base's sign-off, the REVISION register and its tie pairs (review R4-1),
-the spare cells and their inventory (`make handoff`), the outline-and-pin DEF shared by both
-(flow/drsd_outline.def, `make outline-def`), the pin identity check (`make pin-identity`, seen to fail on a moved
-pin), the hand-off views (`make handoff`, `make handoff-all`), the final drop's specification, review (R3-1 to
-R3-11), model, cases, RTL patch and bench patch. The final drop's survivors are argued on its own RTL and checked
-by a port comparison (`make port-compare`), which is seen to find mutant 91 (`make port-compare-broken`).
+Closed: both revisions' RTL, bench, layout and whole sign-off with spares and the revision register, the base's
+release run, the REVISION register and its tie pairs (review R4-1), the spare cells and their inventory
+(`make handoff`), the final drop's drop under the keep-out (R13: three rails there had no stack to M9), the
+outline-and-pin DEF shared by both (flow/drsd_outline.def, `make outline-def`), the pin identity check
+(`make pin-identity`, seen to fail on a moved pin), the hand-off views (`make handoff`, `make handoff-all`), the
+final drop's specification, review (R3-1 to R3-11), model, cases, RTL patch and bench patch. The final drop's
+survivors are argued on its own RTL and checked by a port comparison (`make port-compare`), which is seen to find
+mutant 91 (`make port-compare-broken`).
 
 Open:
 
-- The final drop's record sign-off of 1.1 to its end, then the `--release` runs of both revisions (see above).
-- The final drop's VDD drop is 2.71% at SS (R12), worst in the rows below the keep-out, against the 2.7% asked
-  for 1.1 (the limit is 3%). Its cause is not yet found; it stands in signoff/pending.
-- The final drop's bench takes about 100 s over its twelve runs against the 40 s that the sign-off command
-  advises, so its gate simulation needs three times the usual time-out and its sign-off takes about an hour on
-  15 cores.
+- The final drop's release run (`signoff run signoff/drsd_final.toml --release`, after its record of commit
+  7432866), and then the marking of release 1.1.
+- The final drop's bench runs take 229 s in all in the record run of R14 (82 s in that of R12) against the 40 s
+  that the sign-off command advises, so its gate simulation needs three times the usual time-out; the base's
+  needs twice (`patience = 2`) when the other revision's sign-off runs beside it. With both side by side, the
+  final drop's record run took three hours.
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
   control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The bench does not
   check when a report leaves the block, only its content and order.
-- Setup margin is lower than in 1.0 (base +29.5 ps against +42.5 ps) on the report port's `rpt_ready` path. R12
-  names what we would try next.
+- The base's setup margin is lower than in 1.0 (+24.4 ps against +42.5 ps) on the report port's `rpt_ready`
+  path. R14 names what we would try next.
 - No metal-only fix has yet been made on a spare or a revision tie pair.
 
 ## Building and testing

@@ -203,7 +203,8 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - Readiness reads (W_C - s) mod 2^16 as a signed 16-bit number, at least 128. The base jobs, whose s lies
        behind W_C, keep their readiness.
      - bench runs csi_one and csi_cluster (JOB_LATE unchanged)
-     - case written, not yet run
+     - run: csi_one and csi_cluster pass on the final drop's RTL (bench check of its R14 record and release
+       runs)
    * - R3-2
      - A carrier disabled while its candidates held CSI contexts froze W_C, so they held slots and contexts and
        later measured samples from after the gap.
@@ -212,7 +213,7 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
        its slot and context. A running CSI job of carrier C hands on nothing. The first decision needs the
        carrier enabled.
      - bench run csi_disable (new)
-     - case written, not yet run
+     - run: csi_disable passes on the final drop's RTL (bench check of its R14 record and release runs)
    * - R3-3
      - The measured result of a replaced cell is discarded.
      - moderate
@@ -227,13 +228,13 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - A new cell 420 samples after the pair replaces entry 0 after the second cell's update, so a missing clear
        reads x + y. The pair stays for CSI_DROP. The base text says when new cells evict each other.
      - bench run csi_replace
-     - case written, not yet run
+     - run: csi_replace passes on the final drop's RTL (bench check of its R14 record and release runs)
    * - R3-5
      - The csi_reset_apb run had no expected end state.
      - moderate
      - The case folder holds cell_table_apb.hex and csi_table_apb.hex, listed in the case-file table.
      - bench run csi_reset_apb
-     - case written, not yet run
+     - run: csi_reset_apb passes on the final drop's RTL (bench check of its R14 record and release runs)
    * - R3-6
      - The base misses the VSS drop limit in the east cluster (3.23% against 3%, run R06), and the final drop
        adds switching logic while its power workload runs no CSI job.
@@ -241,8 +242,9 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - The grid change goes into the flow for both revisions. The CSI contexts' registers load only while their
        job runs. The missing CSI switching in csi_workload is stated as a known limit.
      - IR check of the final drop's sign-off run
-     - open. The grid change is in the flow for both revisions, and the base passes with 2.13% on VDD and
-       2.12% on VSS (runs R08 and R09). The final drop's IR check has not run yet.
+     - closed. The grid change is in the flow for both revisions. With the straps carried under the keep-out
+       (R13), the IR check passes on both: base 2.12% on VDD and 2.05% on VSS, final drop 2.12% and 2.07%
+       (sign-off runs of R14).
    * - R3-7
      - The CSI measure was planned at 400 cycles, against about 600 from the CRS detector's figures for four
        sequences.
@@ -258,14 +260,15 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - The interface gives the order (identity before enable, enable cleared before an identity change) and
        what a decision in between uses.
      - bench run csi_one (its timed writes keep the order)
-     - case written, not yet run
+     - run: csi_one passes on the final drop's RTL (bench check of its R14 record and release runs)
    * - R3-9
      - The interface did not say what JOB_LATE and CONFIRM_COUNT count for CSI work.
      - minor
      - A late CSI load ends only the CSI measure, counts in JOB_LATE and sets IRQ bit 3. CONFIRM_COUNT counts
        occasions as in the base.
      - the final drop's bench runs (CONFIRM_COUNT). No case has a late CSI load.
-     - case written, not yet run
+     - run: every run of the final drop's bench passes (bench check of its R14 record and release runs); no
+       case has a late CSI load, so that path is not run
    * - R3-10
      - "Exactly like the base" included job timing, which the CSI word clear at each type 1 occasion moves by a
        cycle.
@@ -273,7 +276,8 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - With every resource disabled the reports and counters are the base's, and job timing may differ by one
        cycle per type 1 occasion.
      - every base run on the final drop
-     - not yet run
+     - run: the twelve base runs, each chained ahead of a CSI case and checked against the base cases' expected
+       files, pass on the final drop's RTL (bench check of its R14 record and release runs)
    * - R3-11
      - csi_one and csi_two measured 9 of the 12 configurations, and the order of type 4, type 5 and the
        occasion's report was not checked.
@@ -281,7 +285,7 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - Both cases now measure all twelve, and configuration 4 must stay unmeasured. The bench checks type 4
        before type 5 and both after the occasion's type 1 or 2 report.
      - bench runs csi_one and csi_two
-     - case written, not yet run
+     - run: csi_one and csi_two pass on the final drop's RTL (bench check of its R14 record and release runs)
    * - R4-1
      - The base and the final drop read the same ID and CAPS, and CAPS has no bit for CSI-RSRP, so neither
        software nor a metal-only fix can tell the revisions apart.

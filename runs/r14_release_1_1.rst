@@ -16,8 +16,11 @@ Runs
 - Release: `signoff run signoff/drsd.toml --release` in a second clean clone, pulled to the commit that holds
   the base's recorded figures (0b24ce4, then 77c338f). Its builds, made by `make -j 2 signoff-builds` at
   4994067 before the pull, gave final DEFs identical byte for byte to the record clone's, and a trial build of
-  the final drop in our own build folder was identical too. The final drop's release run was not started (Not
-  run, below).
+  the final drop in our own build folder was identical too.
+- Final drop's release: `signoff run signoff/drsd_final.toml --release` in a third clean clone of commit 91ffbc7
+  (which holds the final drop's recorded figures of 7432866), after `make -j 2 signoff-builds` there (6 minutes;
+  final DEFs of both revisions identical byte for byte to the record clone's). It ran alone on the 15 cores, in
+  123 minutes.
 - `make handoff-all` in the second clone wrote all eleven views of each revision, drsd_spares.csv (714 spare
   cells and the 8 revision tie cells) included.
 
@@ -79,6 +82,20 @@ minutes, and a CI run of the same commit for its last ten)::
     SIGNOFF PASS drsd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its longest run of the routed netlist took 1,330 s, over the old time-out.
+
+Final drop, release run (commit 91ffbc7, alone on the machine)::
+
+    PASS  bench        16 of 16 items passed, 233 s
+          note: the runs took 220 s in all; over 40 s makes gatesim and mutants slow
+    PASS  drc          3 of 3 items passed, 6449 s
+    PASS  gatesim      24 of 24 items passed, 7013 s
+    PASS  mutants      2 of 2 items passed, 7372 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: synth_cells=65213 cell_area_um2=11708 wire_length_um=4.9847e+05 power_mw=41.208
+             setup_slack_ns=0.085246 hold_slack_ns=0.008685
+    SIGNOFF PASS drsd_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure equals the record run's, and its mutant draw left the same survivors (2, 6, 12 and 30, control 98).
 
 Figures
 -------
@@ -353,8 +370,4 @@ cells in black (`scripts/layout_picture.py`).
 Not run
 -------
 
-- `signoff run signoff/drsd_final.toml --release`. It must follow the final drop's record (commit 7432866), and
-  the final drop's record run ended when too little of the session was left for a run of that length (the
-  record run took three hours beside the base's release run, and 1.0's final release run took 92 minutes).
-  The final drop's layout is signed off by its record run; the release bars for it are not yet run.
 - No metal-only fix was made on a spare or a revision tie pair.

@@ -21,10 +21,11 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.1** adds a REVISION register, whose metal revision comes from four metal-programmable tie pairs, and
-42 spare groups (714 cells) for metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 4994067, with an empty build folder, built both
-revisions and gave (record R14):
+**Release 1.1** is signed off: both revisions pass their record run and their release run. It adds a REVISION
+register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for
+metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 4994067, with an empty build folder, built both revisions and
+gave (record R14):
 
 - `SIGNOFF PASS drsd` (28 checks passed): setup +24.4 ps, hold +7.7 ps, 40.6 mW, 60,817 synthesized cells.
 - `SIGNOFF PASS drsd_final` (29 checks passed): setup +85.2 ps, hold +8.7 ps, 41.2 mW, 65,213 synthesized cells,
@@ -33,12 +34,15 @@ revisions and gave (record R14):
   flush, four-state run) and the pin identity check pass; `make signoff` exits 0.
 - The base's release run (`signoff run signoff/drsd.toml --release`, commit 77c338f, the same layouts) gives
   `SIGNOFF PASS drsd` with its figures within 2% of the record (record 17 of 17).
+- The final drop's release run (`signoff run signoff/drsd_final.toml --release`, commit 91ffbc7, the same
+  layouts, 123 minutes alone on the machine) gives `SIGNOFF PASS drsd_final` (30 checks passed) with every
+  figure equal to the record's (record 17 of 17).
 - `make handoff-all` on a second clean clone, whose builds gave byte-identical final DEFs, wrote every hand-off
   view of both revisions, the spare inventory drsd_spares.csv included.
 
-The final drop's release run (`--release`) has not been run yet, so release 1.1 is not yet marked: both
-revisions are signed off by the record run, and the base has passed its release bars. The previous release,
-1.0, is commit 43e3164 (record FD2), whose layouts have no spares.
+Release 1.1's layouts are those of commit 4994067 (later commits change only runs/, this file and the base's
+sign-off time-out, `patience = 2`). The previous release, 1.0, is commit 43e3164 (record FD2), whose layouts
+have no spares.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
@@ -65,8 +69,8 @@ estimates, as are power and drop.
 | spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | R11, R14 |
 | revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | R12, R14 |
 
-Closed: both revisions' RTL, bench, layout and whole sign-off with spares and the revision register, the base's
-release run, the REVISION register and its tie pairs (review R4-1), the spare cells and their inventory
+Closed: release 1.1; both revisions' RTL, bench, layout and whole sign-off with spares and the revision
+register, both revisions' release runs, the REVISION register and its tie pairs (review R4-1), the spare cells and their inventory
 (`make handoff`), the final drop's drop under the keep-out (R13: three rails there had no stack to M9), the
 outline-and-pin DEF shared by both (flow/drsd_outline.def, `make outline-def`), the pin identity check
 (`make pin-identity`, seen to fail on a moved pin), the hand-off views (`make handoff`, `make handoff-all`), the
@@ -76,8 +80,6 @@ mutant 91 (`make port-compare-broken`).
 
 Open:
 
-- The final drop's release run (`signoff run signoff/drsd_final.toml --release`, after its record of commit
-  7432866), and then the marking of release 1.1.
 - The final drop's bench runs take 229 s in all in the record run of R14 (82 s in that of R12) against the 40 s
   that the sign-off command advises, so its gate simulation needs three times the usual time-out; the base's
   needs twice (`patience = 2`) when the other revision's sign-off runs beside it. With both side by side, the

@@ -16,3 +16,7 @@ EQUIVALENCE_SCRIPT = tools/eqcheck.sh
 
 # Commands that CI needs on the machine
 REQUIRED_TOOLS = gatesyn laypnr eqcheck poppy
+
+# Synthesis of metal revision 1's changed cone onto the spare cells' masters:
+# tools/synth_cone.tcl NETLIST CONE
+CONE_SYNTHESIZE = env FLOW_THREADS=1 gatesyn tools/synth_cone.tcl

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -91,6 +91,82 @@ eco:
 	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(FINAL_BUILD)/src < $$patch || exit 1; \
 	done
 
+# METAL REVISION 1 OF THE FINAL DROP
+# The fix's RTL and bench are the final drop's with the patches of metal revision 1 applied
+# after the final drop's, in build/final_m1/src that design_final_m1.json names.
+M1_BUILD = build/final_m1
+M1_PATCHES = $(ECO_PATCHES) eco/m1_rtl.patch eco/m1_tb.patch
+eco-m1:
+	rm -rf $(M1_BUILD)/src
+	mkdir -p $(M1_BUILD)/src
+	cp -r rtl tb $(M1_BUILD)/src/
+	for patch in $(M1_PATCHES); do \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(M1_BUILD)/src < $$patch || exit 1; \
+	done
+
+bench-m1: eco-m1
+	$(SIGNOFF) run signoff/drsd_final_m1.toml --only lock,design,bench,coverage,mutants -j 6 --out $(M1_BUILD)/signoff_function
+
+# The fix starts from release 1.1's routed final drop, which must be the released one: its DEF's
+# checksum is recorded from the 1.1 release build.
+M1_START = $(FINAL_BUILD)/final/drsd.def
+M1_ECO = $(M1_BUILD)/eco
+M1_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+m1-start:
+	python3 scripts/check_start.py $(M1_START) eco/m1_start.sha256
+
+m1-start-broken: m1-start
+	mkdir -p $(M1_ECO)
+	sed -e '0,/ PLACED ( /s/ PLACED ( \([0-9]*\) / PLACED ( 1\1 /' $(M1_START) > $(M1_ECO)/changed_start.def
+	@if python3 scripts/check_start.py $(M1_ECO)/changed_start.def eco/m1_start.sha256 > $(M1_ECO)/changed_start.log 2>&1; then \
+	    echo "m1-start-broken: a changed start passed"; exit 1; fi
+	grep "is not release 1.1" $(M1_ECO)/changed_start.log
+
+# Changed cone over the released nets, its synthesis onto the spare masters and the binding
+m1-cone: eco-m1 m1-start
+	$(MAKE) BUILD=$(M1_BUILD) DESIGN=design_final_m1.json synth
+	mkdir -p $(M1_ECO)
+	$(STAGE) $(M1_ECO)/cone.stamp --inputs $(M1_START) $(FINAL_BUILD)/final/drsd.v scripts/m1_cone.py tools/synth_cone.tcl eco/m1_anchors.txt \
+	    --outputs $(M1_ECO)/edits.txt $(M1_ECO)/routes.txt $(M1_ECO)/binding.csv --log $(M1_ECO)/cone.log \
+	    -- sh -c 'python3 scripts/m1_cone.py cone --netlist $(FINAL_BUILD)/final/drsd.v --def $(M1_START) \
+	        --verilog $(M1_ECO)/m1_cone.v --inputs $(M1_ECO)/inputs.json && \
+	    cd $(M1_ECO) && $(CONE_SYNTHESIZE:tools/%=$(CURDIR)/tools/%) cone_mapped.v m1_cone.v && cd $(CURDIR) && \
+	    python3 scripts/m1_cone.py bind --netlist $(FINAL_BUILD)/final/drsd.v --def $(M1_START) --inputs $(M1_ECO)/inputs.json \
+	        --cone $(M1_ECO)/cone_mapped.v --anchors eco/m1_anchors.txt --edits $(M1_ECO)/edits.txt \
+	        --changed $(M1_ECO)/changed.txt --binding $(M1_ECO)/binding.csv --routes $(M1_ECO)/routes.txt'
+
+# Connection edits, routing on M2 to M5 with every other net held, and the splice
+m1-route: m1-cone
+	$(STAGE) $(M1_ECO)/route.stamp --inputs $(M1_START) $(M1_ECO)/edits.txt $(M1_ECO)/routes.txt flow/m1_edit.tcl flow/m1_route.tcl scripts/m1_wires.py \
+	    --outputs $(M1_BUILD)/final/drsd.def --log $(M1_ECO)/route.log \
+	    -- sh -c 'env FLOW_ECO_DIR=$(M1_ECO) FLOW_START_DEF=$(M1_START) $(LAYOUT) flow/m1_edit.tcl && \
+	    python3 scripts/m1_wires.py scratch --patched $(M1_ECO)/patched.def --routes $(M1_ECO)/routes.txt \
+	        --scratch $(M1_ECO)/scratch.def --lef $(M1_LEF) && \
+	    env FLOW_ECO_DIR=$(M1_ECO) $(LAYOUT) flow/m1_route.tcl && mkdir -p $(M1_BUILD)/final && \
+	    python3 scripts/m1_wires.py splice --patched $(M1_ECO)/patched.def --routes $(M1_ECO)/routes.txt \
+	        --routed $(M1_ECO)/routed.def --lef $(M1_LEF) --out $(M1_BUILD)/final/drsd.def'
+
+# Database, netlist, rule check and timing of each mode, then the GDS
+final-m1: final-drop m1-route
+	$(STAGE) $(M1_ECO)/views.stamp --inputs $(M1_BUILD)/final/drsd.def flow/m1_views.tcl flow/m1_timing.tcl flow/setup.tcl $(SDC) \
+	    --outputs $(M1_BUILD)/final/drsd.odb $(M1_BUILD)/final/drsd.v $(M1_BUILD)/final/drsd.spef --log $(M1_ECO)/views.log \
+	    -- sh -c 'env FLOW_BUILD=$(M1_BUILD) $(LAYOUT) flow/m1_views.tcl && \
+	    env FLOW_BUILD=$(M1_BUILD) FLOW_ECO_MODE=shift $(LAYOUT) flow/m1_timing.tcl > $(M1_ECO)/timing_shift.log && \
+	    env FLOW_BUILD=$(M1_BUILD) FLOW_ECO_MODE=func $(LAYOUT) flow/m1_timing.tcl > $(M1_ECO)/timing_func.log'
+	$(STAGE) $(M1_BUILD)/final/gds.stamp --inputs $(M1_BUILD)/final/drsd.def scripts/merge_gds.py \
+	    --outputs $(M1_BUILD)/final/drsd.gds --log $(M1_BUILD)/final/gds.log \
+	    -- python3 scripts/merge_gds.py $(M1_BUILD)/final/drsd.def $(M1_BUILD)/final/drsd.gds
+
+# The spare rule must fail on the fix's layout when one used spare is left out of the binding.
+m1-binding-broken:
+	grep -v '^spare_g26_' $(M1_ECO)/binding.csv > $(M1_ECO)/binding_short.csv
+	@if cmp -s $(M1_ECO)/binding.csv $(M1_ECO)/binding_short.csv; then \
+	    echo "m1-binding-broken: group g26 holds no used spare to leave out"; exit 1; fi
+	@if python3 scripts/check_floorplan.py --revision final --def $(M1_BUILD)/final/drsd.def --binding $(M1_ECO)/binding_short.csv \
+	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl > $(M1_ECO)/binding_short.log 2>&1; then \
+	    echo "m1-binding-broken: a used spare missing from the binding passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g26_.* not on its group's tie cell" $(M1_ECO)/binding_short.log
+
 final-drop: eco
 	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json gds
 
@@ -131,7 +207,7 @@ port-compare-broken: eco
 # Every pin of both layouts must match the outline-and-pin DEF, and the checker must fail on
 # a layout with one pin moved by a track.
 pin-identity:
-	python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/drsd.def $(FINAL_BUILD)/final/drsd.def
+	python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/drsd.def $(FINAL_BUILD)/final/drsd.def $(M1_BUILD)/final/drsd.def
 
 pin-identity-broken:
 	python3 scripts/move_pin.py build/flow/final/drsd.def build/flow/final/moved_pin.def
@@ -139,24 +215,37 @@ pin-identity-broken:
 	    echo "pin-identity-broken: a moved pin passed"; exit 1; fi
 
 # SIGN-OFF
-# A clean checkout builds both revisions to GDS first; the sign-off configurations read
-# build/flow and build/final_drop. Our own checks run on each final layout after the command,
-# and any failure fails. SIGNOFF_ARGS may add --record.
+# A clean checkout builds release 1.1's two layouts and the fix of the final drop (metal
+# revision 1) on the final drop's layout; the sign-off configurations read build/flow and
+# build/final_m1. Our own checks run on each final layout after the command, and any failure
+# fails. SIGNOFF_ARGS may add --record.
 SIGNOFF_ARGS ?=
 # The two sign-off runs go one after the other: side by side, their gate simulations share the
 # cores and the base's longest run came within 15% of its time-out.
 signoff:
 	$(MAKE) -j 2 signoff-builds
+	$(MAKE) final-m1
 	status=0; \
+	$(MAKE) m1-start-broken m1-binding-broken || status=1; \
 	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 || status=1; \
-	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -n 3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
-	for build in build/flow $(FINAL_BUILD); do \
+	$(SIGNOFF) run signoff/drsd_final_m1.toml $(SIGNOFF_ARGS) --out $(M1_BUILD)/signoff > $(M1_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -n 3 build/flow/signoff.log $(M1_BUILD)/signoff.log; \
+	for build in build/flow $(M1_BUILD); do \
 	    python3 scripts/worst_paths.py $$build/signoff/timing --count 3 > $$build/worst_paths.rst || status=1; \
 	done; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
-	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
+	$(MAKE) own-checks-m1 || status=1; \
 	$(MAKE) pin-identity pin-identity-broken || status=1; \
+	exit $$status
+
+# Release 1.1's sign-off of the final drop without the fix, with its own configuration
+signoff-final-drop:
+	$(MAKE) final-drop
+	status=0; \
+	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -n 3 $(FINAL_BUILD)/signoff.log; \
+	python3 scripts/worst_paths.py $(FINAL_BUILD)/signoff/timing --count 3 > $(FINAL_BUILD)/worst_paths.rst || status=1; \
+	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
 	exit $$status
 
 signoff-builds: base-gds final-drop
@@ -169,11 +258,24 @@ base-gds:
 REVISION ?= base
 own-checks:
 	status=0; \
-	python3 scripts/check_floorplan.py --revision $(REVISION) --def $(BUILD)/final/drsd.def \
+	python3 scripts/check_floorplan.py --revision $(REVISION) --def $(BUILD)/final/drsd.def $(if $(BINDING),--binding $(BINDING)) \
 	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v || status=1; \
 	$(MAKE) four-state || status=1; \
+	exit $$status
+
+# The fix's own checks: the floorplan rules with its binding, the clock report, the scan flush
+# of its routed netlist along the final drop's chains, which the fix leaves as they are, and the
+# four-state run of its RTL.
+own-checks-m1:
+	status=0; \
+	python3 scripts/check_floorplan.py --revision final --def $(M1_BUILD)/final/drsd.def --binding $(M1_ECO)/binding.csv \
+	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
+	env FLOW_BUILD=$(M1_BUILD) $(LAYOUT) scripts/clock_report.tcl || status=1; \
+	python3 scripts/scan_flush.py --simulate "$(SIMULATE)" --netlist $(M1_BUILD)/final/drsd.v \
+	    --chains $(FINAL_BUILD)/place/scan_chains.txt --out $(M1_BUILD)/scan_flush || status=1; \
+	$(MAKE) four-state BUILD=$(M1_BUILD) DESIGN=design_final_m1.json || status=1; \
 	exit $$status
 
 # HAND-OFF VIEWS

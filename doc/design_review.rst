@@ -3,8 +3,10 @@ drsd design review findings
 
 The plan of drsd was reviewed in three passes (ordinary operation, limits and errors, budgets), which gave
 DR-1 to DR-18, and then once more, which gave R2-1 to R2-5. The final drop's specification was reviewed on its
-own, which gave R3-1 to R3-11. R4-1 was found on both revisions after the RTL freeze. Each finding rests on a concrete failing case. The fixes are part of *drsd
-specification and plan* and *drsd interface*. Each finding has a covering bench run or layout run. The covers of
+own, which gave R3-1 to R3-11. R4-1 was found on both revisions after the RTL freeze. R5-1 to R5-5 are the
+risks of metal revision 1 of the final drop (release 1.2). Each finding rests on a concrete failing case, and for
+R5-1 to R5-5 it is the case that would fail without the rule. The fixes are part of *drsd specification and plan*
+and *drsd interface*. Each finding up to R4-1 has a covering bench run or layout run. The covers of
 R3-1 to R3-11 are cases written by the reference model, and they run in the final drop's bench (eco/tb.patch).
 All twelve base bench runs pass on the frozen RTL with LANES = 3. The layout covers of the first rows come from
 the first full flow (*R04: derived outline and the first flow to GDS*), later ones from the runs they name.
@@ -297,3 +299,47 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - closed. Both apb runs read the exact values and a write to REVISION answers PSLVERR. All bench runs of
        both revisions pass (function check of commit 289f7f5), and the layouts keep all eight tie cells in
        abutting pairs (floorplan check, rule revision_ties).
+   * - R5-1
+     - A compare of CSI_DROP on the core side would need a crossing of its own for its result, and a compare
+       against the status bus before its capture would read bits in flight.
+     - minor
+     - The compare is made in the pclk domain, between snap_csi_drop, which the existing status crossing loads
+       under its synced toggle, and the reference last_csi_drop, which loads from it at each snapshot. The fix
+       adds no crossing and no synchronizer.
+     - crossings check of metal revision 1's sign-off
+     - open: sign-off crossings check of metal revision 1, not run yet
+   * - R5-2
+     - A W1C of bit 5 in the pclk cycle in which a snapshot shows a changed CSI_DROP would lose that change if
+       the clear won.
+     - minor
+     - The set wins, as for bits 0 to 4, because the bit's next state is its old state less the clear, or the
+       set.
+     - bench run `+test=csi_irq` (case being written)
+     - open: bench run `+test=csi_irq`, being written, not run yet
+   * - R5-3
+     - After `presetn` the reference reads 0, so the first snapshot would set bit 5 for every discard counted
+       before the APB reset.
+     - moderate
+     - The first snapshot after `presetn` only loads the reference (reference_valid), as for bits 0 to 3, and
+       never sets bit 5.
+     - bench run `+test=csi_irq` (case being written)
+     - open: bench run `+test=csi_irq`, being written, not run yet
+   * - R5-4
+     - A core reset returns a nonzero CSI_DROP to 0, which sets bit 5 although no update was discarded, and
+       software that reads CSI_DROP after the interrupt finds 0.
+     - minor
+     - No change to the rule of bits 0 to 3. Any change sets the bit, and a reset of a count already 0 sets
+       nothing. The same core reset sets bit 4, and the interface states the case, so software can tell it from
+       a discard.
+     - bench run `+test=csi_irq` (case being written)
+     - open: bench run `+test=csi_irq`, being written, not run yet
+   * - R5-5
+     - The spare flip-flops are DFFHQNx1 and have no scan input, so the 18 new flip-flops (last_csi_drop[15:0],
+       irq_status[5], irq_enable[5]) can't join a chain.
+     - moderate
+     - None in metal, since a scan flip-flop would be a new cell. The new flip-flops and the gates that feed
+       only them are not tested by scan, a loss of test coverage for that logic. Their state at a capture is
+       not set by the scan load, so capture patterns must mask `irq` and bit 5 of the IRQ_STATUS and IRQ_ENABLE
+       reads.
+     - none for the new logic. The chains of release 1.1 are unchanged.
+     - open: not scanned

@@ -418,3 +418,26 @@ To measure a resource, software writes CSIRS_ID_C_r first and then CSIRS_CFG_C_r
 Before it changes the identity or the configuration number it clears the enable bit. The two registers may
 reach the core in different transfers, and a decision between them would otherwise use the new enable with the
 old identity. The receiver of the result port must accept report types 4 and 5.
+
+Final drop, metal revision 1
+----------------------------
+
+Release 1.2 is a metal-only fix of the final drop, made on release 1.1's final-drop database. The base is
+unchanged. The fix adds, removes, moves and resizes no cell, so the outline, pins, clocks, port budgets and
+bumps of release 1.1 stay.
+
+Only the metal masks M1 to M5 and the via masks up to V4 may change. The front-end masks and M6 to M9 with V5
+to V8 are those of release 1.1.
+
+Software sees the following, all defined in *drsd interface*, section Metal revision 1:
+
+- REVISION reads 0x00000011 (RTL revision 1, metal revision 1), where the final drop's metal revision 0 reads
+  0x00000010 and the base 0x00000000. CAPS stays 0x143.
+- IRQ_STATUS bit 5 (CSI update discarded) is set when CSI_DROP changes between snapshots, and IRQ_ENABLE bit 5
+  enables it onto `irq`. Software that polled CSI_DROP can enable bit 5 and take the interrupt instead.
+- With IRQ_ENABLE bit 5 at 0, its reset value, the reports, the counters and their timing are those of release
+  1.1. Software written for metal revision 0 keeps that behaviour as long as it writes 0 to IRQ_ENABLE bit 5,
+  which metal revision 0 ignores.
+
+The fix takes spare flip-flops, which have no scan input, for its 18 new flip-flops, so they are on no chain.
+The chains keep release 1.1's lengths and order, and the new logic is not tested by scan.

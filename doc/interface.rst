@@ -289,12 +289,13 @@ from the core (see Requests that meet).
    * - 0x034
      - IRQ_STATUS
      - W1C
-     - [0] report dropped, [1] positions skipped, [2] candidate dropped, [3] job late, [4] opening needed
+     - [0] report dropped, [1] positions skipped, [2] candidate dropped, [3] job late, [4] opening needed,
+       [5] in the final drop's metal revision 1 only (section Metal revision 1)
      - 0
    * - 0x038
      - IRQ_ENABLE
      - RW
-     - [4:0], one per IRQ_STATUS bit
+     - [4:0], one per IRQ_STATUS bit, and [5] in the final drop's metal revision 1 only
      - 0
    * - 0x040 + 0x10 C
      - DMTC_OPEN_C
@@ -611,7 +612,7 @@ resource (0 or 1).
      -
 
 - CAPS reads 0x143, with bit 8 (CSI-RSRP present) set, and REVISION reads 0x00000010 (RTL revision 1, metal
-  revision 0).
+  revision 0). Section Metal revision 1 lists the values of every revision.
 - A resource is measured only when it is enabled and its configuration is one of 1, 2, 3, 6, 7, 8, 12, 13,
   14, 15, 16 and 17 (the configurations with elements in symbols 9 and 10). Other numbers are stored and read
   back as written.
@@ -626,7 +627,8 @@ resource (0 or 1).
 - JOB_LATE also counts a late CSI load. Such a load ends only the CSI measure of its candidate, whose occasions
   have already been reported, and sets IRQ_STATUS bit 3 like any late load.
 - CONFIRM_COUNT counts the occasions the cell state takes, as in the base. CSI updates are not counted there.
-- No interrupt bit is added. IRQ_STATUS and IRQ_ENABLE keep bits 0 to 4.
+- Metal revision 0 adds no interrupt bit, and IRQ_STATUS and IRQ_ENABLE keep bits 0 to 4. Metal revision 1
+  adds bit 5.
 - CELL_SELECT index 32 + i selects the CSI word of entry i, whose format is in *drsd specification and plan*,
   section Final drop. CELL_VALID reads 0 for it, and the word is meaningful only while entry i is valid.
 
@@ -695,3 +697,66 @@ Requests that meet
      - Free within the carrier, subject to the order above.
    * - Type 4 or 5 report into a full FIFO
      - Dropped and counted in RPT_DROP, as every report. The CSI word is updated all the same.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Metal revision 1 (release 1.2) is a metal-only fix of the final drop. It adds an interrupt for discarded CSI
+updates, so software that polled CSI_DROP can take `irq` instead. The base is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 7 38 25
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset value
+   * - 0x034
+     - IRQ_STATUS
+     - W1C
+     - [5] CSI update discarded, beside bits 0 to 4
+     - 0
+   * - 0x038
+     - IRQ_ENABLE
+     - RW
+     - [5] enable of IRQ_STATUS bit 5, beside bits 0 to 4
+     - 0
+
+IRQ_STATUS bit 5 is set when a new snapshot shows that CSI_DROP changed from the snapshot before. It follows
+the rules of bits 0 to 3 (section Interrupt):
+
+- The first snapshot after `presetn` only sets the reference and never sets bit 5.
+- A core reset that returns a nonzero CSI_DROP to 0 sets bit 5. If CSI_DROP was already 0, it sets nothing.
+- A write of 1 clears the bit, and a set in the same cycle wins.
+- `irq` is 1 while bit 5 is set together with IRQ_ENABLE bit 5, as for the other bits.
+
+Several discards between two snapshots set the bit once, and CSI_DROP gives their number. Once CSI_DROP stands
+at 0xFFFF it no longer changes, so bit 5 is not set again until a core reset.
+
+With IRQ_ENABLE bit 5 at 0, its reset value, every report, every counter and the timing of the reports are
+those of metal revision 0. Only IRQ_STATUS bit 5 itself may then read 1. Note that software written for metal
+revision 0 enables the new interrupt if it writes 1 to IRQ_ENABLE bit 5, which metal revision 0 ignores.
+
+The revisions read these constants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - CAPS
+     - REVISION
+   * - base
+     - 1.1, unchanged in 1.2
+     - 0x043
+     - 0x00000000
+   * - final drop, metal revision 0
+     - 1.1
+     - 0x143
+     - 0x00000010
+   * - final drop, metal revision 1
+     - 1.2
+     - 0x143
+     - 0x00000011

@@ -775,7 +775,8 @@ could tell them apart. The fields come from these sources:
   final drop's patch sets both to 1.
 - Each bit of REVISION[3:0] (metal revision) comes from its own metal_tie instance, `u_metal_bit0` to
   `u_metal_bit3` in apb_regs, and its net reaches the read mux from a tie cell (section Revision ties). The
-  localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions.
+  localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions of release 1.1 and 1 in the
+  final drop's metal revision 1 (section Metal revision 1).
 
 Physical plan
 -------------
@@ -927,7 +928,8 @@ Revision ties
 Each metal revision bit has a pair of kit tie cells, TIEHIx1 (`u_high`) and TIELOx1 (`u_low`), under
 `u_apb_regs.u_metal_bitN`. The bit's net runs from one cell's output to the read mux, and the other cell's output
 is left open. Both cells must survive synthesis and layout, and neither may be merged with another tie cell or
-folded into the mux as a constant. In both revisions every bit is drawn on its TIELO cell.
+folded into the mux as a constant. In the base and in the final drop's metal revision 0 every bit is drawn on its
+TIELO cell. Metal revision 1 draws bit 0 on its TIEHI cell.
 
 A metal revision change moves the bit's net from the output pin of one cell of the pair to that of the other.
 The output pins are on M1, so the change touches M1, V1 and M2 at the pair and the layers of the net's route
@@ -1399,6 +1401,39 @@ jobs therefore alternate with the first site's CSI jobs. The job-list schedule t
 the csi_cluster case at the worst job lengths (every grant wait included) puts the last CRS4 load of the second
 site 150 samples before its deadline and the last CSI9 load of the first site 524 samples before its own. A
 third site 420 samples after the second would meet the same coupling, with the CRS4 deadline as the limit.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.2 makes the first metal-only fix, to the final drop alone. It adds IRQ_STATUS bit 5 (CSI update
+discarded) and its enable, defined in *drsd interface*, section Metal revision 1. The bit is set like bits 0 to 3.
+A 16-bit reference, last_csi_drop, holds CSI_DROP of the previous snapshot in the pclk domain beside the other
+counters' references, and a snapshot that differs from it sets the bit once reference_valid is 1. The compare reads
+only snap_csi_drop, which the status crossing already loads, so the fix adds no crossing. REVISION reads
+0x00000011, with METAL_REVISION at 1 and the RTL revision still 1. With IRQ_ENABLE bit 5 at 0 the reports, the
+counters and their timing are those of release 1.1.
+
+The RTL is the final drop's with eco/m1_rtl.patch applied after its patch set (`make eco-m1`). Bit 5 gets a
+bench run of its own, csi_irq.
+
+The layout is planned on release 1.1's final-drop database. Only M1 to M5 and the vias up to V4 are remade, and
+no cell is added, removed, moved or resized:
+
+- The new logic (18 flip-flops for last_csi_drop[15:0], irq_status[5] and irq_enable[5], and 144 gates, eight
+  of them buffers that repeat the snapshot strobe) is synthesized onto the spare groups' masters and bound to
+  162 spare cells in 22 groups, most of them in the east strip near the APB registers.
+- Each spare flip-flop taken has its clock pin moved from its group's tie cell to a nearby leaf of the pclk
+  tree.
+- The new next states of irq and apb_prdata[5] are the old ones ORed with the bit 5 terms. The old next-state
+  net of irq runs on M6 and M7, so it keeps those wires and is cut off the flip-flop's D pin below M5.
+- Bit 0 of the metal revision moves from the TIELO to the TIEHI cell of its pair.
+- A net that only gains loads keeps its wires and gets a branch from its driver, and every other net that the
+  fix touches is routed again on M2 to M5, with all other nets held as they are.
+
+DFFHQNx1 has no scan input, so the 18 new flip-flops are on no chain, and the chains stay as release 1.1 built
+them. The new logic is not tested by scan, which is a loss of test coverage (*drsd design review findings*,
+R5-5). The sign-off configuration of metal revision 1 holds M6 to M9, V5 to V8 and the base layers of release
+1.1's final-drop database frozen.
 
 Verification plan
 -----------------

@@ -60,11 +60,12 @@ ID_VALUE = 0x44525344
 METAL_REVISION = 0
 
 
-def identity_registers(final=False):
+def identity_registers(final=False, metal=METAL_REVISION):
     """ID, CAPS and REVISION of the base or the final drop, by address. The final drop sets CAPS bit 8
-    (CSI-RSRP) and RTL revision 1 in REVISION[7:4]; both revisions read metal revision 0 in REVISION[3:0]."""
+    (CSI-RSRP) and RTL revision 1 in REVISION[7:4]. REVISION[3:0] holds the metal revision, 0 as released
+    and 1 for the final drop's metal revision 1, whose CAPS is unchanged."""
     caps = int(final) << 8 | CARRIERS << 4 | LANES
-    revision = int(final) << 4 | METAL_REVISION
+    revision = int(final) << 4 | metal
     return {ADDR_ID: ID_VALUE, ADDR_CAPS: caps, ADDR_REVISION: revision}
 
 
@@ -473,11 +474,13 @@ def process_events(result, carrier, events, jitter, table=None):
     return table
 
 
-def run(config, start_time, words, timed_writes=()):
-    """Run the chain on a case. words[t] = (mask, [w0, w1, w2, w3]). Returns a result dictionary."""
+def run(config, start_time, words, timed_writes=(), late_csi=()):
+    """Run the chain on a case. words[t] = (mask, [w0, w1, w2, w3]). late_csi names, as (carrier, position),
+    the candidates whose CSI9 or CSI10 load comes late, which the model can't time itself. Returns a result
+    dictionary."""
     result = {"reports": {c: [] for c in range(CARRIERS)}, "candidates": [], "occasions": [],
               "windows": {}, "positions": 0, "tables": {}, "debug": {}, "open_windows": False,
-              "csi_updates": [], "csi_count": 0, "csi_drop": 0, "events": {}, "periods": {}}
+              "csi_updates": [], "csi_count": 0, "csi_drop": 0, "job_late": 0, "events": {}, "periods": {}}
     timed_writes = sorted(timed_writes, key=lambda write: write[0])
     for carrier in range(CARRIERS):
         taken, clears = carrier_timeline(config, timed_writes, carrier, len(words))
@@ -528,7 +531,7 @@ def run(config, start_time, words, timed_writes=()):
             set_start = pos - (pos - window.start) % LANES
             candidate = {"carrier": carrier, "ref": ref, "pos": pos, "window": window.number,
                          "pss_ratio": (peak << 4) / max(1, config.thr_pss * (int(energy[set_start]) >> 8)),
-                         "kept": [], "csi": None, "csi_end": None}
+                         "kept": [], "csi": None, "csi_end": None, "csi_late": False}
             result["candidates"].append(candidate)
             if pos - CRS4_LEAD < 0 or pos + CRS7_LAG + 128 > len(periods):
                 raise ValueError(f"carrier {carrier}: candidate at {pos} lacks samples for its jobs")
@@ -571,6 +574,13 @@ def run(config, start_time, words, timed_writes=()):
             if ended:
                 candidate["csi"] = decided.csi_resources(carrier)
                 candidate["csi_end"] = ended[0]
+                continue
+
+            # A late CSI load ends the CSI measure before the second decision, and its occasions stand
+            if (carrier, pos) in late_csi:
+                candidate["csi"] = decided.csi_resources(carrier)
+                candidate["csi_late"] = True
+                result["job_late"] += 1
                 continue
             snapshot = config_at(config, timed_writes, sample_period(periods, pos + CSI_SNAPSHOT_EVENT))
             resources = snapshot.csi_resources(carrier)

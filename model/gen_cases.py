@@ -72,6 +72,8 @@ class Case:
     csi_registers: dict = None     # carrier -> [(CSIRS_CFG, CSIRS_ID) of resource 0, of resource 1]
     timed_writes: list = field(default_factory=list)     # (sample period, address, data)
     reset_period: int = 0
+    pauses: dict = None            # carrier -> (first period, period after the last) without its samples
+    late_csi: list = field(default_factory=list)         # (carrier, PSS period) of cells whose CSI load is late
 
 
 # CASES
@@ -562,8 +564,34 @@ def csi_pair():
                 thresholds=THRESHOLDS_SITES, seed=15, final=True, csi_registers=registers)
 
 
+# A cell on carrier 0 whose CSI9 job finds both CSI contexts taken until its load is late. A site of two cells on
+# carrier 1, 200 samples earlier, takes both contexts with its CSI9 jobs, and then the front end sends no
+# carrier-1 sample for 1,100 periods, from 600 samples after the site. The site's CSI10 jobs wait for sample
+# p + 677 of carrier 1, so both contexts stay taken while carrier 0 runs on past the cell's CSI9 deadline
+# (p + 1420). The first context freed after the pause goes to the cell's CSI9 job, whose load is then at least
+# 157 samples late. It ends the cell's CSI measure and counts in JOB_LATE, and the cell's occasion, reported at
+# p + 266, stands. The seed was chosen among 25 for the widest CRS margin.
+LATE_SITE = 450
+LATE_CELL = LATE_SITE + 200
+LATE_PAUSE = (LATE_SITE + 600, LATE_CELL + 1500)
+LATE_SEED = 35
+
+
+def csi_late():
+    rng = np.random.default_rng(LATE_SEED)
+    levels = {0: (3.0, 24.0), 1: (3.0, 24.0)}
+    cells = site(rng, 1, LATE_SITE, triple_pcis(50)[:2])
+    for cell in cells:
+        cell.csi = [(1, cell.pci, 0.0)]
+    cells.append(Cell(0, 131, LATE_CELL, 5, 0.0, 0.2, orthogonal_gains(rng, 2), csi=[(8, 131, 0.0)]))
+    registers = {0: [csi_register(8, 0, True), CSI_OFF], 1: [csi_register(1, 0, True), CSI_OFF]}
+    return Case("csi_late", array_spacing(2), levels, cells, open_sample=300, duration=LATE_CELL + 200 - 300,
+                length=LATE_PAUSE[1] + 300, thresholds=THRESHOLDS_SITES, seed=LATE_SEED, final=True,
+                csi_registers=registers, pauses={1: LATE_PAUSE}, late_csi=[(0, LATE_CELL)])
+
+
 FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable,
-                  csi_rescan, csi_pair]
+                  csi_rescan, csi_pair, csi_late]
 
 
 # APB
@@ -588,6 +616,25 @@ def apb_writes(case):
                 resources += [(address, configuration), (address + 4, identity)]
         writes[5:5] = resources
     return writes
+
+
+# STIMULUS
+
+def pause_carriers(words, pauses):
+    """Take out a carrier's samples over a stretch of periods. Its stream resumes after the stretch where it
+    stopped, so its cells keep their sample positions."""
+    if not pauses:
+        return words
+    paused = [(mask, list(column)) for mask, column in words]
+    for carrier, (first, end) in pauses.items():
+        for period in range(first, len(words)):
+            mask, column = paused[period]
+            if period < end:
+                paused[period] = (mask & ~(1 << carrier), column)
+                column[carrier] = 0
+            else:
+                column[carrier] = words[period - (end - first)][1][carrier]
+    return paused
 
 
 # MARGINS
@@ -721,6 +768,9 @@ JOB_OVERHEAD = 51 + 390 + 128 + 1848
 JOB_CYCLES = {"sss": JOB_OVERHEAD + 2835, "crs4": JOB_OVERHEAD + detector_cycles(2, 12, False),
               "crs7": JOB_OVERHEAD + detector_cycles(2, 12, True),
               "csi9": JOB_OVERHEAD + detector_cycles(4, 6, False), "csi10": JOB_OVERHEAD + detector_cycles(4, 6, True)}
+LATE_JOB_CYCLES = 51 + 390
+FAST_JOB_SCALE = 0.25
+LATE_MARGIN = 100
 JOB_START = {"sss": -137, "crs4": -274, "crs7": 138, "csi9": 412, "csi10": 549}
 JOB_DEADLINE = {"sss": 734, "crs4": 734, "crs7": 1146, "csi9": 1420, "csi10": 1557}
 
@@ -736,12 +786,13 @@ def candidate_jobs(candidate):
     return jobs
 
 
-def simulate_verifier(case, result):
-    """Earliest-deadline-first job list with slots and contexts, at the worst job lengths. Raises when a load
-    would be late, a candidate finds its slots taken, or a job never gets its samples. A write that disables a
-    carrier ends the CSI work of its candidates. Returns the smallest distance of a load to its deadline, in
-    samples, and the state of each candidate so ended. Each candidate gets the period at which its last job
-    ends."""
+def simulate_verifier(case, result, scale=1.0):
+    """Earliest-deadline-first job list with slots and contexts, at the worst job lengths times scale. Raises
+    when a load would be late, a candidate finds its slots taken, or a job never gets its samples. A write that
+    disables a carrier ends the CSI work of its candidates. Returns the smallest distance of a load to its
+    deadline, in samples, the state of each candidate so ended and the late CSI loads as {(carrier, position):
+    samples late}. A late CSI load is allowed only in a case that names late cells. Each candidate gets the
+    period at which its last job ends."""
     if case.spacing < len(case.carriers) * ARRAY_CYCLES and not case.overrun:
         raise ValueError(f"{case.name}: spacing {case.spacing} below the array's "
                          f"{len(case.carriers) * ARRAY_CYCLES:.1f} cycles per sample")
@@ -763,6 +814,7 @@ def simulate_verifier(case, result):
     time = 0
     slack = None
     ended = []
+    late = {}
     while arrivals or alive:
         while arrivals and arrivals[0][0] <= time:
             _, pos, carrier, ref, _, candidate = arrivals.pop(0)
@@ -802,12 +854,21 @@ def simulate_verifier(case, result):
         remaining, _, slot = min(ready, key=lambda r: (r[0], r[1]))
         job = slot["jobs"].pop(0)
         carrier = slot["group"][0]
-        slack = remaining if slack is None else min(slack, remaining)
         if remaining < 0 or written(carrier, time) - (slot["pos"] + JOB_START[job]) > 1008:
-            raise ValueError(f"{case.name}: {job} of c{carrier} r{slot['group'][1]} p {slot['pos']} loads late")
+            if job not in ("csi9", "csi10") or not case.late_csi:
+                raise ValueError(f"{case.name}: {job} of c{carrier} r{slot['group'][1]} p {slot['pos']} loads late")
+
+            # The late load moves no samples and ends the candidate with its context
+            late[(carrier, slot["pos"])] = -remaining
+            time += LATE_JOB_CYCLES * scale
+            contexts["csi"] -= job == "csi10"
+            slot["candidate"]["finish"] = time / case.spacing
+            alive.remove(slot)
+            continue
+        slack = remaining if slack is None else min(slack, remaining)
         if slot["pos"] + JOB_START[job] + 128 > len(periods[carrier]):
             raise ValueError(f"{case.name}: {job} of p {slot['pos']} lacks samples")
-        time += JOB_CYCLES[job]
+        time += JOB_CYCLES[job] * scale
         if job == "crs4":
             contexts["crs"] += 1
         if job == "crs7":
@@ -822,7 +883,30 @@ def simulate_verifier(case, result):
         if not slot["jobs"]:
             slot["candidate"]["finish"] = time / case.spacing
             alive.remove(slot)
-    return slack, ended
+    return slack, ended, late
+
+
+def check_late_loads(case, result):
+    """The cells that the case names, and no others, lose their CSI load, by a margin at the worst job lengths
+    and at a quarter of them, so that the outcome rests on the stimulus and not on the job lengths."""
+    wanted = set()
+    for carrier, period in case.late_csi:
+        matches = [c["pos"] for c in result["candidates"] if c["carrier"] == carrier
+                   and abs(c["pos"] - bisect.bisect_left(result["periods"][carrier], period)) <= 8]
+        if len(matches) != 1:
+            raise ValueError(f"{case.name}: {len(matches)} candidates for the late cell of c{carrier} at {period}")
+        wanted.add((carrier, matches[0]))
+    found = None
+    for scale in (FAST_JOB_SCALE, 1.0):
+        slack, ended, late = simulate_verifier(case, result, scale)
+        if set(late) != wanted:
+            raise ValueError(f"{case.name}: late CSI loads {sorted(late)} at job lengths x {scale}, the case "
+                             f"names {sorted(wanted)}")
+        if late and min(late.values()) < LATE_MARGIN:
+            raise ValueError(f"{case.name}: a CSI load only {min(late.values())} samples late at job lengths "
+                             f"x {scale}")
+        found = (slack, ended, late)
+    return found
 
 
 def write_carriers(case, addr, data, before):
@@ -922,6 +1006,9 @@ def apb_reset_tables(case, config, result):
 def final_fields(case, config, result):
     fields = {"csi_counts": [result["csi_count"], result["csi_drop"]], "expected_reset": [], "reset_csi_count": 0,
               "apb_tables": None}
+    # Only a case with late loads gives the rise of JOB_LATE, so the other cases' files stay as they were
+    if result["job_late"]:
+        fields["csi_counts"].append(result["job_late"])
     if not case.reset_period:
         return fields
     fields["apb_tables"] = apb_reset_tables(case, config, result)
@@ -1000,7 +1087,7 @@ def run_case(case, write=True):
     config = Config()
     for addr, data in writes:
         config.apply(addr, data)
-    words = build(case.length, case.cells, case.carriers, case.seed)
+    words = pause_carriers(build(case.length, case.cells, case.carriers, case.seed), case.pauses)
     result = model.run(config, case.start_time, words, case.timed_writes)
     window_gap = CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP
 
@@ -1016,8 +1103,12 @@ def run_case(case, write=True):
 
     slack = None
     ended = []
+    late = {}
     if case.final:
-        slack, ended = simulate_verifier(case, result)
+        slack, ended, late = check_late_loads(case, result)
+        if late:
+            result = model.run(config, case.start_time, words, case.timed_writes, late_csi=set(late))
+            slack, ended, late = check_late_loads(case, result)
         check_timed_writes(case, config, result)
         check_order(case, config, result)
         final = final_fields(case, config, result)
@@ -1054,6 +1145,8 @@ def run_case(case, write=True):
     if case.final:
         print(f"  csi_count {result['csi_count']}, csi_drop {result['csi_drop']}, "
               f"smallest load slack {slack} samples")
+    for (carrier, pos), samples in sorted(late.items()):
+        print(f"  c{carrier} p {pos} CSI load {samples} samples late")
     for text in ended:
         print(f"  ended by the carrier's disable: {text}")
     for text in missed:

@@ -5,6 +5,7 @@ Each rule prints PASS, FAIL or OPEN. OPEN is a failing rule that signoff/pending
 check_floorplan.RULE with its reason; a listed rule that passes is an error, as in sign-off.
 """
 import argparse
+import csv
 import glob
 import gzip
 import os
@@ -545,7 +546,18 @@ def check_scan(design, pins_of, report, spares):
     report.rule("chains", not problems, f"{len(chains)} chains, lengths {lengths}" + ("; " + ", ".join(problems) if problems else ""))
 
 
-def check_spares(design, sizes, pins_of, spares, report):
+def read_binding(path):
+    """Spare cells that a metal-only fix uses, with their masters."""
+    if path is None:
+        return {}
+    with open(path) as stream:
+        rows = list(csv.DictReader(stream))
+    if not rows or "spare" not in rows[0] or "master" not in rows[0]:
+        sys.exit(f"check_floorplan: {path} has no spare,master table")
+    return {row["spare"]: row["master"] for row in rows}
+
+
+def check_spares(design, sizes, pins_of, spares, report, binding):
     components = design["components"]
     x1, y1, x2, y2 = design["die"]
     keepout = (x2 - KEEPOUT, y2 - KEEPOUT, x2, y2)
@@ -585,6 +597,15 @@ def check_spares(design, sizes, pins_of, spares, report):
             problems.append(f"{name} in the keep-out")
         if any(overlaps(box, mouth) for mouth in mouths):
             problems.append(f"{name} in a channel mouth")
+        # A spare that a fix uses is listed in its binding, and has left its tie cell.
+        if name in binding:
+            if binding[name] != plan["master"]:
+                problems.append(f"{name} bound as {binding[name]}")
+            outputs = [pins.get(name, {}).get(pin) for pin, direction in pins_of.get(plan["master"], {}).items()
+                       if direction == "OUTPUT"]
+            if not any(net and len(design["nets"][net]["connections"]) > 1 for net in outputs):
+                problems.append(f"{name} is bound but drives nothing")
+            continue
         # Every input on a tie net of its own group, which only spares load, and every output open.
         for pin, direction in pins_of.get(plan["master"], {}).items():
             net = pins.get(name, {}).get(pin)
@@ -601,10 +622,15 @@ def check_spares(design, sizes, pins_of, spares, report):
                     problems.append(f"{name}/{pin} drives {net}")
     flops = sum(1 for plan in spares.values() if plan["master"].startswith("DFF"))
     groups = len({plan["group"] for plan in spares.values()})
+    unknown = sorted(set(binding) - set(spares))
+    if unknown:
+        problems.append(f"bound cells that are no planned spares: {' '.join(unknown[:4])}")
+    used = f", {len(binding)} used by the binding" if binding else ""
     report.rule("spares", not problems,
-                f"{len(spares)} planned spare cells in {groups} groups, {flops} flip-flops, moved at most {shift:.2f} um"
+                f"{len(spares)} planned spare cells in {groups} groups, {flops} flip-flops{used}, moved at most {shift:.2f} um"
                 f" (limit {SPARE_SHIFT} um)" + ("; " + ", ".join(problems[:6]) if problems else
-                ", each fixed, clear of the keep-out and the channel mouths, inputs tied in its group, outputs open"))
+                ", each fixed, clear of the keep-out and the channel mouths, every unused one with inputs tied in its group"
+                " and outputs open"))
 
     # Revision tie pairs: none, or all four, each pair abutting in one row.
     pairs = []
@@ -643,6 +669,7 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--revision", choices=["base", "final"], default="base")
     parser.add_argument("--spares", default="flow/spare_plan.txt", help="spare cell plan")
+    parser.add_argument("--binding", help="spare cells used by a metal-only fix (spare,master,... CSV)")
     arguments = parser.parse_args()
 
     if arguments.lef:
@@ -670,7 +697,7 @@ def main():
     check_macros(design, sizes, report)
     check_layers(design, arguments.layers, report)
     check_scan(design, pins_of, report, spares)
-    check_spares(design, sizes, pins_of, spares, report)
+    check_spares(design, sizes, pins_of, spares, report, read_binding(arguments.binding))
     print("check_floorplan: " + ("FAIL" if report.failed else "PASS"))
     return 1 if report.failed else 0
 

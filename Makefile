@@ -343,7 +343,7 @@ bench:
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k -j 3 bench bench-final scan-checks port-compare port-compare-broken
+	$(MAKE) -k -j 4 bench bench-final bench-m1 scan-checks port-compare port-compare-broken
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken

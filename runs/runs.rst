@@ -40,6 +40,7 @@ r14 base record        SIGNOFF PASS (4994067)     +24.4        0           +7.7 
 r14 final record       SIGNOFF PASS (4994067)     +85.2        0           +8.7         0         0      11,708
 r14 base release       SIGNOFF PASS (77c338f)     +24.4        0           +7.7         0         0      10,804
 r14 final release      SIGNOFF PASS (91ffbc7)     +85.2        0           +8.7         0         0      11,708
+r15 final m1           SIGNOFF FAIL (7ab6209)     +85.6        0           +8.7         0         0      11,708
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

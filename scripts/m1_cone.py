@@ -219,7 +219,8 @@ def cone(args):
             candidates = equivalents(start, polarity, instances, loads) if kind != "d" else {start: False}
             scored = []
             for net, inverted in candidates.items():
-                if net.startswith("clknet"):
+                # A port reaches logic only through its input buffer.
+                if net.startswith("clknet") or kind == "port" and net == source_name:
                     continue
                 points = net_place(net, drivers, loads, places)
                 if not points:

@@ -21,6 +21,15 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
+**Release 1.2** (metal revision 1 of the final drop) is in progress and not signed off. It adds IRQ_STATUS bit 5
+(CSI update discarded), its enable and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop
+database: 162 spare cells in 22 groups take the change, and no cell is added, removed, resized or moved. The
+first whole sign-off of the fix (record R15, commit 7ab6209, without --record) passed 28 checks, frozen among
+them (M6 to M9 and V5 to V8 unchanged, 267 nets rerouted), with setup +85.6 ps and hold +8.7 ps, and failed
+electrical on one port (apb_paddr[0] reached a spare gate without its input buffer) and the record. The binding
+now takes only buffered port nets; the layout, `make signoff` on a clean checkout and the record and release runs
+are still to run. Both misses stand in signoff/pending. Release 1.1 below stays the signed-off release.
+
 **Release 1.1** is signed off: both revisions pass their record run and their release run. It adds a REVISION
 register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for
 metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One `make signoff
@@ -97,7 +106,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions and of the final drop's metal revision 1 (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench), synthesis, the
 floorplan from the outline-and-pin DEF, power grid, scan insertion and stitching, spare cells and placement of the base, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF, the floorplan and

@@ -87,7 +87,9 @@ Open
 ----
 
 - port_buffers: the binding took apb_paddr[0]'s own port net for the read decode. The cone now
-  takes only nets behind the input buffers; the layout and the whole sign-off are to run again.
+  takes only nets behind the input buffers (net4480). The rebuilt layout of commit a20e01a passes
+  `signoff run signoff/drsd_final_m1.toml --only electrical,frozen` (electrical 13 of 13 items once
+  the pending row went, frozen 13 of 13); its whole sign-off is still to run.
 - No --record or --release run, no layout picture with the used spares marked, and `make signoff`
   (both layouts and the fix from a clean checkout) has not run yet.
 - The routed final drop's own checks passed on this layout (`make own-checks-m1`: floorplan rules

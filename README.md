@@ -27,8 +27,9 @@ database: 162 spare cells in 22 groups take the change, and no cell is added, re
 first whole sign-off of the fix (record R15, commit 7ab6209, without --record) passed 28 checks, frozen among
 them (M6 to M9 and V5 to V8 unchanged, 267 nets rerouted), with setup +85.6 ps and hold +8.7 ps, and failed
 electrical on one port (apb_paddr[0] reached a spare gate without its input buffer) and the record. The binding
-now takes only buffered port nets; the layout, `make signoff` on a clean checkout and the record and release runs
-are still to run. Both misses stand in signoff/pending. Release 1.1 below stays the signed-off release.
+now takes only buffered port nets, and the rebuilt layout (commit a20e01a) passes electrical and frozen in a
+partial run. Its whole sign-off, `make signoff` on a clean checkout and the record and release runs are still to
+run; the record stands in signoff/pending. Release 1.1 below stays the signed-off release.
 
 **Release 1.1** is signed off: both revisions pass their record run and their release run. It adds a REVISION
 register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -158,6 +158,27 @@ final-m1: final-drop m1-route
 	    -- python3 scripts/merge_gds.py $(M1_BUILD)/final/drsd.def $(M1_BUILD)/final/drsd.gds
 
 # The spare rule must fail on the fix's layout when one used spare is left out of the binding.
+# Layers of the fix against its start: every wiring element of the DEFs counted on the masks it
+# draws; M6 to M9 and V5 to V8 must be unchanged. The added wires feed the layout picture.
+M1_HELD = M6 M7 M8 M9 V5 V6 V7 V8
+m1-layers: final-m1
+	python3 scripts/def_layers.py $(M1_START) $(M1_BUILD)/final/drsd.def --held $(M1_HELD) \
+	    --added $(M1_ECO)/added_wires.csv > $(M1_ECO)/layers.txt || { cat $(M1_ECO)/layers.txt; exit 1; }
+	cat $(M1_ECO)/layers.txt
+
+m1-layers-broken: m1-layers
+	sed -e '0,/NEW M7 32 + SHAPE DRCFILL ( /s//NEW M7 32 + SHAPE DRCFILL ( 1/' $(M1_BUILD)/final/drsd.def > $(M1_ECO)/moved_m7.def
+	@if python3 scripts/def_layers.py $(M1_START) $(M1_ECO)/moved_m7.def --held $(M1_HELD) > $(M1_ECO)/moved_m7.log 2>&1; then \
+	    echo "m1-layers-broken: a moved M7 shape passed"; exit 1; fi
+	grep "^FAIL held layers changed: M7$$" $(M1_ECO)/moved_m7.log
+	rm $(M1_ECO)/moved_m7.def
+
+# The fix's layout picture: cells by unit, drawn faint, with the used spares and the added wires
+m1-picture: m1-layers
+	python3 scripts/unit_size.py $(M1_BUILD)/final/drsd.v --instance-map $(M1_ECO)/units.csv > $(M1_ECO)/units.txt
+	python3 scripts/layout_picture.py $(M1_BUILD)/final/drsd.def $(M1_BUILD)/layout.png --units $(M1_ECO)/units.csv \
+	    --binding $(M1_ECO)/binding.csv --added $(M1_ECO)/added_wires.csv --width 900
+
 m1-binding-broken:
 	grep -v '^spare_g26_' $(M1_ECO)/binding.csv > $(M1_ECO)/binding_short.csv
 	@if cmp -s $(M1_ECO)/binding.csv $(M1_ECO)/binding_short.csv; then \
@@ -226,7 +247,7 @@ signoff:
 	$(MAKE) -j 2 signoff-builds
 	$(MAKE) final-m1
 	status=0; \
-	$(MAKE) m1-start-broken m1-binding-broken || status=1; \
+	$(MAKE) m1-start-broken m1-binding-broken m1-layers-broken || status=1; \
 	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 || status=1; \
 	$(SIGNOFF) run signoff/drsd_final_m1.toml $(SIGNOFF_ARGS) --out $(M1_BUILD)/signoff > $(M1_BUILD)/signoff.log 2>&1 || status=1; \
 	tail -n 3 build/flow/signoff.log $(M1_BUILD)/signoff.log; \
@@ -270,6 +291,7 @@ own-checks:
 # four-state run of its RTL.
 own-checks-m1:
 	status=0; \
+	$(MAKE) m1-layers || status=1; \
 	python3 scripts/check_floorplan.py --revision final --def $(M1_BUILD)/final/drsd.def --binding $(M1_ECO)/binding.csv \
 	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
 	env FLOW_BUILD=$(M1_BUILD) $(LAYOUT) scripts/clock_report.tcl || status=1; \
@@ -281,10 +303,15 @@ own-checks-m1:
 # HAND-OFF VIEWS
 # Into $(BUILD)/handoff: GDS, database and DEF, abstract LEF, netlist, SPEF, the SDC of each
 # mode and a Liberty timing view at the slow and the fast corner, each view in a session of
-# its own. handoff-all writes them for both revisions.
+# its own. handoff-all writes them for both revisions and metal revision 1.
 handoff: gds
+	$(MAKE) handoff-views
+
+# The views of the layout in $(BUILD) as it stands; with BINDING, the spare inventory marks the
+# spares that a metal revision's binding uses.
+handoff-views:
 	for mode in func shift; do \
-	    env SIGNOFF_MODE=$$mode $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$$mode.log 2>&1 \
+	    env SIGNOFF_MODE=$$mode FLOW_BINDING=$(BINDING) $(LAYOUT) flow/handoff.tcl > $(BUILD)/handoff_$$mode.log 2>&1 \
 	        || { tail -20 $(BUILD)/handoff_$$mode.log; exit 1; }; \
 	done
 	for corner in slow fast; do \
@@ -297,6 +324,11 @@ handoff-all:
 	$(MAKE) BUILD=build/flow handoff
 	$(MAKE) eco
 	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json handoff
+	$(MAKE) handoff-m1
+
+# Metal revision 1 of the final drop: its views, and the spare inventory with the used spares
+handoff-m1: final-m1
+	$(MAKE) BUILD=$(M1_BUILD) DESIGN=design_final_m1.json BINDING=$(M1_ECO)/binding.csv handoff-views
 
 # CHECKS
 equivalence: place

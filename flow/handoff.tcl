@@ -38,12 +38,36 @@ if {$handoff_mode eq "func"} {
     if {![llength [lsearch -all -index 1 $listed spare]]} {
         error "handoff: no spare cells in final/drsd.odb"
     }
+    # A metal revision's binding (FLOW_BINDING: spare,master,cone_cell,...) names the spares that
+    # it uses. A spare is listed as used when the binding names it, and free otherwise; a used
+    # spare must drive a net and a free one must leave its outputs open, or the views stop. A
+    # group's tie cell drives the group's inputs and is listed as a tie unless the binding uses it.
+    set used [dict create]
+    if {[info exists ::env(FLOW_BINDING)] && $::env(FLOW_BINDING) ne ""} {
+        set channel [open $::env(FLOW_BINDING)]
+        gets $channel header
+        if {![string match "spare,master,cone_cell*" $header]} {
+            error "handoff: $::env(FLOW_BINDING) is no binding (header '$header')"
+        }
+        while {[gets $channel line] >= 0} {
+            if {$line eq ""} continue
+            lassign [split $line ,] spare_name master cone_cell
+            dict set used $spare_name $cone_cell
+        }
+        close $channel
+        if {![dict size $used]} {
+            error "handoff: $::env(FLOW_BINDING) binds no spare"
+        }
+    }
     set channel [open $build/handoff/drsd_spares.csv w]
-    puts $channel "name,kind,cell,x_um,y_um,orientation,inputs,outputs"
+    puts $channel "name,kind,state,cell,x_um,y_um,orientation,inputs,outputs"
+    set counts [dict create used 0 free 0 tie 0]
+    set seen_used 0
     foreach entry [lsort -dictionary -index 0 $listed] {
         lassign $entry name kind inst
         set inputs {}
         set outputs {}
+        set driving 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
@@ -51,13 +75,31 @@ if {$handoff_mode eq "func"} {
                 lappend inputs "[[$iterm getMTerm] getName]=$net_name"
             } elseif {[$iterm isOutputSignal]} {
                 lappend outputs "[[$iterm getMTerm] getName]=$net_name"
+                if {$net ne "NULL"} { set driving 1 }
             }
         }
+        if {$kind ne "spare"} {
+            set state tie
+        } elseif {[dict exists $used $name]} {
+            set state used
+            incr seen_used
+            if {!$driving} { error "handoff: the binding uses $name, but its outputs are open" }
+        } elseif {[regexp {^spare_g\d+_tie\d*$} $name]} {
+            set state tie
+        } else {
+            set state free
+            if {$driving} { error "handoff: $name drives a net, but no binding names it" }
+        }
+        dict incr counts $state
         lassign [$inst getLocation] x y
-        puts $channel [join [list $name $kind [[$inst getMaster] getName] \
+        puts $channel [join [list $name $kind $state [[$inst getMaster] getName] \
             [format %.3f [expr {$x / double($dbu)}]] [format %.3f [expr {$y / double($dbu)}]] \
             [$inst getOrient] [join $inputs " "] [join $outputs " "]] ,]
     }
     close $channel
-    puts "handoff: [llength $listed] spare and revision tie cells in drsd_spares.csv"
+    if {$seen_used != [dict size $used]} {
+        error "handoff: the binding names [dict size $used] spares, of which $seen_used are in the database"
+    }
+    puts "handoff: [llength $listed] spare and revision tie cells in drsd_spares.csv\
+        ([dict get $counts used] spares used, [dict get $counts free] free, [dict get $counts tie] revision tie cells)"
 }

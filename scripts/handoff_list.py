@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """List the hand-off views of one revision and fail if one is missing or empty."""
+import csv
 import os
 import sys
 
@@ -14,11 +15,14 @@ for name in VIEWS:
         missing.append(name)
     elif name == "drsd_spares.csv":
         with open(path) as handle:
-            rows = [line for line in handle if ",spare," in line]
-        if not rows:
+            rows = list(csv.DictReader(handle))
+        spares = [row for row in rows if row["kind"] == "spare"]
+        states = {state: sum(row["state"] == state for row in spares) for state in ("used", "free", "tie")}
+        if not spares or sum(states.values()) != len(spares):
             missing.append(name)
         else:
-            print(f"handoff: {path} {os.path.getsize(path):,} bytes, {len(rows)} spare cells")
+            print(f"handoff: {path} {os.path.getsize(path):,} bytes, {len(spares)} spare cells "
+                  f"({states['used']} used, {states['free']} free, {states['tie']} group tie cells)")
     else:
         print(f"handoff: {path} {os.path.getsize(path):,} bytes")
 if missing:

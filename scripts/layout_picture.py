@@ -24,6 +24,8 @@ MACRO_FILL, MACRO_EDGE = (190, 190, 190), (90, 90, 90)
 KEEPOUT_COLOUR = (170, 0, 0)
 PIN_COLOURS = {"INPUT": (0, 0, 170), "OUTPUT": (200, 0, 0), "INOUT": (0, 0, 0)}
 SPARE_FILL, MARKER_EDGE = (255, 215, 0), (0, 0, 0)
+USED_FILL = (220, 0, 0)      # spare cells that a metal revision's binding uses
+WIRE_COLOUR = (0, 0, 0)      # wires that a metal revision adds
 TIE_FILL = (0, 0, 0)
 SPARE_UNIT = "spare cells"
 REVISION_TIE = re.compile(r"^u_apb_regs\.u_metal_bit\d+\.u_(high|low)$")
@@ -210,7 +212,30 @@ def main():
                         "the three macros)")
     parser.add_argument("--width", type=int, default=600, help="picture width in px")
     parser.add_argument("--keepout", type=float, default=30.0, help="side of the north-east keep-out, um")
+    parser.add_argument("--binding", help="a metal revision's binding (spare,master,cone_cell,...): its spares "
+                        "are drawn as used")
+    parser.add_argument("--added", help="added wire segments (net,layer,x0_um,y0_um,x1_um,y1_um) from "
+                        "def_layers.py --added, drawn over the cells, which are then drawn faint")
     args = parser.parse_args()
+    used = set()
+    if args.binding:
+        with open(args.binding) as handle:
+            reader = csv.DictReader(handle)
+            if not reader.fieldnames or reader.fieldnames[:3] != ["spare", "master", "cone_cell"]:
+                sys.exit(f"layout_picture: {args.binding} is no binding")
+            used = {row["spare"] for row in reader}
+        if not used:
+            sys.exit(f"layout_picture: {args.binding} binds no spare")
+    wires = []
+    if args.added:
+        with open(args.added) as handle:
+            reader = csv.DictReader(handle)
+            if not reader.fieldnames or reader.fieldnames != ["net", "layer", "x0_um", "y0_um", "x1_um", "y1_um"]:
+                sys.exit(f"layout_picture: {args.added} is no list of wire segments")
+            wires = [(row["net"], [float(row[key]) for key in ("x0_um", "y0_um", "x1_um", "y1_um")])
+                     for row in reader]
+        if not wires:
+            sys.exit(f"layout_picture: {args.added} holds no segment")
 
     masters = read_lef(args.lef or DEFAULT_LEFS)
     unit_of = {}
@@ -238,7 +263,7 @@ def main():
     scale = (args.width - 2 * MARGIN) / die_width
     plot_width = args.width - 2 * MARGIN
     plot_height = int(round(die_height * scale))
-    rows = (len(units) + 7) // 2
+    rows = (len(units) + 7 + bool(used) + bool(wires)) // 2
     image = Image(args.width, plot_height + 2 * MARGIN + 12 + 14 * rows)
 
     def to_pixels(x, y):
@@ -254,6 +279,7 @@ def main():
     macros = []
     spare_groups = {}
     revision_ties = []
+    used_cells = []
     for name, master_name, x, y, orient in components:
         width, height = masters[master_name]["size"]
         if orient in ("E", "W", "FE", "FW"):
@@ -263,6 +289,8 @@ def main():
             continue
         if REVISION_TIE.match(name):
             revision_ties.append((x + width * dbu / 2, y + height * dbu / 2))
+        if name in used:
+            used_cells.append((x + width * dbu / 2, y + height * dbu / 2))
         if unit_of[name] == SPARE_UNIT:
             group = name.rsplit("_", 1)[0]
             spare_groups.setdefault(group, []).append((x + width * dbu / 2, y + height * dbu / 2))
@@ -287,7 +315,7 @@ def main():
         if total <= 0:
             continue
         colour = colours[units[amounts.index(max(amounts))]]
-        strength = min(1.0, 0.5 + total)
+        strength = min(1.0, 0.5 + total) * (0.35 if wires else 1.0)
         image.put(MARGIN + index % plot_width, MARGIN + index // plot_width,
                   tuple(int(255 + (channel - 255) * strength) for channel in colour))
 
@@ -307,6 +335,19 @@ def main():
     image.outline(x0, y0, x0 + side - 1, y0 + side - 1, KEEPOUT_COLOUR)
     image.outline(MARGIN - 1, MARGIN - 1, MARGIN + plot_width, MARGIN + plot_height, (0, 0, 0))
 
+    if len(used_cells) != len(used):
+        sys.exit(f"layout_picture: the binding names {len(used)} spares, {len(used_cells)} of them placed")
+
+    # Added wires, one pixel wide
+    for _, (x0, y0, x1, y1) in wires:
+        left, top = to_pixels(x0 * dbu, y0 * dbu)
+        right, bottom = to_pixels(x1 * dbu, y1 * dbu)
+        steps = max(1, int(max(abs(right - left), abs(bottom - top))))
+        for step in range(steps + 1):
+            px = left + (right - left) * step / steps
+            py = top + (bottom - top) * step / steps
+            image.put(MARGIN + int(px), MARGIN + int(py), WIRE_COLOUR)
+
     # Spare groups and revision tie pairs, as markers over the cells
     for points in spare_groups.values():
         px, py = to_pixels(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
@@ -314,6 +355,9 @@ def main():
     for x, y in revision_ties:
         px, py = to_pixels(x, y)
         image.box(MARGIN + int(px) - 2, MARGIN + int(py) - 2, 5, 5, TIE_FILL)
+    for x, y in used_cells:
+        px, py = to_pixels(x, y)
+        image.box(MARGIN + int(px) - 1, MARGIN + int(py) - 1, 3, 3, USED_FILL)
 
     # Pins
     for _, direction, x, y in pins:
@@ -339,6 +383,10 @@ def main():
         entries.append(("spare cell group", None))
     if revision_ties:
         entries.append(("revision tie cell", TIE_FILL))
+    if used:
+        entries.append(("used spare cell", USED_FILL))
+    if wires:
+        entries.append(("added wire", WIRE_COLOUR))
     top = 2 * MARGIN + plot_height + 6
     column_width = (args.width - 2 * MARGIN) // 2
     for number, (label, colour) in enumerate(entries):
@@ -354,7 +402,8 @@ def main():
     image.write(args.png)
     print(f"layout_picture: {len(components) - len(macros)} cells in {len(units)} units, "
           f"{sum(len(points) for points in spare_groups.values())} spare cells in {len(spare_groups)} groups, "
-          f"{len(revision_ties)} revision tie cells, {len(macros)} macros, "
+          f"{len(revision_ties)} revision tie cells, {len(used_cells)} used spares, {len(wires)} added wire segments, "
+          f"{len(macros)} macros, "
           f"{len(pins)} pins, {physical} fill and tap cells not drawn, {in_keepout} cells in the keep-out, "
           f"{image.width}x{image.height} px, {scale:.2f} px/um -> {args.png}")
 

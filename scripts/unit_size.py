@@ -267,7 +267,9 @@ def attribute(ports, instances, masters):
     for index, (name, _, _) in enumerate(instances):
         if index in sequential:
             unit_of[index] = named_unit(name)
-    sinks = sorted((index for index in sequential if unit_of[index]),
+    # A spare flip-flop that a metal revision uses is a sink of no unit: the gates that feed it
+    # take the unit of the registers that they reach or that feed them.
+    sinks = sorted((index for index in sequential if unit_of[index] and unit_of[index] != SPARES),
                    key=lambda index: (order.index(unit_of[index]) if unit_of[index] in order else len(order),
                                       unit_of[index], index))
     bit = {index: number for number, index in enumerate(sinks)}
@@ -322,7 +324,7 @@ def attribute(ports, instances, masters):
             for net in inputs[stack.pop()]:
                 driver = drivers[net]
                 if driver in sequential:
-                    if unit_of[driver]:
+                    if unit_of[driver] and unit_of[driver] != SPARES:
                         counts[unit_of[driver]] += 1
                 elif driver != "port" and driver not in seen:
                     seen.add(driver)

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -172,6 +172,17 @@ m1-layers-broken: m1-layers
 	    echo "m1-layers-broken: a moved M7 shape passed"; exit 1; fi
 	grep "^FAIL held layers changed: M7$$" $(M1_ECO)/moved_m7.log
 	rm $(M1_ECO)/moved_m7.def
+
+# Hand-written mutants of the fix's new logic, each of which the csi_irq run must catch, and a
+# change that the bench can't see, which the check must report as not caught.
+M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --design design_final_m1.json
+m1-mutants: eco-m1
+	$(M1_MUTANTS) tests/cases/m1_mutants/new_logic.json --out $(M1_BUILD)/m1_mutants
+
+m1-mutants-broken: eco-m1
+	@if $(M1_MUTANTS) tests/cases/m1_mutants/unseen.json --out $(M1_BUILD)/m1_mutants_unseen > $(M1_BUILD)/m1_mutants_unseen.txt 2>&1; then \
+	    cat $(M1_BUILD)/m1_mutants_unseen.txt; echo "m1-mutants-broken: a change that the bench can't see was caught"; exit 1; fi
+	grep "^bench_mutants: FAIL: not caught: reference_reset$$" $(M1_BUILD)/m1_mutants_unseen.txt
 
 # The fix's layout picture: cells by unit, drawn faint, with the used spares and the added wires
 m1-picture: m1-layers

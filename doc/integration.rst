@@ -335,9 +335,9 @@ Hand-off views
 
 `make handoff` builds one revision through routing, the ECO stage and the GDS if needed, and then writes the
 views into BUILD/handoff/. `make handoff-all` does this for both: the base into build/flow/handoff/ and the final
-drop, from the patched sources that `make eco` writes, into build/final_drop/handoff/. The constraints of each
-mode are written in a session of their own, and each timing view in a session of its own corner. None of the
-views is committed.
+drop, from the patched sources that `make eco` writes, into build/final_drop/handoff/, and then metal revision 1
+of the final drop (`make handoff-m1`) into build/final_m1/handoff/. The constraints of each mode are written in a
+session of their own, and each timing view in a session of its own corner. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -366,9 +366,12 @@ views is committed.
      - the constraints the timing views were made from, the block's constraints without `set_driving_cell`, so
        that the chip's own drivers don't count twice
    * - drsd_spares.csv
-     - every spare cell and revision tie cell of the revision, from its final database: name, kind, cell,
-       lower-left corner in um, orientation, and the nets on its inputs and outputs. Spare inputs are tied low
-       within their group and their outputs are open.
+     - every spare cell and revision tie cell of the revision, from its final database: name, kind, state,
+       cell, lower-left corner in um, orientation, and the nets on its inputs and outputs. The state is `free`
+       for a spare whose inputs are tied low within its group and whose outputs are open, `tie` for a group's
+       tie cells and the revision tie cells, and `used` for a spare that a metal revision's binding names
+       (metal revision 1: build/final_m1/eco/binding.csv). The views stop if a used spare drives no net or a
+       spare that the binding does not name drives one.
 
 `make handoff` ends with a list of the views and fails if one is missing or empty. The routed database, DEF,
 netlist, constraints, SPEF and GDS of each revision are also in its final/ folder.
@@ -427,7 +430,10 @@ unchanged. The fix adds, removes, moves and resizes no cell, so the outline, pin
 bumps of release 1.1 stay.
 
 Only the metal masks M1 to M5 and the via masks up to V4 may change. The front-end masks and M6 to M9 with V5
-to V8 are those of release 1.1.
+to V8 are those of release 1.1. The comparison of the fix's DEF with release 1.1's (`make m1-layers`, record
+*R16: record of metal revision 1, release 1.2*) finds wiring changed on M1 to M5 and V1 to V4, on 267 signal
+nets, and none on V5 to V8, M6 to M9 or the supply nets, so the masks to remake are M1 to M5 and V1 to V4. The
+GDS of the fix is build/final_m1/final/drsd.gds, and its views are written by `make handoff-m1`.
 
 Software sees the following, all defined in *drsd interface*, section Metal revision 1:
 

@@ -114,12 +114,18 @@ equivalence proof of the placed netlist against the RTL, the early sign-off on t
 scan, spare and revision-tie rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run and
 the final drop's port comparison, each rule and script also on a broken input that it must reject.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
-included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on each final layout
-(floorplan rules, clock report, scan flush of the routed netlist, four-state run) and the pin identity check of
-both layouts against flow/drsd_outline.def, and writes each revision's worst paths per mode and corner
-(`scripts/worst_paths.py`). `make handoff-all` writes the hand-off views of both revisions. Build
-products go to `build/`.
+`make signoff` rebuilds both revisions of release 1.1 from a clean checkout to GDS (routing, the ECO stage and
+the GDS merge included) and then metal revision 1 of the final drop on the final drop's routed database (`make
+final-m1`: start checksum, cone synthesis onto the spares, binding, connection edits, routing on M2 to M5,
+splice, views and GDS). It checks that a changed start, a binding that leaves out a used spare and a moved M7
+shape are rejected, runs `signoff` with signoff/drsd.toml and signoff/drsd_final_m1.toml, our own checks on
+the base's and the fix's final layouts (floorplan rules, with the binding for the fix, clock report, scan
+flush of the routed netlist, four-state run, and for the fix the layer comparison with its start) and the pin
+identity check of the three layouts against flow/drsd_outline.def, and writes the worst paths per mode and
+corner (`scripts/worst_paths.py`). `make signoff-final-drop` signs off release 1.1's final drop with its own
+configuration, signoff/drsd_final.toml. `make handoff-all` writes the hand-off views of both revisions and of
+the fix (`make handoff-m1`), and `make m1-picture` draws the fix's layout with its used spares and added wires.
+Build products go to `build/`.
 
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, Verilator 5, Python 3

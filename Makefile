@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -173,9 +173,26 @@ m1-layers-broken: m1-layers
 	grep "^FAIL held layers changed: M7$$" $(M1_ECO)/moved_m7.log
 	rm $(M1_ECO)/moved_m7.def
 
-# Hand-written mutants of the fix's new logic, each of which the csi_irq run must catch, and a
-# change that the bench can't see, which the check must report as not caught.
-M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --design design_final_m1.json
+# Unit test of the fix's APB registers, with the core side driven directly so that CSI_DROP takes
+# any value. Release 1.1's final drop has no bit 5 and reads REVISION 0x10, so the test must fail
+# there.
+M1_UNIT = python3 scripts/apb_irq_unit.py --simulate "$(SIMULATE)"
+M1_UNIT_OUT = $(M1_BUILD)/apb_irq_unit
+m1-unit: eco-m1
+	$(M1_UNIT) --design design_final_m1.json --out $(M1_UNIT_OUT)/final_m1
+
+m1-unit-broken: eco
+	@mkdir -p $(M1_UNIT_OUT)
+	@if $(M1_UNIT) --design design_final.json --out $(M1_UNIT_OUT)/final_drop > $(M1_UNIT_OUT)/final_drop.txt 2>&1; then \
+	    cat $(M1_UNIT_OUT)/final_drop.txt; echo "m1-unit-broken: the unit test passed on release 1.1's final drop"; exit 1; fi
+	grep "^apb_irq_unit: FAIL on design_final.json" $(M1_UNIT_OUT)/final_drop.txt
+	grep "^apb_irq: FAIL REVISION: 00c read 00000010, expected 00000011" $(M1_UNIT_OUT)/final_drop.txt
+	grep -m 1 "^apb_irq: FAIL .*IRQ_STATUS read 00000000, expected 00000020" $(M1_UNIT_OUT)/final_drop.txt
+
+# Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
+# catch, and a change that neither can see, which the check must report as not caught.
+M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
+    --design design_final_m1.json
 m1-mutants: eco-m1
 	$(M1_MUTANTS) tests/cases/m1_mutants/new_logic.json --out $(M1_BUILD)/m1_mutants
 
@@ -386,7 +403,8 @@ bench:
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k -j 4 bench bench-final bench-m1 scan-checks port-compare port-compare-broken
+	$(MAKE) -k -j 4 bench bench-final bench-m1 scan-checks port-compare port-compare-broken \
+	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken

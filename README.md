@@ -111,8 +111,10 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench), synthesis, the
 floorplan from the outline-and-pin DEF, power grid, scan insertion and stitching, spare cells and placement of the base, the
 equivalence proof of the placed netlist against the RTL, the early sign-off on the placed DEF, the floorplan and
-scan, spare and revision-tie rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run and
-the final drop's port comparison, each rule and script also on a broken input that it must reject.
+scan, spare and revision-tie rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run,
+the final drop's port comparison, and for metal revision 1 the unit test of its APB registers
+(tests/apb_irq_tb.sv, `make m1-unit`, which fails on release 1.1's final drop) and nine hand-written mutants of
+its new logic (`make m1-mutants`), each rule and script also on a broken input that it must reject.
 
 `make signoff` rebuilds both revisions of release 1.1 from a clean checkout to GDS (routing, the ECO stage and
 the GDS merge included) and then metal revision 1 of the final drop on the final drop's routed database (`make

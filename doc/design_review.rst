@@ -307,23 +307,27 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
        under its synced toggle, and the reference last_csi_drop, which loads from it at each snapshot. The fix
        adds no crossing and no synchronizer.
      - crossings check of metal revision 1's sign-off
-     - open: sign-off crossings check of metal revision 1, not run yet
+     - closed. The crossings check passes 6 of 6 items on the fix's layout in R15 and R16, with the
+       crossings of release 1.1 and none added.
    * - R5-2
      - A W1C of bit 5 in the pclk cycle in which a snapshot shows a changed CSI_DROP would lose that change if
        the clear won.
      - minor
      - The set wins, as for bits 0 to 4, because the bit's next state is its old state less the clear, or the
        set.
-     - bench run `+test=csi_irq` (case being written)
-     - open: bench run `+test=csi_irq`, being written, not run yet
+     - bench run `+test=overload,csi_irq` (a W1C in every snapshot cycle) and the unit test of the APB registers
+       (tests/apb_irq_tb.sv, clears one cycle before, with and after the set)
+     - closed. Both pass on the fix and fail on a copy in which the clear wins for bit 5 (`make m1-mutants`,
+       mutant clear_wins).
    * - R5-3
      - After `presetn` the reference reads 0, so the first snapshot would set bit 5 for every discard counted
        before the APB reset.
      - moderate
      - The first snapshot after `presetn` only loads the reference (reference_valid), as for bits 0 to 3, and
        never sets bit 5.
-     - bench run `+test=csi_irq` (case being written)
-     - open: bench run `+test=csi_irq`, being written, not run yet
+     - bench run `+test=overload,csi_irq` and the unit test of the APB registers
+     - closed. Both pass on the fix and fail on a copy that sets bit 5 at the first snapshot (mutant
+       first_snapshot).
    * - R5-4
      - A core reset returns a nonzero CSI_DROP to 0, which sets bit 5 although no update was discarded, and
        software that reads CSI_DROP after the interrupt finds 0.
@@ -331,8 +335,9 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - No change to the rule of bits 0 to 3. Any change sets the bit, and a reset of a count already 0 sets
        nothing. The same core reset sets bit 4, and the interface states the case, so software can tell it from
        a discard.
-     - bench run `+test=csi_irq` (case being written)
-     - open: bench run `+test=csi_irq`, being written, not run yet
+     - bench run `+test=overload,csi_irq` (core reset with CSI_DROP at 1) and the unit test (core reset from
+       0x1234 and from 0)
+     - closed. Both pass on the fix.
    * - R5-5
      - The spare flip-flops are DFFHQNx1 and have no scan input, so the 18 new flip-flops (last_csi_drop[15:0],
        irq_status[5], irq_enable[5]) can't join a chain.

@@ -1414,7 +1414,9 @@ only snap_csi_drop, which the status crossing already loads, so the fix adds no 
 counters and their timing are those of release 1.1.
 
 The RTL is the final drop's with eco/m1_rtl.patch applied after its patch set (`make eco-m1`). Bit 5 gets a
-bench run of its own, csi_irq.
+bench run of its own, csi_irq, chained after the overload run, and a unit test of the APB registers
+(tests/apb_irq_tb.sv, `make m1-unit`). The unit test drives the core side directly, so that CSI_DROP walks a one
+and a zero through all 16 bits, which no bench case can reach, since none drops more than one CSI update.
 
 The layout is planned on release 1.1's final-drop database. Only M1 to M5 and the vias up to V4 are remade, and
 no cell is added, removed, moved or resized:

@@ -29,3 +29,18 @@ drsd_final,setup_slack_ns,0.085246
 drsd_final,synth_cells,65213
 drsd_final,timed_endpoints,63560
 drsd_final,wire_length_um,498474
+drsd_final_m1,bench_correlations_per_us,25.464
+drsd_final_m1,bench_cycles,202375
+drsd_final_m1,cell_area_um2,11707.9
+drsd_final_m1,core_area_um2,37464.8
+drsd_final_m1,die_area_um2,37464.8
+drsd_final_m1,excepted_endpoints,8674
+drsd_final_m1,exceptions,10
+drsd_final_m1,hold_slack_ns,0.007353
+drsd_final_m1,max_delays_ns,0.9
+drsd_final_m1,period_ns,0.90422
+drsd_final_m1,power_mw,41.2169
+drsd_final_m1,setup_slack_ns,0.085547
+drsd_final_m1,synth_cells,65730
+drsd_final_m1,timed_endpoints,63596
+drsd_final_m1,wire_length_um,503801

@@ -1638,39 +1638,52 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 Verification status
 -------------------
 
-All figures are taken at LANES = 3. The bench, coverage and mutant figures come from the whole sign-off run R09
-of the base (commit 0f38fe7, *R09: whole sign-off of the base on the new outline, and the ECO stage*), on the RTL
-with the SRAM clock gates. The scan flush and the four-state run are our own checks after R09, on the layout
-they rebuilt with the ECO stage.
+All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of
+1.2, metal revision 1 of the final drop*, `make signoff` on a clean clone of commit 1d95ffd), for the base and
+for metal revision 1 of the final drop. The scan flush and the four-state run are our own checks of the same
+make run, on the same layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 39 39
 
    * - Check
-     - Result
+     - Base
+     - Final drop, metal revision 1
    * - Bench
-     - all twelve runs pass, 40 s in all. The workload run measured 25.46 correlations per microsecond against
+     - all twelve runs pass, 66 s in all. The workload run measured 25.46 correlations per microsecond against
        the 23.04 needed.
+     - all twelve chained runs pass, 218 s in all, csi_irq after overload and csi_late after samepss and
+       csi_config among them
    * - Line coverage
-     - 99.6% (2,529 of 2,539 lines)
+     - 99.6% (2,531 of 2,541 lines)
+     - 99.6% (2,753 of 2,765 lines)
    * - Branch coverage
-     - 98.8% (1,372 of 1,388 branches)
+     - 98.8% (1,374 of 1,390 branches)
+     - 98.7% (1,494 of 1,514 branches)
    * - Mutants, all modules
      - 27 of 30 drawn caught (90%, 85% required), 2 more proved equivalent and 1 set aside
+     - 26 of 30 drawn caught (86.7%), 2 more proved equivalent and 1 set aside. None of the draw lies in the
+       fix's new logic, whose nine hand-written mutants the csi_irq run and the unit test catch (`make
+       m1-mutants`).
    * - Mutants, control logic
      - 19 of 20 drawn caught (95%, 70% required)
+     - 19 of 20 drawn caught (95%)
+   * - Gate simulation
+     - every run passes on the synthesized and the routed netlist, from four starts each
+     - every run passes on the synthesized and the routed netlist, from four starts each
    * - Scan flush
      - passes. Each chain of the routed netlist shifts 0011 and a walking one in a four-state gate simulation,
-       and `scan_out` is checked (28,864 bits at each of two `pclk` offsets). It fails when a link skips a
-       flip-flop.
+       and `scan_out` is checked. It fails when a link skips a flip-flop.
+     - passes on the fix's routed netlist with the chains of release 1.1
    * - Four-state reset run
      - passes. The RTL starts from x, both resets are applied at their minimum lengths, and no control output is
        x after reset. It fails when the report FIFO's fill count loses its reset.
+     - passes
 
-In R09 the mutant check set aside 16 further mutants by rule, without proof, and drew others in their place. Each
-of them changes only a RAM's idle pins, unused reads or word order, or scan mode. The three survivors among all
-modules cannot be seen at the ports:
+In R16, as in R09, the base's mutant check set aside 16 further mutants by rule, without proof, and drew others
+in their place. Each of them changes only a RAM's idle pins, unused reads or word order, or scan mode. The three
+survivors among all modules cannot be seen at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -1724,7 +1737,8 @@ mutant check caught 26 of 30 drawn over all modules (86.7%), proved 2 more equiv
 table below.
 
 The final drop's survivors cannot be seen at the ports. Line numbers are those of the final drop's RTL as `make
-eco` writes it. `correlator.sv` and `correlator_lane.sv` are the base's files unchanged.
+eco` writes it. The draw over metal revision 1 in R16 left the same four survivors and control mutant 98, at
+the same lines, since eco/m1_rtl.patch changes only apb_regs.sv. `correlator.sv` and `correlator_lane.sv` are the base's files unchanged.
 
 .. list-table::
    :header-rows: 1

@@ -21,15 +21,26 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.2** (metal revision 1 of the final drop) is in progress and not signed off. It adds IRQ_STATUS bit 5
-(CSI update discarded), its enable and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop
-database: 162 spare cells in 22 groups take the change, and no cell is added, removed, resized or moved. The
-first whole sign-off of the fix (record R15, commit 7ab6209, without --record) passed 28 checks, frozen among
-them (M6 to M9 and V5 to V8 unchanged, 267 nets rerouted), with setup +85.6 ps and hold +8.7 ps, and failed
-electrical on one port (apb_paddr[0] reached a spare gate without its input buffer) and the record. The binding
-now takes only buffered port nets, and the rebuilt layout (commit a20e01a) passes electrical and frozen in a
-partial run. Its whole sign-off, `make signoff` on a clean checkout and the record and release runs are still to
-run; the record stands in signoff/pending. Release 1.1 below stays the signed-off release.
+**Release 1.2** (metal revision 1 of the final drop) adds IRQ_STATUS bit 5 (CSI update discarded), its enable
+and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop database. 162 spare cells in 22
+groups take the change, no cell is added, removed, resized or moved, and only M1 to M5 and V1 to V4 change. The
+base is unchanged. One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 1d95ffd, with an empty
+build folder, built both revisions of 1.1 and the fix and gave (record R16, 218 minutes):
+
+- `SIGNOFF PASS drsd` (28 checks passed), every figure equal to release 1.1's.
+- `SIGNOFF FAIL drsd_final_m1`: all 29 checks of the design pass, frozen among them (cells added, removed,
+  resized, moved 0, 267 nets rerouted, M6 to M9 and V5 to V8 unchanged), with setup +85.5 ps, hold +7.4 ps,
+  41.2 mW, utilization 48.7%, static drop VDD 2.12% and VSS 2.07%. The record check wrote the figures and failed
+  only because our pending row for that very record was still listed. The row was removed with the recorded
+  figures (commit cb0c334).
+- Our own checks of the base and the fix (floorplan rules with the binding, clock report, scan flush, four-state
+  run) and the pin identity check of all three layouts pass, and a changed start and a binding without a used
+  spare are rejected. The layer comparison (`make m1-layers`), which `make signoff` runs since commit 106f670,
+  passed on our own build of the same DEF, byte for byte, and fails on a moved M7 shape.
+
+The fix's release run (`signoff run signoff/drsd_final_m1.toml --release` in a clean clone of commit
+cb0c334, with builds byte-identical to the record's) is still running at this commit, so release 1.2 is not yet
+signed off, and release 1.1 below stays the signed-off release.
 
 **Release 1.1** is signed off: both revisions pass their record run and their release run. It adds a REVISION
 register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for
@@ -50,36 +61,42 @@ gave (record R14):
 - `make handoff-all` on a second clean clone, whose builds gave byte-identical final DEFs, wrote every hand-off
   view of both revisions, the spare inventory drsd_spares.csv included.
 
-Release 1.1's layouts are those of commit 4994067 (later commits change only runs/, this file and the base's
-sign-off time-out, `patience = 2`). The previous release, 1.0, is commit 43e3164 (record FD2), whose layouts
-have no spares.
+Release 1.2's layouts are those of commit 1d95ffd (the base's and the final drop's are byte for byte those of
+1.1; later commits add checks, records and documents, and change no layout). The previous release, 1.1, is
+commit 91ffbc7 with the layouts of commit 4994067 (later commits changed only runs/, this file and the base's
+sign-off time-out, `patience = 2`). Release 1.0 is commit 43e3164 (record FD2), whose layouts have no spares.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
 
-| Target | Required | Base | Final drop | Source |
-|---|---|---|---|---|
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +24.4 ps worst slack | +85.2 ps worst slack | R14 |
-| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.7 ps worst; shift SS +20.9 ps | +8.7 ps worst; shift SS +22.7 ps | R14 |
-| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | R14 |
-| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | R14 |
-| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | R14 |
-| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 37,466) | same DEF, frozen check passes | R07, R14 |
-| utilization | base about 44%, final drop 47% to 49% | 45.0% | 48.7% | R14 (check_floorplan) |
-| keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | R14 (check_floorplan) |
-| pins | carriers west; result, APB, irq east; same in both | 470 pins on their edges, in order | identical to the DEF in name, layer, shape, position | check_floorplan, pin_identity |
-| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | R14 |
-| Vt mix | SLVT at most 28% of cells | 12.2% | 12.2% | R14 (check_floorplan) |
-| static IR drop | within 3% per rail at SS (2.7% for 1.1) | VDD 2.12%, VSS 2.05% | VDD 2.12%, VSS 2.07% | R13, R14 |
-| size | about 50,000 cells (54,000 final), 21 macros | 60,817 synthesized, 71,185 placed with 714 spares; LANES = 3 | 65,213 synthesized, 76,720 placed with 714 spares | R14 |
-| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | R14 |
-| DRC, LVS, routing | clean | pass, 0 router violations | pass, 0 router violations | R14 |
-| power | (reported) | 40.6 mW on the workload at SS | 41.2 mW on the workload at SS | R14 |
-| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | R14 |
-| spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | R11, R14 |
-| revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | R12, R14 |
+| Target | Required | Base | Final drop | Final drop, metal revision 1 | Source |
+|---|---|---|---|---|---|
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +24.4 ps worst slack | +85.2 ps worst slack | +85.5 ps | R14, R16 |
+| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.7 ps worst; shift SS +20.9 ps | +8.7 ps worst; shift SS +22.7 ps | +7.4 ps worst (shift FF); shift SS +22.9 ps | R14, R16 |
+| APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked, none added | R14, R16 |
+| port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | R14, R16 |
+| modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | chains of 1.1; the 18 new flip-flops are on none | R14, R16 |
+| outline | about 1.5:1, fixed for both revisions | 237.6 x 157.68 um (1.51), 37,465 um2 (at most 37,466) | same DEF, frozen check passes | same DEF; frozen check passes | R07, R14, R16 |
+| utilization | base about 44%, final drop 47% to 49% | 45.0% | 48.7% | 48.7% | R14 (check_floorplan), R16 |
+| keep-out | 30 x 30 um north-east | empty and blocked on M1 to M9 | same | same | R14 (check_floorplan), R16 |
+| pins | carriers west; result, APB, irq east; same in both | 470 pins on their edges, in order | identical to the DEF in name, layer, shape, position | identical | check_floorplan, pin_identity, R16 |
+| layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, supply M1, M2, M8, M9 | same | fix on M1 to M5 and V1 to V4 only | R14, R16 |
+| Vt mix | SLVT at most 28% of cells | 12.2% | 12.2% | 12.2% | R14 (check_floorplan), R16 |
+| static IR drop | within 3% per rail at SS (2.7% for 1.1) | VDD 2.12%, VSS 2.05% | VDD 2.12%, VSS 2.07% | VDD 2.12%, VSS 2.07% | R13, R14, R16 |
+| size | about 50,000 cells (54,000 final), 21 macros | 60,817 synthesized, 71,185 placed with 714 spares; LANES = 3 | 65,213 synthesized, 76,720 placed with 714 spares | 65,730 synthesized, 76,720 placed, 162 of them used spares | R14, R16 |
+| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | 25.46 per us | R14, R16 |
+| DRC, LVS, routing | clean | pass, 0 router violations | pass, 0 router violations | pass | R14, R16 |
+| power | (reported) | 40.6 mW on the workload at SS | 41.2 mW on the workload at SS | 41.2 mW | R14, R16 |
+| CSI-RSRP | reports checked against the model | n/a | 10 CSI cases in the bench, all pass | the same cases and csi_late, all pass | R14, R16 |
+| spare cells | about 1% of cells, for metal-only fixes | 42 groups, 714 cells, fixed and under dont_touch | same grid | 162 used in 22 groups, 468 free | R11, R14, R16 |
+| revision | REVISION and CAPS tell the revisions apart | REVISION 0x00, CAPS 0x043; 8 tie cells in abutting pairs | REVISION 0x10, CAPS 0x143; same pairs | REVISION 0x11, CAPS 0x143 | R12, R14, R16 |
 
-Closed: release 1.1; both revisions' RTL, bench, layout and whole sign-off with spares and the revision
+Closed: metal revision 1 of the final drop (RTL and bench patches, csi_irq and csi_late runs, unit test of the
+APB registers and nine hand-written mutants of the new logic, all caught, cone synthesis onto the spares,
+binding, routing on M2 to M5 with every other wire held, start checksum, spare rule with the binding, layer
+comparison, layout picture runs/r16_m1_layout.png, hand-off views with used and free spares, `make
+handoff-m1`), its whole sign-off with every design check passing (R16), review rows R5-1 to R5-4; release 1.1;
+both revisions' RTL, bench, layout and whole sign-off with spares and the revision
 register, both revisions' release runs, the REVISION register and its tie pairs (review R4-1), the spare cells and their inventory
 (`make handoff`), the final drop's drop under the keep-out (R13: three rails there had no stack to M9), the
 outline-and-pin DEF shared by both (flow/drsd_outline.def, `make outline-def`), the pin identity check
@@ -90,16 +107,22 @@ mutant 91 (`make port-compare-broken`).
 
 Open:
 
-- The final drop's bench runs take 229 s in all in the record run of R14 (82 s in that of R12) against the 40 s
+- The final drop's bench runs take 229 s in all in the record run of R14 (218 s for metal revision 1 in R16) against the 40 s
   that the sign-off command advises, so its gate simulation needs three times the usual time-out; the base's
   needs twice (`patience = 2`) when the other revision's sign-off runs beside it. With both side by side, the
   final drop's record run took three hours.
 - Mutant survivors are argued in the specification (section Verification status), not caught: 6, 12 and 28 and
-  control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop. The bench does not
+  control mutant 97 of the base, and 2, 6, 12 and 30 and control mutant 98 of the final drop and of its metal
+  revision 1. The bench does not
   check when a report leaves the block, only its content and order.
 - The base's setup margin is lower than in 1.0 (+24.4 ps against +42.5 ps) on the report port's `rpt_ready`
   path. R14 names what we would try next.
-- No metal-only fix has yet been made on a spare or a revision tie pair.
+- Release 1.2: the base was not run with --release at 1.2. Its layout is byte-identical to that of release
+  1.1, whose release run passed (R14), and its 1.2 record run reproduced every figure.
+- Review row R5-5: the 18 new flip-flops are spare DFFHQNx1 cells without scan, so the fix's new logic is not
+  tested by scan, and capture patterns must mask `irq` and bit 5 of IRQ_STATUS and IRQ_ENABLE.
+- The fix lowered shift-mode hold at FF to +7.4 ps (from +8.7 ps), since two spare flip-flops joined the pclk
+  leaf of a configuration-crossing flip-flop (R16). It is above the +3 ps asked.
 
 ## Building and testing
 

@@ -12,7 +12,8 @@ confirmed cell and reported as types 4 and 5).
 
 The picture is the base's routed layout of R14, cells coloured by unit, spare groups as yellow squares, the
 revision tie cells black, macros grey, the keep-out hatched and the pins marked on their edges
-(`scripts/layout_picture.py`).
+(`scripts/layout_picture.py`). [runs/r16_m1_layout.png](runs/r16_m1_layout.png) shows metal revision 1 of the final
+drop with its 162 used spares and the wires it adds.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and

@@ -431,9 +431,10 @@ bumps of release 1.1 stay.
 
 Only the metal masks M1 to M5 and the via masks up to V4 may change. The front-end masks and M6 to M9 with V5
 to V8 are those of release 1.1. The comparison of the fix's DEF with release 1.1's (`make m1-layers`, record
-*R16: record and release of 1.2, metal revision 1 of the final drop*) finds wiring changed on M1 to M5 and V1 to V4, on 267 signal
-nets, and none on V5 to V8, M6 to M9 or the supply nets, so the masks to remake are M1 to M5 and V1 to V4. The
-GDS of the fix is build/final_m1/final/drsd.gds, and its views are written by `make handoff-m1`.
+*R16: record and release of 1.2, metal revision 1 of the final drop*) finds wiring changed on M1 to M5 and V1 to
+V4, on 267 signal nets, and none on V5 to V8, M6 to M9 or the supply nets, so the masks to remake are M1 to M5
+and V1 to V4. The GDS of the fix is build/final_m1/final/drsd.gds, and its views are written by `make
+handoff-m1`.
 
 Software sees the following, all defined in *drsd interface*, section Metal revision 1:
 

@@ -16,7 +16,7 @@ Runs
   that holds the fix's recorded figures (cb0c334), after `make -j 2 signoff-builds` and `make
   final-m1` at 46702ff before the pull. The final DEFs of the base, the final drop and the fix were identical
   byte for byte to the record clone's and to those of our own build folder, from which the layer comparison,
-  the picture and the hand-off views below were made. It started at 19:18 and was still running when this record was first written.
+  the picture and the hand-off views below were made. It ran alone on the machine in 134 minutes.
 - The base was not run with --release in 1.2. Its layout is byte-identical to that of release 1.1, whose
   release run passed (R14), and its record run here reproduced every recorded figure.
 
@@ -82,7 +82,13 @@ below +8.7. The capturing flip-flop hangs on the pclk leaf clknet_leaf_4_pclk, t
 spare flip-flops (spare_g05_dff1 and spare_g19_dff1, 33 clock pins in place of 31), so the leaf arrives later
 and the path loses 1.3 ps or more. It still keeps 4.4 ps over the +3 ps that the release asks.
 
-Metal revision 1, release run: still running at this commit.
+Metal revision 1, release run (commit cb0c334)::
+
+    PASS  mutants      2 of 2 items passed, 7916 s
+    PASS  gatesim      24 of 24 items passed, 7993 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: synth_cells=65730 cell_area_um2=11708 wire_length_um=5.038e+05 power_mw=41.217
+    SIGNOFF PASS drsd_final_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Spares used
 -----------
@@ -180,7 +186,7 @@ Open
 - The base was not run with --release at 1.2 (its layout and figures are release 1.1's, whose release run
   passed in R14). Running it after the fix's release would not have ended inside this session.
 - `make signoff` at 1d95ffd exited 2 on the stale pending row alone; the make run was not repeated after the row
-  went. The release run above stands for the fix's sign-off.
+  went. The fix's sign-off is its release run above.
 - R5-5: the fix's 18 flip-flops have no scan.
 - The layer comparison, the picture and the hand-off views were made from our own build, whose DEFs equal the
   record clone's byte for byte, not inside the record clone.

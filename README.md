@@ -22,7 +22,7 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.2** (metal revision 1 of the final drop) adds IRQ_STATUS bit 5 (CSI update discarded), its enable
+**Release 1.2** (metal revision 1 of the final drop) is signed off by its release run. It adds IRQ_STATUS bit 5 (CSI update discarded), its enable
 and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop database. 162 spare cells in 22
 groups take the change, no cell is added, removed, resized or moved, and only M1 to M5 and V1 to V4 change. The
 base is unchanged. One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 1d95ffd, with an empty
@@ -39,11 +39,12 @@ build folder, built both revisions of 1.1 and the fix and gave (record R16, 218 
   spare are rejected. The layer comparison (`make m1-layers`), which `make signoff` runs since commit 106f670,
   passed on our own build of the same DEF, byte for byte, and fails on a moved M7 shape.
 
-The fix's release run (`signoff run signoff/drsd_final_m1.toml --release` in a clean clone of commit
-cb0c334, with builds byte-identical to the record's) is still running at this commit, so release 1.2 is not yet
-signed off, and release 1.1 below stays the signed-off release.
+- The fix's release run (`signoff run signoff/drsd_final_m1.toml --release`, clean clone of commit cb0c334,
+  builds byte-identical to the record's, 134 minutes) gives `SIGNOFF PASS drsd_final_m1` (30 checks passed,
+  record 17 of 17). Release 1.2 is signed off on that run. The one `make signoff` did not itself end in PASS for
+  the fix, and the base was not run with --release at 1.2 (see Open).
 
-**Release 1.1** is signed off: both revisions pass their record run and their release run. It adds a REVISION
+**Release 1.1**, the previous release, is signed off: both revisions pass their record run and their release run. It adds a REVISION
 register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for
 metal-only fixes to both revisions, on the outline, pins and pin DEF of 1.0. One `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit 4994067, with an empty build folder, built both revisions and

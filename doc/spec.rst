@@ -1641,7 +1641,9 @@ Verification status
 All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of
 1.2, metal revision 1 of the final drop*, `make signoff` on a clean clone of commit 1d95ffd), for the base and
 for metal revision 1 of the final drop. The scan flush and the four-state run are our own checks of the same
-make run, on the same layouts.
+make run, on the same layouts. The release run of 1.2 (*R17: one make signoff with --release for release 1.2*,
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of commit 3b2fc2c) rebuilt the same layouts byte for byte
+and gave the same figures for both, with base mutants 27 of 30 against 26 of 30 of the fix.
 
 .. list-table::
    :header-rows: 1

@@ -44,6 +44,8 @@ r15 final m1           SIGNOFF FAIL (7ab6209)     +85.6        0           +8.7 
 r16 base record        SIGNOFF PASS (1d95ffd)     +24.4        0           +7.7         0         0      10,804
 r16 final m1 record    record row only (1d95ffd)  +85.5        0           +7.4         0         0      11,708
 r16 final m1 release   SIGNOFF PASS (cb0c334)     +85.5        0           +7.4         0         0      11,708
+r17 base release       SIGNOFF PASS (3b2fc2c)     +24.4        0           +7.7         0         0      10,804
+r17 final m1 release   SIGNOFF PASS (3b2fc2c)     +85.5        0           +7.4         0         0      11,708
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

@@ -22,27 +22,22 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.2** (metal revision 1 of the final drop) is signed off by its release run. It adds IRQ_STATUS bit 5 (CSI update discarded), its enable
-and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop database. 162 spare cells in 22
-groups take the change, no cell is added, removed, resized or moved, and only M1 to M5 and V1 to V4 change. The
-base is unchanged. One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 1d95ffd, with an empty
-build folder, built both revisions of 1.1 and the fix and gave (record R16, 218 minutes):
+**Release 1.2** (metal revision 1 of the final drop) is signed off. It adds IRQ_STATUS bit 5 (CSI update
+discarded), its enable and REVISION 0x11 to the final drop in metal alone, on release 1.1's final-drop database.
+162 spare cells in 22 groups take the change, no cell is added, removed, resized or moved, and only M1 to M5 and
+V1 to V4 change. The base is unchanged. One `make signoff SIGNOFF_ARGS=--release` in a clean clone of commit
+3b2fc2c, with an empty build folder, built both revisions of 1.1 and the fix and gave (record R17, 237 minutes
+alone on the machine, `make` exit 0):
 
-- `SIGNOFF PASS drsd` (28 checks passed), every figure equal to release 1.1's.
-- `SIGNOFF FAIL drsd_final_m1`: all 29 checks of the design pass, frozen among them (cells added, removed,
-  resized, moved 0, 267 nets rerouted, M6 to M9 and V5 to V8 unchanged), with setup +85.5 ps, hold +7.4 ps,
-  41.2 mW, utilization 48.7%, static drop VDD 2.12% and VSS 2.07%. The record check wrote the figures and failed
-  only because our pending row for that very record was still listed. The row was removed with the recorded
-  figures (commit cb0c334).
+- `SIGNOFF PASS drsd` (29 checks passed, record 17 of 17), every figure equal to release 1.1's.
+- `SIGNOFF PASS drsd_final_m1` (30 checks passed, record 17 of 17): frozen 13 of 13 (cells added, removed,
+  resized, moved 0, 267 nets rerouted, M6 to M9 and V5 to V8 unchanged), setup +85.5 ps, hold +7.4 ps, 41.2 mW,
+  utilization 48.7%, static drop VDD 2.12% and VSS 2.07%, mutants 26 of 30 and 19 of 20, gate simulation 24 of 24.
 - Our own checks of the base and the fix (floorplan rules with the binding, clock report, scan flush, four-state
-  run) and the pin identity check of all three layouts pass, and a changed start and a binding without a used
-  spare are rejected. The layer comparison (`make m1-layers`), which `make signoff` runs since commit 106f670,
-  passed on our own build of the same DEF, byte for byte, and fails on a moved M7 shape.
-
-- The fix's release run (`signoff run signoff/drsd_final_m1.toml --release`, clean clone of commit cb0c334,
-  builds byte-identical to the record's, 134 minutes) gives `SIGNOFF PASS drsd_final_m1` (30 checks passed,
-  record 17 of 17). Release 1.2 is signed off on that run. The one `make signoff` did not itself end in PASS for
-  the fix, and the base was not run with --release at 1.2 (see Open).
+  run, layer comparison of the fix with its start) and the pin identity check of all three layouts pass, and a
+  changed start, a binding without a used spare, a moved M7 shape and a moved pin are rejected.
+- The final DEFs are byte for byte those of R16's record run (commit 1d95ffd, `--record`, which wrote the fix's
+  figures) and of its release run of the fix alone (commit cb0c334, SIGNOFF PASS, 30 checks).
 
 **Release 1.1**, the previous release, is signed off: both revisions pass their record run and their release run. It adds a REVISION
 register, whose metal revision comes from four metal-programmable tie pairs, and 42 spare groups (714 cells) for
@@ -63,8 +58,8 @@ gave (record R14):
 - `make handoff-all` on a second clean clone, whose builds gave byte-identical final DEFs, wrote every hand-off
   view of both revisions, the spare inventory drsd_spares.csv included.
 
-Release 1.2's layouts are those of commit 1d95ffd (the base's and the final drop's are byte for byte those of
-1.1; later commits add checks, records and documents, and change no layout). The previous release, 1.1, is
+Release 1.2 is commit 3b2fc2c (record R17) with the layouts of commit 1d95ffd (the base's and the final drop's
+are byte for byte those of 1.1; later commits add checks, records and documents, and change no layout). The previous release, 1.1, is
 commit 91ffbc7 with the layouts of commit 4994067 (later commits changed only runs/, this file and the base's
 sign-off time-out, `patience = 2`). Release 1.0 is commit 43e3164 (record FD2), whose layouts have no spares.
 
@@ -73,8 +68,8 @@ estimates, as are power and drop.
 
 | Target | Required | Base | Final drop | Final drop, metal revision 1 | Source |
 |---|---|---|---|---|---|
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +24.4 ps worst slack | +85.2 ps worst slack | +85.5 ps | R14, R16 |
-| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.7 ps worst; shift SS +20.9 ps | +8.7 ps worst; shift SS +22.7 ps | +7.4 ps worst (shift FF); shift SS +22.9 ps | R14, R16 |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps | +24.4 ps worst slack | +85.2 ps worst slack | +85.5 ps | R14, R16, R17 |
+| hold, both modes | >= 0 at SS, TT and FF, 8 ps | +7.7 ps worst; shift SS +20.9 ps | +8.7 ps worst; shift SS +22.7 ps | +7.4 ps worst (shift FF); shift SS +22.9 ps | R14, R16, R17 |
 | APB clock | 100 MHz, asynchronous | met; crossings checked | met; crossings checked | met; crossings checked, none added | R14, R16 |
 | port budgets | carriers 400 ps, result 450 ps, APB 5 ns | sdc and slack checks pass | sdc and slack checks pass | sdc and slack checks pass | R14, R16 |
 | modes, scan | functional and shift, 16 chains | both timed; 16 chains of 866 to 874 flip-flops, flush passes | 16 chains of 939 to 942, flush passes | chains of 1.1; the 18 new flip-flops are on none | R14, R16 |
@@ -97,7 +92,8 @@ Closed: metal revision 1 of the final drop (RTL and bench patches, csi_irq and c
 APB registers and nine hand-written mutants of the new logic, all caught, cone synthesis onto the spares,
 binding, routing on M2 to M5 with every other wire held, start checksum, spare rule with the binding, layer
 comparison, layout picture runs/r16_m1_layout.png, hand-off views with used and free spares, `make
-handoff-m1`), its whole sign-off with every design check passing (R16), review rows R5-1 to R5-4; release 1.1;
+handoff-m1`), its whole sign-off with every design check passing (R16), one `make signoff` with the release bars passing for
+both revisions (R17), review rows R5-1 to R5-4; release 1.1;
 both revisions' RTL, bench, layout and whole sign-off with spares and the revision
 register, both revisions' release runs, the REVISION register and its tie pairs (review R4-1), the spare cells and their inventory
 (`make handoff`), the final drop's drop under the keep-out (R13: three rails there had no stack to M9), the
@@ -119,8 +115,8 @@ Open:
   check when a report leaves the block, only its content and order.
 - The base's setup margin is lower than in 1.0 (+24.4 ps against +42.5 ps) on the report port's `rpt_ready`
   path. R14 names what we would try next.
-- Release 1.2: the base was not run with --release at 1.2. Its layout is byte-identical to that of release
-  1.1, whose release run passed (R14), and its 1.2 record run reproduced every figure.
+- CI took 3,851 s (64 minutes) on the commit of the last landing, against about an hour asked, with the fix's
+  RTL checks, unit test and hand-written mutants added.
 - Review row R5-5: the 18 new flip-flops are spare DFFHQNx1 cells without scan, so the fix's new logic is not
   tested by scan, and capture patterns must mask `irq` and bit 5 of IRQ_STATUS and IRQ_ENABLE.
 - The fix lowered shift-mode hold at FF to +7.4 ps (from +8.7 ps), since two spare flip-flops joined the pclk

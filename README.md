@@ -115,8 +115,6 @@ Open:
   check when a report leaves the block, only its content and order.
 - The base's setup margin is lower than in 1.0 (+24.4 ps against +42.5 ps) on the report port's `rpt_ready`
   path. R14 names what we would try next.
-- CI took 3,851 s (64 minutes) on the commit of the last landing, against about an hour asked, with the fix's
-  RTL checks, unit test and hand-written mutants added.
 - Review row R5-5: the 18 new flip-flops are spare DFFHQNx1 cells without scan, so the fix's new logic is not
   tested by scan, and capture patterns must mask `irq` and bit 5 of IRQ_STATUS and IRQ_ENABLE.
 - The fix lowered shift-mode hold at FF to +7.4 ps (from +8.7 ps), since two spare flip-flops joined the pclk
@@ -127,6 +125,9 @@ Open:
 The test command, which CI runs, is
 
     make ci
+
+`.ci/run` on a clean clone of commit ffe7629 with an empty HOME, alone on the machine, passed in 3,314 s (55
+minutes); the CI of the landing before took 3,851 s.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions and of the final drop's metal revision 1 (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench), synthesis, the

@@ -417,3 +417,4 @@ tools-present:
 	@for tool in $(REQUIRED_TOOLS) signoff verilator python3; do \
 	    command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed"; exit 1; }; \
 	done
+include release.mk

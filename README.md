@@ -151,6 +151,15 @@ configuration, signoff/drsd_final.toml. `make handoff-all` writes the hand-off v
 the fix (`make handoff-m1`), and `make m1-picture` draws the fix's layout with its used spares and added wires.
 Build products go to `build/`.
 
+`make release-1.2` rebuilds the three layouts of release 1.2 from commit 3b2fc2c. The commit is extracted with
+`git archive` into `build/release_1_2/src` (RELEASE_DIR sets the folder, which is emptied first), with a build
+folder of its own, and that commit's `signoff-builds` and `final-m1` are run with THREADS = 4 and without the
+sign-off command. The three final DEFs are then compared with the SHA-256 sums recorded from the release build
+of record R17 (runs/release_1_2.sha256). `make release-1.2-broken` shows the comparison failing on a wrong sum, a
+missing file and an unparsable line. Neither target is part of `make ci`. To sign the layouts off, run `make
+signoff SIGNOFF_ARGS=--release` inside the extracted tree, which rebuilds them with that commit's Makefile and
+signs them off.
+
 Tools needed: the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures and the GDS merge, Verilator 5, Python 3
 with NumPy, GNU patch, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `.ci/run` installs make,

@@ -1,4 +1,4 @@
-lassign $argv out_file cone_file
+lassign $argv out_file cone_file masters_file
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count 1
 
@@ -12,12 +12,20 @@ read_liberty $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz
 read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # SPARE MASTERS ONLY
-set spare_masters {DFFHQNx1_ASAP7_75t_L XOR2x2_ASAP7_75t_L XNOR2x2_ASAP7_75t_L NAND2x1_ASAP7_75t_L
-    NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AOI22x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
-    OAI21x1_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# The list comes from the start database's spare groups, so that the cone maps onto the mix
+# that the fix's tape-out carries.
+set channel [open $masters_file]
+set spare_masters [split [string trim [read $channel]] \n]
+close $channel
+if {![llength $spare_masters]} {
+    error "synth_cone: $masters_file lists no spare master"
+}
+set library_cells [lmap cell [get_lib_cells */*] {get_name $cell}]
+foreach master $spare_masters {
+    if {$master ni $library_cells} { error "synth_cone: spare master $master is in no library read" }
+}
 set barred {}
-foreach cell [get_lib_cells */*] {
-    set name [get_name $cell]
+foreach name $library_cells {
     if {$name ni $spare_masters} { lappend barred $name }
 }
 set_dont_use $barred

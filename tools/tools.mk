@@ -18,5 +18,5 @@ EQUIVALENCE_SCRIPT = tools/eqcheck.sh
 REQUIRED_TOOLS = gatesyn laypnr eqcheck poppy
 
 # Synthesis of metal revision 1's changed cone onto the spare cells' masters:
-# tools/synth_cone.tcl NETLIST CONE
+# tools/synth_cone.tcl NETLIST CONE MASTERS, where MASTERS lists the start's spare masters
 CONE_SYNTHESIZE = env FLOW_THREADS=1 gatesyn tools/synth_cone.tcl

@@ -129,8 +129,8 @@ m1-cone: eco-m1 m1-start
 	$(STAGE) $(M1_ECO)/cone.stamp --inputs $(M1_START) $(FINAL_BUILD)/final/drsd.v scripts/m1_cone.py tools/synth_cone.tcl eco/m1_anchors.txt \
 	    --outputs $(M1_ECO)/edits.txt $(M1_ECO)/routes.txt $(M1_ECO)/binding.csv --log $(M1_ECO)/cone.log \
 	    -- sh -c 'python3 scripts/m1_cone.py cone --netlist $(FINAL_BUILD)/final/drsd.v --def $(M1_START) \
-	        --verilog $(M1_ECO)/m1_cone.v --inputs $(M1_ECO)/inputs.json && \
-	    cd $(M1_ECO) && $(CONE_SYNTHESIZE:tools/%=$(CURDIR)/tools/%) cone_mapped.v m1_cone.v && cd $(CURDIR) && \
+	        --verilog $(M1_ECO)/m1_cone.v --inputs $(M1_ECO)/inputs.json --masters $(M1_ECO)/spare_masters.txt && \
+	    cd $(M1_ECO) && $(CONE_SYNTHESIZE:tools/%=$(CURDIR)/tools/%) cone_mapped.v m1_cone.v spare_masters.txt && cd $(CURDIR) && \
 	    python3 scripts/m1_cone.py bind --netlist $(FINAL_BUILD)/final/drsd.v --def $(M1_START) --inputs $(M1_ECO)/inputs.json \
 	        --cone $(M1_ECO)/cone_mapped.v --anchors eco/m1_anchors.txt --edits $(M1_ECO)/edits.txt \
 	        --changed $(M1_ECO)/changed.txt --binding $(M1_ECO)/binding.csv --routes $(M1_ECO)/routes.txt'
@@ -378,10 +378,12 @@ check-floorplan-broken: place
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/all_slvt.log 2>&1; then echo "check-floorplan-broken: an all-SLVT placement passed"; exit 1; fi
 	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
-	grep -v '^ *- spare_g17_xor ' $(BUILD)/place/placed.def > $(BUILD)/place/no_spare.def
+	grep -v '^ *- spare_g17_xnor ' $(BUILD)/place/placed.def > $(BUILD)/place/no_spare.def
+	@if cmp -s $(BUILD)/place/placed.def $(BUILD)/place/no_spare.def; then \
+	    echo "check-floorplan-broken: no spare_g17_xnor in the placement to leave out"; exit 1; fi
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/no_spare.def --layers flow/floorplan.tcl flow/place.tcl \
-	    > $(BUILD)/place/no_spare.log 2>&1; then echo "check-floorplan-broken: a placement without spare_g17_xor passed"; exit 1; fi
-	grep "^FAIL spares.*spare_g17_xor missing" $(BUILD)/place/no_spare.log
+	    > $(BUILD)/place/no_spare.log 2>&1; then echo "check-floorplan-broken: a placement without spare_g17_xnor passed"; exit 1; fi
+	grep "^FAIL spares.*spare_g17_xnor missing" $(BUILD)/place/no_spare.log
 	awk '$$2 == "spare_g03_nand0" { $$7 += 20000 } { print }' $(BUILD)/place/placed.def > $(BUILD)/place/moved_spare.def
 	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
 	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi

@@ -371,7 +371,11 @@ session of their own, and each timing view in a session of its own corner. None 
        for a spare whose inputs are tied low within its group and whose outputs are open, `tie` for a group's
        tie cells and the revision tie cells, and `used` for a spare that a metal revision's binding names
        (metal revision 1: build/final_m1/eco/binding.csv). The views stop if a used spare drives no net or a
-       spare that the binding does not name drives one.
+       spare that the binding does not name drives one. Releases 1.1 and 1.2 list 714 spares in 42 groups (630
+       gates and flip-flops and 84 group ties). The next all-layer revision plans 768 in 48 groups (672 gates and
+       flip-flops and 96 group ties), each group with 2 DFFHQNx1, XNOR2x2, 3 NAND2x1, 3 INVx1, 2 OAI22x1,
+       AOI21x1, OAI21x1 and BUFx2, and no NOR2, XOR2 or AOI22 cells. The mix and the places are given in *drsd
+       specification and plan*, section Spare cells.
 
 `make handoff` ends with a list of the views and fails if one is missing or empty. The routed database, DEF,
 netlist, constraints, SPEF and GDS of each revision are also in its final/ folder.

@@ -947,8 +947,7 @@ Spare cells
 Both revisions carry the same spare cells, so that a logic fix after tape-out can be made in the metal layers
 alone. A fix in this design is mostly control logic: a count, a compare against a register field, a changed
 condition, or one more register bit. Every register here has a synchronous reset, so a spare register is a plain
-flip-flop with its reset and enable built from gates in front of D. One group holds enough for a two-bit counter
-with reset and enable, or a two-bit registered compare:
+flip-flop with its reset and enable built from gates in front of D. The next all-layer revision plans this group:
 
 .. list-table::
    :header-rows: 1
@@ -960,17 +959,20 @@ with reset and enable, or a two-bit registered compare:
    * - DFFHQNx1
      - 2
      - state bits; an inverter gives Q from QN
-   * - XOR2x2, XNOR2x2
-     - 1 each
-     - toggle of a counter bit, one bit of a compare
-   * - NAND2x1, NOR2x1
-     - 2 each
-     - carry, reset term, reduction of a compare
-   * - AOI22x1, AOI21x1, OAI22x1, OAI21x1
-     - 1 each
-     - load-or-hold select with reset, and-or terms
-   * - INVx1
+   * - XNOR2x2
+     - 1
+     - one bit of a compare, toggle of a counter bit
+   * - NAND2x1
+     - 3
+     - carry, reset term, reduction of a compare, and with inverters a NOR
+   * - OAI22x1
      - 2
+     - load-or-hold select with reset
+   * - AOI21x1, OAI21x1
+     - 1 each
+     - and-or terms
+   * - INVx1
+     - 3
      - polarity
    * - BUFx2
      - 1
@@ -979,13 +981,27 @@ with reset and enable, or a two-bit registered compare:
      - 2
      - one per row of the group, tying every input of its row, clock pins included
 
-These are LVT cells that the synthesized netlist already uses, at the sizes it uses. XOR2x2 and XNOR2x2 stand in
-for the x1 sizes, which synthesis uses only in SLVT. No fractional drive (xp) is taken, as for the rest of the
-logic.
+These are LVT cells that the synthesized netlist already uses, at the sizes it uses. XNOR2x2 stands in for the x1
+size, which synthesis uses only in SLVT. No fractional drive (xp) is taken, as for the rest of the logic.
 
-There are 42 groups, 630 gates and flip-flops, which is 1.04% of the base's 60,817 synthesized cells and 0.97% of
-the final drop's 65,234 (release 1.1). With their tie cells they are 714 cells of 85.1 um2, 0.35 points of utilization. They
-count in utilization like any other cell, so the final drop's 47% to 49% holds with them.
+The mix follows the first metal fix (*R16: record and release of 1.2, metal revision 1 of the final drop*,
+section Spares used). In the 22 groups that it used, it took every NAND2 of 19 groups, every INV of 17 and the
+one OAI22 of 16, most of them for the load-or-hold selects of its 16-bit reference. It took 17 of the 84 NOR2
+cells, 2 of the 42 XOR2 cells and none of the 42 AOI22 cells. A group therefore holds a third NAND2, a third INV
+and a second OAI22 in place of the two NOR2 cells and the XOR2. The AOI22 is left out as well, because the cone
+synthesis took OAI22 for the selects and no AOI22 at all. The group has 14 gates and flip-flops where release
+1.1's has 15, and takes 6.75 um of row where release 1.1's takes 7.51 um.
+
+A group no longer holds a whole two-bit compare, since its one XNOR2 is its only compare cell (the 16-bit compare
+of metal revision 1 took 14 XNOR2 and 2 XOR2 cells), so a wide compare spreads over many groups.
+
+Releases 1.1 and 1.2 carry the earlier group: 2 DFFHQNx1, XOR2x2, XNOR2x2, 2 NAND2x1, 2 NOR2x1, AOI22x1,
+AOI21x1, OAI22x1, OAI21x1, 2 INVx1, BUFx2 and 2 TIELOx1, in 42 groups of 17 cells (714). Metal revision 1 is
+made on those.
+
+The plan has 48 groups, 672 gates and flip-flops, which is 1.10% of the base's 60,817 synthesized cells and 1.03%
+of the final drop's 65,213 (both R14). With their 96 tie cells they are 768 cells of 87.5 um2, 0.36 points of
+utilization. They count in utilization like any other cell, so the final drop's 47% to 49% must hold with them.
 
 The groups stand on a grid that is denser where the control units are placed. The corners are listed in
 flow/spare_plan.txt:
@@ -996,10 +1012,12 @@ flow/spare_plan.txt:
 - 16 groups on a 20 x 20 um grid in the strip between the end of the history rows and the cluster (x = 178 and
   198 um, y = 10 to 148 um), where the APB registers and crossings, the report port, the cell state and the DMTC
   timer are placed in both revisions.
-- 4 groups above the register files, between the DFT macro and the keep-out (x = 214 and 230 um, y = 88 and
-  108 um).
+- 5 groups in a third column of that strip (x = 188 um, y = 40 to 120 um), beside the APB registers and the
+  status crossing. Metal revision 1 took 17 of the 20 east groups of release 1.1 and five more from the centre.
+- 5 groups above the register files, between the DFT macro and the keep-out (x = 214 and 230 um, y = 88 and
+  108 um, and one at x = 222 um, y = 98 um).
 
-The east strip thus has one group per 400 um2 of core, the band one per 730 um2. No group is in the keep-out, in
+The east strip thus has one group per 310 um2 of core, the band one per 730 um2. No group is in the keep-out, in
 a macro channel or in a channel mouth.
 
 The groups are inserted after global placement and scan stitching, so that no chain takes a spare flip-flop.
@@ -1010,8 +1028,11 @@ dont_touch only once the clock tree is built, because the tree builder stops on 
 Their clock pins are tied low, so no clock reaches them and they are not timed.
 
 The floorplan check holds every spare of the plan to its master, its place within 5 um, a fixed status, and
-inputs tied in its own group only, and it holds the tie pairs to abutting cells in one row. `make handoff` lists
-every spare and tie cell of a revision with its place and its nets in drsd_spares.csv.
+inputs tied in its own group only, and it holds the tie pairs to abutting cells in one row. A database of
+release 1.1's mix therefore fails it against this plan. `make handoff` lists every spare and tie cell of a
+revision with its place and its nets in drsd_spares.csv. The cone synthesis of a metal fix takes its masters
+from the spare groups of the fix's start, so that a fix on release 1.1 maps onto that release's eleven masters
+and a fix on a later database onto its eight.
 
 Timing budget
 -------------

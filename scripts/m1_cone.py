@@ -3,7 +3,8 @@
 
 cone: finds, in the released netlist and DEF, the nets that carry the changed logic's inputs
       (register outputs, ports and the old next-state nets of irq and apb_prdata[5]) and writes
-      the changed cone as Verilog over them, for a synthesis restricted to the spare masters.
+      the changed cone as Verilog over them, and the masters of the start's spare groups, for a
+      synthesis restricted to those masters.
 bind: binds each cell of the synthesized cone to a free spare cell near its connections, joins
       the spare flip-flops to a nearby pclk leaf and writes the connection edits, the binding
       and the nets whose pins change.
@@ -196,6 +197,10 @@ def distance(a, b):
 def cone(args):
     instances = read_netlist(args.netlist)
     places, high_nets, _ = read_def(args.def_file)
+    masters = sorted({master for name, (master, _, _) in places.items()
+                      if SPARE_NAME.match(name) and not master.startswith("TIE")})
+    if not masters:
+        raise SystemExit(f"m1_cone: {args.def_file} holds no spare cells")
     drivers, loads = build_graph(instances)
     chosen = {}
     report = []
@@ -261,6 +266,9 @@ def cone(args):
         stream.write("\nendmodule\n")
     json.dump(chosen, open(args.inputs, "w"), indent=1, sort_keys=True)
     print("\n".join(report))
+    with open(args.masters, "w") as stream:
+        stream.write("\n".join(masters) + "\n")
+    print(f"m1_cone: {len(masters)} spare masters: {' '.join(masters)}")
 
 
 def read_cone(path):
@@ -503,6 +511,7 @@ def main():
     one.add_argument("--def", dest="def_file", required=True)
     one.add_argument("--verilog", required=True)
     one.add_argument("--inputs", required=True)
+    one.add_argument("--masters", required=True, help="spare masters of the start, one a line")
     two = sub.add_parser("bind")
     two.add_argument("--netlist", required=True)
     two.add_argument("--def", dest="def_file", required=True)

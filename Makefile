@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: hold-buffers m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -76,6 +76,29 @@ image: gds
 
 clock-report: gds
 	$(LAYOUT) scripts/clock_report.tcl
+
+# HOLD CELLS
+# Path class and cause of the hold cells of a finished layout, with the sign-off's hold slack on
+# their endpoints. HOLD_SIGNOFF is the timing folder of that layout's sign-off run, and
+# HOLD_TREE_DEF the DEF written after the clock tree's repair, which tells its hold cells from
+# those of the repair on global routes. The timing sessions of both modes and the endpoint
+# table stay in HOLD_WORK.
+HOLD_SIGNOFF ?= $(BUILD)/signoff/timing
+HOLD_TREE_DEF ?= $(BUILD)/cts/cts.def
+HOLD_WORK ?= $(BUILD)/hold_analysis
+HOLD_REPORT ?= $(HOLD_WORK)/hold_buffers.rst
+HOLD_TITLE ?= layout in $(BUILD)
+hold-buffers:
+	mkdir -p $(HOLD_WORK)
+	for mode in func shift; do \
+	    rm -f $(HOLD_WORK)/$$mode.tsv; \
+	    env FLOW_BUILD=$(BUILD) FLOW_CORNER=fast HOLD_MODE=$$mode HOLD_OUTPUT=$(HOLD_WORK)/$$mode.tsv \
+	        $(LAYOUT) scripts/hold_buffers.tcl > $(HOLD_WORK)/$$mode.log 2>&1 \
+	        || { tail -3 $(HOLD_WORK)/$$mode.log; exit 1; }; \
+	done
+	python3 scripts/hold_buffers.py --func $(HOLD_WORK)/func.tsv --shift $(HOLD_WORK)/shift.tsv \
+	    --tree-def $(HOLD_TREE_DEF) --signoff $(HOLD_SIGNOFF) --title "$(HOLD_TITLE)" \
+	    --report $(HOLD_REPORT) --endpoints $(HOLD_WORK)/endpoints.tsv
 
 # FINAL DROP
 # The final drop's RTL and bench are the frozen base's with the patches of eco/ applied, in a

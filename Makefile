@@ -443,3 +443,4 @@ tools-present:
 	    command -v $$tool > /dev/null || { echo "tools-present: $$tool is not installed"; exit 1; }; \
 	done
 include release.mk
+include power.mk

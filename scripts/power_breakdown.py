@@ -216,6 +216,8 @@ def write_tsv(options):
         report = json.load(handle)
     rows = []
     for item in report:
+        if not isinstance(item, dict) or any(key not in item for key in ("name", *COMPONENTS, "total")):
+            fail(f"{options.json}: an entry without name, internal, switching, leakage and total")
         name = unescape(item["name"])
         if name not in cells:
             fail(f"{name} of {options.json} is not in {options.cells}")
@@ -248,6 +250,8 @@ def write_tables(options):
         fail(f"{options.limits} gives no macro_mw for {', '.join(lacking)}")
     adder = sum(adders[row[1]] for row in placed) * 1e-3
     total = sum(row[5] for row in rows)
+    if total <= 0:
+        fail(f"{options.instances} adds up to no power")
     print(f"Power of {options.title}: {total * 1e3:.3f} mW of the Liberty views and {adder * 1e3:.3f} mW of "
           f"macro adder ({len(placed)} macros, {options.limits}), {(total + adder) * 1e3:.3f} mW in all.")
     print()

@@ -149,6 +149,15 @@ identity check of the three layouts against flow/drsd_outline.def, and writes th
 corner (`scripts/worst_paths.py`). `make signoff-final-drop` signs off release 1.1's final drop with its own
 configuration, signoff/drsd_final.toml. `make handoff-all` writes the hand-off views of both revisions and of
 the fix (`make handoff-m1`), and `make m1-picture` draws the fix's layout with its used spares and added wires.
+`make power-estimate` estimates the power of the layout in `BUILD` before routing, so that a power change can be
+judged at the clock tree. The bench's workload run on a netlist written from `cts/cts.odb` gives the activity of
+every net, and the layout tool reports power at SS in functional mode with parasitics estimated from the
+placement. The macro adder of the limits is shown as a row of its own, and `scripts/power_breakdown.py` sums the
+power by cell class and unit, also for the sign-off's per-instance report. `POWER_STAGE=final` takes the routed
+database with its SPEF. The target reads the layout as it stands and builds nothing, and `make
+power-estimate-broken` shows its checks failing on broken inputs. The run starts every flip-flop with QN at 0
+and every memory word at 0, a start that the bench does not define, and the clock-tree estimate cannot see the
+cells that routing adds or resizes.
 Build products go to `build/`.
 
 `make release-1.2` rebuilds the three layouts of release 1.2 from commit 3b2fc2c. The commit is extracted with

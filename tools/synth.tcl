@@ -44,6 +44,11 @@ read_rtl -top $top $files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# CLOCK GATING
+# Enables shared by four or more register bits become clock gates, at most 24 bits behind
+# one gate so that a gate drives its registers without a tree of its own.
+set_clock_gating -cells ICGx2_ASAP7_75t_L -min_bits 4 -max_bits 24
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 report_results

@@ -46,8 +46,8 @@ place: floorplan
 
 # CLOCK TREE AND TIMING REPAIR
 cts: place
-	$(STAGE) $(BUILD)/cts/stamp --inputs $(BUILD)/place/placed.odb $(SETUP) flow/cts.tcl \
-	    --outputs $(BUILD)/cts/cts.odb --log $(BUILD)/cts/log.txt \
+	$(STAGE) $(BUILD)/cts/stamp --inputs $(BUILD)/place/placed.odb $(SETUP) flow/cts.tcl flow/scan_stitch.tcl \
+	    --outputs $(BUILD)/cts/cts.odb $(BUILD)/cts/scan_chains.txt --log $(BUILD)/cts/log.txt \
 	    -- $(LAYOUT) flow/cts.tcl
 
 # ROUTING, FILL AND FINAL VIEWS
@@ -333,7 +333,7 @@ own-checks:
 	python3 scripts/check_floorplan.py --revision $(REVISION) --def $(BUILD)/final/drsd.def $(if $(BINDING),--binding $(BINDING)) \
 	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
 	$(MAKE) clock-report || status=1; \
-	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v || status=1; \
+	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v SCAN_CHAINS=$(BUILD)/cts/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
 	exit $$status
 

@@ -123,6 +123,13 @@ foreach entry $macro_clocks {
 }
 global_connect
 
+# SCAN CHAINS BY LEAF
+# In R18 three in four hold buffers of release 1.2 sat on shift paths between flip-flops of
+# different leaves, and almost none between flip-flops of one leaf. The chains are stitched
+# again leaf by leaf.
+set ::scan_by_leaf 1
+source flow/scan_stitch.tcl
+
 # APB TREE DELAY
 # In shift mode both clocks run at 10 ns and the crossings between them are timed as one
 # domain, with hold. The APB tree is far smaller than the core tree, so buffers at its root
@@ -194,7 +201,7 @@ report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin 10
 # Hold buffers may use the HB delay cells, which the fractional-drive rule bars elsewhere.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 15
 # The delay cells that hold repair puts before the register files can pass the slew limit
 # at SS. The slew is repaired, and the hold that this costs is taken back with buffers.

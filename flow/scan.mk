@@ -3,7 +3,7 @@ include tools/scan.mk
 .PHONY: scan-flush scan-flush-broken four-state four-state-broken
 
 SCAN_NETLIST ?= $(BUILD)/place/placed.v
-SCAN_CHAINS = $(BUILD)/place/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
 SIM_MODELS = sim/icg_cell_model.sv sim/fakeram_256x64.sv sim/fakeram7_128x64.sv sim/fakeregfile_64x64.sv
 
 # SCAN FLUSH

@@ -38,3 +38,18 @@ puts "scan: $swapped flip-flops swapped to SDFH, $left other flip-flops left"
 if {$left > 0} {
     error "scan: $left flip-flops have no scan twin"
 }
+
+# CLOCK GATES FROM SYNTHESIS
+# Synthesis ties the test enable of the gates that it infers low. Scan enable opens them, so
+# that their registers shift, and in capture each gate follows its own enable.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL" && [$net getName] in {test_mode scan_en}} continue
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+}
+puts "scan: $opened inferred clock gates opened by scan_en"

@@ -37,6 +37,31 @@ proc clock_root {net} {
     return ""
 }
 
+# The buffer that takes a chain's last bit towards its scan_out port: port buffers that
+# repair put in after the first stitch are passed over.
+proc chain_end_buffer {index} {
+    global block
+    set net [$block findNet "scan_out\[$index\]"]
+    if {$net eq "NULL"} {
+        error "scan: no net scan_out\[$index\]"
+    }
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [net_driver $net]
+        if {![string match *dbITerm* $driver] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return ""
+        }
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        if {$input eq "NULL"} { return $buffer }
+        set source [net_driver $input]
+        if {![string match *dbITerm* $source] || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+            return $buffer
+        }
+        set net $input
+    }
+    error "scan: no end buffer found before scan_out\[$index\]"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -60,8 +85,10 @@ foreach inst [$block getInsts] {
     dict set domains [$inst getName] $root
     dict set flops [$inst getName] $inst
 }
+# Spare flip-flops stay out of the chains, and the lockup latches of an earlier stitch go below.
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]] || [string match scan_lockup_* [$inst getName]]} continue
     if {[string match DFF* $master] || [string match DLL* $master] || [string match DHL* $master]} {
         error "scan: [$inst getName] ($master) cannot join a chain"
     }
@@ -85,15 +112,43 @@ dict for {name inst} $flops {
 }
 set followers [dict values $follower]
 
+# UNSTITCH
+# Once the tree stands the chains are stitched again in the order of its leaves. The old links,
+# lockup latches and port links go first, so that each scan input reads its own flip-flop again.
+set tree_built [expr {[info exists ::scan_by_leaf] && $::scan_by_leaf}]
+if {$tree_built} {
+    dict for {name inst} $flops {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [[$inst findITerm QN] getNet]
+    }
+    foreach inst [$block getInsts] {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set latch_output [[$inst findITerm Q] getNet]
+            odb::dbInst_destroy $inst
+            if {$latch_output ne "NULL" && ![llength [$latch_output getITerms]] && ![llength [$latch_output getBTerms]]} {
+                odb::dbNet_destroy $latch_output
+            }
+        }
+    }
+    for {set index 0} {$index < 16} {incr index} {
+        set buffer [chain_end_buffer $index]
+        if {$buffer ne ""} {
+            [$buffer findITerm A] disconnect
+        }
+    }
+}
+
 # PLACEMENT UNITS
-# A unit is one flip-flop or one synchronizer pair, at the place of its first element.
+# A unit is one flip-flop or one synchronizer pair, at the place of its first element, on the
+# clock net of its first element.
 set units {clk {} pclk {}}
 dict for {name inst} $flops {
     if {$name in $followers} continue
     set members [list $name]
     if {[dict exists $follower $name]} { lappend members [dict get $follower $name] }
     lassign [centre $inst] x y
-    dict lappend units [dict get $domains $name] [list $x $y $members]
+    dict lappend units [dict get $domains $name] [list $x $y $members [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # SERPENTINE
@@ -110,10 +165,45 @@ proc serpentine {list band} {
     }
     return $ordered
 }
+
+# LEAF ORDER
+# Before the tree, the chains follow the placement alone. After it, every leaf's units follow
+# each other, so that a shift path crosses between leaves, whose skew needs hold buffers, once
+# a leaf. The leaves are walked in serpentine order of their centres, and the units of a leaf
+# west to east or east to west with the band that holds the leaf.
+proc leaf_order {list band} {
+    global tree_built
+    if {!$tree_built} {
+        return [serpentine $list $band]
+    }
+    set leaves {}
+    foreach unit $list {
+        dict lappend leaves [lindex $unit 3] $unit
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+        set x 0.0
+        set y 0.0
+        foreach unit $members {
+            set x [expr {$x + [lindex $unit 0]}]
+            set y [expr {$y + [lindex $unit 1]}]
+        }
+        set count [llength $members]
+        lappend centres [list [expr {round($x / $count)}] [expr {round($y / $count)}] $leaf]
+    }
+    set leaf_band [expr {4 * $band}]
+    set ordered {}
+    foreach centre [serpentine $centres $leaf_band] {
+        lassign $centre x y leaf
+        set direction [expr {int($y / $leaf_band) % 2 ? "-decreasing" : "-increasing"}]
+        lappend ordered {*}[lsort -integer $direction -index 0 [dict get $leaves $leaf]]
+    }
+    return $ordered
+}
 set band_height 4.32
 set band [expr {round($band_height * $dbu)}]
-set path [serpentine [dict get $units clk] $band]
-set apb_path [serpentine [dict get $units pclk] $band]
+set path [leaf_order [dict get $units clk] $band]
+set apb_path [leaf_order [dict get $units pclk] $band]
 
 # The pclk flip-flops go into the clk path as one run, where it adds the least wire.
 if {[llength $apb_path] > 0} {
@@ -193,7 +283,7 @@ if {$longest > 1.1 * $shortest} {
 # between the two trees up to half a shift period is safe.
 set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-set chain_file [open $build/place/scan_chains.txt w]
+set chain_file [open $build/[expr {$tree_built ? "cts" : "place"}]/scan_chains.txt w]
 puts $chain_file "# chain position instance kind clock"
 set lockups 0
 set tie_nets {}
@@ -239,12 +329,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
 
     # The port keeps a buffer of its own, the one that drove the tie-off where there is one.
     set port_net [$block findNet "scan_out\[$index\]"]
-    if {$port_net eq "NULL"} {
-        error "scan: no net scan_out\[$index\]"
-    }
     set driver [net_driver $port_net]
-    if {[string match *dbITerm* $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set buffer [$driver getInst]
+    set buffer [chain_end_buffer $index]
+    if {$buffer ne ""} {
         lappend tie_nets [[$buffer findITerm A] getNet]
         [$buffer findITerm A] disconnect
     } else {

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: hold-buffers m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 signoff-final-drop eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: eco-1.1 hold-buffers m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -102,10 +102,12 @@ hold-buffers:
 
 # FINAL DROP
 # The final drop's RTL and bench are the frozen base's with the patches of eco/ applied, in a
-# copy under build/final_drop/src that design_final.json names. The same flow builds it from
-# the same outline-and-pin DEF.
+# copy under build/final_drop/src that design_final.json names: release 1.1's final drop and
+# metal revision 1's change, which this all-layer revision carries in its RTL. The same flow
+# builds it from the same outline-and-pin DEF.
 FINAL_BUILD = build/final_drop
-ECO_PATCHES = eco/rtl.patch eco/tb.patch
+RELEASE_1_1_PATCHES = eco/rtl.patch eco/tb.patch
+ECO_PATCHES = $(RELEASE_1_1_PATCHES) eco/m1_rtl.patch eco/m1_tb.patch
 eco:
 	rm -rf $(FINAL_BUILD)/src
 	mkdir -p $(FINAL_BUILD)/src
@@ -114,11 +116,26 @@ eco:
 	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(FINAL_BUILD)/src < $$patch || exit 1; \
 	done
 
-# METAL REVISION 1 OF THE FINAL DROP
+# RELEASE 1.1'S FINAL DROP
+# Its RTL, without metal revision 1's change, for the unit test that must fail on it.
+FINAL_1_1_BUILD = build/final_1_1
+eco-1.1:
+	rm -rf $(FINAL_1_1_BUILD)/src
+	mkdir -p $(FINAL_1_1_BUILD)/src
+	cp -r rtl tb $(FINAL_1_1_BUILD)/src/
+	for patch in $(RELEASE_1_1_PATCHES); do \
+	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(FINAL_1_1_BUILD)/src < $$patch || exit 1; \
+	done
+	sed -e 's|build/final_drop/src/|$(FINAL_1_1_BUILD)/src/|' design_final.json > $(FINAL_1_1_BUILD)/design.json
+
+# METAL REVISION 1 OF RELEASE 1.2
+# Made in metal alone on release 1.1's final-drop database, which `make release-1.2` rebuilds
+# from that release's commit; the start check below stops these targets on any other
+# database. The scripts serve a later metal fix on this revision's databases.
 # The fix's RTL and bench are the final drop's with the patches of metal revision 1 applied
 # after the final drop's, in build/final_m1/src that design_final_m1.json names.
 M1_BUILD = build/final_m1
-M1_PATCHES = $(ECO_PATCHES) eco/m1_rtl.patch eco/m1_tb.patch
+M1_PATCHES = $(RELEASE_1_1_PATCHES) eco/m1_rtl.patch eco/m1_tb.patch
 eco-m1:
 	rm -rf $(M1_BUILD)/src
 	mkdir -p $(M1_BUILD)/src
@@ -201,25 +218,25 @@ m1-layers-broken: m1-layers
 # there.
 M1_UNIT = python3 scripts/apb_irq_unit.py --simulate "$(SIMULATE)"
 M1_UNIT_OUT = $(M1_BUILD)/apb_irq_unit
-m1-unit: eco-m1
-	$(M1_UNIT) --design design_final_m1.json --out $(M1_UNIT_OUT)/final_m1
+m1-unit: eco
+	$(M1_UNIT) --design design_final.json --out $(M1_UNIT_OUT)/final_drop
 
-m1-unit-broken: eco
+m1-unit-broken: eco-1.1
 	@mkdir -p $(M1_UNIT_OUT)
-	@if $(M1_UNIT) --design design_final.json --out $(M1_UNIT_OUT)/final_drop > $(M1_UNIT_OUT)/final_drop.txt 2>&1; then \
-	    cat $(M1_UNIT_OUT)/final_drop.txt; echo "m1-unit-broken: the unit test passed on release 1.1's final drop"; exit 1; fi
-	grep "^apb_irq_unit: FAIL on design_final.json" $(M1_UNIT_OUT)/final_drop.txt
-	grep "^apb_irq: FAIL REVISION: 00c read 00000010, expected 00000011" $(M1_UNIT_OUT)/final_drop.txt
-	grep -m 1 "^apb_irq: FAIL .*IRQ_STATUS read 00000000, expected 00000020" $(M1_UNIT_OUT)/final_drop.txt
+	@if $(M1_UNIT) --design $(FINAL_1_1_BUILD)/design.json --out $(M1_UNIT_OUT)/final_1_1 > $(M1_UNIT_OUT)/final_1_1.txt 2>&1; then \
+	    cat $(M1_UNIT_OUT)/final_1_1.txt; echo "m1-unit-broken: the unit test passed on release 1.1's final drop"; exit 1; fi
+	grep "^apb_irq_unit: FAIL on $(FINAL_1_1_BUILD)/design.json" $(M1_UNIT_OUT)/final_1_1.txt
+	grep "^apb_irq: FAIL REVISION: 00c read 00000010, expected 00000011" $(M1_UNIT_OUT)/final_1_1.txt
+	grep -m 1 "^apb_irq: FAIL .*IRQ_STATUS read 00000000, expected 00000020" $(M1_UNIT_OUT)/final_1_1.txt
 
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.
 M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
-    --design design_final_m1.json
-m1-mutants: eco-m1
+    --design design_final.json
+m1-mutants: eco
 	$(M1_MUTANTS) tests/cases/m1_mutants/new_logic.json --out $(M1_BUILD)/m1_mutants
 
-m1-mutants-broken: eco-m1
+m1-mutants-broken: eco
 	@if $(M1_MUTANTS) tests/cases/m1_mutants/unseen.json --out $(M1_BUILD)/m1_mutants_unseen > $(M1_BUILD)/m1_mutants_unseen.txt 2>&1; then \
 	    cat $(M1_BUILD)/m1_mutants_unseen.txt; echo "m1-mutants-broken: a change that the bench can't see was caught"; exit 1; fi
 	grep "^bench_mutants: FAIL: not caught: reference_reset$$" $(M1_BUILD)/m1_mutants_unseen.txt
@@ -279,7 +296,7 @@ port-compare-broken: eco
 # Every pin of both layouts must match the outline-and-pin DEF, and the checker must fail on
 # a layout with one pin moved by a track.
 pin-identity:
-	python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/drsd.def $(FINAL_BUILD)/final/drsd.def $(M1_BUILD)/final/drsd.def
+	python3 scripts/pin_identity.py $(OUTLINE_DEF) build/flow/final/drsd.def $(FINAL_BUILD)/final/drsd.def
 
 pin-identity-broken:
 	python3 scripts/move_pin.py build/flow/final/drsd.def build/flow/final/moved_pin.def
@@ -287,37 +304,24 @@ pin-identity-broken:
 	    echo "pin-identity-broken: a moved pin passed"; exit 1; fi
 
 # SIGN-OFF
-# A clean checkout builds release 1.1's two layouts and the fix of the final drop (metal
-# revision 1) on the final drop's layout; the sign-off configurations read build/flow and
-# build/final_m1. Our own checks run on each final layout after the command, and any failure
-# fails. SIGNOFF_ARGS may add --record.
+# A clean checkout builds both revisions; the sign-off configurations read build/flow and
+# build/final_drop. Our own checks run on each final layout after the command, and any failure
+# fails. SIGNOFF_ARGS may add --record or --release.
 SIGNOFF_ARGS ?=
 # The two sign-off runs go one after the other: side by side, their gate simulations share the
 # cores and the base's longest run came within 15% of its time-out.
 signoff:
 	$(MAKE) -j 2 signoff-builds
-	$(MAKE) final-m1
 	status=0; \
-	$(MAKE) m1-start-broken m1-binding-broken m1-layers-broken || status=1; \
 	$(SIGNOFF) run signoff/drsd.toml $(SIGNOFF_ARGS) --out build/flow/signoff > build/flow/signoff.log 2>&1 || status=1; \
-	$(SIGNOFF) run signoff/drsd_final_m1.toml $(SIGNOFF_ARGS) --out $(M1_BUILD)/signoff > $(M1_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -n 3 build/flow/signoff.log $(M1_BUILD)/signoff.log; \
-	for build in build/flow $(M1_BUILD); do \
+	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
+	tail -n 3 build/flow/signoff.log $(FINAL_BUILD)/signoff.log; \
+	for build in build/flow $(FINAL_BUILD); do \
 	    python3 scripts/worst_paths.py $$build/signoff/timing --count 3 > $$build/worst_paths.rst || status=1; \
 	done; \
 	$(MAKE) own-checks BUILD=build/flow || status=1; \
-	$(MAKE) own-checks-m1 || status=1; \
-	$(MAKE) pin-identity pin-identity-broken || status=1; \
-	exit $$status
-
-# Release 1.1's sign-off of the final drop without the fix, with its own configuration
-signoff-final-drop:
-	$(MAKE) final-drop
-	status=0; \
-	$(SIGNOFF) run signoff/drsd_final.toml $(SIGNOFF_ARGS) --out $(FINAL_BUILD)/signoff > $(FINAL_BUILD)/signoff.log 2>&1 || status=1; \
-	tail -n 3 $(FINAL_BUILD)/signoff.log; \
-	python3 scripts/worst_paths.py $(FINAL_BUILD)/signoff/timing --count 3 > $(FINAL_BUILD)/worst_paths.rst || status=1; \
 	$(MAKE) own-checks BUILD=$(FINAL_BUILD) DESIGN=design_final.json REVISION=final || status=1; \
+	$(MAKE) pin-identity pin-identity-broken || status=1; \
 	exit $$status
 
 signoff-builds: base-gds final-drop
@@ -375,7 +379,6 @@ handoff-all:
 	$(MAKE) BUILD=build/flow handoff
 	$(MAKE) eco
 	$(MAKE) BUILD=$(FINAL_BUILD) DESIGN=design_final.json handoff
-	$(MAKE) handoff-m1
 
 # Metal revision 1 of the final drop: its views, and the spare inventory with the used spares
 handoff-m1: final-m1
@@ -428,7 +431,7 @@ bench:
 
 # Every step runs, and any failure fails ci.
 ci:
-	$(MAKE) -k -j 4 bench bench-final bench-m1 scan-checks port-compare port-compare-broken \
+	$(MAKE) -k -j 4 bench bench-final scan-checks port-compare port-compare-broken \
 	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken
 
 scan-checks:

@@ -200,14 +200,18 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin 10
-# Hold buffers may use the HB delay cells, which the fractional-drive rule bars elsewhere.
+# Hold buffers may use the larger HB delay cells, which the fractional-drive rule bars
+# elsewhere; with HB1 and HB2 barred as well the base took 18% fewer hold cells.
+# The margin is the one that the routed ECO keeps: R18 found the flow's FF hold at most
+# 5 ps above the sign-off's on the endpoints that carry hold cells, and 3 ps are asked.
+set hold_margin 8
 unset_dont_use {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 # The delay cells that hold repair puts before the register files can pass the slew limit
 # at SS. The slew is repaired, and the hold that this costs is taken back with buffers.
 repair_design
 set_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -29,11 +29,10 @@ report_worst_slack -max -digits 1
 # gets a delay cell beside it, one a round, with the extracted wires of the rest; the new
 # nets have no wire yet, which only hides delay. Repair that re-estimates every wire would
 # fill the block with buffers for paths that meet.
-# Macro inputs get a wider margin: sign-off derates the macros' typical-only views, and read
-# up to 6 ps less hold there than this extraction. With the spare cells in place, sign-off read
-# 1.3 ps less than this extraction at the status crossing's snapshot registers in shift mode,
-# so the margin leaves room for that and 3 ps more.
-set hold_margin 6.0
+# On release 1.2's endpoints with hold cells, sign-off read at most 5 ps less hold at FF than
+# this extraction (R18), and 3 ps are asked, so the margin is 8 ps. Macro inputs keep a wider
+# one: sign-off derates the macros' typical-only views.
+set hold_margin 8.0
 set macro_margin 10.0
 set delay_cell HB4xp67_ASAP7_75t_L
 set pins_of {}
@@ -56,13 +55,38 @@ for {set round 1} {$round <= 4} {incr round} {
     set endpoints [lsort -unique $endpoints]
     puts "eco: round $round, [llength $endpoints] endpoints below the margins: [lrange $endpoints 0 4]"
     if {![llength $endpoints]} break
+    # Endpoints on one net share a delay cell, and so do all macro inputs on a net with one
+    # below the margin. A history bank's write data reaches its carrier's four banks on one net,
+    # and a cell ahead of one bank alone changed that net's wire to the others: in one trial
+    # the fourth bank ended at 3.3 ps once routed.
+    set by_net {}
     foreach name $endpoints {
         set pin [get_pins $name]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        lassign [$inst getLocation] x y
+        set net [get_nets -of_objects $pin]
+        set net_name [get_full_name $net]
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                if {[get_property [get_cells -of_objects $load] ref_name] in $macro_masters} {
+                    dict lappend by_net $net_name $load
+                }
+            }
+        } else {
+            dict lappend by_net $net_name $pin
+        }
+    }
+    dict for {net_name pins} $by_net {
+        dict set by_net $net_name [lsort -unique $pins]
+    }
+    dict for {net pins} $by_net {
+        set x 0.0
+        set y 0.0
+        foreach pin $pins {
+            lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+            set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+            set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+        }
         incr inserted
-        insert_buffer -buffer_cell $delay_cell -load_pins $pin \
-            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        insert_buffer -buffer_cell $delay_cell -load_pins $pins -location [list $x $y] \
             -buffer_name eco_hold_${eco_mode}_$inserted -net_name eco_hold_${eco_mode}_$inserted
     }
 }

@@ -27,15 +27,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
+set hold_margin 8
 unset_dont_use {HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 # The delay cells that hold repair puts before the register files can pass the slew limit
 # at SS. The slew is repaired, and the hold that this costs is taken back with buffers.
 repair_design
 set_dont_use {HB*xp67_ASAP7_75t_L}
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
 estimate_parasitics -global_routing

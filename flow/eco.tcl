@@ -55,29 +55,24 @@ for {set round 1} {$round <= 4} {incr round} {
     set endpoints [lsort -unique $endpoints]
     puts "eco: round $round, [llength $endpoints] endpoints below the margins: [lrange $endpoints 0 4]"
     if {![llength $endpoints]} break
-    # Endpoints on one net share a delay cell, and so do all macro inputs on a net with one
-    # below the margin. A history bank's write data reaches its carrier's four banks on one net,
-    # and a cell ahead of one bank alone changed that net's wire to the others: in one trial
-    # the fourth bank ended at 3.3 ps once routed.
-    set by_net {}
+    # Once a macro input is below its margin, every macro input of its net gets a delay cell. A
+    # history bank's write data reaches its carrier's four banks on one net, and a cell ahead of
+    # one bank alone changed that net's wire to the others: in one trial the fourth bank ended
+    # at 3.3 ps once routed.
+    set repairs {}
     foreach name $endpoints {
         set pin [get_pins $name]
-        set net [get_nets -of_objects $pin]
-        set net_name [get_full_name $net]
         if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
-            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
                 if {[get_property [get_cells -of_objects $load] ref_name] in $macro_masters} {
-                    dict lappend by_net $net_name $load
+                    dict set repairs [get_full_name $load] [list $load]
                 }
             }
         } else {
-            dict lappend by_net $net_name $pin
+            dict set repairs [get_full_name $pin] [list $pin]
         }
     }
-    dict for {net_name pins} $by_net {
-        dict set by_net $net_name [lsort -unique $pins]
-    }
-    dict for {net pins} $by_net {
+    dict for {key pins} $repairs {
         set x 0.0
         set y 0.0
         foreach pin $pins {

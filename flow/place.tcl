@@ -73,6 +73,12 @@ write_def $build/place/global.def
 # Each port that switches gets a buffer of its own next to its pin, so that the chip sees
 # one known cell at every pin whatever repair does to the logic behind it.
 buffer_ports
+# Repair may not hang other loads on a port's own net: in one trial it moved a reset
+# synchronizer's input onto presetn beside its buffer, which the sign-off's port rule fails.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} continue
+    [$bterm getNet] setDoNotTouch 1
+}
 
 # REPAIR
 repair_design

@@ -62,6 +62,27 @@ proc chain_end_buffer {index} {
     error "scan: no end buffer found before scan_out\[$index\]"
 }
 
+# The net that takes a chain's first bit from its scan_in port: a port buffer that repair put
+# in after the first stitch is passed over.
+proc chain_head_net {index} {
+    global block
+    set net [$block findNet "scan_in\[$index\]"]
+    if {$net eq "NULL"} {
+        error "scan: no net scan_in\[$index\]"
+    }
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1} { return $net }
+        set buffer [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} { return $net }
+        set net [[$buffer findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            error "scan: the buffer [$buffer getName] after scan_in\[$index\] drives no net"
+        }
+    }
+    error "scan: no head net found after scan_in\[$index\]"
+}
+
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -290,10 +311,7 @@ set tie_nets {}
 set wire 0
 set longest_link 0
 for {set index 0} {$index < $chain_count} {incr index} {
-    set link [$block findNet "scan_in\[$index\]"]
-    if {$link eq "NULL"} {
-        error "scan: no net scan_in\[$index\]"
-    }
+    set link [chain_head_net $index]
     set previous ""
     set position 0
     foreach name [lindex $chains $index] {

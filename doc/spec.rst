@@ -726,13 +726,15 @@ Modes and scan
 --------------
 
 There are two modes: `func`, and `shift` (scan shift at 100 MHz on both clocks, `scan_en` = 1,
-`test_mode` = 1). `test_mode` forces every clock gate on through the gate cell's SE pin and bypasses the reset
-synchronizers. The flow's own constraints leave the gate enables free in shift, so that the flow times and
-repairs hold behind the gates. Sign-off holds them by case analysis.
+`test_mode` = 1). `test_mode` forces the RTL's clock gates on through the gate cell's SE pin and bypasses the
+reset synchronizers. The clock gates that synthesis adds (section Power) have `scan_en` on their SE pin, so they
+are open in shift and follow their own enables in capture. The flow's own constraints leave the gate enables free
+in shift, so that the flow times and repairs hold behind the gates. Sign-off holds them by case analysis.
 
 The RTL has the scan ports and ties `scan_out` to 0. After the floorplan the flow swaps every flip-flop for the
-scan flip-flop of the same drive (SDFH), and after the first global placement it stitches the chains by location.
-The chains as built:
+scan flip-flop of the same drive (SDFH). After the first global placement it stitches the chains by location, so
+that placement sees their wires, and once the clock tree stands it stitches them again leaf by leaf. The chains
+as built:
 
 .. list-table::
    :header-rows: 1
@@ -743,10 +745,13 @@ The chains as built:
    * - Chains
      - 16, chain i from `scan_in[i]` to `scan_out[i]`, each output behind a buffer of its own
    * - Flip-flops
-     - 13,912, that is 869 or 870 per chain (the rule is lengths within 10% of each other)
+     - 13,916 in the base (869 or 870 per chain) and 15,068 in the final drop (941 or 942); the rule is lengths
+       within 10% of each other
    * - Order
-     - serpentine through bands 4.32 um high, the pclk flip-flops inserted as one run where they add the least
-       wire
+     - the flip-flops of one clock leaf (the net at their clock pins) follow each other, west to east or east to
+       west; the leaves are visited in a serpentine through bands 17.28 um high by their centres, and the pclk
+       flip-flops are inserted as one run where they add the least wire. A shift link then crosses between
+       leaves, where skew needs a hold cell, once a leaf (record R19).
    * - Clocks
      - one clock per segment, with a lockup latch (DLLx1, clocked by the launching flip-flop's clock) at each of
        the two places where the chain passes between clk and pclk
@@ -777,6 +782,26 @@ could tell them apart. The fields come from these sources:
   `u_metal_bit3` in apb_regs, and its net reaches the read mux from a tie cell (section Revision ties). The
   localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions of release 1.1 and 1 in the
   final drop's metal revision 1 (section Metal revision 1).
+
+Power
+-----
+
+Power is judged on the workload runs at SS (test=workload for the base, test=csi_workload for the final drop).
+The limits add 0.4 mW for each history macro and 2 mW for each other macro to the macros' Liberty views, 16.4 mW
+in all, which no layout change moves. Release 1.2 burned 40.6 mW (base) and 41.2 mW (final drop, metal revision
+1). Of the base's 24.2 mW beside that adder, flip-flops took 10.9 mW and the clock tree 4.5 mW (record *R18:
+power and hold cells of release 1.2*): a flip-flop whose clock runs every cycle burns 1.17 uW at SS, moved or
+not, and about 9,600 of them ran every cycle although most load once a sample period (576 cycles).
+
+Release 1.3 gates them without an RTL change. Synthesis turns every load enable that 4 or more register bits share
+into an ICGx2 clock gate ahead of at most 24 of them, in place of the multiplexer ahead of each D. The gate's
+test enable is `scan_en`, so it is open in shift, follows its enable in capture, and the equivalence proof in
+functional mode holds as before. The tree builder balances the gated branches with the rest, and puts a buffer
+behind most gates. The RTL's own gates (history banks, register-file ports, correlator, verifier) stay. The
+gates remove the enable multiplexers, so the standard-cell area falls by about a tenth and utilization with it
+(section Outline).
+
+The power figures of the release are in section Verification status.
 
 Physical plan
 -------------
@@ -889,8 +914,10 @@ Clock tree
 - Nets between tree cells get double spacing. The width stays single, because the kit allows no double width on
   M4 to M7.
 - The constraints are read again once the tree stands, because the port budgets count from the registers' mean
-  clock arrival. Setup is then repaired at SS and hold at FF with a 15 ps margin, using the kit's delay cells
-  (HB) for hold only.
+  clock arrival. Setup is then repaired at SS and hold at FF with an 8 ps margin, using the kit's two largest
+  delay cells (HB3 and HB4) and buffers for hold only. The margin is set from record R18, where the flow's FF hold
+  on the endpoints with hold cells lay at most 5 ps above the sign-off's, and 3 ps are asked. The repair on
+  global routes and the routed ECO keep the same margin (10 ps at macro inputs in the ECO).
 
 At sign-off of the first full flow, before the SRAM clock gates, the clock skew was 15 ps and the clock slew
 23.6 ps at TT (limit 60 ps). The mean arrival at SS was 250.5 ps for `clk` and 258.4 ps for `pclk`, and every

@@ -90,7 +90,10 @@ def make_path(fields, mode, where):
 def read_margins():
     found = {}
     for stage, script in (("tree", "cts.tcl"), ("route", "route.tcl")):
-        margins = set(re.findall(r"^repair_timing -hold -hold_margin ([0-9.]+)\s*$", (FLOW / script).read_text(), re.M))
+        text = (FLOW / script).read_text()
+        margins = set(re.findall(r"^repair_timing -hold -hold_margin ([0-9.]+)\s*$", text, re.M))
+        if re.search(r"^repair_timing -hold -hold_margin \$hold_margin\s*$", text, re.M):
+            margins |= set(re.findall(r"^set hold_margin ([0-9.]+)\s*$", text, re.M))
         if len(margins) != 1:
             raise AnalysisError(f"{FLOW / script}: expected one hold margin, found {sorted(margins) or 'none'}")
         found[stage] = float(margins.pop())

@@ -345,6 +345,8 @@ the first full flow (*R04: derived outline and the first flow to GDS*), later on
      - None in metal, since a scan flip-flop would be a new cell. The new flip-flops and the gates that feed
        only them are not tested by scan, a loss of test coverage for that logic. Their state at a capture is
        not set by the scan load, so capture patterns must mask `irq` and bit 5 of the IRQ_STATUS and IRQ_ENABLE
-       reads.
-     - none for the new logic. The chains of release 1.1 are unchanged.
-     - open: not scanned
+       reads. Release 1.3 carries the change in the final drop's RTL (eco/m1_rtl.patch applied after
+       eco/rtl.patch), so the 18 flip-flops are scan flip-flops on the chains.
+     - release 1.3: the final drop's chains hold 15,068 flip-flops, these 18 among them (check_floorplan
+       scan_cells and chains rules, scan flush of the routed netlist); release 1.2 stays unscanned there.
+     - closed in release 1.3

@@ -132,78 +132,132 @@ At three lanes a pass takes 130 cycles and yields 3 correlations, which gives 25
 130 cycles per sample, so four carriers at line rate take 520 of every 576 cycles, and the passes leave about 56
 cycles of each sample period on the sample bus to the verifier's loads.
 
-The routed base measures as follows by unit (scripts/unit_size.py --unattributed-ok on the sign-off netlist of
-run R09). Without the option the script stops on the 300 cells that timing repair rebuilt, since their names
-carry no unit. Fill, taps, endcaps and the 21 macros (12,533 um2) are left out, and a combinational cell that
-feeds registers of several units is counted with the unit that has most of them.
+The routed base measures as follows by unit (scripts/unit_size.py --unattributed-ok on the final netlist), in
+release 1.0 (run R09) and in release 1.3 (the layout of the record run, commit 93fb8a0, byte for byte that of
+record R19's trial 11). Without the option the script stops on the cells that timing repair rebuilt, since
+their names carry no unit. Fill, taps, endcaps and the 21 macros (12,533 um2) are left out, and a combinational
+cell that feeds registers of several units is counted with the unit that has most of them. In release 1.3 "top
+level" holds the 367 clock gates that synthesis adds and the enable logic in front of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Unit
-     - Cells
-     - Area (um2)
+     - Cells, 1.0
+     - Area, 1.0 (um2)
+     - Cells, 1.3
+     - Area, 1.3 (um2)
    * - history
      - 4,248
      - 686.6
+     - 3,966
+     - 651.8
    * - correlator array
      - 13,771
      - 2,244.7
+     - 12,752
+     - 2,121.4
    * - peak picker
      - 1,914
      - 339.6
+     - 723
+     - 218.5
    * - verifier job list and scheduler
      - 8,603
      - 1,429.6
+     - 4,951
+     - 1,119.8
    * - verifier DFT engine
      - 3,396
      - 512.9
+     - 2,545
+     - 429.9
    * - verifier SSS detector
      - 8,199
      - 1,351.5
+     - 7,282
+     - 1,232.9
    * - verifier CRS detector
      - 5,470
      - 888.0
+     - 4,334
+     - 786.3
    * - verifier RAM wrapper
      - 162
      - 18.0
+     - 162
+     - 18.4
    * - verifier clock gate
+     - 2
+     - 0.4
      - 2
      - 0.4
    * - cell state
      - 2,349
      - 363.8
+     - 1,947
+     - 318.2
    * - report port
      - 4,101
      - 675.1
+     - 1,929
+     - 499.4
    * - APB registers and crossings
      - 5,295
      - 930.7
+     - 5,178
+     - 911.1
    * - DMTC timer
      - 1,225
      - 210.5
+     - 1,158
+     - 207.0
    * - pass scheduler
      - 2,111
      - 300.6
+     - 2,052
+     - 297.4
    * - reset synchronizers
      - 6
      - 1.7
+     - 6
+     - 1.6
+   * - top level
+     - -
+     - -
+     - 929
+     - 168.1
    * - scan lockup latches
      - 2
      - 0.4
+     - 2
+     - 0.4
+   * - spare cells
+     - -
+     - -
+     - 768
+     - 87.5
    * - clock tree
      - 805
      - 146.9
+     - 936
+     - 178.5
    * - hold and repair buffers
      - 8,832
      - 657.1
+     - 4,765
+     - 411.5
    * - unattributed (logic rebuilt by timing repair)
      - 300
      - 32.3
+     - -
+     - -
    * - total
      - 70,791
      - 10,790.5
+     - 56,387
+     - 9,660.2
 
 The plan's 50,000 cells were an estimate made before the RTL. Synthesis gave about 61,000 cells. The cells the
 estimate did not foresee are mostly in the verifier (job list, DFT, SSS with eight hypotheses per read and CRS,
@@ -211,7 +265,9 @@ about 25,700 cells together) and in the crossing buses of the registers, and syn
 constant or equal ones included, so that the layout can be proved register by register against the RTL. The
 layout then added about 9,900 cells, a seventh of the count but about 8% of the area: 4,821 hold buffers, 3,502
 repair buffers, 459 port buffers beside the pins, 46 slew buffers, the clock tree and 300 cells of logic that
-timing repair after placement rebuilt.
+timing repair after placement rebuilt. In release 1.3 synthesis gives 49,740 cells for the base and 54,355 for
+the final drop, since the enable multiplexers of the gated registers go, and the base's layout carries 1,750 hold
+cells where release 1.1 and 1.2 carry 4,530 (record R19).
 
 History
 -------

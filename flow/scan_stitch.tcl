@@ -38,7 +38,9 @@ proc clock_root {net} {
 }
 
 # The buffer that takes a chain's last bit towards its scan_out port: port buffers that
-# repair put in after the first stitch are passed over.
+# repair put in after the first stitch are passed over. The walk stops at a buffer that also
+# drives other loads: repair may have put one behind the old last flip-flop for its functional
+# loads and the port together, and that one must keep its input.
 proc chain_end_buffer {index} {
     global block
     set net [$block findNet "scan_out\[$index\]"]
@@ -55,6 +57,10 @@ proc chain_end_buffer {index} {
         if {$input eq "NULL"} { return $buffer }
         set source [net_driver $input]
         if {![string match *dbITerm* $source] || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+            return $buffer
+        }
+        set loads [lmap iterm [$input getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || [llength [$input getBTerms]]} {
             return $buffer
         }
         set net $input
@@ -137,7 +143,28 @@ set followers [dict values $follower]
 # Once the tree stands the chains are stitched again in the order of its leaves. The old links,
 # lockup latches and port links go first, so that each scan input reads its own flip-flop again.
 set tree_built [expr {[info exists ::scan_by_leaf] && $::scan_by_leaf}]
+
+# Every input pin but the scan inputs keeps its net through the second stitch, which checks it
+# at the end.
+proc functional_inputs {} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match scan_lockup_* $name]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} continue
+            set net [$iterm getNet]
+            dict set found $name/$pin [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+    }
+    return $found
+}
 if {$tree_built} {
+    set inputs_before [functional_inputs]
+    set end_buffers {}
     dict for {name inst} $flops {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
@@ -156,6 +183,7 @@ if {$tree_built} {
         set buffer [chain_end_buffer $index]
         if {$buffer ne ""} {
             [$buffer findITerm A] disconnect
+            lappend end_buffers [$buffer getName]/A
         }
     }
 }
@@ -376,6 +404,17 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # CHECKS
+if {$tree_built} {
+    set changed {}
+    dict for {pin net} [functional_inputs] {
+        if {$pin in $end_buffers} continue
+        if {![dict exists $inputs_before $pin] || [dict get $inputs_before $pin] ne $net} { lappend changed $pin }
+    }
+    if {[llength $changed]} {
+        error "scan: the second stitch changed [llength $changed] input pins that are no scan input: [lrange $changed 0 4]"
+    }
+}
+
 # No scan input may still read its own flip-flop.
 dict for {name inst} $flops {
     if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {

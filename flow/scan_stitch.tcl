@@ -404,14 +404,26 @@ foreach net [lsort -unique $tie_nets] {
 }
 
 # CHECKS
+# A buffer whose input moved to a new last flip-flop must lead to its port and to nothing else.
 if {$tree_built} {
     set changed {}
     dict for {pin net} [functional_inputs] {
         if {$pin in $end_buffers} continue
         if {![dict exists $inputs_before $pin] || [dict get $inputs_before $pin] ne $net} { lappend changed $pin }
     }
+    foreach pin $end_buffers {
+        set net [[[$block findInst [file dirname $pin]] findITerm Y] getNet]
+        while {![llength [$net getBTerms]]} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                lappend changed "[file dirname $pin] (drives [llength $loads] loads)"
+                break
+            }
+            set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+        }
+    }
     if {[llength $changed]} {
-        error "scan: the second stitch changed [llength $changed] input pins that are no scan input: [lrange $changed 0 4]"
+        error "scan: the second stitch changed [llength $changed] pins that are no scan input: [lrange $changed 0 4]"
     }
 }
 

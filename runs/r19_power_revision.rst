@@ -5,9 +5,12 @@ Record R18 found the power of release 1.2 in flip-flops that are clocked every c
 24.2 mW beside the macro adder) and in the clock tree (4.5 mW), and three in four hold cells on scan links that
 cross clock leaves, most of them for the 15 ps repair margin. This record takes the changes one at a time, each
 with the row of R18 that asked for it, its estimate before routing and the sign-off figures where they were
-run. The trial builds ran in a work tree of the flow, one change after the other (trials 1 to 11 below); the
-last is byte for byte the layout of the record run (commit 93fb8a0, final DEF SHA-256 beginning 00d1a0801e26 for the base and
-6add12ea6eac for the final drop).
+run. The trial builds ran in a work tree of the flow, one change after the other (trials 1 to 12 below). Trial
+11 was the layout of the first record run (commit 93fb8a0), which failed the sign-off's equivalence check on a
+fault of the second stitch (section The second stitch's fault); trial 12 is that run's layout with the fault
+mended.
+
+
 
 The estimate
 ------------
@@ -78,6 +81,9 @@ Routed ECO at shared macro nets, port nets held
 Results of trial 11
 -------------------
 
+These are the figures of trial 11, whose netlist carries the stitch's fault below in one register's cone; trial
+12 mends it, and the second record run gives its sign-off figures.
+
 Sign-off figures are from `signoff run ... --only slack,electrical` (both pass) and `--only power` on the trial
 layouts; power on the final layouts comes from the record run.
 
@@ -118,6 +124,25 @@ endpoints (579 cells, median 19.4 ps). 1,210 of the base's 1,332 endpoints with 
 20 ps at every corner at sign-off, so the repair gives more than its margin; that is where the next cut lies.
 The flow's FF hold lay within -4.8 to +7.3 ps of the sign-off's (mean -0.6 ps) on these endpoints, as in R18.
 
+The second stitch's fault
+-------------------------
+
+The record run of commit 93fb8a0 failed `equiv` on the base: 1 of 13,941 registers' next states differ from the
+synthesized netlist, u_verifier.u_sss.runner_metric[5]. Its cone in the final netlist reads
+u_verifier.u_sss.z_write_address[4], which its cone in the placed netlist does not. At placement that flip-flop
+was the last of a chain, and repair had put a slew buffer (load_slew4353) behind it for its logic and for the
+chain's port buffer together. The second stitch walked back from scan_out through the buffers, took
+load_slew4353 as the chain's end buffer and moved its input to the new last flip-flop, so that the logic behind
+it read the wrong register. The walk now stops at a buffer that drives anything beside the next buffer of the
+port, and the stitch fails if a moved end buffer drives anything but the way to its port, or if any input pin
+other than a scan input changed its net. With the old walk the check stops the clock-tree stage ("the second
+stitch changed 1 pins that are no scan input: load_slew4353 (drives 2 loads)"), and with the new one it passes
+(trial 12, commit 5babf6a). The equivalence proof that CI runs is of the placed netlist, before the second
+stitch, so it could not see the fault; the sign-off's check of the final netlist did.
+
+Trial 12: 1,617 hold cells in the base and 2,167 in the final drop, flow setup +30.5 and +68.3 ps, flow hold
++8.5 and +8.2 ps, utilization 40.2% and 44.3%.
+
 Utilization
 -----------
 
@@ -130,6 +155,7 @@ would mean keeping the multiplexers behind the gates or giving up the gates.
 Not run here
 ------------
 
-The whole sign-off of the trial layouts was not run (the record run of commit 93fb8a0 is that run). The
+The whole sign-off of the trial layouts was not run here; the record runs of commits 93fb8a0 (trial 11, stopped
+after its equivalence failure) and 5babf6a (trial 12) are those runs. The
 estimate of the final drop of release 1.2 was not compared with its own sign-off, since only metal revision 1's
 exists.

@@ -317,15 +317,15 @@ and the chip has at least 0.87 points on each rail with either revision.
 Scan
 ----
 
-The block has 16 scan chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. In the base (R09) the chains
-hold 13,916 flip-flops, 869 or 870 a chain, and in the final drop's layout built beside it 15,050, 940 or 941 a
-chain. In shift mode both clocks run at 100 MHz with `scan_en` = 1 and `test_mode` = 1.
+The block has 16 scan chains. Chain i runs from `scan_in[i]` to `scan_out[i]`. In release 1.3 the base's
+chains hold 13,916 flip-flops, 869 or 870 a chain, and the final drop's 15,068, 941 or 942 a chain. In shift mode both clocks run at 100 MHz with `scan_en` = 1 and `test_mode` = 1.
 
 - Each chain keeps to one clock per segment. Where it passes between `clk` and `pclk` a lockup latch, clocked
   by the launching flip-flop's clock, holds the bit through the high phase. The block has two such latches.
 - The scan flip-flops have only an inverted output, so every flip-flop of a chain inverts the shifted bit.
-- The chain order (chain, position, instance, kind and clock) is written by the placement stage to
-  place/scan_chains.txt in each revision's build folder. `make handoff` does not copy it.
+- The chain order (chain, position, instance, kind and clock) is written by the clock-tree stage, which
+  stitches the chains again by clock leaf, to cts/scan_chains.txt in each revision's build folder (release 1.2
+  and earlier: place/scan_chains.txt). `make handoff` does not copy it.
 - A scan flush through every chain passes in a four-state gate simulation of the base's routed netlist (own
   checks after R09, 28,864 bits compared at each of two `pclk` offsets), and in the final drop's (own checks
   of FD2, 31,136 bits at each offset).
@@ -452,3 +452,27 @@ Software sees the following, all defined in *drsd interface*, section Metal revi
 
 The fix takes spare flip-flops, which have no scan input, for its 18 new flip-flops, so they are on no chain.
 The chains keep release 1.1's lengths and order, and the new logic is not tested by scan.
+
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer revision of both revisions, for power. Every mask is new, so the chip takes a new
+GDS of each revision (build/flow/final/drsd.gds and build/final_drop/final/drsd.gds, and their hand-off views
+from `make handoff-all`). The outline, the keep-out and every pin are those of flow/drsd_outline.def, as in the
+earlier releases, and `make pin-identity` checks both layouts against it. Clocks, port budgets, bumps and
+bring-up stay.
+
+- Power on the workload at SS: 33.34 mW for the base (release 1.2: 40.60 mW) and 34.79 mW for the final drop
+  (41.22 mW), record R20. Both figures hold the limits' 16.4 mW adder for the macros.
+- Static drop at SS: 2.11% on VDD and 1.96% on VSS in both revisions (R20), so the chip keeps at least 0.59
+  points of the 2.7% asked on each rail with either revision.
+- Software sees release 1.2's registers. The final drop includes IRQ_STATUS and IRQ_ENABLE bit 5 (section Final
+  drop, metal revision 1) in its RTL, and REVISION reads 0x00000011 in the final drop and 0x00000000 in the
+  base, CAPS 0x143 and 0x043, as in release 1.2. REVISION therefore does not tell release 1.3 from release 1.2.
+  The chip must tell the two mask sets apart by its own means, such as the part marking or a mask-set ID in the
+  chip's identification register. The four metal tie pairs still set REVISION[3:0] for the next metal fix of either
+  revision.
+- Scan: the final drop's 18 flip-flops of bit 5 are scan flip-flops on the chains, so capture patterns need no
+  mask for them. Clock gates that synthesis added are open while `scan_en` is 1 and follow their enables in
+  capture. The chain order is that of the second stitch, in cts/scan_chains.txt of each build folder.
+- Spares: 48 groups of 14 gates and flip-flops and 2 tie cells each (768 cells), listed in drsd_spares.csv.

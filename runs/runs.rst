@@ -46,6 +46,10 @@ r16 final m1 record    record row only (1d95ffd)  +85.5        0           +7.4 
 r16 final m1 release   SIGNOFF PASS (cb0c334)     +85.5        0           +7.4         0         0      11,708
 r17 base release       SIGNOFF PASS (3b2fc2c)     +24.4        0           +7.7         0         0      10,804
 r17 final m1 release   SIGNOFF PASS (3b2fc2c)     +85.5        0           +7.4         0         0      11,708
+r19 base trial 11      sign-off slack (93fb8a0)   +34.7        0           +6.1         0         n/a    9,660
+r19 final trial 11     sign-off slack (93fb8a0)   +45.1        0           +7.7         0         n/a    10,618
+r19 base record 1      equiv fail (93fb8a0)       +34.7        0           +6.1         0         n/a    9,660
+r20 base record        SIGNOFF PASS (5babf6a)     +38.3        0           +6.3         0         0      9,649
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

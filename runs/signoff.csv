@@ -1,19 +1,19 @@
 name,figure,value
 drsd,bench_correlations_per_us,25.464
 drsd,bench_cycles,202010
-drsd,cell_area_um2,10803.7
+drsd,cell_area_um2,9649.42
 drsd,core_area_um2,37464.8
 drsd,die_area_um2,37464.8
-drsd,excepted_endpoints,7342
+drsd,excepted_endpoints,7338
 drsd,exceptions,10
-drsd,hold_slack_ns,0.007731
+drsd,hold_slack_ns,0.006273
 drsd,max_delays_ns,0.9
 drsd,period_ns,0.90422
-drsd,power_mw,40.6005
-drsd,setup_slack_ns,0.024434
-drsd,synth_cells,60817
-drsd,timed_endpoints,59004
-drsd,wire_length_um,461259
+drsd,power_mw,33.3376
+drsd,setup_slack_ns,0.038328
+drsd,synth_cells,49837
+drsd,timed_endpoints,59714
+drsd,wire_length_um,439052
 drsd_final,bench_correlations_per_us,25.464
 drsd_final,bench_cycles,202375
 drsd_final,cell_area_um2,11707.9

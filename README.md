@@ -30,8 +30,8 @@ chains, and REVISION and CAPS read as in release 1.2 (base 0x00 and 0x043, final
 spare groups take the mix that metal revision 1 used (48 groups, 768 cells).
 
 In a clean clone of commit 5babf6a (record R20), `signoff run signoff/drsd.toml --record` gives `SIGNOFF PASS
-drsd` (28 checks) at 33.34 mW, 17.9% below release 1.2, and our own checks and the pin identity of both layouts
-pass. The final drop's record run had passed 22 checks when this was written (among them equiv, slack, electrical, power at 34.79 mW, 15.6% below metal revision 1 of release 1.2, ir, crossings, frozen and lvs); bench, mutants, gatesim, macros, routing, drc and goals had not ended, so it has no verdict. The one `make signoff` on a clean checkout and the release runs (`--release`) are still to
+drsd` (28 checks) at 33.34 mW, 17.9% below release 1.2, our own checks of the base and the pin identity of both
+layouts pass, and the final drop's own checks pass but for its utilization (listed below). The final drop's record run had passed 22 checks when this was written (among them equiv, slack, electrical, power at 34.79 mW, 15.6% below metal revision 1 of release 1.2, ir, crossings, frozen and lvs); bench, mutants, gatesim, macros, routing, drc and goals had not ended, so it has no verdict. The one `make signoff` on a clean checkout and the release runs (`--release`) are still to
 come, so 1.3 is not released.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
@@ -94,7 +94,8 @@ The test command, which CI runs, is
 The CI of the landing before (commit d5d8cd9) passed in 3,739 s. For this one, its parts ran by hand beside the
 record runs, each passing: scan-checks on commit 93fb8a0, whose flow up to placement is that of 5babf6a; the
 unit test and mutants of bit 5 and the port comparison on the RTL of 5babf6a. The bench, coverage and mutant
-checks of both revisions passed in the record runs of R20. `.ci/run` itself was not run on the final commit.
+checks of the base passed in its record run of R20, and the final drop's bench passed in its first record run,
+which the machine's memory limit then stopped (R20). `.ci/run` itself was not run on the final commit.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench: release 1.1's

@@ -1746,7 +1746,7 @@ Release 1.3 (record *R20: record runs of release 1.3*, commit 5babf6a) gives SIG
 `--record`: 28 checks, power 33.34 mW on the workload at SS (release 1.2: 40.60 mW), setup +38.3 ps, hold +6.3 ps
 (shift FF), static drop 2.11% on VDD and 1.96% on VSS, coverage 99.6% of lines and 98.8% of branches, mutants 27
 of 30 and 19 of 20, gate simulation 24 of 24, and our own checks of the base (floorplan rules, clock report, scan
-flush of the routed netlist along the chains of the second stitch, four-state run) pass. The final drop's record run had passed 22 checks (lock, size, structure, design, placement, frozen, equiv, lvs, parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir, coverage and rtl) when this record was written; bench, mutants, gatesim, macros, routing, drc and goals had not ended. Its verdict is not recorded here. Its power is 34.79 mW (metal revision 1 of release 1.2: 41.22 mW), setup +86.5 ps and hold +6.8 ps (shift FF). The
+flush of the routed netlist along the chains of the second stitch, four-state run) pass. The final drop's record run had passed 25 checks (lock, size, structure, design, placement, frozen, equiv, lvs, parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir, coverage, rtl, bench, macros and routing) when this record was written; mutants, gatesim, drc and goals had not ended. Its verdict is not recorded here. Its power is 34.79 mW (metal revision 1 of release 1.2: 41.22 mW), setup +86.5 ps and hold +6.8 ps (shift FF). The
 release runs (`--release`) of 1.3 are still to come. The figures below are those of release 1.2.
 
 All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of

@@ -14,9 +14,9 @@ Run
 - The final drop's first run was stopped by the machine's out-of-memory killer 10 minutes in (its driver held
   7 GB beside the base's run and a hand-off build). It was started again with `-j 4` at 08:10, beside the base's
   run for its
-  first 10 minutes, had passed 22 checks (lock, size, structure, design, placement, frozen, equiv, lvs,
+  first 10 minutes, had passed 25 checks (lock, size, structure, design, placement, frozen, equiv, lvs,
   parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir,
-  coverage and rtl) when this record was written; bench, mutants, gatesim, macros, routing, drc and goals had not
+  coverage, rtl, bench, macros and routing) when this record was written; mutants, gatesim, drc and goals had not
   ended. Its verdict is not recorded here.
 - Our own checks of the base (`make own-checks BUILD=build/flow`) and the pin identity of both layouts ran in the
   same clone after the base's sign-off. The base's pass: every floorplan rule (utilization
@@ -87,8 +87,11 @@ its own gate), peak picker 500, cell state 325, history writer 256.
 Final drop
 ----------
 
-Checks passed so far: lock, size, structure, design, placement, frozen, equiv, lvs, parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir, coverage, rtl. Not ended: bench, mutants, gatesim, macros, routing, drc, goals.
+Checks passed so far: lock, size, structure, design, placement, frozen, equiv, lvs, parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir, coverage, rtl, bench, macros, routing. Not ended: mutants, gatesim, drc, goals.
 
+- The same mutant check on the final drop's RTL passed in the CI run by hand on commit 55cec87 (`make ci`,
+  `signoff run signoff/drsd_final.toml --only lock,design,bench,coverage,mutants`): 26 of 30 (86.7%) and 19 of 20
+  (95%), as in release 1.2.
 - Power 34.79 mW on the csi_workload run at SS, 15.6% below metal revision 1's 41.22 mW (target at most 37.1
   mW). The power check passed; the figure is the sum of its per-instance report and the 16.4 mW adder
   (scripts/power_breakdown.py), since the run's report.json is written at its end.

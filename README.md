@@ -31,7 +31,7 @@ spare groups take the mix that metal revision 1 used (48 groups, 768 cells).
 
 In a clean clone of commit 5babf6a (record R20), `signoff run signoff/drsd.toml --record` gives `SIGNOFF PASS
 drsd` (28 checks) at 33.34 mW, 17.9% below release 1.2, our own checks of the base and the pin identity of both
-layouts pass, and the final drop's own checks pass but for its utilization (listed below). The final drop's record run had passed 22 checks when this was written (among them equiv, slack, electrical, power at 34.79 mW, 15.6% below metal revision 1 of release 1.2, ir, crossings, frozen and lvs); bench, mutants, gatesim, macros, routing, drc and goals had not ended, so it has no verdict. The one `make signoff` on a clean checkout and the release runs (`--release`) are still to
+layouts pass, and the final drop's own checks pass but for its utilization (listed below). The final drop's record run had passed 25 checks when this was written (among them equiv, slack, electrical, power at 34.79 mW, 15.6% below metal revision 1 of release 1.2, ir, crossings, frozen and lvs); mutants, gatesim, drc and goals had not ended, so it has no verdict. The one `make signoff` on a clean checkout and the release runs (`--release`) are still to
 come, so 1.3 is not released.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
@@ -51,7 +51,7 @@ estimates, as are power and drop.
 | scan | 16 chains, flush | 16 of 869 or 870, flush passes | 16 of 941 or 942, the 18 bit-5 flip-flops among them | 16 chains; the fix's 18 flip-flops on none | R20 |
 | throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | same | R20 |
 | DRC, LVS, routing, equivalence | clean | pass | frozen, equiv and LVS pass; DRC and routing had not ended | pass | R20 |
-| coverage, mutants | the limits' bars | 99.6% lines, 98.8% branches, 27 of 30, 19 of 20 | coverage passes; mutants not ended | 27/30 and 19/20, 26/30 and 19/20 | R20 |
+| coverage, mutants | the limits' bars | 99.6% lines, 98.8% branches, 27 of 30, 19 of 20 | coverage passes, mutants 26 of 30, 19 of 20 (in CI's run of the check; the record run's had not ended) | 27/30 and 19/20, 26/30 and 19/20 | R20 |
 | size | about 50,000 cells (54,000 final drop), 21 macros | 49,837 synthesized, 56,371 placed | 54,355 synthesized, 62,756 placed | 60,817, 65,730 | R20 |
 | revision | REVISION and CAPS as release 1.2 | 0x00, 0x043 | 0x11, 0x143 | same | bench apb run |
 
@@ -66,7 +66,7 @@ run's, wrote all eleven views of each, the spare inventory with 768 spares among
 Open:
 
 - The one `make signoff SIGNOFF_ARGS=--record` on a clean checkout, then `--release` for both revisions.
-  The final drop's record run had not ended: bench, mutants, gatesim, macros, routing, drc and goals were still running.
+  The final drop's record run had not ended: mutants, gatesim, drc and goals were still running.
 - The final drop's utilization is 44.3% against 47% to 49% (signoff/pending, utilization_final_drop). The clock
   gates replace about 6,000 enable multiplexers in a frozen outline, and the design is not padded.
 - Hold repair still gives more than its margin: 1,070 of the base's 1,205 endpoints with hold cells keep more
@@ -91,11 +91,9 @@ The test command, which CI runs, is
 
     make ci
 
-The CI of the landing before (commit d5d8cd9) passed in 3,739 s. For this one, its parts ran by hand beside the
-record runs, each passing: scan-checks on commit 93fb8a0, whose flow up to placement is that of 5babf6a; the
-unit test and mutants of bit 5 and the port comparison on the RTL of 5babf6a. The bench, coverage and mutant
-checks of the base passed in its record run of R20, and the final drop's bench passed in its first record run,
-which the machine's memory limit then stopped (R20). `.ci/run` itself was not run on the final commit.
+`.ci/run` on a clean clone of commit 55cec87 with an empty HOME passed in 2,776 s (46 minutes), beside the final
+drop's record run; later commits change only records and documents. The CI of the landing before (commit d5d8cd9)
+took 3,739 s.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench: release 1.1's

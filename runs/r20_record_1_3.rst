@@ -13,8 +13,7 @@ Run
   signoff` that the release asks for; that run, and the runs with `--release`, are still to come.
 - The final drop's first run was stopped by the machine's out-of-memory killer 10 minutes in (its driver held
   7 GB beside the base's run and a hand-off build). It was started again with `-j 4` at 08:10, beside the base's
-  run for its
-  first 10 minutes, had passed 25 checks (lock, size, structure, design, placement, frozen, equiv, lvs,
+  run for its first 10 minutes, and had passed 25 checks (lock, size, structure, design, placement, frozen, equiv, lvs,
   parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir,
   coverage, rtl, bench, macros and routing) when this record was written; mutants, gatesim, drc and goals had not
   ended. Its verdict is not recorded here.

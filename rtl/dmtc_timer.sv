@@ -10,6 +10,7 @@ module dmtc_timer (
   input  logic [3:0][23:0] period,
   input  logic [3:0][23:0] duration,
   output logic [3:0]       window_in,
+  output logic [3:0][23:0] cur_open,         // opening of the current or last window
   output logic [3:0][7:0]  win_num,
   output logic [3:0]       armed,
   output logic [3:0]       need_open
@@ -18,7 +19,6 @@ module dmtc_timer (
   logic [3:0][23:0] next_open;
   logic [3:0][23:0] following_open;   // next_open + period, one cycle behind both
   logic [3:0]       following_ready;
-  logic [3:0][23:0] cur_open;
   logic [3:0]       cur_valid;
   logic [3:0][23:0] open_distance;    // rx_time_q - next_open
   logic [3:0][23:0] window_distance;  // rx_time_q - cur_open

@@ -52,6 +52,7 @@ module drsd (
   // WINDOW TIMING
   logic [23:0]      rx_time_q;
   logic [3:0]       window_in;
+  logic [3:0][23:0] cur_open;
   logic [3:0][7:0]  win_num;
   logic [3:0]       armed;
   logic [3:0]       need_open;
@@ -60,7 +61,8 @@ module drsd (
   logic [3:0][15:0] wr_count;
   logic [3:0][10:0] fill_count;
   logic [3:0][15:0] ws_index;
-  logic [3:0][23:0] ws_time;
+  logic [3:0][15:0] anchor_index;
+  logic [3:0][23:0] anchor_time;
   logic [3:0][15:0] we_index;
   logic [3:0]       window_start;
   logic [3:0]       window_end;
@@ -168,7 +170,8 @@ module drsd (
     .wr_count(wr_count),
     .fill_count(fill_count),
     .ws_index(ws_index),
-    .ws_time(ws_time),
+    .anchor_index(anchor_index),
+    .anchor_time(anchor_time),
     .we_index(we_index),
     .window_start(window_start),
     .window_end(window_end)
@@ -266,8 +269,10 @@ module drsd (
     .rst_n(core_rst_n),
     .test_mode(test_mode),
     .wr_count(wr_count),
-    .ws_index(ws_index),
-    .ws_time(ws_time),
+    .anchor_index(anchor_index),
+    .anchor_time(anchor_time),
+    .cur_open(cur_open),
+    .carrier_enable(carrier_enable),
     .cand_valid(cand_valid),
     .cand_carrier(cand_carrier),
     .cand_ref(cand_ref),
@@ -339,6 +344,7 @@ module drsd (
     .period(period),
     .duration(duration),
     .window_in(window_in),
+    .cur_open(cur_open),
     .win_num(win_num),
     .armed(armed),
     .need_open(need_open)

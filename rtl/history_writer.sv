@@ -23,7 +23,8 @@ module history_writer
   output logic [3:0][15:0]    wr_count,
   output logic [3:0][10:0]    fill_count,
   output logic [3:0][15:0]    ws_index,
-  output logic [3:0][23:0]    ws_time,
+  output logic [3:0][15:0]    anchor_index,     // sample that positions are timed from
+  output logic [3:0][23:0]    anchor_time,      // and its timestamp
   output logic [3:0][15:0]    we_index,
   output logic [3:0]          window_start,
   output logic [3:0]          window_end
@@ -159,7 +160,6 @@ module history_writer
         window_start[c] <= 1'b0;
         window_end[c] <= 1'b0;
         ws_index[c] <= '0;
-        ws_time[c] <= '0;
         we_index[c] <= '0;
       end
       else begin
@@ -167,13 +167,37 @@ module history_writer
         window_end[c] <= mark[c] && !window_in[c] && previous_in[c];
         if (mark[c]) begin
           previous_in[c] <= window_in[c];
-          if (window_in[c] && !previous_in[c]) begin
+          if (window_in[c] && !previous_in[c])
             ws_index[c] <= sample_index[c];
-            ws_time[c] <= sample_time;
-          end
           if (!window_in[c] && previous_in[c])
             we_index[c] <= sample_index[c];
         end
+      end
+    end
+  end
+
+  // TIMING ANCHOR
+  // A position's timestamp counts on from the first sample of the window, or from the first sample taken after
+  // the carrier has left samples out while disabled, whichever is later. Samples ignored inside a window
+  // therefore never shift a later position.
+  logic [3:0] samples_ignored;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (!core_rst_n)
+        samples_ignored[c] <= 1'b1;
+      else if (sample_valid[c] && !carrier_enable[c])
+        samples_ignored[c] <= 1'b1;
+      else if (mark[c])
+        samples_ignored[c] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CARRIERS; c++) begin
+      if (mark[c] && ((window_in[c] && !previous_in[c]) || samples_ignored[c])) begin
+        anchor_index[c] <= sample_index[c];
+        anchor_time[c] <= sample_time;
       end
     end
   end

@@ -69,7 +69,23 @@ module status_crossing (
     .q(status_ack_synced)
   );
 
-  assign send = core_rst_n && (status_req == status_ack_synced);
+  // QUIET TIME AFTER A CORE RESET
+  // The reset forces status_req low while an earlier request edge may still sit in either synchronizer, and the
+  // loop would then carry three toggles for good. The core sends nothing until those edges have left it: four
+  // pclk edges on the APB side and three clk edges back, about 34 ns, which 48 clk cycles after the reset cover
+  // even at the reset's minimum length.
+  localparam int QUIET_CYCLES = 48;
+
+  logic [5:0] quiet_count;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      quiet_count <= '0;
+    else if (quiet_count != 6'(QUIET_CYCLES))
+      quiet_count <= quiet_count + 6'd1;
+  end
+
+  assign send = core_rst_n && quiet_count == 6'(QUIET_CYCLES) && (status_req == status_ack_synced);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n)

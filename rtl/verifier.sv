@@ -4,8 +4,10 @@ module verifier (
   input  logic             rst_n,
   input  logic             test_mode,
   input  logic [3:0][15:0] wr_count,
-  input  logic [3:0][15:0] ws_index,
-  input  logic [3:0][23:0] ws_time,
+  input  logic [3:0][15:0] anchor_index,
+  input  logic [3:0][23:0] anchor_time,
+  input  logic [3:0][23:0] cur_open,
+  input  logic [3:0]       carrier_enable,
   input  logic             cand_valid,
   input  logic [1:0]       cand_carrier,
   input  logic [1:0]       cand_ref,
@@ -113,7 +115,7 @@ module verifier (
         group_free = ~slot_valid[cand_carrier][r];
       end
     end
-    cand_accept = |group_free;
+    cand_accept = carrier_enable[cand_carrier] && |group_free;
     cand_entry = 2'd3;
     for (int i = 3; i >= 0; i--) begin
       if (group_free[i]) begin
@@ -144,17 +146,58 @@ module verifier (
   logic       crs_finished;
   logic       candidate_done;
   logic       slot_release;
+  logic       job_stopped;
+  logic       job_halted;
+  logic       job_dropped;
+  logic [3:0][2:0][3:0] slot_abort;
+  logic [1:0] context_abort;
+  logic       scan_restart;
 
   assign load_late = state == ST_REQUEST && vload_late;
   assign sss_finished = state == ST_DETECT && job_kind == JOB_SSS && sss_done;
   assign crs_finished = state == ST_DETECT && job_kind != JOB_SSS && crs_done;
   assign candidate_done = state == ST_EMIT && !occ_valid && emit_pending == 2'b00;
-  assign slot_release = load_late || (sss_finished && sss_kept == 2'd0) || candidate_done;
+  assign job_dropped = (sss_finished || crs_finished) && job_halted;
+  assign slot_release = load_late || (sss_finished && sss_kept == 2'd0) || candidate_done || job_dropped;
+
+  // CARRIER DISABLE
+  // A disabled carrier takes no samples, so its waiting jobs would never become ready or late, keep their CRS
+  // contexts from every other carrier, and load samples from after the gap once it is enabled again. Its
+  // candidates therefore end while CTRL bit C is clear: a waiting one at once, the one in progress at its end
+  // without a hand-on or report.
+  always_comb begin
+    context_abort = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < 3; r++) begin
+        for (int i = 0; i < 4; i++) begin
+          slot_abort[c][r][i] = !carrier_enable[c] && slot_valid[c][r][i] &&
+                                !(state != ST_SCAN && job_carrier == 2'(c) && job_ref == 2'(r) && job_entry == 2'(i));
+          if (slot_abort[c][r][i] && slot_job[c][r][i] == JOB_CRS7) begin
+            context_abort[slot_context[c][r][i]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == ST_SCAN) begin
+      job_stopped <= 1'b0;
+    end else if (!carrier_enable[job_carrier]) begin
+      job_stopped <= 1'b1;
+    end
+  end
+
+  assign job_halted = job_stopped || !carrier_enable[job_carrier];
+
+  // A scan that has read a slot freed here starts again, so that it never chooses it.
+  assign scan_restart = state == ST_SCAN && slot_abort != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
+      slot_valid <= slot_valid & ~slot_abort;
       if (cand_valid && cand_accept) begin
         slot_valid[cand_carrier][cand_ref][cand_entry] <= 1'b1;
       end
@@ -169,7 +212,7 @@ module verifier (
       slot_pos[cand_carrier][cand_ref][cand_entry] <= cand_pos;
       slot_job[cand_carrier][cand_ref][cand_entry] <= JOB_SSS;
     end
-    if (sss_finished) begin
+    if (sss_finished && !job_halted) begin
       slot_job[job_carrier][job_ref][job_entry] <= JOB_CRS4;
       slot_second[job_carrier][job_ref][job_entry] <= sss_kept[1];
       slot_group_first[job_carrier][job_ref][job_entry] <= sss_group_first;
@@ -177,7 +220,7 @@ module verifier (
       slot_group_second[job_carrier][job_ref][job_entry] <= sss_group_second;
       slot_sf_second[job_carrier][job_ref][job_entry] <= sss_sf_second;
     end
-    if (crs_finished && job_kind == JOB_CRS4) begin
+    if (crs_finished && job_kind == JOB_CRS4 && !job_halted) begin
       slot_job[job_carrier][job_ref][job_entry] <= JOB_CRS7;
       slot_context[job_carrier][job_ref][job_entry] <= job_context;
     end
@@ -187,10 +230,11 @@ module verifier (
     if (!rst_n) begin
       context_busy <= '0;
     end else begin
+      context_busy <= context_busy & ~context_abort;
       if (state == ST_CLEAR) begin
         context_busy[job_context] <= 1'b1;
       end
-      if (slot_release && job_kind == JOB_CRS7) begin
+      if (slot_release && (job_kind == JOB_CRS7 || (job_kind == JOB_CRS4 && job_dropped))) begin
         context_busy[job_context] <= 1'b0;
       end
     end
@@ -239,6 +283,9 @@ module verifier (
   logic [15:0] rate_backlog;   // W_C - p
   job_t        rate_job;
 
+  logic [3:0][15:0] scan_count;   // W_C of every carrier at the scan's first read
+  logic        scan_first;
+
   logic [15:0] rate_lead;
   logic [15:0] rate_deadline;
   logic [15:0] rate_written;
@@ -280,7 +327,7 @@ module verifier (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != ST_SCAN || (scan_complete && !best_found)) begin
+    if (!rst_n || state != ST_SCAN || (scan_complete && !best_found) || scan_restart) begin
       scan_carrier <= '0;
       scan_ref <= '0;
       scan_entry <= '0;
@@ -307,9 +354,20 @@ module verifier (
       rate_live <= 1'b0;
       scan_complete <= 1'b0;
     end else begin
-      fetch_live <= state == ST_SCAN && scan_issuing && !scan_complete;
-      rate_live <= fetch_live;
-      scan_complete <= rate_live && rate_last;
+      fetch_live <= state == ST_SCAN && scan_issuing && !scan_complete && !scan_restart;
+      rate_live <= fetch_live && !scan_restart;
+      scan_complete <= rate_live && rate_last && !scan_restart;
+    end
+  end
+
+  // Every slot of one scan is judged against the same W_C. A sample written during the scan would otherwise
+  // favour the slots read after it, and co-timed candidates would leave out of reference order.
+  assign scan_first = state == ST_SCAN && scan_issuing && !scan_complete && scan_carrier == 2'd0 && scan_ref == 2'd0 &&
+                      scan_entry == 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (scan_first) begin
+      scan_count <= wr_count;
     end
   end
 
@@ -327,7 +385,7 @@ module verifier (
     rate_carrier <= fetch_carrier;
     rate_ref <= fetch_ref;
     rate_entry <= fetch_entry;
-    rate_backlog <= wr_count[fetch_carrier] - fetch_pos;
+    rate_backlog <= scan_count[fetch_carrier] - fetch_pos;
     rate_job <= fetch_job;
   end
 
@@ -350,11 +408,14 @@ module verifier (
 
   assign rate_written = rate_backlog + rate_lead;
   assign rate_remaining = rate_deadline - rate_backlog;
-  assign rate_ready = rate_valid && rate_written >= SYMBOL_SAMPLES && !(rate_job == JOB_CRS4 && &context_busy);
+  // The distance is signed, because the flush at the window end hands on a candidate whose CRS7 symbol still
+  // lies beyond W_C.
+  assign rate_ready = rate_valid && !rate_written[15] && rate_written >= SYMBOL_SAMPLES &&
+                      !(rate_job == JOB_CRS4 && &context_busy);
   assign rate_better = rate_ready && (!best_found || $signed(rate_remaining) < $signed(best_remaining));
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state != ST_SCAN || (scan_complete && !best_found)) begin
+    if (!rst_n || state != ST_SCAN || (scan_complete && !best_found) || scan_restart) begin
       best_found <= 1'b0;
     end else if (rate_live && rate_better) begin
       best_found <= 1'b1;
@@ -377,15 +438,17 @@ module verifier (
   logic [63:0] load_data;
   logic        dft_start;
   logic        dft_done;
-  logic [2:0]  reduce_step;
-  logic [15:0] offset_work;
+  logic [3:0]  reduce_step;
+  logic [19:0] offset_work;
   logic        crs_symbol;
-  logic [15:0] subframe_multiple;
-  logic [15:0] window_distance;
+  logic [19:0] subframe_multiple;
+  logic [15:0] anchor_distance;
+  logic [23:0] open_distance;
 
   assign crs_symbol = job_kind == JOB_CRS7;
-  assign subframe_multiple = 16'(SUBFRAME_SAMPLES) << reduce_step;
-  assign window_distance = job_pos - ws_index[job_carrier];
+  assign subframe_multiple = 20'(SUBFRAME_SAMPLES) << reduce_step;
+  assign anchor_distance = job_pos - anchor_index[job_carrier];
+  assign open_distance = occ_time - cur_open[job_carrier];
   assign occ_offset = offset_work[10:0];
 
   always_ff @(posedge clk) begin
@@ -411,7 +474,7 @@ module verifier (
       if (cand_valid && cand_accept) begin
         cand_count <= cand_count + 16'd1;
       end
-      if (cand_valid && !cand_accept && cand_drop != 16'hffff) begin
+      if (cand_valid && carrier_enable[cand_carrier] && !cand_accept && cand_drop != 16'hffff) begin
         cand_drop <= cand_drop + 16'd1;
       end
       if (load_late && job_late != 16'hffff) begin
@@ -423,7 +486,7 @@ module verifier (
 
       case (state)
         ST_SCAN: begin
-          if (scan_complete && best_found) begin
+          if (scan_complete && best_found && !scan_restart) begin
             state <= ST_SELECT;
           end
         end
@@ -484,7 +547,7 @@ module verifier (
         end
 
         ST_DETECT: begin
-          if (sss_finished || (crs_finished && job_kind == JOB_CRS4)) begin
+          if (sss_finished || (crs_finished && (job_kind == JOB_CRS4 || job_halted))) begin
             owner <= OWNER_NONE;
             state <= ST_SCAN;
           end else if (crs_finished) begin
@@ -494,7 +557,7 @@ module verifier (
         end
 
         ST_REDUCE: begin
-          if (reduce_step == 3'd0) begin
+          if (reduce_step == 4'd0) begin
             state <= ST_EMIT;
           end
         end
@@ -544,18 +607,20 @@ module verifier (
 
   // occasion fields
   always_ff @(posedge clk) begin
+    // The timestamp counts on from the timing anchor, and the offset from the window's opening.
     if (crs_finished && job_kind == JOB_CRS7) begin
       emit_pending <= {job_second && crs_pass_second, crs_pass_first};
       occ_carrier <= job_carrier;
-      occ_time <= ws_time[job_carrier] + {4'd0, window_distance, 4'd0};
-      offset_work <= window_distance;
-      reduce_step <= 3'd5;
+      occ_time <= anchor_time[job_carrier] + {4'd0, anchor_distance, 4'd0};
+      reduce_step <= 4'd10;
     end
     if (state == ST_REDUCE) begin
-      if (offset_work >= subframe_multiple) begin
+      if (reduce_step == 4'd10) begin
+        offset_work <= open_distance[23:4];
+      end else if (offset_work >= subframe_multiple) begin
         offset_work <= offset_work - subframe_multiple;
       end
-      reduce_step <= reduce_step - 3'd1;
+      reduce_step <= reduce_step - 4'd1;
     end
     if (state == ST_EMIT && !occ_valid) begin
       if (emit_pending[0]) begin

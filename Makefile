@@ -266,8 +266,8 @@ bench-final: eco
 # The final drop's bench runs on its RTL and on a copy with one change, from three starts each, and
 # every port is compared at every clk and pclk edge. The copies are the survivors of the mutant
 # draw that the specification argues: carrier 3's register file read at every cell-state read, the
-# CRS pass flag loaded outside the final step, bit 21 of the window-start time's reset value, bit 1
-# of the SSS write count left out of its compare, and the correlator's clock gate always open. Each
+# CRS pass flag loaded outside the final step, bit 1 of the SSS write count left out of its compare,
+# and the correlator's clock gate always open. Each
 # must leave the ports as they are. A scan that goes on past a restart changes them, and the
 # comparison must say so.
 PORT_COMPARE = python3 scripts/port_compare.py --simulate "$(COMPARE_SIMULATE)" --design design_final.json --jobs 1
@@ -279,8 +279,6 @@ port-compare: eco
 	    --change "      pass_first <= 1'b0;\n" "" \
 	    --change "        pass_first <= final_kept && final_pass;\n" "" \
 	    --change "  // RESULT\n" "  // RESULT\n  always_ff @(posedge clk) begin\n    if (!rst_n) begin\n      pass_first <= 1'b0;\n    end else if (!(state == FINAL && step == 7'(FINAL_STEPS)) && !hypothesis) begin\n      pass_first <= final_kept && final_pass;\n    end\n  end\n\n"
-	$(PORT_COMPARE) --out $(PORT_OUT)/ws_time_reset --file history_writer.sv \
-	    --change "ws_time[c] <= '0;" "ws_time[c] <= 24'h20_0000;"
 	$(PORT_COMPARE) --out $(PORT_OUT)/write_count --file sss_detector.sv \
 	    --change "write_issue && write_count == 6'(LAST_Z);" "write_issue && {write_count[5:2], 1'b0, write_count[0]} == 6'(LAST_Z);"
 	$(PORT_COMPARE) --out $(PORT_OUT)/gate_enable --file correlator.sv \

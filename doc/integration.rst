@@ -358,10 +358,11 @@ session of their own, and each timing view in a session of its own corner. None 
      - extracted parasitics, with the kit's extraction rules
    * - drsd_func.sdc, drsd_shift.sdc
      - the constraints of each mode as the flow times the block, with the clocks propagated. In func
-       `scan_en` and `test_mode` are left free.
+       `scan_en` and `test_mode` are held at 0 by case analysis, and in shift at 1.
    * - drsd_slow.lib, drsd_fast.lib
-     - timing views at the slow and fast corners. The SRAM views are typical only, so the SRAM paths in both are
-       estimates.
+     - timing views at the slow and fast corners, in functional mode (`scan_en` and `test_mode` held at 0), so
+       they carry no scan path and no path through the reset synchronizers' bypass. The SRAM views are typical
+       only, so the SRAM paths in both are estimates.
    * - drsd_views.sdc
      - the constraints the timing views were made from, the block's constraints without `set_driving_cell`, so
        that the chip's own drivers don't count twice

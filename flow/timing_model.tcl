@@ -14,7 +14,10 @@ set channel [open $sdc_file w]
 puts -nonewline $channel $text
 close $channel
 
-# DESIGN, ONE CORNER
+# DESIGN, ONE CORNER, FUNCTIONAL MODE
+# The views are for functional timing at the chip: scan_en and test_mode are held at 0, so that neither
+# the scan paths nor the reset synchronizers' bypass give arcs.
+set ::env(SIGNOFF_MODE) func
 set start_db final/drsd.odb
 set ::clock_tree_built 1
 source flow/setup.tcl

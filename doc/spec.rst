@@ -429,12 +429,18 @@ Candidate slots and jobs
 
 The verifier has 48 candidate slots, four per carrier and reference. A new candidate takes the lowest free slot
 of its group (slot index (3C + r) x 4 + i). If none is free it is dropped and cand_drop (16 bits, saturating)
-counts it. cand_count counts accepted candidates. A candidate that arrives in the cycle in which a slot of its
+counts it. cand_count counts accepted candidates. A candidate of a disabled carrier is not accepted and counts in
+neither. A candidate that arrives in the cycle in which a slot of its
 group is freed still sees that slot as taken.
 
 Each candidate runs three jobs in order: SSS (s = p - 137), CRS4 (s = p - 274) and CRS7 (s = p + 138). A job is
-ready when W_C - s >= 128 (mod 2^16, unsigned), and a CRS4 job also needs one of the two CRS contexts, which hold
-the CRS partial sums until CRS7 and are freed when the candidate finishes or is dropped. Among ready jobs the
+ready when::
+
+    (W_C - s) mod 2^16, read as a signed 16-bit number, >= 128
+
+and a CRS4 job also needs one of the two CRS contexts, which hold the CRS partial sums until CRS7 and are freed
+when the candidate finishes or is dropped. The distance is signed because the flush at the window end hands a
+candidate on at W_C = p + 128 to p + 137, before its CRS7 symbol has begun. Among ready jobs the
 verifier starts the one with the smallest::
 
     remaining = p + D - W_C     (signed 16 bits)
@@ -442,7 +448,9 @@ verifier starts the one with the smallest::
 
 and on a tie the lowest slot index. A candidate's jobs thus run earliest deadline first, and a CRS7 job that
 waits for its last sample lets other candidates run. The choice scans the slots one per cycle in slot index order
-through a short pipeline, so it takes about 51 cycles. A CRS4 job takes its CRS context at the clear pulse that
+through a short pipeline, so it takes about 51 cycles. Every slot of one scan is judged against the W_C of its
+carrier as it stood at the scan's first read, so that a sample written during the scan cannot favour the slots
+read after it. Co-timed candidates of one carrier therefore leave in slot order, which is reference order. A CRS4 job takes its CRS context at the clear pulse that
 follows its transform.
 
 A load requests the sample bus with the carrier and s. The scheduler grants it at the next position-set
@@ -451,6 +459,18 @@ boundary and checks there that the samples are still in the history. The load is
 the 128-cycle load at the minimum spacing of 8 cycles. A late load moves no samples, the verifier drops the whole
 candidate, and job_late (16 bits, saturating) counts it. Otherwise x[s] to x[s+127] follow on the sample bus, one
 per cycle.
+
+A disabled carrier takes no samples, so its W_C stands still and its jobs would never become ready or late. They
+would keep the CRS contexts from every other carrier, and once the carrier is enabled again they would load
+samples from after the gap. While CTRL bit C is clear, from the configuration capture that clears it, carrier C
+therefore keeps no waiting candidate:
+
+- Before the next job choice every waiting candidate of carrier C is finished without a report and frees its
+  slot and any CRS context it holds.
+- A job of carrier C in progress completes its transform but hands on nothing and reports nothing, and its
+  candidate is then finished in the same way.
+
+An APB reset alone sends the defaults, which disable every carrier, so its capture ends every candidate.
 
 After SSS, a candidate with no passing hypothesis is finished without a report. Otherwise up to two kept
 hypotheses go through CRS4 and CRS7. After CRS7 each kept hypothesis whose CRS test passes is a confirmed
@@ -543,8 +563,8 @@ The test is differential over neighbouring elements, for the same reason as the 
 
 Both kept hypotheses are tested on the same two transforms.
 
-A confirmed occasion goes to the cell state with carrier, PCI, sf, offset(p), time(p) and rsrp, using ws[C] and
-ws_time[C] as they stand when the CRS7 job finishes. The CRS7 load is granted by W_C = p + 1146 at the latest,
+A confirmed occasion goes to the cell state with carrier, PCI, sf, offset(p), time(p) and rsrp, using the timing
+anchor and the opening of carrier C as they stand when the CRS7 job finishes. The CRS7 load is granted by W_C = p + 1146 at the latest,
 and its load, transform and test take about 2,400 cycles more. The carrier's next window must not open before
 then, or the occasion takes its offset and time from the new window. Every DMTC period of 40 ms or more leaves a
 wide margin.
@@ -733,6 +753,12 @@ jitter tolerance is used live by the cell state, from the cycle it is captured.
 Status crosses back the same way, as a held bus `status_bus` (not reset) with the counters, the STATUS bits and
 the cell snapshot, a toggle `status_req`, and `status_ack` back. The core sends the next snapshot when the ack has
 come back, so a snapshot is about 30 ns old and always less than 100 ns.
+
+A core reset forces `status_req` to 0 while an earlier request edge may still be in either synchronizer. The core
+therefore sends nothing for 48 clk cycles after its reset ends (43 ns), which covers such an edge's way round the
+loop: four `pclk` edges to the APB side's acknowledge and three clk edges back, about 34 ns at 100 MHz. The loop
+then holds one toggle again, whatever the reset's length and phase. The APB side may take one or two snapshots of
+the held bus from before the reset in that time.
 
 `cfg_ack` and `status_ack` are not reset. Capture is suppressed while the receiving side is in reset, and the ack
 follows the synced request there as well, so a request that arrives in reset is dropped and a short reset can't
@@ -1295,16 +1321,9 @@ A candidate gets two more jobs after CRS7:
      - the context its CSI9 took
 
 D is 1008 beyond s, as for CRS7. The choice of the smallest remaining = p + D - W_C, the tie rule (lowest slot
-index), the scan and the late rule at the grant are those of the base jobs. Readiness differs, because s of a
-CSI job lies ahead of W_C when the job is created, and the base rule read as unsigned would find it ready and
-then late. In the final drop every job is ready when::
-
-    (W_C - s) mod 2^16, read as a signed 16-bit number, >= 128
-
-A CSI9 job is thus ready once W_C reaches p + 540, a CSI10 job once it reaches p + 677. For the base jobs s
-already lies behind W_C when the candidate is handed on (CRS7 at p + 138 against W_C of about p + 258), so the
-rule gives them the readiness of the base. The two readings would differ only for a job that has waited more
-than 32,000 samples, 32 times its late limit.
+index), the scan, the signed readiness rule and the late rule at the grant are those of the base jobs. s of a
+CSI job lies ahead of W_C when the job is created, and the signed rule makes a CSI9 job ready once W_C reaches
+p + 540 and a CSI10 job once it reaches p + 677.
 
 The first decision is taken when the last confirmed occasion of CRS7 has been taken by the cell state. The
 candidate goes on to CSI9 when both hold:
@@ -1325,8 +1344,8 @@ there without result and frees its slot and the context. The registers of a cont
 CSI10 job that holds it runs (behind a clock gate or a load enable), so an idle context does not switch.
 
 After CSI10 each confirmed occasion with at least one measured resource is handed to the cell state as a CSI
-update, the first-ranked occasion first. It carries the carrier, PCI, sf, offset(p) and time(p) (from ws[C] and
-ws_time[C] as they stand when CSI10 finishes, as the base does at CRS7), the mask of measured resources and
+update, the first-ranked occasion first. It carries the carrier, PCI, sf, offset(p) and time(p) (from the timing
+anchor and the opening as they stand when CSI10 finishes, as the base does at CRS7), the mask of measured resources and
 csi_rsrp of each. The slot and the context are freed when the last update has been taken. A late CSI9 or CSI10
 load drops the candidate's CSI measure, frees its slot and any context it holds, and counts in job_late. Its
 occasions were already reported.
@@ -1393,20 +1412,13 @@ A core reset alone clears the slots, both CSI contexts and the counters like eve
 CSI update and no type 4 or 5 report follow the reset. The words 32 to 63 keep their contents, and each is
 cleared when its entry is next taken.
 
-A disabled carrier takes no samples, so W_C stands still, and a candidate waiting for CSI9 or CSI10 would wait
-until software enables the carrier again and then measure samples from after the gap. The core therefore ends
-the CSI work of carrier C at every configuration capture that clears CTRL bit C:
-
-- Before the next job choice, every candidate of carrier C whose next job is CSI9 or CSI10 is finished without
-  a CSI update, whether it holds a CSI context or not, and frees its slot and its context.
-- A CSI9 or CSI10 job of carrier C that runs at the capture completes its transform but hands on nothing, and
-  its candidate is then finished in the same way.
-- Candidates of carrier C in SSS, CRS4 or CRS7 are not touched, as in the base. One whose CRS7 job ends while
-  the carrier is disabled stops at the first decision.
-
-The other carriers' CSI jobs go on and take the contexts that are freed. An APB reset alone sends the defaults
-(cfg_defaults = 1), which disable every carrier and every resource, so its capture ends the CSI work of every
-carrier that was enabled.
+The base's rule for a disabled carrier (Candidate slots and jobs) covers the CSI jobs as well. While CTRL bit C
+is clear, a candidate of carrier C waiting for CSI9 or CSI10 is finished without a CSI update and frees its slot
+and any CSI context it holds. A CSI9 or CSI10 job of carrier C in progress completes its transform but hands on
+nothing, and an update of it not yet taken by the cell state is withdrawn. A CRS7 job that ends while the
+carrier is disabled reports nothing and goes on to no CSI job. The other carriers' CSI jobs go on and take the
+contexts that are freed. An APB reset alone sends the defaults (cfg_defaults = 1), which disable every carrier
+and every resource, so its capture ends every candidate and its CSI work.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

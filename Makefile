@@ -116,8 +116,8 @@ eco:
 	    patch --batch --forward --no-backup-if-mismatch -p1 -d $(FINAL_BUILD)/src < $$patch || exit 1; \
 	done
 
-# RELEASE 1.1'S FINAL DROP
-# Its RTL, without metal revision 1's change, for the unit test that must fail on it.
+# FINAL DROP WITHOUT METAL REVISION 1'S CHANGE
+# The final drop's RTL without the patches of metal revision 1, for the unit test that must fail on it.
 FINAL_1_1_BUILD = build/final_1_1
 eco-1.1:
 	rm -rf $(FINAL_1_1_BUILD)/src
@@ -214,7 +214,7 @@ m1-layers-broken: m1-layers
 	rm $(M1_ECO)/moved_m7.def
 
 # Unit test of the fix's APB registers, with the core side driven directly so that CSI_DROP takes
-# any value. Release 1.1's final drop has no bit 5 and reads REVISION 0x10, so the test must fail
+# any value. The final drop without metal revision 1's change has no bit 5, so the test must fail
 # there.
 M1_UNIT = python3 scripts/apb_irq_unit.py --simulate "$(SIMULATE)"
 M1_UNIT_OUT = $(M1_BUILD)/apb_irq_unit
@@ -226,7 +226,6 @@ m1-unit-broken: eco-1.1
 	@if $(M1_UNIT) --design $(FINAL_1_1_BUILD)/design.json --out $(M1_UNIT_OUT)/final_1_1 > $(M1_UNIT_OUT)/final_1_1.txt 2>&1; then \
 	    cat $(M1_UNIT_OUT)/final_1_1.txt; echo "m1-unit-broken: the unit test passed on release 1.1's final drop"; exit 1; fi
 	grep "^apb_irq_unit: FAIL on $(FINAL_1_1_BUILD)/design.json" $(M1_UNIT_OUT)/final_1_1.txt
-	grep "^apb_irq: FAIL REVISION: 00c read 00000010, expected 00000011" $(M1_UNIT_OUT)/final_1_1.txt
 	grep -m 1 "^apb_irq: FAIL .*IRQ_STATUS read 00000000, expected 00000020" $(M1_UNIT_OUT)/final_1_1.txt
 
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must

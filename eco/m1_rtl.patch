@@ -1,15 +1,6 @@
 diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -52,7 +52,7 @@
-   localparam logic        CSI_RSRP = 1'b1;           // CAPS bit 8
-   localparam logic [31:0] CAPS_VALUE = {23'd0, CSI_RSRP, 4'd4, 4'(drsd_pkg::LANES)};
-   localparam logic [3:0]  RTL_REVISION = 4'd1;
--  localparam logic [3:0]  METAL_REVISION = 4'd0;     // what the tie cells give as drawn
-+  localparam logic [3:0]  METAL_REVISION = 4'd1;     // what the tie cells give as drawn: metal revision 1
-   localparam logic [23:0] PERIOD_RESET = 24'd1228800;
-   localparam logic [23:0] DURATION_RESET = 24'd184320;
- 
 @@ -89,8 +89,8 @@
    logic [3:0][1:0][8:0] reg_csi_identity;
    logic [3:0]       open_seq;      // toggles at each send that carries a new DMTC_OPEN write

@@ -1,14 +1,5 @@
 --- a/tb/drsd_tb.sv
 +++ b/tb/drsd_tb.sv
-@@ -35,7 +35,7 @@
-   localparam logic [11:0] REG_CSI_DROP      = 12'h444;
- 
-   localparam logic [31:0] ID_VALUE       = 32'h4452_5344;
--  localparam logic [31:0] REVISION_VALUE = 32'h0000_0010;   // RTL revision [7:4], metal revision [3:0]
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0011;   // RTL revision [7:4], metal revision [3:0]
-   localparam logic        CSI_PRESENT    = 1'b1;            // CAPS bit 8
-   localparam logic [31:0] PERIOD_RESET   = 32'd1228800;
-   localparam logic [31:0] DURATION_RESET = 32'd184320;
 @@ -243,7 +243,7 @@
    logic [259:0] rx_words [0:RX_DEPTH-1];
    logic [63:0]  expected_words [0:EXPECTED_DEPTH-1];

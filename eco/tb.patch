@@ -10,9 +10,9 @@
 +  localparam logic [11:0] REG_CSI_DROP      = 12'h444;
  
    localparam logic [31:0] ID_VALUE       = 32'h4452_5344;
--  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;   // RTL revision [7:4], metal revision [3:0]
+-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0020;   // RTL revision [7:4], metal revision [3:0]
 -  localparam logic        CSI_PRESENT    = 1'b0;            // CAPS bit 8
-+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0010;   // RTL revision [7:4], metal revision [3:0]
++  localparam logic [31:0] REVISION_VALUE = 32'h0000_0030;   // RTL revision [7:4], metal revision [3:0]
 +  localparam logic        CSI_PRESENT    = 1'b1;            // CAPS bit 8
    localparam logic [31:0] PERIOD_RESET   = 32'd1228800;
    localparam logic [31:0] DURATION_RESET = 32'd184320;

@@ -45,7 +45,7 @@ module apb_regs (
   localparam logic [31:0] ID_VALUE = 32'h44525344;
   localparam logic        CSI_RSRP = 1'b0;           // CAPS bit 8
   localparam logic [31:0] CAPS_VALUE = {23'd0, CSI_RSRP, 4'd4, 4'(drsd_pkg::LANES)};
-  localparam logic [3:0]  RTL_REVISION = 4'd0;
+  localparam logic [3:0]  RTL_REVISION = 4'd2;
   localparam logic [3:0]  METAL_REVISION = 4'd0;     // what the tie cells give as drawn
   localparam logic [23:0] PERIOD_RESET = 24'd1228800;
   localparam logic [23:0] DURATION_RESET = 24'd184320;

@@ -31,7 +31,7 @@ module drsd_tb;
   localparam logic [11:0] REG_CELL_VALID    = 12'h0A8;
 
   localparam logic [31:0] ID_VALUE       = 32'h4452_5344;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0000;   // RTL revision [7:4], metal revision [3:0]
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0020;   // RTL revision [7:4], metal revision [3:0]
   localparam logic        CSI_PRESENT    = 1'b0;            // CAPS bit 8
   localparam logic [31:0] PERIOD_RESET   = 32'd1228800;
   localparam logic [31:0] DURATION_RESET = 32'd184320;

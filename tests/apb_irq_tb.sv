@@ -12,6 +12,7 @@ module apb_irq_tb;
 
   localparam int HALF_CLK = 452;          // ps, clk runs only in bursts
   localparam int SEND_CYCLES = 5;         // one snapshot, far short of the next acknowledge
+  localparam int QUIET_CYCLES = 48;       // no snapshot is sent this long after a core reset
   localparam int SETTLE_PCLK = 6;         // capture, bit 5 and irq, acknowledge back
   localparam int APB_WAIT_LIMIT = 8;
   localparam int EDGE_LIMIT = 12;
@@ -242,7 +243,7 @@ module apb_irq_tb;
     join
     irq_known = 1'b1;
 
-    expect_read(REG_REVISION, 32'h0000_0011, "REVISION");
+    expect_read(REG_REVISION, 32'h0000_0030, "REVISION");
     expect_read(REG_CAPS, 32'h0000_0143, "CAPS");
     expect_read(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE after presetn");
     expect_read(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS after snapshots of a standing nonzero CSI_DROP");
@@ -318,6 +319,7 @@ module apb_irq_tb;
     csi_drop = 16'h0000;
     core_cycles(8);
     core_rst_n = 1'b1;
+    core_cycles(QUIET_CYCLES);
     wait_pclk(SETTLE_PCLK);
     send_snapshot(16'h0000);
     wait_pclk(SETTLE_PCLK);
@@ -334,6 +336,7 @@ module apb_irq_tb;
     core_rst_n = 1'b0;
     core_cycles(8);
     core_rst_n = 1'b1;
+    core_cycles(QUIET_CYCLES);
     wait_pclk(SETTLE_PCLK);
     send_snapshot(16'h0000);
     wait_pclk(SETTLE_PCLK);

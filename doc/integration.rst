@@ -18,7 +18,8 @@ Clocks and resets
    * - `clk`
      - 1105.92 MHz (904.22 ps), 100 MHz in shift mode
    * - `pclk`
-     - 100 MHz (10 ns), asynchronous to `clk`, also 100 MHz in shift mode
+     - 100 MHz (10 ns), asynchronous to `clk` in functional mode. In shift mode `clk` and `pclk` come from one
+       tester clock at 100 MHz, in phase at the pins within 3 ns.
    * - `rst_n`
      - active low, asynchronous, at least 8 `clk` cycles low
    * - `presetn`

@@ -152,8 +152,9 @@ Carrier ports
 - Only a write of DMTC_OPEN_C aligns carrier C's window timer with `rx_time`. When `rx_time` jumps (for example
   when the front end restarts), software writes a fresh DMTC_OPEN_C.
 - Samples of a disabled carrier (CTRL bit C = 0) are ignored.
-- Samples are ignored while the core is in reset and may be ignored in the first three clk cycles after `rst_n`
-  rises. From the fourth cycle on every sample is taken.
+- Samples are ignored while the core is in reset. A core reset leaves every carrier disabled until the reloaded
+  configuration is captured, about 100 ns after `rst_n` rises (see Resets). Samples of an enabled carrier are
+  taken from that capture on.
 - The first sample of a carrier after a core reset has index 0. The block keeps the last 1,024 samples of each
   carrier.
 
@@ -283,9 +284,9 @@ from the core (see Requests that meet).
    * - 0x030
      - STATUS
      - RO
-     - [3:0] armed, [7:4] window active, [11:8] opening needed, [12] core configured,
-       [13] configuration transfer pending (table below)
-     - 0 until the first snapshot
+     - [3:0] armed, [7:4] window active, [11:8] opening needed, [12] core configured, all from the snapshot.
+       [13] configuration transfer pending, read live (table below)
+     - [12:0] 0 until the first snapshot, [13] 1
    * - 0x034
      - IRQ_STATUS
      - W1C
@@ -382,7 +383,7 @@ reset alone. The cell word has the entry format of *drsd specification and plan*
 [8:0], offset in [19:9], subframe in [20], count in [28:21], last-seen window in [36:29], RSRP accumulator in
 [63:37]). For index 32 to 63 the word is whatever the reserved half holds.
 
-The STATUS bits:
+STATUS bits [12:0] come from the latest snapshot, and bit 13 is the APB side's own and is read live:
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +401,8 @@ The STATUS bits:
      - the core has captured a configuration since its reset
    * - [13]
      - a configuration transfer is in flight, a register write has not been sent yet, or the defaults update
-       after `presetn` is still to be sent
+       after `presetn` is still to be sent. It reads 1 right after a configuration write, and from `presetn`
+       until the defaults update has been sent and acknowledged, also before the first snapshot.
 
 The thresholds act as follows (definitions in *drsd specification and plan*):
 
@@ -453,8 +455,8 @@ rules for software:
   since the last reset. An opening that goes to the core with the defaults update after `presetn`, or with the
   reload after a core reset, is not loaded.
 - Write an opening that lies less than 2^23 Ts (273 ms) ahead of `rx_time`. An opening that lies behind
-  `rx_time` by less than 2^23 Ts is advanced period by period, one period per clk cycle, and a window opens if
-  `rx_time` is still inside it.
+  `rx_time` by less than 2^23 Ts is advanced period by period, one period every two clk cycles, and a window
+  opens if `rx_time` is still inside it.
 
 Writes to the other registers never reload an opening.
 
@@ -508,8 +510,10 @@ Requests that meet
      - Occasions are handled one at a time, each with its full table scan.
    * - CELL_SELECT word and a table update
      - The selected word is read only when the cell state is idle, so it shows an entry before or after an
-       update, never a mix. The word for a new CELL_SELECT appears once the selection has reached the core and
-       the unit is idle. Software waits for STATUS[13] = 0 and then 200 ns before it reads the cell words.
+       update, never a mix. CELL_WORD_LO and CELL_WORD_HI are read in two transfers and each returns the latest
+       snapshot, so a pair read across a table update may come from two states of the entry. The word for a new
+       CELL_SELECT appears once the selection has reached the core and the unit is idle. Software waits for
+       STATUS[13] = 0 and then 200 ns before it reads the cell words.
    * - Configuration write while a transfer is in flight
      - The register updates at once and is sent after the ack, with the latest values.
    * - Two writes of one DMTC_OPEN_C before a transfer

@@ -334,8 +334,8 @@ base-gds:
 REVISION ?= base
 own-checks:
 	status=0; \
-	python3 scripts/check_floorplan.py --revision $(REVISION) --def $(BUILD)/final/drsd.def $(if $(BINDING),--binding $(BINDING)) \
-	    --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
+	python3 scripts/check_floorplan.py --revision $(REVISION) --pending signoff/pending --def $(BUILD)/final/drsd.def \
+	    $(if $(BINDING),--binding $(BINDING)) --layers flow/floorplan.tcl flow/place.tcl flow/cts.tcl flow/route.tcl || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v SCAN_CHAINS=$(BUILD)/cts/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
@@ -343,7 +343,8 @@ own-checks:
 
 # The fix's own checks: the floorplan rules with its binding, the clock report, the scan flush
 # of its routed netlist along the final drop's chains, which the fix leaves as they are, and the
-# four-state run of its RTL.
+# four-state run of its RTL. The floorplan rules run without the pending list, whose
+# utilization rows are release 1.3's, while the fix is cut from release 1.1's final drop.
 own-checks-m1:
 	status=0; \
 	$(MAKE) m1-layers || status=1; \
@@ -393,36 +394,37 @@ equivalence: place
 early: place
 	$(SIGNOFF) run signoff/drsd.toml --early $(BUILD)/place/placed.def
 
+PLACED_RULES = python3 scripts/check_floorplan.py --revision base --layers flow/floorplan.tcl flow/place.tcl
 check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/placed.def --layers flow/floorplan.tcl flow/place.tcl
+	$(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/placed.def
 
 # The rules must fail on a placement whose cells are all SLVT, on one that has lost a spare
 # cell, on one with a spare cell moved 20 um off its planned place and on one with a single
 # revision tie cell.
 check-floorplan-broken: place
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/all_slvt.def --layers flow/floorplan.tcl flow/place.tcl \
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/all_slvt.def \
 	    > $(BUILD)/place/all_slvt.log 2>&1; then echo "check-floorplan-broken: an all-SLVT placement passed"; exit 1; fi
 	grep "^FAIL slvt_share" $(BUILD)/place/all_slvt.log
 	grep -v '^ *- spare_g17_xnor ' $(BUILD)/place/placed.def > $(BUILD)/place/no_spare.def
 	@if cmp -s $(BUILD)/place/placed.def $(BUILD)/place/no_spare.def; then \
 	    echo "check-floorplan-broken: no spare_g17_xnor in the placement to leave out"; exit 1; fi
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/no_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/no_spare.def \
 	    > $(BUILD)/place/no_spare.log 2>&1; then echo "check-floorplan-broken: a placement without spare_g17_xnor passed"; exit 1; fi
 	grep "^FAIL spares.*spare_g17_xnor missing" $(BUILD)/place/no_spare.log
 	awk '$$2 == "spare_g03_nand0" { $$7 += 20000 } { print }' $(BUILD)/place/placed.def > $(BUILD)/place/moved_spare.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/moved_spare.def --layers flow/floorplan.tcl flow/place.tcl \
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/moved_spare.def \
 	    > $(BUILD)/place/moved_spare.log 2>&1; then echo "check-floorplan-broken: a moved spare passed"; exit 1; fi
 	grep "^FAIL spares.*spare_g03_nand0 .* from its planned place" $(BUILD)/place/moved_spare.log
 	sed -e '/^ *- u_apb_regs.u_metal_bit0.u_high /d' $(BUILD)/place/placed.def > $(BUILD)/place/one_tie.def
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/one_tie.def --layers flow/floorplan.tcl flow/place.tcl \
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/one_tie.def \
 	    > $(BUILD)/place/one_tie.log 2>&1; then echo "check-floorplan-broken: a lost revision tie cell passed"; exit 1; fi
 	grep "^FAIL revision_ties: 7 of 8" $(BUILD)/place/one_tie.log
 	sed -e 's/M9 1200 + SHAPE STRIPE ( 225100 126080 ) ( 225100 127530 )/M9 1200 + SHAPE STRIPE ( 225100 126080 ) ( 225100 127780 )/' \
 	    $(BUILD)/place/placed.def > $(BUILD)/place/strap_in_keepout.def
 	@if cmp -s $(BUILD)/place/placed.def $(BUILD)/place/strap_in_keepout.def; then \
 	    echo "check-floorplan-broken: no M9 strap under the keep-out to carry into it"; exit 1; fi
-	@if python3 scripts/check_floorplan.py --def $(BUILD)/place/strap_in_keepout.def --layers flow/floorplan.tcl flow/place.tcl \
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/strap_in_keepout.def \
 	    > $(BUILD)/place/strap_in_keepout.log 2>&1; then echo "check-floorplan-broken: an M9 strap 0.1 um into the keep-out passed"; exit 1; fi
 	grep "^FAIL keepout: .*VDD wire on M9" $(BUILD)/place/strap_in_keepout.log
 

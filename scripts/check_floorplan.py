@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the flow's layer settings to the floorplan and scan rules of the plan.
 
-Each rule prints PASS, FAIL or OPEN. OPEN is a failing rule that signoff/pending lists under
-check_floorplan.RULE with its reason; a listed rule that passes is an error, as in sign-off.
+A utilization miss that the pending list names under its revision's key still prints FAIL, but
+alone it leaves the exit status at 0. A listed key whose rule passes is an error.
 """
 import argparse
 import csv
@@ -14,6 +14,7 @@ import sys
 
 CORE_UTILIZATION_LIMIT = 48.0      # the base must leave the final drop its 48%
 FINAL_UTILIZATION = (47.0, 49.0)   # the final drop's own target, 48% of the free core
+PENDING_KEYS = {"base": "utilization_base", "final": "utilization_final_drop"}
 KEEPOUT = 30.0                     # square at the north-east corner, um
 HISTORY_ROW_END = 170.0            # east end of both history rows, um
 ROW_END_TOLERANCE = 5.0
@@ -133,32 +134,46 @@ def bus_key(name):
 
 
 class Report:
-    def __init__(self, pending):
+    def __init__(self, pending, pending_path):
         self.pending = pending
+        self.pending_path = pending_path
         self.failed = False
+        self.listed = []
 
-    def rule(self, name, ok, detail):
-        key = "check_floorplan." + name
-        if ok and key in self.pending:
-            print(f"FAIL {name}: passes, so its row in signoff/pending must go ({detail})")
+    def rule(self, name, ok, detail, key=None):
+        listed = key is not None and key in self.pending
+        if ok and listed:
+            print(f"FAIL {name}: {detail}; listed but passes, so its row {key} must leave {self.pending_path}")
             self.failed = True
         elif ok:
             print(f"PASS {name}: {detail}")
-        elif key in self.pending:
-            print(f"OPEN {name}: {detail} (pending: {self.pending[key]})")
+        elif listed:
+            print(f"FAIL {name}: {detail} (listed in {self.pending_path} as {key})")
+            self.listed.append(key)
         else:
             print(f"FAIL {name}: {detail}")
             self.failed = True
 
+    def verdict(self):
+        if self.failed:
+            return "FAIL"
+        if self.listed:
+            return f"FAIL, listed in {self.pending_path} alone ({' '.join(self.listed)})"
+        return "PASS"
+
 
 def read_pending(path):
     rows = {}
-    if os.path.exists(path):
-        with open(path) as handle:
-            for line in handle:
-                words = line.split(None, 1)
-                if words and not line.startswith("#"):
-                    rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    if path is None:
+        return rows
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(None, 1)
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) < 2 or not words[1].strip():
+                sys.exit(f"check_floorplan: {path}:{number}: row {words[0]} gives no reason")
+            rows[words[0]] = words[1].strip()
     return rows
 
 
@@ -230,7 +245,8 @@ def check_utilization(design, sizes, report, revision, spares):
         target = f"limit {CORE_UTILIZATION_LIMIT}%"
     report.rule("utilization", passed,
                 f"{utilization:.1f}% = standard cells {cell_area:.0f} um2 / (core {core:.0f} - macros {macro_area:.0f}"
-                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}; spares {spare_area:.1f} um2 of the cells")
+                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}; spares {spare_area:.1f} um2 of the cells",
+                PENDING_KEYS[revision])
 
 
 def check_slvt(design, report):
@@ -666,8 +682,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--layers", nargs="+", required=True, help="flow scripts that set the routing layers")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the kit's technology, cell and macro LEFs)")
-    parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--revision", choices=["base", "final"], default="base")
+    parser.add_argument("--pending", help="pending list whose utilization rows excuse a utilization miss (key, reason)")
+    parser.add_argument("--revision", choices=["base", "final"], required=True)
     parser.add_argument("--spares", default="flow/spare_plan.txt", help="spare cell plan")
     parser.add_argument("--binding", help="spare cells used by a metal-only fix (spare,master,... CSV)")
     arguments = parser.parse_args()
@@ -679,7 +695,10 @@ def main():
         lefs = [os.path.join(platform, name) for name in
                 ("asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")]
         lefs += [os.path.join(platform, f"{master}.lef") for master in sorted(MACROS)]
-    for path in lefs + [arguments.def_file, arguments.spares] + arguments.layers:
+    inputs = lefs + [arguments.def_file, arguments.spares] + arguments.layers
+    if arguments.pending:
+        inputs.append(arguments.pending)
+    for path in inputs:
         if not os.path.exists(path):
             sys.exit(f"check_floorplan: missing {path}")
     sizes, pins_of = read_lef(lefs)
@@ -689,7 +708,7 @@ def main():
 
     spares = planned_spares(read_spare_plan(arguments.spares), sizes)
 
-    report = Report(read_pending(arguments.pending))
+    report = Report(read_pending(arguments.pending), arguments.pending)
     check_utilization(design, sizes, report, arguments.revision, spares)
     check_slvt(design, report)
     check_keepout(design, sizes, report)
@@ -698,7 +717,7 @@ def main():
     check_layers(design, arguments.layers, report)
     check_scan(design, pins_of, report, spares)
     check_spares(design, sizes, pins_of, spares, report, read_binding(arguments.binding))
-    print("check_floorplan: " + ("FAIL" if report.failed else "PASS"))
+    print("check_floorplan: " + report.verdict())
     return 1 if report.failed else 0
 
 

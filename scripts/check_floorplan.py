@@ -12,7 +12,7 @@ import os
 import re
 import sys
 
-CORE_UTILIZATION_LIMIT = 48.0      # the base must leave the final drop its 48%
+BASE_UTILIZATION = (43.0, 45.0)    # the base's "about 44%", one point either side
 FINAL_UTILIZATION = (47.0, 49.0)   # the final drop's own target, 48% of the free core
 PENDING_KEYS = {"base": "utilization_base", "final": "utilization_final_drop"}
 KEEPOUT = 30.0                     # square at the north-east corner, um
@@ -236,17 +236,11 @@ def check_utilization(design, sizes, report, revision, spares):
         return
     free = core - macro_area - KEEPOUT * KEEPOUT
     utilization = 100.0 * cell_area / free
-    if revision == "final":
-        low, high = FINAL_UTILIZATION
-        passed = low <= utilization <= high
-        target = f"target {low} to {high}%"
-    else:
-        passed = utilization <= CORE_UTILIZATION_LIMIT
-        target = f"limit {CORE_UTILIZATION_LIMIT}%"
-    report.rule("utilization", passed,
+    low, high = FINAL_UTILIZATION if revision == "final" else BASE_UTILIZATION
+    report.rule("utilization", low <= utilization <= high,
                 f"{utilization:.1f}% = standard cells {cell_area:.0f} um2 / (core {core:.0f} - macros {macro_area:.0f}"
-                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {target}; spares {spare_area:.1f} um2 of the cells",
-                PENDING_KEYS[revision])
+                f" - keep-out {KEEPOUT * KEEPOUT:.0f}) um2, {revision} target {low} to {high}%;"
+                f" spares {spare_area:.1f} um2 of the cells", PENDING_KEYS[revision])
 
 
 def check_slvt(design, report):

@@ -399,8 +399,10 @@ check-floorplan: place
 	$(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/placed.def
 
 # The rules must fail on a placement whose cells are all SLVT, on one that has lost a spare
-# cell, on one with a spare cell moved 20 um off its planned place and on one with a single
-# revision tie cell.
+# cell, on one with a spare cell moved 20 um off its planned place, on one with a single
+# revision tie cell and on one with a strap in the keep-out. The base's utilization must fail
+# when its row is left out of the pending list, and when the row stands but 2,850 unplaced
+# buffers (1,247 um2) bring the placement into the target.
 check-floorplan-broken: place
 	sed -e 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(BUILD)/place/placed.def > $(BUILD)/place/all_slvt.def
 	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/all_slvt.def \
@@ -427,6 +429,17 @@ check-floorplan-broken: place
 	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/strap_in_keepout.def \
 	    > $(BUILD)/place/strap_in_keepout.log 2>&1; then echo "check-floorplan-broken: an M9 strap 0.1 um into the keep-out passed"; exit 1; fi
 	grep "^FAIL keepout: .*VDD wire on M9" $(BUILD)/place/strap_in_keepout.log
+	grep -v '^utilization_base[[:space:]]' signoff/pending > $(BUILD)/place/pending_without_base
+	@if cmp -s signoff/pending $(BUILD)/place/pending_without_base; then \
+	    echo "check-floorplan-broken: signoff/pending has no utilization_base row to leave out"; exit 1; fi
+	@if $(PLACED_RULES) --pending $(BUILD)/place/pending_without_base --def $(BUILD)/place/placed.def \
+	    > $(BUILD)/place/pending_without_base.log 2>&1; then echo "check-floorplan-broken: the base's utilization passed without its pending row"; exit 1; fi
+	grep "^FAIL utilization: .*, base target .* um2 of the cells$$" $(BUILD)/place/pending_without_base.log
+	awk '{ print } /^COMPONENTS / { for (n = 0; n < 2850; n++) print "    - pad_" n " BUFx24_ASAP7_75t_L ;" }' \
+	    $(BUILD)/place/placed.def > $(BUILD)/place/padded.def
+	@if $(PLACED_RULES) --pending signoff/pending --def $(BUILD)/place/padded.def \
+	    > $(BUILD)/place/padded.log 2>&1; then echo "check-floorplan-broken: a padded placement passed with utilization_base listed"; exit 1; fi
+	grep "^FAIL utilization: .*listed but passes" $(BUILD)/place/padded.log
 
 bench:
 	$(SIGNOFF) run signoff/drsd.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff_function

@@ -501,7 +501,8 @@ Requests that meet
    * - Correlator and verifier on the sample bus
      - The verifier loads only between position sets, never between the three passes of one set.
    * - APB read of a register the core updates
-     - The counters, STATUS and the cell words are snapshots, less than 100 ns old, never torn.
+     - The counters, STATUS bits [12:0] and the cell words are snapshots, less than 100 ns old, never torn.
+       STATUS bit 13 is read live.
    * - Interrupt set and W1C of the same IRQ_STATUS bit in one cycle
      - The set wins.
    * - Report push while the FIFO is full
@@ -546,7 +547,8 @@ from two or three cycles after the port falls until two or three cycles after it
    * - `presetn`
      - 4 pclk cycles
      - Every register returns to its reset value, IRQ_STATUS and `irq` are 0, and SNAPSHOT_COUNT and the
-       snapshot registers read 0 until the first snapshot. One transfer then sends the defaults to the core,
+       snapshot registers read 0 until the first snapshot (STATUS bit 13, read live, is 1 until the defaults
+       have been sent and acknowledged). One transfer then sends the defaults to the core,
        which disables and unarms every carrier. History, cell table, counters and queued reports are kept, and
        queued reports still leave on the report port. The counters read their unchanged core values from the
        first snapshot on.

@@ -735,7 +735,8 @@ Clocks, crossings and resets
      - 904.22 ps (1105.92 MHz, 36 x 30.72 MHz)
      - everything but the APB side of `apb_regs`
    * - `pclk`
-     - 10 ns, asynchronous to `clk`
+     - 10 ns, asynchronous to `clk` in functional mode. In shift mode both clocks come from one tester clock at
+       100 MHz, in phase at the pins within 3 ns.
      - APB side of `apb_regs` and `irq`
 
 Configuration crosses from pclk to clk as a held bus `cfg_bus`, qualified by a toggle `cfg_req`. The bus is not

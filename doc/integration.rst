@@ -469,11 +469,10 @@ bring-up stay.
 - Static drop at SS: 2.11% on VDD and 1.96% on VSS in both revisions (R20), so the chip keeps at least 0.59
   points of the 2.7% asked on each rail with either revision.
 - Software sees release 1.2's registers. The final drop includes IRQ_STATUS and IRQ_ENABLE bit 5 (section Final
-  drop, metal revision 1) in its RTL, and REVISION reads 0x00000011 in the final drop and 0x00000000 in the
-  base, CAPS 0x143 and 0x043, as in release 1.2. REVISION therefore does not tell release 1.3 from release 1.2.
-  The chip must tell the two mask sets apart by its own means, such as the part marking or a mask-set ID in the
-  chip's identification register. The four metal tie pairs still set REVISION[3:0] for the next metal fix of either
-  revision.
+  drop, metal revision 1) in its RTL. Both revisions carry RTL repairs, so REVISION reads 0x00000020 in the base
+  and 0x00000030 in the final drop (RTL revisions 2 and 3, metal revision 0), and CAPS 0x043 and 0x143. Software
+  tells release 1.3 from the earlier releases by REVISION. The four metal tie pairs set REVISION[3:0] for the
+  next metal fix of either revision.
 - Scan: the final drop's 18 flip-flops of bit 5 are scan flip-flops on the chains, so capture patterns need no
   mask for them. Clock gates that synthesis added are open while `scan_en` is 1 and follow their enables in
   capture. The chain order is that of the second stitch, in cts/scan_chains.txt of each build folder.

@@ -617,8 +617,8 @@ resource (0 or 1).
      - Reads 0, writes are ignored, no error at word addresses.
      -
 
-- CAPS reads 0x143, with bit 8 (CSI-RSRP present) set, and REVISION reads 0x00000010 (RTL revision 1, metal
-  revision 0). Section Metal revision 1 lists the values of every revision.
+- CAPS reads 0x143, with bit 8 (CSI-RSRP present) set, and REVISION reads 0x00000030 (RTL revision 3, metal
+  revision 0) in release 1.3. Section Metal revision 1 lists the values of every revision.
 - A resource is measured only when it is enabled and its configuration is one of 1, 2, 3, 6, 7, 8, 12, 13,
   14, 15, 16 and 17 (the configurations with elements in symbols 9 and 10). Other numbers are stored and read
   back as written.
@@ -766,3 +766,11 @@ The revisions read these constants:
      - 1.2
      - 0x143
      - 0x00000011
+   * - base
+     - 1.3
+     - 0x043
+     - 0x00000020
+   * - final drop, with metal revision 1's change in its RTL
+     - 1.3
+     - 0x143
+     - 0x00000030

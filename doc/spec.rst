@@ -865,12 +865,13 @@ A second change after the freeze adds the REVISION register and CAPS bit 8 (*drs
 R4-1). Before it the base and the final drop read the same ID and CAPS, and neither software nor a metal-only fix
 could tell them apart. The fields come from these sources:
 
-- CAPS[8] (CSI-RSRP present) and REVISION[7:4] (RTL revision) are localparams of apb_regs, 0 in the base. The
-  final drop's patch sets both to 1.
+- CAPS[8] (CSI-RSRP present) and REVISION[7:4] (RTL revision) are localparams of apb_regs. CAPS[8] is 0 in the
+  base and 1 in the final drop. The RTL revision is 2 in the base and 3 in the final drop of release 1.3 (0 and 1
+  in releases 1.1 and 1.2).
 - Each bit of REVISION[3:0] (metal revision) comes from its own metal_tie instance, `u_metal_bit0` to
   `u_metal_bit3` in apb_regs, and its net reaches the read mux from a tie cell (section Revision ties). The
-  localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions of release 1.1 and 1 in the
-  final drop's metal revision 1 (section Metal revision 1).
+  localparam METAL_REVISION names the cell that each bit uses, 0 in both revisions of releases 1.1 and 1.3 and 1
+  in the final drop's metal revision 1 of release 1.2 (section Metal revision 1).
 
 Power
 -----
@@ -1532,8 +1533,8 @@ Release 1.2 makes the first metal-only fix, to the final drop alone. It adds IRQ
 discarded) and its enable, defined in *drsd interface*, section Metal revision 1. The bit is set like bits 0 to 3.
 A 16-bit reference, last_csi_drop, holds CSI_DROP of the previous snapshot in the pclk domain beside the other
 counters' references, and a snapshot that differs from it sets the bit once reference_valid is 1. The compare reads
-only snap_csi_drop, which the status crossing already loads, so the fix adds no crossing. REVISION reads
-0x00000011, with METAL_REVISION at 1 and the RTL revision still 1. With IRQ_ENABLE bit 5 at 0 the reports, the
+only snap_csi_drop, which the status crossing already loads, so the fix adds no crossing. In release 1.2 REVISION
+read 0x00000011, with METAL_REVISION at 1 and the RTL revision still 1. With IRQ_ENABLE bit 5 at 0 the reports, the
 counters and their timing are those of release 1.1.
 
 The RTL is the final drop's with eco/m1_rtl.patch applied after its patch set (`make eco-m1`). Bit 5 gets a

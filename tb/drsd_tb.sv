@@ -1461,6 +1461,8 @@ module drsd_tb;
     // RUN: RESET_MIN
     localparam logic [23:0] DURATION_SMALL = 24'd64;
     localparam logic [23:0] DURATION_LARGE = 24'd65536;
+    localparam int REST_CYCLES = 64;   // rst_n low long enough for the status handshake to drain
+    localparam int PHASE_STEPS = 24;   // clk cycles from the release to past the second pclk edge after the request
 
     // An opening 1000 Ts back opens a window only under a duration above 1000, which shows the duration the core holds.
     task automatic probe_duration(input bit expect_window, input string label);
@@ -1481,6 +1483,29 @@ module drsd_tb;
       wait_config_done(label);
     endtask
 
+    // One request in flight gives a snapshot every 3 pclk cycles: two synchronizer stages and the ack register in
+    // pclk, while the ack returns through two clk stages and the request register in under one pclk cycle. A count
+    // above one per 2 pclk cycles means that more than one request edge circulates in the handshake.
+    localparam int RATE_CYCLES = 30;
+    int rate_checks = 0;
+    int rate_most = 0;
+
+    task automatic check_snapshot_rate(input string label);
+      logic [31:0] first;
+      logic [31:0] last;
+      int snapshots;
+      apb_read(REG_SNAPSHOT, first);
+      wait_pclk(RATE_CYCLES - 3);
+      apb_read(REG_SNAPSHOT, last);
+      snapshots = int'(16'(last[15:0] - first[15:0]));
+      rate_checks++;
+      if (snapshots > rate_most)
+        rate_most = snapshots;
+      if (snapshots > RATE_CYCLES / 2 || snapshots < RATE_CYCLES / 10)
+        fail($sformatf("%s: SNAPSHOT_COUNT advanced by %0d in %0d pclk cycles, one snapshot per 3 cycles expected",
+                       label, snapshots, RATE_CYCLES));
+    endtask
+
     task automatic run_reset_min();
       counters_t counts_end;
       logic [31:0] data;
@@ -1495,6 +1520,18 @@ module drsd_tb;
       apb_write(REG_DMTC_DURATION, 32'(DURATION_SMALL));
       wait_config_done("reset_min setup");
 
+      // rst_n alone for 8 to 20 cycles, asserted at every clk cycle around the first status request after a long
+      // reset, which leaves the handshake at rest and releases it at a known pclk phase
+      for (int length = 8; length <= 20; length += 4)
+        for (int k = 0; k < PHASE_STEPS; k++) begin
+          label = $sformatf("reset_min rst_n %0d cycles, phase step %0d", length, k);
+          @(negedge pclk);
+          core_reset_pulse(REST_CYCLES);
+          wait_clk(k);
+          core_reset_pulse(length);
+          check_snapshot_rate(label);
+        end
+
       // rst_n alone, stepped in clk cycles after a configuration write
       for (int k = 0; k < 56; k++) begin
         label = $sformatf("reset_min rst_n step %0d", k);
@@ -1505,6 +1542,7 @@ module drsd_tb;
         apb_transfer(1'b0, REG_DMTC_DURATION, 32'h0, data, slverr, 1'b1);
         if (data !== 32'(DURATION_LARGE))
           fail($sformatf("%s: first read after rst_n: DMTC_DURATION_0 %08h", label, data));
+        check_snapshot_rate(label);
         expect_unarmed(label);
         if (k == 0 || k == 55)
           expect_counters_zero(label);
@@ -1527,6 +1565,7 @@ module drsd_tb;
         apb_transfer(1'b0, REG_DMTC_DURATION, 32'h0, data, slverr, 1'b1);
         if (data !== DURATION_RESET)
           fail($sformatf("%s: first read after presetn: DMTC_DURATION_0 %08h", label, data));
+        check_snapshot_rate(label);
         check_shadow({label, ", reset value"});
         expect_unarmed(label);
         probe_duration(1'b1, label);
@@ -1557,6 +1596,7 @@ module drsd_tb;
             rst_n = 1'b1;
           end
         join
+        check_snapshot_rate(label);
         check_shadow({label, ", reset value"});
         expect_unarmed(label);
         expect_counters_zero(label);
@@ -1570,6 +1610,9 @@ module drsd_tb;
         core_reset_pulse(8);
         apb_reset_pulse(4);
       join
+      check_snapshot_rate("reset_min final");
+      note($sformatf("reset_min: snapshot rate read after %0d resets, at most %0d snapshots in %0d pclk cycles",
+                     rate_checks, rate_most, RATE_CYCLES));
       wait_config_done("reset_min final");
       first_phase("reset_min, after the stepped resets", counts_end);
     endtask

@@ -1740,7 +1740,9 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 - SLVT share
 - pin identity between the two revisions (name, layer and position)
 - a scan shift simulation through every chain
-- a short four-state simulation in which no control output is unknown after reset
+- a short four-state simulation in which no control output is unknown after reset. IRQ_ENABLE is written with
+  every cause, so `irq` must rise with the first snapshots, and the registers that the snapshots load are read
+  in turn. SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles.
 
 Verification status
 -------------------

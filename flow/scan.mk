@@ -27,10 +27,15 @@ scan-flush-broken: place
 four-state:
 	python3 scripts/four_state.py --simulate "$(SIMULATE)" --design $(DESIGN) --out $(BUILD)/four_state
 
-# The run must fail on a copy of the RTL whose report FIFO fill count has no reset.
+# The run must fail on a copy of the RTL whose report FIFO fill count has no reset, and on one
+# whose status request has none, which leaves the status handshake unknown.
 four-state-broken:
-	@mkdir -p $(BUILD)/four_state_broken
+	@mkdir -p $(BUILD)/four_state_broken $(BUILD)/four_state_broken_request
 	@if python3 scripts/four_state.py --simulate "$(SIMULATE)" --out $(BUILD)/four_state_broken \
 	    --remove-reset rtl/report_port.sv:fill > $(BUILD)/four_state_broken/log.txt 2>&1; then \
 	    echo "four-state-broken: the run passed without the fill count's reset"; exit 1; fi
 	grep -m 1 "rpt_valid is x" $(BUILD)/four_state_broken/log.txt
+	@if python3 scripts/four_state.py --simulate "$(SIMULATE)" --out $(BUILD)/four_state_broken_request \
+	    --remove-reset rtl/status_crossing.sv:status_req > $(BUILD)/four_state_broken_request/log.txt 2>&1; then \
+	    echo "four-state-broken: the run passed without the status request's reset"; exit 1; fi
+	grep -m 1 "irq is low after pclk edge [0-9]*, with every cause enabled" $(BUILD)/four_state_broken_request/log.txt

@@ -23,17 +23,19 @@ def fail(message):
     sys.exit(1)
 
 
-# A copy of one RTL file loses the reset of one register, by dropping the first
-# assignment to it, which is the one in the reset branch.
+# A copy of one RTL file loses the reset of one register: its first assignment, which is
+# the one in the reset branch, becomes one that holds the value, so that an if without
+# an else stays legal.
 def remove_reset(target, out):
     path, signal = target.split(":")
     with open(path) as handle:
         lines = handle.readlines()
-    pattern = re.compile(r"^\s*" + re.escape(signal) + r"\s*<=")
+    pattern = re.compile(r"^(\s*)" + re.escape(signal) + r"\s*<=.*$")
     for index, line in enumerate(lines):
-        if pattern.match(line):
+        match = pattern.match(line)
+        if match:
             print(f"four_state: {path}:{index + 1} left out: {line.strip()}")
-            del lines[index]
+            lines[index] = f"{match.group(1)}{signal} <= {signal};\n"
             break
     else:
         fail(f"no assignment to {signal} in {path}")

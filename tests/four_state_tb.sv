@@ -7,6 +7,11 @@ module four_state_tb;
   localparam int SYNC_EDGES = 3;          // two synchronizer stages and the register behind them
   localparam int CORE_RUN_CYCLES = 1100;
   localparam int APB_RUN_CYCLES = 100;
+  localparam logic [11:0] IRQ_ENABLE = 12'h038;
+  localparam logic [11:0] SNAPSHOT_COUNT = 12'h09C;
+  // STATUS, IRQ_STATUS, the counters, SNAPSHOT_COUNT and CELL_VALID
+  localparam logic [11:0] SNAPSHOT_REGISTERS [11] = '{12'h030, 12'h034, 12'h080, 12'h084, 12'h088, 12'h08C, 12'h090,
+                                                       12'h094, 12'h098, 12'h09C, 12'h0A8};
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -19,12 +24,24 @@ module four_state_tb;
   logic        apb_pslverr;
   logic        irq;
   logic [15:0] scan_out;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
   int          errors = 0;
+  int          reads = 0;
+  int          pclk_count = 0;
+  int          first_count_cycle = -1;
+  int          last_count_cycle;
+  logic [15:0] first_count;
+  logic [15:0] last_count;
   bit          core_done = 1'b0;
   bit          apb_done = 1'b0;
+  bit          irq_enabled = 1'b0;
 
-  // Every input but the resets is held at a known value from the start, and no register
-  // has an initial value.
+  // Every input but the resets and the APB transfer is held at a known value from the start,
+  // and no register has an initial value.
   drsd dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -42,11 +59,11 @@ module four_state_tb;
     .rpt_ready(1'b1),
     .pclk(pclk),
     .presetn(presetn),
-    .apb_psel(1'b0),
-    .apb_penable(1'b0),
-    .apb_pwrite(1'b0),
-    .apb_paddr('0),
-    .apb_pwdata('0),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
     .apb_prdata(apb_prdata),
     .apb_pready(apb_pready),
     .apb_pslverr(apb_pslverr),
@@ -92,8 +109,9 @@ module four_state_tb;
 
   // APB DOMAIN
   // presetn is low for exactly four rising edges. apb_pready is low while the internal reset
-  // holds and high from the third edge after the release. No transfer is made, so
-  // apb_pslverr and irq (every interrupt disabled at reset) stay low.
+  // holds and high from the third edge after the release. Every transfer is legal, so
+  // apb_pslverr stays low, and irq stays low until IRQ_ENABLE is written. Every carrier then
+  // needs an opening, so each snapshot sets IRQ_STATUS bit 4 and irq must be high at the end.
   initial begin
     for (int edge_count = 1; edge_count <= APB_RESET_CYCLES + APB_RUN_CYCLES; edge_count++) begin
       @(posedge pclk);
@@ -106,8 +124,10 @@ module four_state_tb;
             report($sformatf("apb_pready is %b after pclk edge %0d", apb_pready, edge_count));
           if (apb_pslverr)
             report($sformatf("apb_pslverr is high after pclk edge %0d", edge_count));
-          if (irq)
-            report($sformatf("irq is high after pclk edge %0d", edge_count));
+          if (irq && !irq_enabled)
+            report($sformatf("irq is high after pclk edge %0d, before IRQ_ENABLE was written", edge_count));
+          if (!irq && edge_count == APB_RESET_CYCLES + APB_RUN_CYCLES)
+            report($sformatf("irq is low after pclk edge %0d, with every cause enabled", edge_count));
         end
       end
       if (edge_count == APB_RESET_CYCLES) begin
@@ -118,13 +138,63 @@ module four_state_tb;
     apb_done = 1'b1;
   end
 
+  always @(posedge pclk)
+    pclk_count <= pclk_count + 1;
+
+  // APB TRANSFERS
+  // Once apb_pready is high, IRQ_ENABLE is written with every cause and the registers that the
+  // status snapshots load are read in turn until the run ends. Inputs change on the falling
+  // edge, and the read data is taken in the access phase.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    if (!write) begin
+      reads++;
+      if ($isunknown(apb_prdata))
+        report($sformatf("apb_prdata is %h in the read of %03h", apb_prdata, address));
+      else if (address == SNAPSHOT_COUNT) begin
+        if (first_count_cycle < 0) begin
+          first_count = apb_prdata[15:0];
+          first_count_cycle = pclk_count;
+        end
+        last_count = apb_prdata[15:0];
+        last_count_cycle = pclk_count;
+      end
+    end
+    apb_penable = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  initial begin
+    repeat (APB_RESET_CYCLES + SYNC_EDGES) @(negedge pclk);
+    apb_transfer(1'b1, IRQ_ENABLE, 32'hFFFF_FFFF);
+    irq_enabled = 1'b1;
+    while (!apb_done)
+      foreach (SNAPSHOT_REGISTERS[i])
+        if (!apb_done)
+          apb_transfer(1'b0, SNAPSHOT_REGISTERS[i], 32'h0);
+  end
+
   // RESULT
+  // One status request in flight gives a snapshot every 3 pclk cycles, so SNAPSHOT_COUNT must
+  // advance by no more than one in 2 cycles and at least one in 10 between its first and last reads.
   initial begin
     wait (core_done && apb_done);
+    if (first_count_cycle < 0 || last_count_cycle - first_count_cycle < 40)
+      report("SNAPSHOT_COUNT was not read twice 40 pclk cycles apart");
+    else if (2 * int'(last_count - first_count) > last_count_cycle - first_count_cycle ||
+             10 * int'(last_count - first_count) < last_count_cycle - first_count_cycle)
+      report($sformatf("SNAPSHOT_COUNT advanced from %0d to %0d in %0d pclk cycles", first_count, last_count,
+                       last_count_cycle - first_count_cycle));
     if (errors != 0)
       $fatal(1, "four_state: %0d failures", errors);
-    $display("four_state: PASS, %0d clk and %0d pclk edges checked", CORE_RESET_CYCLES + CORE_RUN_CYCLES - SYNC_EDGES + 1,
-             APB_RESET_CYCLES + APB_RUN_CYCLES - SYNC_EDGES + 1);
+    $display("four_state: PASS, %0d clk and %0d pclk edges and %0d reads checked",
+             CORE_RESET_CYCLES + CORE_RUN_CYCLES - SYNC_EDGES + 1, APB_RESET_CYCLES + APB_RUN_CYCLES - SYNC_EDGES + 1, reads);
     $finish;
   end
 

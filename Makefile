@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: eco-1.1 hold-buffers m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -229,6 +229,25 @@ m1-unit-broken: eco-1.1
 	grep "^apb_irq: FAIL REVISION: 00c read 00000010, expected 00000011" $(M1_UNIT_OUT)/final_1_1.txt
 	grep -m 1 "^apb_irq: FAIL .*IRQ_STATUS read 00000000, expected 00000020" $(M1_UNIT_OUT)/final_1_1.txt
 
+# UNIT TEST OF THE STATUS CROSSING
+# core_rst_n low for 8 and for 20 clk cycles from each of the 32 start states of the crossing's
+# synchronizer and acknowledge flip-flops, at four pclk phases, with the snapshot period judged
+# after each reset.
+STATUS_UNIT = python3 scripts/status_crossing_unit.py --simulate "$(SIMULATE)" --design $(DESIGN)
+STATUS_UNIT_OUT = $(BUILD)/status_crossing_unit
+status-crossing-unit:
+	$(STATUS_UNIT) --out $(STATUS_UNIT_OUT)/design
+
+# The test must fail on the crossing of commit f81efc7, whose core reset forces status_req low
+# while a request edge may still sit in the pclk synchronizer.
+status-crossing-unit-broken:
+	@mkdir -p $(STATUS_UNIT_OUT)
+	git show f81efc7:rtl/status_crossing.sv > $(STATUS_UNIT_OUT)/status_crossing_f81efc7.sv
+	@if $(STATUS_UNIT) --crossing $(STATUS_UNIT_OUT)/status_crossing_f81efc7.sv --out $(STATUS_UNIT_OUT)/f81efc7 \
+	    > $(STATUS_UNIT_OUT)/f81efc7.txt 2>&1; then \
+	    cat $(STATUS_UNIT_OUT)/f81efc7.txt; echo "status-crossing-unit-broken: the test passed on the crossing of f81efc7"; exit 1; fi
+	grep "^status_crossing: rst_n 8 cycles: 32 of 128 runs fail" $(STATUS_UNIT_OUT)/f81efc7.txt
+
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.
 M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
@@ -432,7 +451,7 @@ bench:
 # Every step runs, and any failure fails ci.
 ci:
 	$(MAKE) -k -j 4 bench bench-final scan-checks port-compare port-compare-broken \
-	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken
+	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken

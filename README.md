@@ -102,8 +102,9 @@ scan insertion and stitching, spare cells and placement of the base, the equival
 netlist against the RTL, the early sign-off on the placed DEF, the floorplan and scan, spare and revision-tie
 rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run, the final drop's port
 comparison, the unit test of the APB registers' bit 5 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on
-release 1.1's final drop) and nine hand-written mutants of that logic (`make m1-mutants`), each rule and script
-also on a broken input that it must reject.
+release 1.1's final drop) and nine hand-written mutants of that logic (`make m1-mutants`), the unit test of the
+status crossing's reset (tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also
+on a broken input that it must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
 included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on both final

@@ -1597,9 +1597,9 @@ the simulator, and each run is chosen by `+test=NAME`:
        access in the first cycle after the reset
    * - reset_min
      - both resets at their minimum lengths, alone and together, stepped through every cycle of a configuration
-       transfer and a status transfer. `rst_n` of 8 to 20 cycles is also asserted at every clk cycle around the
-       first status request after a long reset, so that some steps meet the request edge in the first stage of
-       the pclk synchronizer. After every step SNAPSHOT_COUNT is read 30 pclk cycles apart and must advance by 3
+       transfer and a status transfer. `rst_n` of 8 to 20 cycles is also asserted at every clk cycle over the
+       second status request after a long reset, timed from the first snapshot by `irq` (IRQ_STATUS bit 4), so
+       that some steps meet the rising request edge in the first stage of the pclk synchronizer. After every step SNAPSHOT_COUNT is read 30 pclk cycles apart and must advance by 3
        to 15, since one request in flight gives a snapshot every 3 pclk cycles.
    * - backpressure
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP

@@ -1462,7 +1462,7 @@ module drsd_tb;
     localparam logic [23:0] DURATION_SMALL = 24'd64;
     localparam logic [23:0] DURATION_LARGE = 24'd65536;
     localparam int REST_CYCLES = 64;   // rst_n low long enough for the status handshake to drain
-    localparam int PHASE_STEPS = 24;   // clk cycles from the release to past the second pclk edge after the request
+    localparam int PHASE_STEPS = 40;   // clk cycles after the first snapshot, past the second request's capture
 
     // An opening 1000 Ts back opens a window only under a duration above 1000, which shows the duration the core holds.
     task automatic probe_duration(input bit expect_window, input string label);
@@ -1506,6 +1506,31 @@ module drsd_tb;
                        label, snapshots, RATE_CYCLES));
     endtask
 
+    // A long core reset leaves the handshake at rest, and IRQ_STATUS bit 4 is cleared before its end. Every carrier
+    // then needs an opening, so the first snapshot after the reset sets the bit again and the rise of irq marks it.
+    // Only IRQ_ENABLE bit 4 may be set.
+    task automatic mark_first_snapshot(input string label);
+      int cycles;
+      fork
+        core_reset_pulse(REST_CYCLES);
+        begin
+          wait_pclk(3);
+          apb_write(REG_IRQ_STATUS, 32'h10);
+        end
+      join
+      cycles = 0;
+      while (irq !== 1'b0 && cycles < 8) begin
+        wait_pclk(1);
+        cycles++;
+      end
+      while (irq !== 1'b1 && cycles < 40) begin
+        wait_pclk(1);
+        cycles++;
+      end
+      if (irq !== 1'b1)
+        fail({label, ": irq did not fall and rise again with the first snapshot after a long rst_n"});
+    endtask
+
     task automatic run_reset_min();
       counters_t counts_end;
       logic [31:0] data;
@@ -1520,17 +1545,19 @@ module drsd_tb;
       apb_write(REG_DMTC_DURATION, 32'(DURATION_SMALL));
       wait_config_done("reset_min setup");
 
-      // rst_n alone for 8 to 20 cycles, asserted at every clk cycle around the first status request after a long
-      // reset, which leaves the handshake at rest and releases it at a known pclk phase
+      // rst_n alone for 8 to 20 cycles, asserted at every clk cycle over the second status request after a long
+      // reset, so that some steps meet its rising edge in the first stage of the pclk synchronizer
+      apb_write(REG_IRQ_ENABLE, 32'h10);
       for (int length = 8; length <= 20; length += 4)
         for (int k = 0; k < PHASE_STEPS; k++) begin
           label = $sformatf("reset_min rst_n %0d cycles, phase step %0d", length, k);
           @(negedge pclk);
-          core_reset_pulse(REST_CYCLES);
+          mark_first_snapshot(label);
           wait_clk(k);
           core_reset_pulse(length);
           check_snapshot_rate(label);
         end
+      apb_write(REG_IRQ_ENABLE, 32'h0);
 
       // rst_n alone, stepped in clk cycles after a configuration write
       for (int k = 0; k < 56; k++) begin

@@ -1617,7 +1617,10 @@ the simulator, and each run is chosen by `+test=NAME`:
        access in the first cycle after the reset
    * - reset_min
      - both resets at their minimum lengths, alone and together, stepped through every cycle of a configuration
-       transfer and a status transfer
+       transfer and a status transfer. `rst_n` of 8 to 20 cycles is also asserted at every clk cycle over the
+       second status request after a long reset, timed from the first snapshot by `irq` (IRQ_STATUS bit 4), so
+       that some steps meet the rising request edge in the first stage of the pclk synchronizer. After every step SNAPSHOT_COUNT is read 30 pclk cycles apart and must advance by 3
+       to 15, since one request in flight gives a snapshot every 3 pclk cycles.
    * - backpressure
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
        counts the lost words
@@ -1757,7 +1760,14 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 - SLVT share
 - pin identity between the two revisions (name, layer and position)
 - a scan shift simulation through every chain
-- a short four-state simulation in which no control output is unknown after reset
+- a short four-state simulation in which no control output is unknown after reset. IRQ_ENABLE is written with
+  every cause, so `irq` must rise with the first snapshots, and the registers that the snapshots load are read
+  in turn. SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles.
+- a unit test of `status_crossing` (tests/status_crossing_tb.sv, `make status-crossing-unit`). From each of
+  the 32 start states of its five synchronizer and acknowledge flip-flops (both stages of each synchronizer
+  and `status_ack`), at four pclk phases, `core_rst_n` is held low for 8 and for 20 clk cycles, and snapshot_new
+  must then pulse once in 2 to 10 pclk cycles. `make status-crossing-unit-broken` shows it failing on the
+  crossing of commit f81efc7.
 
 Verification status
 -------------------

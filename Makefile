@@ -237,15 +237,17 @@ STATUS_UNIT_OUT = $(BUILD)/status_crossing_unit
 status-crossing-unit:
 	$(STATUS_UNIT) --out $(STATUS_UNIT_OUT)/design
 
-# The test must fail on the crossing of commit f81efc7, whose core reset forces status_req low
-# while a request edge may still sit in the pclk synchronizer.
+# The test must fail on a copy of the crossing without the quiet time after a core reset, which then
+# forces status_req low while a request edge may still sit in the pclk synchronizer.
 status-crossing-unit-broken:
 	@mkdir -p $(STATUS_UNIT_OUT)
-	git show f81efc7:rtl/status_crossing.sv > $(STATUS_UNIT_OUT)/status_crossing_f81efc7.sv
-	@if $(STATUS_UNIT) --crossing $(STATUS_UNIT_OUT)/status_crossing_f81efc7.sv --out $(STATUS_UNIT_OUT)/f81efc7 \
-	    > $(STATUS_UNIT_OUT)/f81efc7.txt 2>&1; then \
-	    cat $(STATUS_UNIT_OUT)/f81efc7.txt; echo "status-crossing-unit-broken: the test passed on the crossing of f81efc7"; exit 1; fi
-	grep "^status_crossing: rst_n 8 cycles: 32 of 128 runs fail" $(STATUS_UNIT_OUT)/f81efc7.txt
+	sed -e "s/quiet_count == 6'(QUIET_CYCLES) && //" rtl/status_crossing.sv > $(STATUS_UNIT_OUT)/status_crossing_no_quiet.sv
+	@if cmp -s rtl/status_crossing.sv $(STATUS_UNIT_OUT)/status_crossing_no_quiet.sv; then \
+	    echo "status-crossing-unit-broken: no quiet time in the crossing to leave out"; exit 1; fi
+	@if $(STATUS_UNIT) --crossing $(STATUS_UNIT_OUT)/status_crossing_no_quiet.sv --out $(STATUS_UNIT_OUT)/no_quiet \
+	    > $(STATUS_UNIT_OUT)/no_quiet.txt 2>&1; then \
+	    cat $(STATUS_UNIT_OUT)/no_quiet.txt; echo "status-crossing-unit-broken: the test passed without the quiet time"; exit 1; fi
+	grep "^status_crossing: rst_n 8 cycles: 32 of 128 runs fail" $(STATUS_UNIT_OUT)/no_quiet.txt
 
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.

@@ -1,3 +1,4 @@
+import bisect
 import copy
 import re
 from dataclasses import dataclass, field
@@ -503,6 +504,12 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
                 result["open_windows"] = True
             else:
                 last = window.start + LANES * -(-(window.end - window.start) // LANES)
+
+            # A carrier left disabled to the end of the case correlates the positions its samples allow and
+            # never flushes.
+            cut = window.end is not None and last + 127 > len(periods) and not taken[-1]
+            if cut:
+                last = window.start + LANES * ((len(periods) - 127 - window.start) // LANES)
             if last + 127 > len(periods):
                 raise ValueError(f"carrier {carrier}: samples end before the last position set of a window")
             result["positions"] += last - window.start
@@ -515,31 +522,37 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
                     metric = int(metrics[ref][q])
                     passed = (metric << 4) > config.thr_pss * (int(energy[set_start]) >> 8)
                     if held and q - max_pos >= 128:
-                        candidates.append((max_pos, ref, window, max_value))
+                        candidates.append((max_pos, ref, window, max_value, set_start + LANES + 127))
                         held = False
                     if passed and (not held or metric > max_value):
                         held = True
                         max_value = metric
                         max_pos = q
-                if held and window.end is not None:
-                    candidates.append((max_pos, ref, window, max_value))
+                if held and window.end is not None and not cut:
+                    candidates.append((max_pos, ref, window, max_value, last + 127))
         candidates.sort(key=lambda c: (c[0], c[1]))
         result["debug"][carrier] = (re_, im_, metrics, energy)
 
+        # A write that clears the carrier's CTRL bit ends, without report, every candidate that has been handed on
+        # and whose CRS7 job is not ready. A candidate is handed on once the position set that emits it is written.
+        clear_counts = [bisect.bisect_right(periods, period) for period in clears]
+
         events = []
-        for pos, ref, window, peak in candidates:
+        for pos, ref, window, peak, handed in candidates:
             set_start = pos - (pos - window.start) % LANES
+            ended = [count for count in clear_counts if handed <= count < pos + OCCASION_EVENT]
             candidate = {"carrier": carrier, "ref": ref, "pos": pos, "window": window.number,
                          "pss_ratio": (peak << 4) / max(1, config.thr_pss * (int(energy[set_start]) >> 8)),
-                         "kept": [], "csi": None, "csi_end": None, "csi_late": False}
+                         "kept": [], "csi": None, "csi_end": None, "csi_late": False, "handed": handed,
+                         "ended": ended[0] if ended else None}
             result["candidates"].append(candidate)
-            if pos - CRS4_LEAD < 0 or pos + CRS7_LAG + 128 > len(periods):
+            if pos - CRS4_LEAD < 0 or (not ended and pos + CRS7_LAG + 128 > len(periods)):
                 raise ValueError(f"carrier {carrier}: candidate at {pos} lacks samples for its jobs")
             y_sss = dft128(re_[pos - SSS_LEAD:pos - SSS_LEAD + 128], im_[pos - SSS_LEAD:pos - SSS_LEAD + 128])
             kept, sss_metric, sss_energy = sss_detect(*y_sss, ref, config.thr_sss)
             candidate["sss_metric"] = sss_metric
             candidate["sss_energy"] = sss_energy
-            if not kept:
+            if not kept or ended:
                 continue
             transforms = [dft128(re_[s:s + 128], im_[s:s + 128])
                           for s in (pos - CRS4_LEAD, pos + CRS7_LAG)]

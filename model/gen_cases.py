@@ -72,7 +72,8 @@ class Case:
     csi_registers: dict = None     # carrier -> [(CSIRS_CFG, CSIRS_ID) of resource 0, of resource 1]
     timed_writes: list = field(default_factory=list)     # (sample period, address, data)
     reset_period: int = 0
-    pauses: dict = None            # carrier -> (first period, period after the last) without its samples
+    pauses: dict = None            # carrier -> [(first period, period after the last)] without its samples
+    openings: dict = None          # carrier -> sample of its first window opening, where not open_sample
     late_csi: list = field(default_factory=list)         # (carrier, PSS period) of cells whose CSI load is late
 
 
@@ -587,7 +588,7 @@ def csi_late():
     registers = {0: [csi_register(8, 0, True), CSI_OFF], 1: [csi_register(1, 0, True), CSI_OFF]}
     return Case("csi_late", array_spacing(2), levels, cells, open_sample=300, duration=LATE_CELL + 200 - 300,
                 length=LATE_PAUSE[1] + 300, thresholds=THRESHOLDS_SITES, seed=LATE_SEED, final=True,
-                csi_registers=registers, pauses={1: LATE_PAUSE}, late_csi=[(0, LATE_CELL)])
+                csi_registers=registers, pauses={1: [LATE_PAUSE]}, late_csi=[(0, LATE_CELL)])
 
 
 FINAL_BUILDERS = [csi_one, csi_two, csi_cluster, csi_replace, csi_workload, csi_reset, csi_config, csi_disable,
@@ -605,9 +606,10 @@ def apb_writes(case):
               (0x01C, case.thresholds[2]), (0x020, case.jitter)]
     for carrier in sorted(case.carriers):
         base = 0x040 + 0x10 * carrier
+        opening = (case.openings or {}).get(carrier, case.open_sample)
         writes.append((base + 0x4, SAMPLE_TS * case.period))
         writes.append((base + 0x8, SAMPLE_TS * case.duration))
-        writes.append((base, (case.start_time + SAMPLE_TS * case.open_sample) & model.TIME_MASK))
+        writes.append((base, (case.start_time + SAMPLE_TS * opening) & model.TIME_MASK))
     if case.csi_registers:
         resources = []
         for carrier in sorted(case.csi_registers):
@@ -621,19 +623,21 @@ def apb_writes(case):
 # STIMULUS
 
 def pause_carriers(words, pauses):
-    """Take out a carrier's samples over a stretch of periods. Its stream resumes after the stretch where it
-    stopped, so its cells keep their sample positions."""
+    """Take out a carrier's samples over stretches of periods, given in order. Its stream resumes after each
+    stretch where it stopped, so its cells keep their sample positions."""
     if not pauses:
         return words
     paused = [(mask, list(column)) for mask, column in words]
-    for carrier, (first, end) in pauses.items():
-        for period in range(first, len(words)):
-            mask, column = paused[period]
-            if period < end:
-                paused[period] = (mask & ~(1 << carrier), column)
-                column[carrier] = 0
-            else:
-                column[carrier] = words[period - (end - first)][1][carrier]
+    for carrier, stretches in pauses.items():
+        for first, end in stretches:
+            stream = [column[carrier] for _, column in paused]
+            for period in range(first, len(words)):
+                mask, column = paused[period]
+                if period < end:
+                    paused[period] = (mask & ~(1 << carrier), column)
+                    column[carrier] = 0
+                else:
+                    column[carrier] = stream[period - (end - first)]
     return paused
 
 
@@ -650,9 +654,14 @@ def crs_ratio(debug, pos, pci, subframe, thr_crs):
     return ratio(metric, 8, thr_crs, energy)
 
 
-def cell_index(result, cell):
-    """Sample index of a cell's PSS on its carrier, which differs from its period after a disabled stretch."""
-    return bisect.bisect_left(result["periods"][cell.carrier], cell.pss_pos)
+def cell_index(case, result, cell):
+    """Sample index of a cell's PSS on its carrier, which differs from its period after a disabled stretch. A
+    paused stream keeps the cell's sample position, which lies later by the pauses before it in periods."""
+    period = cell.pss_pos
+    for first, end in (case.pauses or {}).get(cell.carrier, []):
+        if period >= first:
+            period += end - first
+    return bisect.bisect_left(result["periods"][cell.carrier], period)
 
 
 def margins(case, config, result):
@@ -660,16 +669,20 @@ def margins(case, config, result):
     false = {"pss": [0.0], "sss": [0.0], "crs": [0.0]}
     missed = []
     for cell in case.cells:
+        index = cell_index(case, result, cell)
         hits = [o for o in result["occasions"] if o["carrier"] == cell.carrier and o["pci"] == cell.pci
-                and o["subframe_bit"] == (cell.subframe == 5) and abs(o["pos"] - cell_index(result, cell)) <= 8]
-        if not hits:
+                and o["subframe_bit"] == (cell.subframe == 5) and abs(o["pos"] - index) <= 8]
+        ended = [c for c in result["candidates"] if c["carrier"] == cell.carrier and c["ended"] is not None
+                 and abs(c["pos"] - index) <= 8]
+        if not hits and not ended:
             missed.append(f"c{cell.carrier} pci {cell.pci} at {cell.pss_pos}")
     for carrier, windows in result["windows"].items():
         re_, im_, metrics, energy = result["debug"][carrier]
         for window in windows:
-            end = window.end if window.end is not None else len(re_) - 127 - LANES
+            end = min(window.end if window.end is not None else len(re_), len(re_) - 127 - LANES)
             for ref in range(3):
-                near = [cell_index(result, c) for c in case.cells if c.carrier == carrier and c.pci % 3 == ref]
+                near = [cell_index(case, result, c) for c in case.cells
+                        if c.carrier == carrier and c.pci % 3 == ref]
                 for q in range(window.start, end):
                     if any(abs(q - p) <= 3 for p in near):
                         continue
@@ -679,7 +692,7 @@ def margins(case, config, result):
     for candidate in result["candidates"]:
         carrier = candidate["carrier"]
         planted = [c for c in case.cells if c.carrier == carrier and c.pci % 3 == candidate["ref"]
-                   and abs(cell_index(result, c) - candidate["pos"]) <= 8]
+                   and abs(cell_index(case, result, c) - candidate["pos"]) <= 8]
         true_h = {2 * (c.pci // 3) + (c.subframe == 5): c for c in planted}
         sss = candidate["sss_metric"]
         energy = candidate["sss_energy"]
@@ -690,10 +703,13 @@ def margins(case, config, result):
             if h in true_h:
                 found["sss"].append(value)
                 cell = true_h[h]
-                found["crs"].append(crs_ratio(result["debug"][carrier], candidate["pos"], cell.pci,
-                                              cell.subframe, config.thr_crs))
+                if candidate["ended"] is None:
+                    found["crs"].append(crs_ratio(result["debug"][carrier], candidate["pos"], cell.pci,
+                                                  cell.subframe, config.thr_crs))
             else:
                 false["sss"].append(value)
+        if candidate["ended"] is not None:
+            continue
         ranking = [h for h in np.argsort(-sss, kind="stable") if h not in true_h][:3]
         for h in ranking:
             pci = 3 * (int(h) // 2) + candidate["ref"]
@@ -743,6 +759,36 @@ def check_subset(case, result):
             if min(distance, model.SUBFRAME - distance) <= case.jitter + 1:
                 raise ValueError(f"{case.name}: pci {first['pci']} confirmed twice, so its report type depends "
                                  "on the order")
+
+
+# The array hands a candidate on up to three passes after the position set that emits it is written, and a
+# capture takes a fraction of a sample. A write that disables a carrier therefore stays clear of each hand-on of
+# that carrier by one sample before and those passes after, and from four samples ahead of to 80 after the
+# sample that makes its CRS7 job ready, so that it ends the candidate or leaves it alone in the RTL as in the
+# model.
+CRS7_MARGIN = 4
+
+
+def check_carrier_clears(case, config, result):
+    """Base cases: timed writes are CTRL writes, clear of the hand-on and of the CRS7 job of every candidate of
+    the carriers they disable."""
+    enable = config.enable
+    for period, addr, data in case.timed_writes:
+        if addr != model.ADDR_CTRL:
+            raise ValueError(f"{case.name}: timed write to {addr:03x}, a base case writes CTRL alone")
+        for carrier in range(model.CARRIERS):
+            if not enable >> carrier & 1 or data >> carrier & 1:
+                continue
+            written = bisect.bisect_right(result["periods"][carrier], period)
+            passes = math.ceil(LANES * ARRAY_CYCLES / case.spacing)
+            for candidate in result["candidates"]:
+                if candidate["carrier"] != carrier:
+                    continue
+                ready = candidate["pos"] + model.OCCASION_EVENT
+                if -1 <= written - candidate["handed"] <= passes or -CRS7_MARGIN < written - ready < 80:
+                    raise ValueError(f"{case.name}: write at {period} meets p {candidate['pos']}, handed on "
+                                     f"at {candidate['handed']}")
+        enable = data & 0xF
 
 
 # FINAL DROP CHECKS
@@ -1039,9 +1085,12 @@ def write_case(case, writes, words, expected, counts, totals, tables, final=None
         counts = (counts or [0xFFFF_FFFF, 0xFFFF_FFFF]) + [totals if totals is not None else 0xFFFF_FFFF]
         counts += final["csi_counts"]
         totals = None
-        if case.timed_writes:
-            (folder / "apb_timed.hex").write_text(HEADER + "".join(f"{t:08x}{a:03x}{d:08x}\n"
-                                                                    for t, a, d in case.timed_writes))
+    elif case.timed_writes:
+        params += [len(case.timed_writes), 0, 0, 0]
+    if case.timed_writes:
+        (folder / "apb_timed.hex").write_text(HEADER + "".join(f"{t:08x}{a:03x}{d:08x}\n"
+                                                                for t, a, d in case.timed_writes))
+    if final is not None:
         lines = [f"{int(entry.valid) << 64 | entry.csi_word():017x}\n" for carrier in sorted(tables)
                  for entry in tables[carrier]]
         (folder / "csi_table.hex").write_text(HEADER + "".join(lines))
@@ -1114,6 +1163,7 @@ def run_case(case, write=True):
         final = final_fields(case, config, result)
     else:
         check_throughput(case, result)
+        check_carrier_clears(case, config, result)
         final = None
     if case.mode == MODE_SUBSET:
         check_subset(case, result)
@@ -1134,7 +1184,7 @@ def run_case(case, write=True):
         print(f"  {stage}: lowest true ratio {true_text}, highest false ratio {false_max:.2f}")
     for occasion in result["occasions"]:
         planted = any(c.carrier == occasion["carrier"] and c.pci == occasion["pci"]
-                      and abs(cell_index(result, c) - occasion["pos"]) <= 8 for c in case.cells)
+                      and abs(cell_index(case, result, c) - occasion["pos"]) <= 8 for c in case.cells)
         print(f"  c{occasion['carrier']} w{occasion['window']} p {occasion['pos']} pci {occasion['pci']} "
               f"sf {5 * occasion['subframe_bit']} off {occasion['offset']} type {occasion['type']} "
               f"entry {occasion['entry']} rsrp {occasion['rsrp']}{'' if planted else '  NOT PLANTED'}")
@@ -1149,6 +1199,10 @@ def run_case(case, write=True):
         print(f"  c{carrier} p {pos} CSI load {samples} samples late")
     for text in ended:
         print(f"  ended by the carrier's disable: {text}")
+    for candidate in result["candidates"]:
+        if candidate["ended"] is not None:
+            print(f"  c{candidate['carrier']} r{candidate['ref']} p {candidate['pos']} handed on at "
+                  f"{candidate['handed']}, ended at {candidate['ended']} by the carrier's disable")
     for text in missed:
         print(f"  missed: {text}")
     return cycles

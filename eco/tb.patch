@@ -38,14 +38,8 @@
  
    // CLOCKS
    real clk_period_ns;
-@@ -230,20 +237,31 @@
-   int           lanes;               // from CAPS, so the netlist runs need no package
-   longint       watchdog_cycles;
- 
--  logic [31:0]  params [0:7];
-+  logic [31:0]  params [0:11];
-   logic [43:0]  apb_words [0:APB_DEPTH-1];
-+  logic [75:0]  timed_words [0:APB_DEPTH-1];    // sample period, address, data
+@@ -235,17 +242,26 @@
+   logic [75:0]  timed_words [0:APB_DEPTH-1];    // sample period, address, data
    logic [259:0] rx_words [0:RX_DEPTH-1];
    logic [63:0]  expected_words [0:EXPECTED_DEPTH-1];
 -  logic [31:0]  expected_counts [0:2];
@@ -58,7 +52,7 @@
    int           apb_count;
    int           expected_count;
    int           compare_mode;
-+  int           timed_count;
+   int           timed_count;
 +  int           reset_period;
 +  int           reset_count;
    bit           have_expected_counts;
@@ -72,7 +66,7 @@
    bit           skips_allowed;
    logic [3:0]   open_mask;
    logic [23:0]  open_value [0:3];
-@@ -258,6 +276,7 @@
+@@ -260,6 +276,7 @@
    bit           monitor_enable;
    logic [63:0]  got_words [$];
    real          got_times [$];
@@ -80,7 +74,7 @@
  
    int           core_low_count;
    int           core_high_count;
-@@ -440,6 +459,8 @@
+@@ -442,6 +459,8 @@
    // The sequences live in a class because the simulator copies every module task into each caller.
    class bench_sequences;
  
@@ -89,7 +83,7 @@
      // WAITS
      task automatic wait_clk(input int cycles);
        repeat (cycles) @(negedge clk);
-@@ -462,6 +483,8 @@
+@@ -464,6 +483,8 @@
          default: begin
            if (addr >= 12'h040 && addr <= 12'h07C && addr[1:0] == 2'b00 && addr[3:0] <= 4'h8)
              return 32'h00FF_FFFF;
@@ -98,7 +92,7 @@
            return 32'h0;
          end
        endcase
-@@ -485,11 +508,12 @@
+@@ -487,11 +508,12 @@
  
      function automatic bit is_readonly(input logic [11:0] addr);
        return addr == REG_ID || addr == REG_CAPS || addr == REG_REVISION || addr == REG_STATUS ||
@@ -113,7 +107,7 @@
      endfunction
  
      function automatic void shadow_reset();
-@@ -509,6 +533,10 @@
+@@ -511,6 +533,10 @@
      task automatic apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                                  output logic [31:0] rdata, output logic slverr, input bit back_to_back);
        int waits;
@@ -124,7 +118,7 @@
        if (!back_to_back)
          @(negedge pclk);
        apb_psel = 1'b1;
-@@ -533,6 +561,7 @@
+@@ -535,6 +561,7 @@
        @(negedge pclk);
        apb_psel = 1'b0;
        apb_penable = 1'b0;
@@ -132,7 +126,7 @@
      endtask
  
      task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
-@@ -584,12 +613,16 @@
+@@ -586,12 +613,16 @@
        values.confirm = data[15:0];
        apb_read(REG_RPT_DROP, data);
        values.rpt_drop = data[15:0];
@@ -151,7 +145,7 @@
      endfunction
  
      task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit, input string label,
-@@ -673,16 +706,50 @@
+@@ -675,15 +706,46 @@
      endtask
  
      // CASE FILES
@@ -191,23 +185,20 @@
        logic [259:0] rx_mark;
        logic [63:0] report_mark;
        logic [43:0] apb_mark;
+       logic [75:0] timed_mark;
 -      logic [64:0] cell_mark;
-+      logic [75:0] timed_mark;
        string counts_text;
        folder = {cases_dir, "/", name, "/"};
 +      sample_next = 0;
        for (int i = 0; i < 8; i++)
          params[i] = 32'hFFFF_FFFF;
-+      for (int i = 8; i < 12; i++)
-+        params[i] = 32'h0;
-       $readmemh({folder, "params.hex"}, params);
-       if (params[0] === 32'hFFFF_FFFF || params[6] === 32'hFFFF_FFFF)
-         fatal_fail({"case ", name, ": params.hex missing or short"});
-@@ -701,6 +768,14 @@
-         fatal_fail($sformatf("case %s: compare mode %0d unknown", name, compare_mode));
+       for (int i = 8; i < 12; i++)
+@@ -707,8 +769,13 @@
        if (params[5] > params[0])
          fatal_fail($sformatf("case %s: APB period %0d after the last sample", name, params[5]));
-+      timed_count = int'(params[8]);
+       timed_count = int'(params[8]);
+-      if (timed_count > APB_DEPTH - 1)
+-        fatal_fail($sformatf("case %s: %0d timed writes exceed the bench", name, timed_count));
 +      reset_period = int'(params[9]);
 +      reset_count = int'(params[10]);
 +      if (timed_count > APB_DEPTH - 1 || reset_count > EXPECTED_DEPTH - 1)
@@ -218,23 +209,10 @@
  
        // Marks around the last line catch a file shorter or longer than params.hex says.
        rx_mark = {4'hA, {16{16'h5A3C}}};
-@@ -720,6 +795,28 @@
-           fatal_fail($sformatf("case %s: apb.hex does not hold exactly %0d lines", name, apb_count));
+@@ -741,6 +808,15 @@
+                                  i, timed_words[i][75:44]));
        end
  
-+      timed_mark = {32'hFFFF_FFFF, apb_mark};
-+      timed_words[timed_count] = timed_mark;
-+      if (timed_count > 0) begin
-+        timed_words[timed_count - 1] = timed_mark;
-+        $readmemh({folder, "apb_timed.hex"}, timed_words);
-+        if (timed_words[timed_count - 1] === timed_mark || timed_words[timed_count] !== timed_mark)
-+          fatal_fail($sformatf("case %s: apb_timed.hex does not hold exactly %0d lines", name, timed_count));
-+        for (int i = 0; i < timed_count; i++)
-+          if (int'(timed_words[i][75:44]) >= sample_count || (i > 0 && timed_words[i][75:44] < timed_words[i - 1][75:44]))
-+            fatal_fail($sformatf("case %s: timed write %0d at period %0d out of order or after the last sample", name,
-+                                 i, timed_words[i][75:44]));
-+      end
-+
 +      // The resource registers show whether the case measures CSI-RS at all.
 +      csi_case = 1'b0;
 +      for (int i = 0; i < apb_count; i++)
@@ -247,7 +225,7 @@
        report_mark = 64'hFFFF_FFFF_FFFF_FFFF;
        expected_words[expected_count] = report_mark;
        if (expected_count > 0) begin
-@@ -729,12 +826,33 @@
+@@ -750,12 +826,33 @@
            fatal_fail($sformatf("case %s: expected.hex does not hold exactly %0d lines", name, expected_count));
        end
  
@@ -282,7 +260,7 @@
  
        open_mask = '0;
        for (int i = 0; i < apb_count; i++)
-@@ -744,20 +862,19 @@
+@@ -765,20 +862,19 @@
              open_value[c] = apb_words[i][23:0];
            end
  
@@ -311,7 +289,7 @@
      endtask
  
      // The timestamp goes back to that of sample 0 before a case is programmed or replayed, as a front end would run.
-@@ -844,43 +961,115 @@
+@@ -865,43 +961,115 @@
      endtask
  
      // REPORT COMPARISON
@@ -443,7 +421,7 @@
                  found = i;
              if (found >= 0)
                fail($sformatf("%s: report arrived twice at %0.1f ns: %s", label, got_times[g], describe(got_words[g])));
-@@ -889,12 +1078,130 @@
+@@ -910,12 +1078,130 @@
            end
          end
          if (compare_mode == 0)
@@ -452,9 +430,7 @@
              if (!matched[i])
 -              fail($sformatf("%s: expected report missing: %s", label, describe(expected_word(i, transform))));
 +              fail($sformatf("%s: expected report missing: %s", label, describe(want[i])));
-       end
--      note($sformatf("%s: %0d reports received, %0d expected, compare mode %0d", label, got_words.size(), expected_count,
--                     compare_mode));
++      end
 +    endtask
 +
 +    // Types 4 and 5 as a set per carrier. A report whose occasion and type are expected but whose value differs
@@ -544,7 +520,9 @@
 +            if (got_words[h][63:61] == 3'd4 && got_words[h][60:14] == got_words[g][60:14])
 +              fail($sformatf("%s: type 5 report at %0.1f ns ahead of the type 4 report of its occasion: %s", label,
 +                             got_times[g], describe(got_words[g])));
-+      end
+       end
+-      note($sformatf("%s: %0d reports received, %0d expected, compare mode %0d", label, got_words.size(), expected_count,
+-                     compare_mode));
 +    endtask
 +
 +    task automatic compare_reports(input string label, input transform_t transform);
@@ -578,7 +556,7 @@
      endtask
  
      // COUNTER CHECKS
-@@ -905,6 +1212,8 @@
+@@ -926,6 +1212,8 @@
        logic [15:0] accepted;
        logic [15:0] refused;
        logic [15:0] skipped;
@@ -587,7 +565,7 @@
        confirmed = counts_end.confirm - counts_start.confirm;
        dropped = counts_end.rpt_drop - counts_start.rpt_drop;
        accepted = counts_end.cand - counts_start.cand;
-@@ -922,7 +1231,7 @@
+@@ -943,7 +1231,7 @@
          fail($sformatf("%s: CAND_COUNT rose by %0d and CAND_DROP by %0d, the model finds %0d candidates", label,
                         accepted, refused, expected_counts[2]));
        if (int'(confirmed) != reports + int'(dropped))
@@ -596,7 +574,7 @@
                         confirmed, reports, dropped));
        if (!drops_allowed && dropped != 0)
          fail($sformatf("%s: RPT_DROP rose by %0d", label, dropped));
-@@ -932,6 +1241,22 @@
+@@ -953,6 +1241,22 @@
          if (confirmed != expected_counts[1][15:0])
            fail($sformatf("%s: CONFIRM_COUNT rose by %0d, model says %0d", label, confirmed, expected_counts[1]));
        end
@@ -619,7 +597,7 @@
      endtask
  
      // Without a reset in between, each of the four event bits shows whether its counter ever moved.
-@@ -963,6 +1288,8 @@
+@@ -984,6 +1288,8 @@
        int mismatches;
        if (!have_expected_cells)
          fatal_fail({label, ": cell_table.hex missing or short"});
@@ -628,7 +606,7 @@
        table_index = 0;
        mismatches = 0;
        for (int c = 0; c < 4; c++) begin
-@@ -981,6 +1308,23 @@
+@@ -1002,6 +1308,23 @@
              fail($sformatf("%s: carrier %0d entry %0d reads valid %0d word %08h%08h, expected valid %0d word %016h",
                             label, c, i, valid, word_high, word_low, expected[64], expected[63:0]));
            end
@@ -652,31 +630,7 @@
          end
          table_index++;
        end
-@@ -988,17 +1332,30 @@
-       note($sformatf("%s: cell table read back, %0d entries differ", label, mismatches));
-     endtask
- 
-+    // Each timed write goes out once the sample of its period has been driven. The caller restarts the period
-+    // count before it starts the samples.
-+    task automatic apply_timed_writes();
-+      for (int i = 0; i < timed_count; i++) begin
-+        wait (sample_next > int'(timed_words[i][75:44]));
-+        apb_write(timed_words[i][43:32], timed_words[i][31:0]);
-+      end
-+    endtask
-+
-     // CASE PHASE
-     task automatic case_phase(input string label, input transform_t transform, output counters_t counts_end);
-       counters_t counts_start;
-       read_counters(counts_start);
-       got_words.delete();
-       got_times.delete();
--      drive_samples(0, sample_count);
-+      sample_next = 0;
-+      fork
-+        drive_samples(0, sample_count);
-+        apply_timed_writes();
-+      join
+@@ -1032,7 +1355,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, transform);
@@ -685,35 +639,7 @@
      endtask
  
      // First pass of a case from a fresh start, with the configuration at period params[5].
-@@ -1007,22 +1364,31 @@
-       read_counters(counts_start);
-       got_words.delete();
-       got_times.delete();
-+      sample_next = 0;
-       if (params[5] == 0) begin
-         rewind_time();
-         apply_apb_file();
-         wait_armed(label);
--        drive_samples(0, sample_count);
-+        fork
-+          drive_samples(0, sample_count);
-+          apply_timed_writes();
-+        join
-       end else begin
--        drive_samples(0, int'(params[5]));
-         fork
--          drive_samples(int'(params[5]), sample_count);
--          apply_apb_file();
-+          begin
-+            drive_samples(0, int'(params[5]));
-+            fork
-+              drive_samples(int'(params[5]), sample_count);
-+              apply_apb_file();
-+            join
-+          end
-+          apply_timed_writes();
-         join
-       end
+@@ -1065,7 +1388,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, KEEP_TYPE);
@@ -722,7 +648,7 @@
      endtask
  
      // RUN: CASE
-@@ -1043,7 +1409,7 @@
+@@ -1086,7 +1409,7 @@
      endtask
  
      // RUN: WORKLOAD
@@ -731,7 +657,7 @@
        counters_t counts_end;
        counters_t counts_start;
        logic [31:0] start_count;
-@@ -1055,14 +1421,14 @@
+@@ -1098,14 +1421,14 @@
        real rate;
        logic [31:0] irq_status;
  
@@ -748,7 +674,7 @@
  
        // Steady stretch from a quarter to seven eighths of the samples
        start_period = sample_count / 4;
-@@ -1080,32 +1446,124 @@
+@@ -1123,32 +1446,124 @@
        join
  
        rate = real'(end_count - start_count) / (real'(end_cycle - start_cycle) * clk_period_ns / 1000.0);
@@ -886,7 +812,7 @@
      endtask
  
      // RUN: APB
-@@ -1130,6 +1588,8 @@
+@@ -1173,6 +1588,8 @@
        check_shadow("reset value");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after reset");
@@ -895,7 +821,7 @@
        apb_expect(REG_CELL_VALID, 32'h0, 32'hFFFF_FFFF, "CELL_VALID after reset");
        wait_status(32'hFFFF_FFFF, STATUS_CONFIGURED | STATUS_NEED_OPEN, 50, "STATUS after reset", status);
        wait_snapshots(2);
-@@ -1155,6 +1615,19 @@
+@@ -1198,6 +1615,19 @@
        apb_write(REG_IRQ_ENABLE, 32'h0);
        check_shadow("values restored");
  
@@ -915,7 +841,7 @@
        // Back-to-back transfers
        apb_transfer(1'b1, REG_JITTER, 32'h0000_0123, data, slverr, 1'b0);
        apb_transfer(1'b0, REG_JITTER, 32'h0, data, slverr, 1'b1);
-@@ -1169,7 +1642,7 @@
+@@ -1212,7 +1642,7 @@
        // Errors on unmapped addresses
        unmapped = '{12'h008, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
                     12'h0B0, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h810, 12'h814, 12'hC10, 12'hFFC,
@@ -924,7 +850,7 @@
        foreach (unmapped[i]) begin
          apb_transfer(1'b0, unmapped[i], 32'h0, data, slverr, 1'b0);
          if (slverr !== 1'b1 || data !== 32'h0)
-@@ -1183,7 +1656,7 @@
+@@ -1226,7 +1656,7 @@
        // Errors on writes to read-only registers
        readonly = '{REG_ID, REG_CAPS, REG_REVISION, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT,
                     REG_CAND_DROP, REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO,
@@ -933,7 +859,7 @@
        foreach (readonly[i]) begin
          apb_transfer(1'b1, readonly[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b1)
-@@ -1194,10 +1667,12 @@
+@@ -1237,10 +1667,12 @@
        apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after write");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after write");
@@ -948,69 +874,19 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1666,6 +2141,8 @@
-   bench_sequences sequences;
+@@ -1733,7 +2165,7 @@
  
-   // MAIN
-+  string run_names [$];
-+
-   initial begin
-     if (!$value$plusargs("cases_dir=%s", cases_dir))
-       cases_dir = "tests/cases";
-@@ -1675,26 +2152,49 @@
-     sequences.wait_clk(1);
-     note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
- 
--    case (test_name)
--      "workload":     sequences.run_workload();
--      "detect":       sequences.run_case("detect");
--      "cluster":      sequences.run_case("cluster");
--      "overload":     sequences.run_case("overload");
--      // The slots and positions cases run here as well, because the bench has at most twelve runs.
--      "samepss": begin
--        sequences.run_case("samepss");
--        sequences.run_case("slots");
--        sequences.run_case("positions");
--      end
--      "celltable":    sequences.run_case("celltable");
--      "wrap":         sequences.run_case("wrap");
--      "apb":          sequences.run_apb();
--      "reset_core":   sequences.run_reset_core();
--      "reset_apb":    sequences.run_reset_apb();
--      "reset_min":    sequences.run_reset_min();
--      "backpressure": sequences.run_backpressure();
--      default:        fatal_fail({"unknown +test=", test_name});
--    endcase
-+    // A run may chain several tests, separated by commas, because the bench has at most twelve runs.
-+    begin
-+      int first;
-+      first = 0;
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          run_names.push_back(test_name.substr(first, i - 1));
-+          first = i + 1;
-+        end
-+    end
-+
-+    foreach (run_names[n])
-+      case (run_names[n])
+     foreach (run_names[n])
+       case (run_names[n])
+-        "workload":     sequences.run_workload();
 +        "workload":     sequences.run_workload("workload");
-+        "detect":       sequences.run_case("detect");
-+        "cluster":      sequences.run_case("cluster");
-+        "overload":     sequences.run_case("overload");
-+        // The slots and positions cases run here as well, because the bench has at most twelve runs.
-+        "samepss": begin
-+          sequences.run_case("samepss");
-+          sequences.run_case("slots");
-+          sequences.run_case("positions");
-+        end
-+        "celltable":    sequences.run_case("celltable");
-+        "wrap":         sequences.run_case("wrap");
-+        "apb":          sequences.run_apb();
-+        "reset_core":   sequences.run_reset_core();
-+        "reset_apb":    sequences.run_reset_apb();
-+        "reset_min":    sequences.run_reset_min();
-+        "backpressure": sequences.run_backpressure();
+         "detect":       sequences.run_case("detect");
+         "cluster":      sequences.run_case("cluster");
+         "overload":     sequences.run_case("overload");
+@@ -1750,6 +2182,17 @@
+         "reset_apb":    sequences.run_reset_apb();
+         "reset_min":    sequences.run_reset_min();
+         "backpressure": sequences.run_backpressure();
 +        "csi_one":      sequences.run_case("csi_one");
 +        "csi_two":      sequences.run_case("csi_two");
 +        "csi_cluster":  sequences.run_case("csi_cluster");
@@ -1022,8 +898,6 @@
 +        "csi_workload": sequences.run_workload("csi_workload");
 +        "csi_reset_core": sequences.run_csi_reset(1'b1);
 +        "csi_reset_apb":  sequences.run_csi_reset(1'b0);
-+        default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
-+      endcase
+         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
+       endcase
  
-     sequences.wait_clk(16);
-     $display("FIGURE cycles %0d", clk_cycles);

@@ -230,8 +230,9 @@ module drsd_tb;
   int           lanes;               // from CAPS, so the netlist runs need no package
   longint       watchdog_cycles;
 
-  logic [31:0]  params [0:7];
+  logic [31:0]  params [0:11];
   logic [43:0]  apb_words [0:APB_DEPTH-1];
+  logic [75:0]  timed_words [0:APB_DEPTH-1];    // sample period, address, data
   logic [259:0] rx_words [0:RX_DEPTH-1];
   logic [63:0]  expected_words [0:EXPECTED_DEPTH-1];
   logic [31:0]  expected_counts [0:2];
@@ -241,6 +242,7 @@ module drsd_tb;
   int           apb_count;
   int           expected_count;
   int           compare_mode;
+  int           timed_count;
   bit           have_expected_counts;
   bit           have_expected_total;
   bit           have_expected_cells;
@@ -678,11 +680,14 @@ module drsd_tb;
       logic [259:0] rx_mark;
       logic [63:0] report_mark;
       logic [43:0] apb_mark;
+      logic [75:0] timed_mark;
       logic [64:0] cell_mark;
       string counts_text;
       folder = {cases_dir, "/", name, "/"};
       for (int i = 0; i < 8; i++)
         params[i] = 32'hFFFF_FFFF;
+      for (int i = 8; i < 12; i++)
+        params[i] = 32'h0;
       $readmemh({folder, "params.hex"}, params);
       if (params[0] === 32'hFFFF_FFFF || params[6] === 32'hFFFF_FFFF)
         fatal_fail({"case ", name, ": params.hex missing or short"});
@@ -701,6 +706,9 @@ module drsd_tb;
         fatal_fail($sformatf("case %s: compare mode %0d unknown", name, compare_mode));
       if (params[5] > params[0])
         fatal_fail($sformatf("case %s: APB period %0d after the last sample", name, params[5]));
+      timed_count = int'(params[8]);
+      if (timed_count > APB_DEPTH - 1)
+        fatal_fail($sformatf("case %s: %0d timed writes exceed the bench", name, timed_count));
 
       // Marks around the last line catch a file shorter or longer than params.hex says.
       rx_mark = {4'hA, {16{16'h5A3C}}};
@@ -718,6 +726,19 @@ module drsd_tb;
         $readmemh({folder, "apb.hex"}, apb_words);
         if (apb_words[apb_count - 1] === apb_mark || apb_words[apb_count] !== apb_mark)
           fatal_fail($sformatf("case %s: apb.hex does not hold exactly %0d lines", name, apb_count));
+      end
+
+      timed_mark = {32'hFFFF_FFFF, apb_mark};
+      timed_words[timed_count] = timed_mark;
+      if (timed_count > 0) begin
+        timed_words[timed_count - 1] = timed_mark;
+        $readmemh({folder, "apb_timed.hex"}, timed_words);
+        if (timed_words[timed_count - 1] === timed_mark || timed_words[timed_count] !== timed_mark)
+          fatal_fail($sformatf("case %s: apb_timed.hex does not hold exactly %0d lines", name, timed_count));
+        for (int i = 0; i < timed_count; i++)
+          if (int'(timed_words[i][75:44]) >= sample_count || (i > 0 && timed_words[i][75:44] < timed_words[i - 1][75:44]))
+            fatal_fail($sformatf("case %s: timed write %0d at period %0d out of order or after the last sample", name,
+                                 i, timed_words[i][75:44]));
       end
 
       report_mark = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -988,13 +1009,26 @@ module drsd_tb;
       note($sformatf("%s: cell table read back, %0d entries differ", label, mismatches));
     endtask
 
+    // Each timed write goes out once the sample of its period has been driven. The caller restarts the period
+    // count before it starts the samples.
+    task automatic apply_timed_writes();
+      for (int i = 0; i < timed_count; i++) begin
+        wait (sample_next > int'(timed_words[i][75:44]));
+        apb_write(timed_words[i][43:32], timed_words[i][31:0]);
+      end
+    endtask
+
     // CASE PHASE
     task automatic case_phase(input string label, input transform_t transform, output counters_t counts_end);
       counters_t counts_start;
       read_counters(counts_start);
       got_words.delete();
       got_times.delete();
-      drive_samples(0, sample_count);
+      sample_next = 0;
+      fork
+        drive_samples(0, sample_count);
+        apply_timed_writes();
+      join
       drain_pipeline(label);
       read_counters(counts_end);
       compare_reports(label, transform);
@@ -1007,16 +1041,25 @@ module drsd_tb;
       read_counters(counts_start);
       got_words.delete();
       got_times.delete();
+      sample_next = 0;
       if (params[5] == 0) begin
         rewind_time();
         apply_apb_file();
         wait_armed(label);
-        drive_samples(0, sample_count);
-      end else begin
-        drive_samples(0, int'(params[5]));
         fork
-          drive_samples(int'(params[5]), sample_count);
-          apply_apb_file();
+          drive_samples(0, sample_count);
+          apply_timed_writes();
+        join
+      end else begin
+        fork
+          begin
+            drive_samples(0, int'(params[5]));
+            fork
+              drive_samples(int'(params[5]), sample_count);
+              apply_apb_file();
+            join
+          end
+          apply_timed_writes();
         join
       end
       drain_pipeline(label);
@@ -1666,6 +1709,8 @@ module drsd_tb;
   bench_sequences sequences;
 
   // MAIN
+  string run_names [$];
+
   initial begin
     if (!$value$plusargs("cases_dir=%s", cases_dir))
       cases_dir = "tests/cases";
@@ -1675,26 +1720,38 @@ module drsd_tb;
     sequences.wait_clk(1);
     note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
 
-    case (test_name)
-      "workload":     sequences.run_workload();
-      "detect":       sequences.run_case("detect");
-      "cluster":      sequences.run_case("cluster");
-      "overload":     sequences.run_case("overload");
-      // The slots and positions cases run here as well, because the bench has at most twelve runs.
-      "samepss": begin
-        sequences.run_case("samepss");
-        sequences.run_case("slots");
-        sequences.run_case("positions");
-      end
-      "celltable":    sequences.run_case("celltable");
-      "wrap":         sequences.run_case("wrap");
-      "apb":          sequences.run_apb();
-      "reset_core":   sequences.run_reset_core();
-      "reset_apb":    sequences.run_reset_apb();
-      "reset_min":    sequences.run_reset_min();
-      "backpressure": sequences.run_backpressure();
-      default:        fatal_fail({"unknown +test=", test_name});
-    endcase
+    // A run may chain several tests, separated by commas, because the bench has at most twelve runs.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+
+    foreach (run_names[n])
+      case (run_names[n])
+        "workload":     sequences.run_workload();
+        "detect":       sequences.run_case("detect");
+        "cluster":      sequences.run_case("cluster");
+        "overload":     sequences.run_case("overload");
+        // The slots and positions cases run here as well, because the bench has at most twelve runs.
+        "samepss": begin
+          sequences.run_case("samepss");
+          sequences.run_case("slots");
+          sequences.run_case("positions");
+        end
+        "celltable":    sequences.run_case("celltable");
+        "wrap":         sequences.run_case("wrap");
+        "apb":          sequences.run_apb();
+        "reset_core":   sequences.run_reset_core();
+        "reset_apb":    sequences.run_reset_apb();
+        "reset_min":    sequences.run_reset_min();
+        "backpressure": sequences.run_backpressure();
+        default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
+      endcase
 
     sequences.wait_clk(16);
     $display("FIGURE cycles %0d", clk_cycles);

@@ -77,7 +77,7 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_min",
+      "+test=reset_min,pairs",
       "+test=backpressure"
     ]
   },

@@ -1601,6 +1601,10 @@ the simulator, and each run is chosen by `+test=NAME`:
    * - backpressure
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
        counts the lost words
+   * - pairs
+     - five pairs of co-timed cells on carrier 0, 600 samples apart at a spacing of 210 cycles, each of N_ID_2 0
+       and of N_ID_2 1 or 2 at one position. The two CRS7 jobs of a pair tie on their deadline, and the reports
+       are compared in exact order, N_ID_2 0 first in every pair.
 
 All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
 the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.

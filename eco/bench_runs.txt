@@ -21,3 +21,4 @@
 +test=csi_config
 +test=csi_pair
 +test=csi_rescan
++test=pairs

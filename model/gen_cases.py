@@ -287,7 +287,26 @@ def positions():
                 thresholds=THRESHOLDS_SITES, seed=20)
 
 
-BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst]
+# Five pairs of co-timed cells 600 samples apart on carrier 0, each of N_ID_2 0 and of N_ID_2 1 or 2 at one
+# position. The pair's two CRS7 jobs are ready together and their deadlines tie, so the report of N_ID_2 0 must
+# leave first. A sample written while the job choice scans the slots must not split the tie.
+PAIRS_SPACING = 600
+PAIRS_SEED = 31
+
+
+def pairs():
+    rng = np.random.default_rng(PAIRS_SEED)
+    levels = {0: (3.0, 24.0)}
+    cells = []
+    for number in range(5):
+        pcis = triple_pcis(60 + number)
+        cells += site(rng, 0, 450 + PAIRS_SPACING * number, [pcis[0], pcis[1 + number % 2]],
+                      subframe=5 * (number % 2), rotation=number)
+    return Case("pairs", 210, levels, cells, open_sample=300, duration=PAIRS_SPACING * 4 + 350, tail=150,
+                mode=MODE_ORDER, thresholds=THRESHOLDS_SITES, seed=PAIRS_SEED)
+
+
+BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs]
 
 
 # FINAL DROP CASES

@@ -1750,6 +1750,7 @@ module drsd_tb;
         "reset_apb":    sequences.run_reset_apb();
         "reset_min":    sequences.run_reset_min();
         "backpressure": sequences.run_backpressure();
+        "pairs":        sequences.run_case("pairs");
         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
       endcase
 

@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=detect",
       "+test=cluster",
-      "+test=overload",
+      "+test=overload,flush",
       "+test=samepss",
       "+test=celltable",
       "+test=wrap",

@@ -1605,6 +1605,11 @@ the simulator, and each run is chosen by `+test=NAME`:
      - five pairs of co-timed cells on carrier 0, 600 samples apart at a spacing of 210 cycles, each of N_ID_2 0
        and of N_ID_2 1 or 2 at one position. The two CRS7 jobs of a pair tie on their deadline, and the reports
        are compared in exact order, N_ID_2 0 first in every pair.
+   * - flush
+     - one cell in each of two windows that end 3 and 1 samples after its PSS start, so that the flush at the
+       window end hands the candidate on before its CRS7 start p + 138 is written. The carrier's samples then
+       stop 133 samples after the window end for 30,000 cycles. The CRS7 job must wait for its samples, both
+       occasions are reported and JOB_LATE stays unchanged.
 
 All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
 the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.

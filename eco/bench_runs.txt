@@ -22,3 +22,4 @@
 +test=csi_pair
 +test=csi_rescan
 +test=pairs
++test=flush

@@ -883,10 +883,10 @@
          "detect":       sequences.run_case("detect");
          "cluster":      sequences.run_case("cluster");
          "overload":     sequences.run_case("overload");
-@@ -1751,6 +2183,17 @@
-         "reset_min":    sequences.run_reset_min();
+@@ -1752,6 +2184,17 @@
          "backpressure": sequences.run_backpressure();
          "pairs":        sequences.run_case("pairs");
+         "flush":        sequences.run_case("flush");
 +        "csi_one":      sequences.run_case("csi_one");
 +        "csi_two":      sequences.run_case("csi_two");
 +        "csi_cluster":  sequences.run_case("csi_cluster");

@@ -306,7 +306,33 @@ def pairs():
                 mode=MODE_ORDER, thresholds=THRESHOLDS_SITES, seed=PAIRS_SEED)
 
 
-BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs]
+# A cell d samples after position 832 of the window, which ends e samples after the cell's PSS start, so that the
+# flush at the window end hands the candidate on before its CRS7 start p + 138 is written. The carrier's samples
+# stop 133 samples after the window end for 200 periods (30,000 cycles), during which the SSS and CRS4 jobs run
+# and the CRS7 job, whose start still lies ahead, must wait. The two windows take (d, e) = (0, 3) and (2, 1).
+FLUSH_PERIOD = 2600
+FLUSH_DURATION = 835
+FLUSH_STOP = 133
+FLUSH_PAUSE = 200
+FLUSH_SEED = 41
+
+
+def flush():
+    levels = {0: (3.0, 24.0)}
+    cells = []
+    pauses = []
+    for number, (pci, delay) in enumerate(((150, 0), (283, 2))):
+        opening = 300 + FLUSH_PERIOD * number
+        stop = opening + FLUSH_DURATION + FLUSH_STOP + 1
+        cells.append(Cell(0, pci, opening + 832 + delay - FLUSH_PAUSE * number, 5 * number, 0.0, 0.1))
+        pauses.append((stop, stop + FLUSH_PAUSE))
+    return Case("flush", 150, levels, cells, open_sample=300, duration=FLUSH_DURATION, period=FLUSH_PERIOD,
+                windows=2, length=pauses[-1][1] + 330, thresholds=THRESHOLDS_CLEAN, seed=FLUSH_SEED,
+                pauses={0: pauses})
+
+
+BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs,
+            flush]
 
 
 # FINAL DROP CASES

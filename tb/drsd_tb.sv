@@ -1751,6 +1751,7 @@ module drsd_tb;
         "reset_min":    sequences.run_reset_min();
         "backpressure": sequences.run_backpressure();
         "pairs":        sequences.run_case("pairs");
+        "flush":        sequences.run_case("flush");
         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
       endcase
 

@@ -1610,11 +1610,20 @@ the simulator, and each run is chosen by `+test=NAME`:
        window end hands the candidate on before its CRS7 start p + 138 is written. The carrier's samples then
        stop 133 samples after the window end for 30,000 cycles. The CRS7 job must wait for its samples, both
        occasions are reported and JOB_LATE stays unchanged.
+   * - carrier_off
+     - two co-timed cells on carrier 0 and one cell on carrier 1, 1,300 samples later. A timed write clears CTRL
+       bit 0 once sample p + 260 of carrier 0 is written, when both candidates have been handed on and their CRS7
+       jobs are not ready. The capture must end both without report and free the CRS contexts, so that carrier
+       1's occasion is reported, with JOB_LATE unchanged. The run then repeats the case with `presetn` alone in
+       place of the write, whose defaults disable every carrier, programs the case again with carrier 0 left
+       disabled, and expects the same.
 
-All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
-the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.
-After each case it reads the final cell table over APB and compares it with the model's, and it checks the
-candidate totals (accepted plus dropped) wherever the model gives them.
+Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush and carrier_off tests
+run after reset_min, overload and apb (`+test=apb,carrier_off`). The twelve runs together take about 50 s in
+Verilator on the full RTL. Before it programs or replays a case, the bench moves `rx_time` back to the case start,
+because only a fresh DMTC_OPEN_C aligns a carrier's timer. After each case it reads the final cell table over APB
+and compares it with the model's, and it checks the candidate totals (accepted plus dropped) wherever the model
+gives them.
 
 Final drop runs
 ~~~~~~~~~~~~~~~

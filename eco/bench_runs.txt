@@ -23,3 +23,4 @@
 +test=csi_rescan
 +test=pairs
 +test=flush
++test=carrier_off

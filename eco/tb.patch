@@ -874,7 +874,7 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1733,7 +2165,7 @@
+@@ -1776,7 +2208,7 @@
  
      foreach (run_names[n])
        case (run_names[n])
@@ -883,10 +883,10 @@
          "detect":       sequences.run_case("detect");
          "cluster":      sequences.run_case("cluster");
          "overload":     sequences.run_case("overload");
-@@ -1752,6 +2184,17 @@
-         "backpressure": sequences.run_backpressure();
+@@ -1796,6 +2228,17 @@
          "pairs":        sequences.run_case("pairs");
          "flush":        sequences.run_case("flush");
+         "carrier_off":  sequences.run_carrier_off();
 +        "csi_one":      sequences.run_case("csi_one");
 +        "csi_two":      sequences.run_case("csi_two");
 +        "csi_cluster":  sequences.run_case("csi_cluster");

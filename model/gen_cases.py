@@ -331,8 +331,29 @@ def flush():
                 pauses={0: pauses})
 
 
+# Carrier 0 has two co-timed cells of N_ID_2 0 and 1 at position 832 of its window, and CTRL clears its bit once
+# sample p + 260 is written, when both candidates are handed on and their CRS7 jobs are not ready. Carrier 1 has
+# one cell 1,300 samples later, with samples 900 beyond it. The write must end carrier 0's candidates and free
+# the CRS contexts they take, so that carrier 1's occasion is reported.
+OFF_CELL = 1132
+OFF_LATER = 1300
+OFF_CLEAR = OFF_CELL + 260
+OFF_SEED = 51
+
+
+def carrier_off():
+    rng = np.random.default_rng(OFF_SEED)
+    levels = {0: (3.0, 24.0), 1: (3.0, 24.0)}
+    later = OFF_CELL + OFF_LATER
+    cells = site(rng, 0, OFF_CELL, triple_pcis(70)[:2])
+    cells.append(Cell(1, 283, later, 5, 0.0, 0.2))
+    return Case("carrier_off", 320, levels, cells, open_sample=OFF_CELL - 832, duration=1000,
+                openings={1: later - 832}, length=later + 900, thresholds=THRESHOLDS_SITES, seed=OFF_SEED,
+                timed_writes=[(OFF_CLEAR, model.ADDR_CTRL, 0x2)])
+
+
 BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs,
-            flush]
+            flush, carrier_off]
 
 
 # FINAL DROP CASES

@@ -1617,6 +1617,49 @@ module drsd_tb;
       first_phase("reset_min, after the stepped resets", counts_end);
     endtask
 
+    // RUN: CARRIER_OFF
+    // The case's timed write clears CTRL bits. The second pass sends presetn alone at that period instead, whose
+    // defaults disable every carrier, and then programs the case again with CTRL as the write leaves it.
+    task automatic run_carrier_off();
+      counters_t counts_end;
+      counters_t counts_start;
+      int clear_at;
+
+      load_case("carrier_off");
+      if (timed_count != 1 || timed_words[0][43:32] != REG_CTRL)
+        fatal_fail("carrier_off: the case must hold exactly one timed write, to CTRL");
+      clear_at = int'(timed_words[0][75:44]);
+      initial_reset(1'b0);
+      first_phase("carrier_off, CTRL write", counts_end);
+      check_irq_bits("carrier_off, CTRL write", counts_end);
+      check_cell_table("carrier_off, CTRL write");
+
+      initial_reset(1'b0);
+      read_counters(counts_start);
+      got_words.delete();
+      got_times.delete();
+      rewind_time();
+      apply_apb_file();
+      wait_armed("carrier_off, presetn");
+      sample_next = 0;
+      fork
+        drive_samples(0, sample_count);
+        begin
+          wait (sample_next > clear_at);
+          apb_reset_pulse(4);
+          for (int i = 0; i < apb_count; i++)
+            apb_write(apb_words[i][43:32],
+                      apb_words[i][43:32] == REG_CTRL ? timed_words[0][31:0] : apb_words[i][31:0]);
+        end
+      join
+      note($sformatf("carrier_off: presetn at period %0d", clear_at));
+      drain_pipeline("carrier_off, presetn");
+      read_counters(counts_end);
+      compare_reports("carrier_off, presetn", KEEP_TYPE);
+      check_counters("carrier_off, presetn", counts_start, counts_end, got_words.size(), 1'b0);
+      check_cell_table("carrier_off, presetn");
+    endtask
+
     // RUN: BACKPRESSURE
     task automatic run_backpressure();
       counters_t counts_end;
@@ -1752,6 +1795,7 @@ module drsd_tb;
         "backpressure": sequences.run_backpressure();
         "pairs":        sequences.run_case("pairs");
         "flush":        sequences.run_case("flush");
+        "carrier_off":  sequences.run_carrier_off();
         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
       endcase
 

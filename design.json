@@ -70,14 +70,14 @@
       "+test=workload",
       "+test=detect",
       "+test=cluster",
-      "+test=overload",
+      "+test=overload,flush",
       "+test=samepss",
       "+test=celltable",
       "+test=wrap",
-      "+test=apb",
+      "+test=apb,carrier_off",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_min",
+      "+test=reset_min,pairs",
       "+test=backpressure"
     ]
   },

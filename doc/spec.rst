@@ -1624,11 +1624,29 @@ the simulator, and each run is chosen by `+test=NAME`:
    * - backpressure
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
        counts the lost words
+   * - pairs
+     - five pairs of co-timed cells on carrier 0, 600 samples apart at a spacing of 210 cycles, each of N_ID_2 0
+       and of N_ID_2 1 or 2 at one position. The two CRS7 jobs of a pair tie on their deadline, and the reports
+       are compared in exact order, N_ID_2 0 first in every pair.
+   * - flush
+     - one cell in each of two windows that end 3 and 1 samples after its PSS start, so that the flush at the
+       window end hands the candidate on before its CRS7 start p + 138 is written. The carrier's samples then
+       stop 133 samples after the window end for 30,000 cycles. The CRS7 job must wait for its samples, both
+       occasions are reported and JOB_LATE stays unchanged.
+   * - carrier_off
+     - two co-timed cells on carrier 0 and one cell on carrier 1, 1,300 samples later. A timed write clears CTRL
+       bit 0 once sample p + 260 of carrier 0 is written, when both candidates have been handed on and their CRS7
+       jobs are not ready. The capture must end both without report and free the CRS contexts, so that carrier
+       1's occasion is reported, with JOB_LATE unchanged. The run then repeats the case with `presetn` alone in
+       place of the write, whose defaults disable every carrier, programs the case again with carrier 0 left
+       disabled, and expects the same.
 
-All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
-the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.
-After each case it reads the final cell table over APB and compares it with the model's, and it checks the
-candidate totals (accepted plus dropped) wherever the model gives them.
+Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush and carrier_off tests
+run after reset_min, overload and apb (`+test=apb,carrier_off`). The twelve runs together take about 50 s in
+Verilator on the full RTL. Before it programs or replays a case, the bench moves `rx_time` back to the case start,
+because only a fresh DMTC_OPEN_C aligns a carrier's timer. After each case it reads the final cell table over APB
+and compares it with the model's, and it checks the candidate totals (accepted plus dropped) wherever the model
+gives them.
 
 Final drop runs
 ~~~~~~~~~~~~~~~

@@ -21,3 +21,6 @@
 +test=csi_config
 +test=csi_pair
 +test=csi_rescan
++test=pairs
++test=flush
++test=carrier_off

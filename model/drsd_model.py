@@ -376,28 +376,43 @@ class Window:
     start: int
     end: int
     start_time: int
+    open_time: int = 0
 
 
-def find_windows(config, carrier, times):
-    """Windows of one carrier from its sample timestamps (sample index = list index)."""
+def find_windows(config, carrier, times, periods=None, timed_writes=()):
+    """Windows of one carrier from the timestamps of the samples it takes (sample index = list index) and their
+    periods. A timed write of the carrier's DMTC registers acts from the first sample after its period."""
+    first = ADDR_DMTC_OPEN + 0x10 * carrier
+    writes = [(period, addr - first, data & TIME_MASK) for period, addr, data in timed_writes
+              if first <= addr <= first + 8]
     windows = []
     next_open = config.open_time[carrier]
     armed = config.armed[carrier]
+    period = config.period[carrier]
+    duration = config.duration[carrier]
     cur_open = 0
     cur_valid = False
     win_num = 0
     prev_in = False
-    duration = config.duration[carrier]
     for index, time in enumerate(times):
+        while writes and writes[0][0] < periods[index]:
+            _, register, value = writes.pop(0)
+            if register == 0:
+                next_open = value
+                armed = True
+            elif register == 4:
+                period = value
+            elif register == 8:
+                duration = value
         while armed and signed24(time - next_open) >= 0:
             if signed24(time - next_open) < duration:
                 cur_open = next_open
                 cur_valid = True
                 win_num = (win_num + 1) % 256
-            next_open = (next_open + config.period[carrier]) & TIME_MASK
+            next_open = (next_open + period) & TIME_MASK
         inside = cur_valid and ((time - cur_open) & TIME_MASK) < duration
         if inside and not prev_in:
-            windows.append(Window(win_num, index, None, time))
+            windows.append(Window(win_num, index, None, time, cur_open))
         if not inside and prev_in:
             windows[-1].end = index
         prev_in = inside
@@ -491,7 +506,7 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
         if len(periods) >= 1 << 16:
             raise ValueError("sample index wraps; the model assumes fewer than 65536 samples per carrier")
         times = [(start_time + 16 * t) & TIME_MASK for t in periods]
-        windows = find_windows(config, carrier, times)
+        windows = find_windows(config, carrier, times, periods, timed_writes)
         result["windows"][carrier] = windows
         metrics = [correlate(re_, im_, r) for r in range(3)]
         energy = window_energy(re_, im_)
@@ -554,8 +569,8 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
                 if not crs_pass:
                     continue
                 occasion = {"carrier": carrier, "pci": pci, "subframe_bit": h % 2,
-                            "offset": (pos - window.start) % SUBFRAME,
-                            "time": (window.start_time + 16 * (pos - window.start)) & TIME_MASK,
+                            "offset": ((times[pos] - window.open_time) & TIME_MASK) // 16 % SUBFRAME,
+                            "time": times[pos],
                             "rsrp": rsrp, "pos": pos, "ref": ref, "rank": rank, "window": window.number}
                 confirmed.append(occasion)
                 events.append(((pos + OCCASION_EVENT, ref, rank, 0), occasion))

@@ -74,6 +74,9 @@ class Case:
     reset_period: int = 0
     pauses: dict = None            # carrier -> (first period, period after the last) without its samples
     late_csi: list = field(default_factory=list)         # (carrier, PSS period) of cells whose CSI load is late
+    open_value: int = None         # DMTC_OPEN_C of the initial writes, if not the first window's opening
+    silences: list = field(default_factory=list)         # (first period, period after the last) without samples
+    window_gap: int = 0            # samples from the last PSS of a window to the next window, if not the default
 
 
 # CASES
@@ -286,7 +289,50 @@ def positions():
                 thresholds=THRESHOLDS_SITES, seed=20)
 
 
-BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst]
+# One cell a window on carrier 0, its PSS 1132 samples after each opening, in five windows 2600 periods apart.
+# Each window is reached in another way, so that the offset and timestamp hold only when they count from the
+# opening and the PSS's own sample:
+#   window 0: armed far ahead, then DMTC_OPEN_0 written with the opening 571 samples after it
+#   window 1: carrier disabled from 20 samples before the opening to 233 after it
+#   window 2: carrier disabled from 310 to 460 samples after the opening
+#   window 3: opened cleanly, so the cell takes the entry of the earlier windows (type 2)
+#   window 4: closed by a duration of 200 samples at 300 after the opening and opened again by the full
+#             duration at 520, which the model counts as two windows of one number
+# The opening lies 5 Ts before a sample, so each offset is (t - opening) / 16 rounded down. No sample is sent
+# from 1540 samples after an opening to 30 before the next, and the bench leaves those periods out. The next
+# window then starts 419 to 438 samples after the PSS, not the 1,400 that would let a CRS7 job wait to its
+# deadline. With one candidate a window its CRS7 job starts at p + 266 and ends about 20 samples later, within
+# the bound of the throughput check, so the occasion still reaches the cell state in its own window.
+OPENING_FIRST = 300
+OPENING_PERIOD = 2600
+OPENING_PSS = 1132
+OPENING_PHASE = 5              # Ts
+OPENING_AHEAD = 0x40_0000      # Ts, half the timestamp range
+OPENING_SAMPLED = (-30, 1540)
+OPENING_WINDOWS = 5
+
+
+def opening():
+    carrier = 0
+    levels = {carrier: (3.0, 24.0)}
+    start_time = 0x2A5C40
+    starts = [OPENING_FIRST + OPENING_PERIOD * k for k in range(OPENING_WINDOWS)]
+    first_open = (start_time + SAMPLE_TS * OPENING_FIRST - OPENING_PHASE) & model.TIME_MASK
+    ctrl = model.ADDR_CTRL
+    duration = model.ADDR_DMTC_DURATION
+    writes = [(starts[0] + 571, model.ADDR_DMTC_OPEN, first_open),
+              (starts[1] - 20, ctrl, 0x0), (starts[1] + 233, ctrl, 0x1),
+              (starts[2] + 310, ctrl, 0x0), (starts[2] + 460, ctrl, 0x1),
+              (starts[4] + 300, duration, SAMPLE_TS * 200), (starts[4] + 520, duration, SAMPLE_TS * 1400)]
+    cells = [Cell(carrier, 227, start + OPENING_PSS, 0, 0.0, 0.0) for start in starts]
+    silences = [(before + OPENING_SAMPLED[1], after + OPENING_SAMPLED[0]) for before, after in zip(starts, starts[1:])]
+    return Case("opening", 150, levels, cells, open_sample=OPENING_FIRST, duration=1400, period=OPENING_PERIOD,
+                windows=OPENING_WINDOWS + 1, start_time=start_time, thresholds=THRESHOLDS_CLEAN, seed=26,
+                length=starts[-1] + OPENING_SAMPLED[1], open_value=(first_open + OPENING_AHEAD) & model.TIME_MASK,
+                timed_writes=writes, silences=silences, window_gap=400)
+
+
+BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, opening]
 
 
 # FINAL DROP CASES
@@ -607,7 +653,8 @@ def apb_writes(case):
         base = 0x040 + 0x10 * carrier
         writes.append((base + 0x4, SAMPLE_TS * case.period))
         writes.append((base + 0x8, SAMPLE_TS * case.duration))
-        writes.append((base, (case.start_time + SAMPLE_TS * case.open_sample) & model.TIME_MASK))
+        opening = (case.start_time + SAMPLE_TS * case.open_sample) & model.TIME_MASK
+        writes.append((base, opening if case.open_value is None else case.open_value))
     if case.csi_registers:
         resources = []
         for carrier in sorted(case.csi_registers):
@@ -635,6 +682,17 @@ def pause_carriers(words, pauses):
             else:
                 column[carrier] = words[period - (end - first)][1][carrier]
     return paused
+
+
+def silence(words, stretches):
+    """Take every carrier's samples out of stretches of periods, with no shift of the stream."""
+    if not stretches:
+        return words
+    silent = list(words)
+    for first, end in stretches:
+        for period in range(first, end):
+            silent[period] = (0, [0] * 4)
+    return silent
 
 
 # MARGINS
@@ -731,6 +789,26 @@ def check_throughput(case, result):
         if sum(1 for _, g in alive if g == group) >= 4:
             raise ValueError(f"{case.name}: a fifth candidate of c{group[0]} r{group[1]} at p {pos}")
         alive.append((finish, group))
+
+
+WRITE_DELAYS = (1, 2)
+
+
+def check_write_timing(case, config, words, result):
+    """A base case's timed write reaches the core some time after the sample of its period. The outcome must
+    be the same with every write acting up to two samples later, and no write may fall where no sample is
+    sent, because the bench issues it only with the next sample."""
+    if not case.timed_writes:
+        return
+    for period, addr, data in case.timed_writes:
+        if any(t >= len(words) or words[t][0] == 0 for t in range(period, period + 1 + max(WRITE_DELAYS))):
+            raise ValueError(f"{case.name}: timed write at {period} lies where no sample is sent")
+    reference = (result["reports"], result["cand_count"], outcome(result)[1])
+    for delay in WRITE_DELAYS:
+        moved = [(period + delay, addr, data) for period, addr, data in case.timed_writes]
+        variant = model.run(config, case.start_time, words, moved)
+        if (variant["reports"], variant["cand_count"], outcome(variant)[1]) != reference:
+            raise ValueError(f"{case.name}: the outcome changes with the timed writes {delay} samples later")
 
 
 def check_subset(case, result):
@@ -1039,9 +1117,6 @@ def write_case(case, writes, words, expected, counts, totals, tables, final=None
         counts = (counts or [0xFFFF_FFFF, 0xFFFF_FFFF]) + [totals if totals is not None else 0xFFFF_FFFF]
         counts += final["csi_counts"]
         totals = None
-        if case.timed_writes:
-            (folder / "apb_timed.hex").write_text(HEADER + "".join(f"{t:08x}{a:03x}{d:08x}\n"
-                                                                    for t, a, d in case.timed_writes))
         lines = [f"{int(entry.valid) << 64 | entry.csi_word():017x}\n" for carrier in sorted(tables)
                  for entry in tables[carrier]]
         (folder / "csi_table.hex").write_text(HEADER + "".join(lines))
@@ -1055,6 +1130,9 @@ def write_case(case, writes, words, expected, counts, totals, tables, final=None
             lines = [f"{int(entry.valid) << 64 | entry.csi_word():017x}\n" for carrier in sorted(apb_tables)
                      for entry in apb_tables[carrier]]
             (folder / "csi_table_apb.hex").write_text(HEADER + "".join(lines))
+    if case.timed_writes:
+        (folder / "apb_timed.hex").write_text(HEADER + "".join(f"{t:08x}{a:03x}{d:08x}\n"
+                                                                for t, a, d in case.timed_writes))
     (folder / "params.hex").write_text(HEADER + "".join(f"{v:08x}\n" for v in params))
     (folder / "apb.hex").write_text(HEADER + "".join(f"{a:03x}{d:08x}\n" for a, d in writes))
     lines = []
@@ -1088,14 +1166,15 @@ def run_case(case, write=True):
     for addr, data in writes:
         config.apply(addr, data)
     words = pause_carriers(build(case.length, case.cells, case.carriers, case.seed), case.pauses)
+    words = silence(words, case.silences)
     result = model.run(config, case.start_time, words, case.timed_writes)
-    window_gap = CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP
+    window_gap = case.window_gap or (CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP)
 
     for carrier, windows in result["windows"].items():
         for before, after in zip(windows, windows[1:]):
             last = max([c["pos"] for c in result["candidates"] if c["carrier"] == carrier
-                        and c["window"] == before.number], default=before.start)
-            if after.start - last < window_gap:
+                        and before.start <= c["pos"] < after.start], default=None)
+            if last is not None and after.start - last < window_gap:
                 raise ValueError(f"{case.name}: window {after.number} opens {after.start - last} samples "
                                  f"after the last candidate of window {before.number}")
     if case.windows and any(len(w) != case.windows for w in result["windows"].values()):
@@ -1114,6 +1193,7 @@ def run_case(case, write=True):
         final = final_fields(case, config, result)
     else:
         check_throughput(case, result)
+        check_write_timing(case, config, words, result)
         final = None
     if case.mode == MODE_SUBSET:
         check_subset(case, result)

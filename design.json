@@ -74,7 +74,7 @@
       "+test=samepss",
       "+test=celltable",
       "+test=wrap",
-      "+test=apb",
+      "+test=apb,opening",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min",

@@ -948,69 +948,19 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1666,6 +2141,8 @@
-   bench_sequences sequences;
+@@ -1754,7 +2229,7 @@
  
-   // MAIN
-+  string run_names [$];
-+
-   initial begin
-     if (!$value$plusargs("cases_dir=%s", cases_dir))
-       cases_dir = "tests/cases";
-@@ -1675,26 +2152,49 @@
-     sequences.wait_clk(1);
-     note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
- 
--    case (test_name)
--      "workload":     sequences.run_workload();
--      "detect":       sequences.run_case("detect");
--      "cluster":      sequences.run_case("cluster");
--      "overload":     sequences.run_case("overload");
--      // The slots and positions cases run here as well, because the bench has at most twelve runs.
--      "samepss": begin
--        sequences.run_case("samepss");
--        sequences.run_case("slots");
--        sequences.run_case("positions");
--      end
--      "celltable":    sequences.run_case("celltable");
--      "wrap":         sequences.run_case("wrap");
--      "apb":          sequences.run_apb();
--      "reset_core":   sequences.run_reset_core();
--      "reset_apb":    sequences.run_reset_apb();
--      "reset_min":    sequences.run_reset_min();
--      "backpressure": sequences.run_backpressure();
--      default:        fatal_fail({"unknown +test=", test_name});
--    endcase
-+    // A run may chain several tests, separated by commas, because the bench has at most twelve runs.
-+    begin
-+      int first;
-+      first = 0;
-+      for (int i = 0; i <= test_name.len(); i++)
-+        if (i == test_name.len() || test_name[i] == ",") begin
-+          run_names.push_back(test_name.substr(first, i - 1));
-+          first = i + 1;
-+        end
-+    end
-+
-+    foreach (run_names[n])
-+      case (run_names[n])
+     foreach (run_names[n])
+       case (run_names[n])
+-        "workload":     sequences.run_workload();
 +        "workload":     sequences.run_workload("workload");
-+        "detect":       sequences.run_case("detect");
-+        "cluster":      sequences.run_case("cluster");
-+        "overload":     sequences.run_case("overload");
-+        // The slots and positions cases run here as well, because the bench has at most twelve runs.
-+        "samepss": begin
-+          sequences.run_case("samepss");
-+          sequences.run_case("slots");
-+          sequences.run_case("positions");
-+        end
-+        "celltable":    sequences.run_case("celltable");
-+        "wrap":         sequences.run_case("wrap");
-+        "apb":          sequences.run_apb();
-+        "reset_core":   sequences.run_reset_core();
-+        "reset_apb":    sequences.run_reset_apb();
-+        "reset_min":    sequences.run_reset_min();
-+        "backpressure": sequences.run_backpressure();
+         "detect":       sequences.run_case("detect");
+         "cluster":      sequences.run_case("cluster");
+         "overload":     sequences.run_case("overload");
+@@ -1772,6 +2247,17 @@
+         "reset_min":    sequences.run_reset_min();
+         "backpressure": sequences.run_backpressure();
+         "opening":      sequences.run_opening("opening");
 +        "csi_one":      sequences.run_case("csi_one");
 +        "csi_two":      sequences.run_case("csi_two");
 +        "csi_cluster":  sequences.run_case("csi_cluster");
@@ -1022,8 +972,6 @@
 +        "csi_workload": sequences.run_workload("csi_workload");
 +        "csi_reset_core": sequences.run_csi_reset(1'b1);
 +        "csi_reset_apb":  sequences.run_csi_reset(1'b0);
-+        default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
-+      endcase
+         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
+       endcase
  
-     sequences.wait_clk(16);
-     $display("FIGURE cycles %0d", clk_cycles);

@@ -1574,6 +1574,70 @@ module drsd_tb;
       first_phase("reset_min, after the stepped resets", counts_end);
     endtask
 
+    // RUN: OPENING
+    // apb_timed.hex holds one write a line as sample period, address and data, in period order.
+    logic [75:0] opening_writes [0:APB_DEPTH-1];
+    int          opening_write_count;
+
+    task automatic load_opening_writes(input string name);
+      logic [75:0] mark;
+      mark = '1;
+      for (int i = 0; i < APB_DEPTH; i++)
+        opening_writes[i] = mark;
+      $readmemh({cases_dir, "/", name, "/apb_timed.hex"}, opening_writes);
+      opening_write_count = 0;
+      while (opening_write_count < APB_DEPTH && opening_writes[opening_write_count] !== mark)
+        opening_write_count++;
+      if (opening_write_count == 0 || opening_write_count == APB_DEPTH)
+        fatal_fail($sformatf("case %s: apb_timed.hex missing or holding %0d lines", name, opening_write_count));
+      for (int i = 0; i < opening_write_count; i++)
+        if (int'(opening_writes[i][75:44]) >= sample_count ||
+            (i > 0 && opening_writes[i][75:44] < opening_writes[i - 1][75:44]))
+          fatal_fail($sformatf("case %s: timed write %0d at period %0d out of order or after the last sample", name,
+                               i, opening_writes[i][75:44]));
+    endtask
+
+    // Periods in which no carrier has a sample are left out, so rx_time jumps with the next sample.
+    task automatic drive_sampled_periods();
+      int first;
+      first = 0;
+      for (int t = 0; t <= sample_count; t++)
+        if (t == sample_count || rx_words[t][259:256] == 4'h0) begin
+          if (t > first)
+            drive_samples(first, t);
+          first = t + 1;
+        end
+    endtask
+
+    // Each timed write goes out once the sample of its period has been driven.
+    task automatic run_opening(input string name);
+      counters_t counts_start;
+      counters_t counts_end;
+      load_case(name);
+      load_opening_writes(name);
+      initial_reset(1'b0);
+      read_counters(counts_start);
+      got_words.delete();
+      got_times.delete();
+      rewind_time();
+      apply_apb_file();
+      wait_armed(name);
+      sample_next = 0;
+      fork
+        drive_sampled_periods();
+        for (int i = 0; i < opening_write_count; i++) begin
+          wait (sample_next > int'(opening_writes[i][75:44]));
+          apb_write(opening_writes[i][43:32], opening_writes[i][31:0]);
+        end
+      join
+      drain_pipeline(name);
+      read_counters(counts_end);
+      compare_reports(name, KEEP_TYPE);
+      check_counters(name, counts_start, counts_end, got_words.size(), 1'b0);
+      check_irq_bits(name, counts_end);
+      check_cell_table(name);
+    endtask
+
     // RUN: BACKPRESSURE
     task automatic run_backpressure();
       counters_t counts_end;
@@ -1666,6 +1730,8 @@ module drsd_tb;
   bench_sequences sequences;
 
   // MAIN
+  string run_names [$];
+
   initial begin
     if (!$value$plusargs("cases_dir=%s", cases_dir))
       cases_dir = "tests/cases";
@@ -1675,26 +1741,39 @@ module drsd_tb;
     sequences.wait_clk(1);
     note($sformatf("test %s, clk period %0.5f ns, pclk period %0.1f ns", test_name, clk_period_ns, pclk_period_ns));
 
-    case (test_name)
-      "workload":     sequences.run_workload();
-      "detect":       sequences.run_case("detect");
-      "cluster":      sequences.run_case("cluster");
-      "overload":     sequences.run_case("overload");
-      // The slots and positions cases run here as well, because the bench has at most twelve runs.
-      "samepss": begin
-        sequences.run_case("samepss");
-        sequences.run_case("slots");
-        sequences.run_case("positions");
-      end
-      "celltable":    sequences.run_case("celltable");
-      "wrap":         sequences.run_case("wrap");
-      "apb":          sequences.run_apb();
-      "reset_core":   sequences.run_reset_core();
-      "reset_apb":    sequences.run_reset_apb();
-      "reset_min":    sequences.run_reset_min();
-      "backpressure": sequences.run_backpressure();
-      default:        fatal_fail({"unknown +test=", test_name});
-    endcase
+    // A run may chain several tests, separated by commas, because the bench has at most twelve runs.
+    begin
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+    end
+
+    foreach (run_names[n])
+      case (run_names[n])
+        "workload":     sequences.run_workload();
+        "detect":       sequences.run_case("detect");
+        "cluster":      sequences.run_case("cluster");
+        "overload":     sequences.run_case("overload");
+        // The slots and positions cases run here as well, because the bench has at most twelve runs.
+        "samepss": begin
+          sequences.run_case("samepss");
+          sequences.run_case("slots");
+          sequences.run_case("positions");
+        end
+        "celltable":    sequences.run_case("celltable");
+        "wrap":         sequences.run_case("wrap");
+        "apb":          sequences.run_apb();
+        "reset_core":   sequences.run_reset_core();
+        "reset_apb":    sequences.run_reset_apb();
+        "reset_min":    sequences.run_reset_min();
+        "backpressure": sequences.run_backpressure();
+        "opening":      sequences.run_opening("opening");
+        default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
+      endcase
 
     sequences.wait_clk(16);
     $display("FIGURE cycles %0d", clk_cycles);

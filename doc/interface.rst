@@ -145,8 +145,9 @@ Carrier ports
 
 - A sample's timestamp is `rx_time` in the cycle its valid is high. `rx_time` must keep that value for the two
   clk cycles after the valid, because the window test is taken then. At line rate it holds for 576 cycles.
-- Consecutive samples of one carrier are 16 Ts apart. The block does not check this. It places positions by
-  counting samples from the window start, so samples must not be left out.
+- Consecutive samples of one carrier are 16 Ts apart. The block does not check this. It places an occasion by
+  the timestamp of its PSS's first sample, counted from the window opening, so samples ignored while the carrier
+  is disabled do not shift the offset or timestamp of a later occasion.
 - `rx_time` is read every cycle (the window timer runs from it), so it stays valid between samples. The carriers
   share it.
 - Only a write of DMTC_OPEN_C aligns carrier C's window timer with `rx_time`. When `rx_time` jumps (for example

@@ -313,12 +313,18 @@ at the sample's timestamp. `rx_time` must therefore hold its value for two cycle
 
 On each written sample of carrier C the history writer compares window_in with its previous value prev_in[C]
 (reset to 0). A rise records ws[C] := index of this sample and ws_time[C] := its timestamp, and is a window-start
-event. A fall records we[C] := index of this sample, a window-end event. Positions are then placed by::
+event. A fall records we[C] := index of this sample, a window-end event.
 
-    offset(p) = (p - ws[C]) mod 1920          (p - ws[C] taken mod 2^16)
-    time(p)   = ws_time[C] + 16 * (p - ws[C])  mod 2^24
+A position p is placed by the timestamp t(p) of its first sample and the opening cur_open[C] of its window::
 
-The window opening lies on a subframe boundary, so offset(p) is the sample offset within the subframe.
+    offset(p) = floor(((t(p) - cur_open[C]) mod 2^24) / 16) mod 1920
+    time(p)   = t(p)
+
+Placement does not count samples from ws[C], because p - ws[C] can fall short of the time since the opening.
+A window starts after its opening when the opening is loaded late, when the carrier is enabled inside the window
+or when a shorter DURATION closes the window and a longer one opens it again, and samples of a disabled carrier
+are not written. The window opening lies on a subframe boundary, so offset(p) is the sample offset within the
+subframe.
 
 Correlator
 ----------

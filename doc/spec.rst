@@ -1607,6 +1607,15 @@ the simulator, and each run is chosen by `+test=NAME`:
    * - backpressure
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
        counts the lost words
+   * - opening
+     - one cell in five windows of carrier 0, its PSS 1132 samples after each opening, which lies 5 Ts before a
+       sample. Window 0 opens late from a DMTC_OPEN_0 write 571 samples after its opening. The carrier is
+       disabled from 20 samples before the opening of window 1 to 233 after it, and from 310 to 460 samples
+       after the opening of window 2. Window 3 opens cleanly. Window 4 is closed by a DMTC_DURATION_0 of 200
+       samples at 300 after its opening and opened again by the full duration at 520. Timed writes go out as
+       in the final drop's cases (apb_timed.hex), and the periods between windows without samples are left
+       out. Exact set of reports, all at offset 1132 with the PSS's own timestamp, type 2 from window 1 on,
+       and the cell table. Chained after the apb run.
 
 All twelve runs together take under 40 s in Verilator on the full RTL. Before it programs or replays a case,
 the bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer.
@@ -1717,9 +1726,11 @@ The final drop's cases add these files and fields to a case folder:
      - present when params word 8 is not 0. One timed write a line, as the sample period (8 hex digits), the
        address (3) and the data (8), in period order. A write is issued once the sample of its period has been
        driven. The model applies it to the decisions from that period on and, for CTRL, to the samples of the
-       following periods. The generator keeps it at least 40 samples before and 80 after each decision of a
-       candidate of the carriers it changes, and a write that disables a carrier at least 40 samples before the
-       CSI10 job of each candidate whose CSI work it ends.
+       following periods, and for the DMTC registers to the window timer from the next sample. The generator
+       keeps it at least 40 samples before and 80 after each decision of a candidate of the carriers it
+       changes, and a write that disables a carrier at least 40 samples before the CSI10 job of each candidate
+       whose CSI work it ends. The base's opening case holds the file as well, with eight params words, and
+       its run applies the writes itself.
    * - expected_counts.hex
      - word 3 the rise of CSI_COUNT and word 4 the rise of CSI_DROP. A base case lacks both, and the bench then
        expects both counters unchanged. All ones means not checked.

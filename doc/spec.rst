@@ -1608,8 +1608,8 @@ the simulator, and each run is chosen by `+test=NAME`:
      - random `rpt_ready`: every report exactly once and in order, then `rpt_ready` held low until RPT_DROP
        counts the lost words
    * - opening
-     - one cell in five windows of carrier 0, its PSS 1132 samples after each opening, which lies 5 Ts before a
-       sample. Window 0 opens late from a DMTC_OPEN_0 write 571 samples after its opening. The carrier is
+     - one cell in five windows of carrier 0, its PSS 1132 samples after each opening, which lies 11 Ts before a
+       sample, so that rounding (t - opening) / 16 to the nearest would give offset 1133. Window 0 opens late from a DMTC_OPEN_0 write 571 samples after its opening. The carrier is
        disabled from 20 samples before the opening of window 1 to 233 after it, and from 310 to 460 samples
        after the opening of window 2. Window 3 opens cleanly. Window 4 is closed by a DMTC_DURATION_0 of 200
        samples at 300 after its opening and opened again by the full duration at 520. Timed writes go out as

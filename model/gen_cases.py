@@ -298,15 +298,16 @@ def positions():
 #   window 3: opened cleanly, so the cell takes the entry of the earlier windows (type 2)
 #   window 4: closed by a duration of 200 samples at 300 after the opening and opened again by the full
 #             duration at 520, which the model counts as two windows of one number
-# The opening lies 5 Ts before a sample, so each offset is (t - opening) / 16 rounded down. No sample is sent
-# from 1540 samples after an opening to 30 before the next, and the bench leaves those periods out. The next
-# window then starts 419 to 438 samples after the PSS, not the 1,400 that would let a CRS7 job wait to its
-# deadline. With one candidate a window its CRS7 job starts at p + 266 and ends about 20 samples later, within
-# the bound of the throughput check, so the occasion still reaches the cell state in its own window.
+# The opening lies 11 Ts before a sample, so each offset is (t - opening) / 16 rounded down, where rounding to
+# the nearest would give one more. No sample is sent from 1540 samples after an opening to 30 before the next,
+# and the bench leaves those periods out. The next window then starts 419 to 438 samples after the PSS, not the
+# 1,400 that would let a CRS7 job wait to its deadline. With one candidate a window its CRS7 job starts at
+# p + 266 and ends about 20 samples later, within the bound of the throughput check, so the occasion still
+# reaches the cell state in its own window.
 OPENING_FIRST = 300
 OPENING_PERIOD = 2600
 OPENING_PSS = 1132
-OPENING_PHASE = 5              # Ts
+OPENING_PHASE = 11             # Ts
 OPENING_AHEAD = 0x40_0000      # Ts, half the timestamp range
 OPENING_SAMPLED = (-30, 1540)
 OPENING_WINDOWS = 5

@@ -76,7 +76,7 @@
       "+test=wrap",
       "+test=apb,carrier_off",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,opening",
       "+test=reset_min,pairs",
       "+test=backpressure"
     ]

@@ -319,12 +319,18 @@ therefore hold its value for two cycles after each valid.
 
 On each written sample of carrier C the history writer compares window_in with its previous value prev_in[C]
 (reset to 0). A rise records ws[C] := index of this sample and ws_time[C] := its timestamp, and is a window-start
-event. A fall records we[C] := index of this sample, a window-end event. Positions are then placed by::
+event. A fall records we[C] := index of this sample, a window-end event.
 
-    offset(p) = (p - ws[C]) mod 1920          (p - ws[C] taken mod 2^16)
-    time(p)   = ws_time[C] + 16 * (p - ws[C])  mod 2^24
+A position p is placed by the timestamp t(p) of its first sample and the opening cur_open[C] of its window::
 
-The window opening lies on a subframe boundary, so offset(p) is the sample offset within the subframe.
+    offset(p) = floor(((t(p) - cur_open[C]) mod 2^24) / 16) mod 1920
+    time(p)   = t(p)
+
+Placement does not count samples from ws[C], because p - ws[C] can fall short of the time since the opening.
+A window starts after its opening when the opening is loaded late, when the carrier is enabled inside the window
+or when a shorter DURATION closes the window and a longer one opens it again, and samples of a disabled carrier
+are not written. The window opening lies on a subframe boundary, so offset(p) is the sample offset within the
+subframe.
 
 Correlator
 ----------
@@ -1640,9 +1646,18 @@ the simulator, and each run is chosen by `+test=NAME`:
        1's occasion is reported, with JOB_LATE unchanged. The run then repeats the case with `presetn` alone in
        place of the write, whose defaults disable every carrier, programs the case again with carrier 0 left
        disabled, and expects the same.
+   * - opening
+     - one cell in five windows of carrier 0, its PSS 1132 samples after each opening, which lies 11 Ts before a
+       sample, so that rounding (t - opening) / 16 to the nearest would give offset 1133. Window 0 opens late
+       from a DMTC_OPEN_0 write 571 samples after its opening. The carrier is disabled from 20 samples before the opening of window 1 to 233 after it, and from 310 to 460 samples
+       after the opening of window 2. Window 3 opens cleanly. Window 4 is closed by a DMTC_DURATION_0 of 200
+       samples at 300 after its opening and opened again by the full duration at 520. Timed writes go out as
+       in the final drop's cases (apb_timed.hex), and the periods between windows without samples are left
+       out. Exact set of reports, all at offset 1132 with the PSS's own timestamp, type 2 from window 1 on,
+       and the cell table.
 
-Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush and carrier_off tests
-run after reset_min, overload and apb (`+test=apb,carrier_off`). The twelve runs together take about 50 s in
+Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush, carrier_off and
+opening tests run after reset_min, overload, apb and reset_apb (`+test=apb,carrier_off`). The twelve runs together take about 50 s in
 Verilator on the full RTL. Before it programs or replays a case, the bench moves `rx_time` back to the case start,
 because only a fresh DMTC_OPEN_C aligns a carrier's timer. After each case it reads the final cell table over APB
 and compares it with the model's, and it checks the candidate totals (accepted plus dropped) wherever the model
@@ -1752,9 +1767,11 @@ The final drop's cases add these files and fields to a case folder:
      - present when params word 8 is not 0. One timed write a line, as the sample period (8 hex digits), the
        address (3) and the data (8), in period order. A write is issued once the sample of its period has been
        driven. The model applies it to the decisions from that period on and, for CTRL, to the samples of the
-       following periods. The generator keeps it at least 40 samples before and 80 after each decision of a
-       candidate of the carriers it changes, and a write that disables a carrier at least 40 samples before the
-       CSI10 job of each candidate whose CSI work it ends.
+       following periods, and for the DMTC registers to the window timer from the next sample. The generator
+       keeps it at least 40 samples before and 80 after each decision of a candidate of the carriers it
+       changes, and a write that disables a carrier at least 40 samples before the CSI10 job of each candidate
+       whose CSI work it ends. The base's opening case holds the file as well, with eight params words, and
+       its run applies the writes itself.
    * - expected_counts.hex
      - word 3 the rise of CSI_COUNT and word 4 the rise of CSI_DROP. A base case lacks both, and the bench then
        expects both counters unchanged. All ones means not checked.

@@ -24,3 +24,4 @@
 +test=pairs
 +test=flush
 +test=carrier_off
++test=opening

@@ -125,7 +125,7 @@
      endtask
  
      task automatic check_irq_pin(input logic expected, input string label);
-@@ -2136,6 +2173,181 @@
+@@ -2313,6 +2350,181 @@
                         describe(got_words[0])));
      endtask
  
@@ -307,7 +307,7 @@
    endclass
  
    bench_sequences sequences;
-@@ -2193,6 +2405,8 @@
+@@ -2374,6 +2586,8 @@
          "csi_workload": sequences.run_workload("csi_workload");
          "csi_reset_core": sequences.run_csi_reset(1'b1);
          "csi_reset_apb":  sequences.run_csi_reset(1'b0);

@@ -75,6 +75,9 @@ class Case:
     pauses: dict = None            # carrier -> [(first period, period after the last)] without its samples
     openings: dict = None          # carrier -> sample of its first window opening, where not open_sample
     late_csi: list = field(default_factory=list)         # (carrier, PSS period) of cells whose CSI load is late
+    open_value: int = None         # DMTC_OPEN_C of the initial writes, if not the first window's opening
+    silences: list = field(default_factory=list)         # (first period, period after the last) without samples
+    window_gap: int = 0            # samples from the last PSS of a window to the next window, if not the default
 
 
 # CASES
@@ -352,8 +355,52 @@ def carrier_off():
                 timed_writes=[(OFF_CLEAR, model.ADDR_CTRL, 0x2)])
 
 
+# One cell a window on carrier 0, its PSS 1132 samples after each opening, in five windows 2600 periods apart.
+# Each window is reached in another way, so that the offset and timestamp hold only when they count from the
+# opening and the PSS's own sample:
+#   window 0: armed far ahead, then DMTC_OPEN_0 written with the opening 571 samples after it
+#   window 1: carrier disabled from 20 samples before the opening to 233 after it
+#   window 2: carrier disabled from 310 to 460 samples after the opening
+#   window 3: opened cleanly, so the cell takes the entry of the earlier windows (type 2)
+#   window 4: closed by a duration of 200 samples at 300 after the opening and opened again by the full
+#             duration at 520, which the model counts as two windows of one number
+# The opening lies 11 Ts before a sample, so each offset is (t - opening) / 16 rounded down, where rounding to
+# the nearest would give one more. No sample is sent from 1540 samples after an opening to 30 before the next,
+# and the bench leaves those periods out. The next window then starts 419 to 438 samples after the PSS, not the
+# 1,400 that would let a CRS7 job wait to its deadline. With one candidate a window its CRS7 job starts at
+# p + 266 and ends about 20 samples later, within the bound of the throughput check, so the occasion still
+# reaches the cell state in its own window.
+OPENING_FIRST = 300
+OPENING_PERIOD = 2600
+OPENING_PSS = 1132
+OPENING_PHASE = 11             # Ts
+OPENING_AHEAD = 0x40_0000      # Ts, half the timestamp range
+OPENING_SAMPLED = (-30, 1540)
+OPENING_WINDOWS = 5
+
+
+def opening():
+    carrier = 0
+    levels = {carrier: (3.0, 24.0)}
+    start_time = 0x2A5C40
+    starts = [OPENING_FIRST + OPENING_PERIOD * k for k in range(OPENING_WINDOWS)]
+    first_open = (start_time + SAMPLE_TS * OPENING_FIRST - OPENING_PHASE) & model.TIME_MASK
+    ctrl = model.ADDR_CTRL
+    duration = model.ADDR_DMTC_DURATION
+    writes = [(starts[0] + 571, model.ADDR_DMTC_OPEN, first_open),
+              (starts[1] - 20, ctrl, 0x0), (starts[1] + 233, ctrl, 0x1),
+              (starts[2] + 310, ctrl, 0x0), (starts[2] + 460, ctrl, 0x1),
+              (starts[4] + 300, duration, SAMPLE_TS * 200), (starts[4] + 520, duration, SAMPLE_TS * 1400)]
+    cells = [Cell(carrier, 227, start + OPENING_PSS, 0, 0.0, 0.0) for start in starts]
+    silences = [(before + OPENING_SAMPLED[1], after + OPENING_SAMPLED[0]) for before, after in zip(starts, starts[1:])]
+    return Case("opening", 150, levels, cells, open_sample=OPENING_FIRST, duration=1400, period=OPENING_PERIOD,
+                windows=OPENING_WINDOWS + 1, start_time=start_time, thresholds=THRESHOLDS_CLEAN, seed=26,
+                length=starts[-1] + OPENING_SAMPLED[1], open_value=(first_open + OPENING_AHEAD) & model.TIME_MASK,
+                timed_writes=writes, silences=silences, window_gap=400)
+
+
 BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs,
-            flush, carrier_off]
+            flush, carrier_off, opening]
 
 
 # FINAL DROP CASES
@@ -675,7 +722,9 @@ def apb_writes(case):
         opening = (case.openings or {}).get(carrier, case.open_sample)
         writes.append((base + 0x4, SAMPLE_TS * case.period))
         writes.append((base + 0x8, SAMPLE_TS * case.duration))
-        writes.append((base, (case.start_time + SAMPLE_TS * opening) & model.TIME_MASK))
+        opening = (case.openings or {}).get(carrier, case.open_sample)
+        opening_time = (case.start_time + SAMPLE_TS * opening) & model.TIME_MASK
+        writes.append((base, opening_time if case.open_value is None else case.open_value))
     if case.csi_registers:
         resources = []
         for carrier in sorted(case.csi_registers):
@@ -705,6 +754,17 @@ def pause_carriers(words, pauses):
                 else:
                     column[carrier] = stream[period - (end - first)]
     return paused
+
+
+def silence(words, stretches):
+    """Take every carrier's samples out of stretches of periods, with no shift of the stream."""
+    if not stretches:
+        return words
+    silent = list(words)
+    for first, end in stretches:
+        for period in range(first, end):
+            silent[period] = (0, [0] * 4)
+    return silent
 
 
 # MARGINS
@@ -815,6 +875,26 @@ def check_throughput(case, result):
         alive.append((finish, group))
 
 
+WRITE_DELAYS = (1, 2)
+
+
+def check_write_timing(case, config, words, result):
+    """A base case's timed write reaches the core some time after the sample of its period. The outcome must
+    be the same with every write acting up to two samples later, and no write may fall where no sample is
+    sent, because the bench issues it only with the next sample."""
+    if not case.timed_writes:
+        return
+    for period, addr, data in case.timed_writes:
+        if any(t >= len(words) or words[t][0] == 0 for t in range(period, period + 1 + max(WRITE_DELAYS))):
+            raise ValueError(f"{case.name}: timed write at {period} lies where no sample is sent")
+    reference = (result["reports"], result["cand_count"], outcome(result)[1])
+    for delay in WRITE_DELAYS:
+        moved = [(period + delay, addr, data) for period, addr, data in case.timed_writes]
+        variant = model.run(config, case.start_time, words, moved)
+        if (variant["reports"], variant["cand_count"], outcome(variant)[1]) != reference:
+            raise ValueError(f"{case.name}: the outcome changes with the timed writes {delay} samples later")
+
+
 def check_subset(case, result):
     """In subset mode the arriving reports depend on which candidates the RTL drops, so no report may depend on
     an earlier one: every occasion must be new to the cell table whatever else was dropped."""
@@ -841,7 +921,7 @@ def check_carrier_clears(case, config, result):
     enable = config.enable
     for period, addr, data in case.timed_writes:
         if addr != model.ADDR_CTRL:
-            raise ValueError(f"{case.name}: timed write to {addr:03x}, a base case writes CTRL alone")
+            continue
         for carrier in range(model.CARRIERS):
             if not enable >> carrier & 1 or data >> carrier & 1:
                 continue
@@ -1203,14 +1283,15 @@ def run_case(case, write=True):
     for addr, data in writes:
         config.apply(addr, data)
     words = pause_carriers(build(case.length, case.cells, case.carriers, case.seed), case.pauses)
+    words = silence(words, case.silences)
     result = model.run(config, case.start_time, words, case.timed_writes)
-    window_gap = CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP
+    window_gap = case.window_gap or (CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP)
 
     for carrier, windows in result["windows"].items():
         for before, after in zip(windows, windows[1:]):
             last = max([c["pos"] for c in result["candidates"] if c["carrier"] == carrier
-                        and c["window"] == before.number], default=before.start)
-            if after.start - last < window_gap:
+                        and before.start <= c["pos"] < after.start], default=None)
+            if last is not None and after.start - last < window_gap:
                 raise ValueError(f"{case.name}: window {after.number} opens {after.start - last} samples "
                                  f"after the last candidate of window {before.number}")
     if case.windows and any(len(w) != case.windows for w in result["windows"].values()):
@@ -1230,6 +1311,7 @@ def run_case(case, write=True):
     else:
         check_throughput(case, result)
         check_carrier_clears(case, config, result)
+        check_write_timing(case, config, words, result)
         final = None
     if case.mode == MODE_SUBSET:
         check_subset(case, result)

@@ -318,8 +318,8 @@ input register, when the timer has had one cycle to open a window at the sample'
 therefore hold its value for two cycles after each valid.
 
 On each written sample of carrier C the history writer compares window_in with its previous value prev_in[C]
-(reset to 0). A rise records ws[C] := index of this sample and ws_time[C] := its timestamp, and is a window-start
-event. A fall records we[C] := index of this sample, a window-end event.
+(reset to 0). A rise records ws[C] := index of this sample, and is a window-start event. A fall records
+we[C] := index of this sample, a window-end event.
 
 A position p is placed by the timestamp t(p) of its first sample and the opening cur_open[C] of its window::
 
@@ -331,6 +331,19 @@ A window starts after its opening when the opening is loaded late, when the carr
 or when a shorter DURATION closes the window and a longer one opens it again, and samples of a disabled carrier
 are not written. The window opening lies on a subframe boundary, so offset(p) is the sample offset within the
 subframe.
+
+The history writer keeps a timing anchor for each carrier, the index a[C] and timestamp ta[C] of one written
+sample. It takes a new anchor at every window-start event and at the first sample written after samples of the
+carrier were ignored (after a core reset, or while CTRL bit C was clear). Consecutive samples are 16 Ts apart,
+so for a position at or after the anchor::
+
+    t(p) = ta[C] + 16 * ((p - a[C]) mod 2^16)    (mod 2^24)
+
+The verifier computes t(p) and then offset(p) over 20 bits when the CRS7 job ends. A carrier's candidates end
+while it is disabled (Candidate slots and jobs), so a candidate's position never lies before a gap of ignored
+samples that its anchor follows, except a position found after the carrier is enabled again whose symbols span
+the gap. Such a candidate correlates samples from both sides of the gap, and its offset and time are then not
+those of any transmission.
 
 Correlator
 ----------

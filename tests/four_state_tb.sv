@@ -31,6 +31,11 @@ module four_state_tb;
   logic [31:0] apb_pwdata = '0;
   int          errors = 0;
   int          reads = 0;
+  int          unknown_reads = 0;
+  int          unknown_read_last = -1;
+  int          irq_unknown_edges = 0;
+  int          irq_unknown_first = -1;
+  int          irq_unknown_last = -1;
   int          pclk_count = 0;
   int          first_count_cycle = -1;
   int          last_count_cycle;
@@ -39,6 +44,7 @@ module four_state_tb;
   bit          core_done = 1'b0;
   bit          apb_done = 1'b0;
   bit          irq_enabled = 1'b0;
+  bit          stitched = $test$plusargs("stitched");   // scan_out carries the chains' last flip-flops
 
   // Every input but the resets and the APB transfer is held at a known value from the start,
   // and no register has an initial value.
@@ -78,6 +84,9 @@ module four_state_tb;
   always #452.11 clk = ~clk;
   always #5000 pclk = ~pclk;
 
+  initial
+    $timeformat(-12, 0, "", 0);
+
   function automatic void report(input string message);
     errors++;
     if (errors <= 10)
@@ -86,7 +95,8 @@ module four_state_tb;
 
   // CORE DOMAIN
   // rst_n is low for exactly eight rising edges. From the third edge on, rpt_valid and
-  // scan_out are known and rpt_valid is low, since no sample ever arrives.
+  // scan_out are known and rpt_valid is low, since no sample ever arrives. In a layout netlist
+  // scan_out is the last flip-flop of each chain, which may hold data that no reset clears.
   initial begin
     for (int edge_count = 1; edge_count <= CORE_RESET_CYCLES + CORE_RUN_CYCLES; edge_count++) begin
       @(posedge clk);
@@ -96,7 +106,7 @@ module four_state_tb;
           report($sformatf("rpt_valid is %b after clk edge %0d", rpt_valid, edge_count));
         else if (rpt_valid)
           report($sformatf("rpt_valid is high after clk edge %0d", edge_count));
-        if ($isunknown(scan_out))
+        if (!stitched && $isunknown(scan_out))
           report($sformatf("scan_out is %b after clk edge %0d", scan_out, edge_count));
       end
       if (edge_count == CORE_RESET_CYCLES) begin
@@ -117,6 +127,12 @@ module four_state_tb;
       @(posedge pclk);
       #1;
       if (edge_count >= SYNC_EDGES) begin
+        if ($isunknown(irq)) begin
+          irq_unknown_edges++;
+          if (irq_unknown_first < 0)
+            irq_unknown_first = edge_count;
+          irq_unknown_last = edge_count;
+        end
         if ($isunknown({apb_pready, apb_pslverr, irq}))
           report($sformatf("apb_pready, apb_pslverr, irq are %b after pclk edge %0d", {apb_pready, apb_pslverr, irq}, edge_count));
         else begin
@@ -153,8 +169,11 @@ module four_state_tb;
     @(negedge pclk);
     if (!write) begin
       reads++;
-      if ($isunknown(apb_prdata))
+      if ($isunknown(apb_prdata)) begin
+        unknown_reads++;
+        unknown_read_last = pclk_count;
         report($sformatf("apb_prdata is %h in the read of %03h", apb_prdata, address));
+      end
       else if (address == SNAPSHOT_COUNT) begin
         if (first_count_cycle < 0) begin
           first_count = apb_prdata[15:0];
@@ -183,8 +202,15 @@ module four_state_tb;
   // RESULT
   // One status request in flight gives a snapshot every 3 pclk cycles, so SNAPSHOT_COUNT must
   // advance by no more than one in 2 cycles and at least one in 10 between its first and last reads.
+  // The unknown irq edges and reads are summed here, since only the first failures are printed.
   initial begin
     wait (core_done && apb_done);
+    if (irq_unknown_edges != 0)
+      $display("four_state: irq is x after %0d pclk edges, from edge %0d to edge %0d of %0d", irq_unknown_edges,
+               irq_unknown_first, irq_unknown_last, APB_RESET_CYCLES + APB_RUN_CYCLES);
+    if (unknown_reads != 0)
+      $display("four_state: apb_prdata is x in %0d of %0d reads, the last after pclk edge %0d", unknown_reads, reads,
+               unknown_read_last);
     if (first_count_cycle < 0 || last_count_cycle - first_count_cycle < 40)
       report("SNAPSHOT_COUNT was not read twice 40 pclk cycles apart");
     else if (2 * int'(last_count - first_count) > last_count_cycle - first_count_cycle ||

@@ -468,7 +468,8 @@ ci:
 	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken
 
 scan-checks:
-	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken
+	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken \
+	    four-state-netlist four-state-netlist-broken
 
 # Kept last, so that the scan targets don't become the default goal.
 include flow/scan.mk

@@ -1,6 +1,6 @@
 include tools/scan.mk
 
-.PHONY: scan-flush scan-flush-broken four-state four-state-broken
+.PHONY: scan-flush scan-flush-broken four-state four-state-broken four-state-netlist four-state-netlist-broken
 
 SCAN_NETLIST ?= $(BUILD)/place/placed.v
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
@@ -39,3 +39,26 @@ four-state-broken:
 	    --remove-reset rtl/status_crossing.sv:status_req > $(BUILD)/four_state_broken_request/log.txt 2>&1; then \
 	    echo "four-state-broken: the run passed without the status request's reset"; exit 1; fi
 	grep -m 1 "irq is low after pclk edge [0-9]*, with every cause enabled" $(BUILD)/four_state_broken_request/log.txt
+
+# FOUR-STATE RESET RUN ON THE NETLIST
+# The same run on the synthesized netlist, where an if with an unknown condition no longer
+# reads as false, so an unknown handshake state stays unknown.
+four-state-netlist: synth
+	python3 scripts/four_state.py --simulate "$(SIMULATE)" --netlist $(BUILD)/synth/drsd.v --out $(BUILD)/four_state_netlist
+
+# The run must fail on a netlist synthesized from a copy of the RTL whose status crossing has no
+# quiet time after a core reset. irq then stays unknown to the last pclk edge.
+NO_QUIET_BUILD = $(BUILD)/no_quiet
+STATUS_CROSSING = $(filter %/status_crossing.sv,$(RTL))
+four-state-netlist-broken:
+	@mkdir -p $(NO_QUIET_BUILD)/src
+	sed -e "s/quiet_count == 6'(QUIET_CYCLES) && //" $(STATUS_CROSSING) > $(NO_QUIET_BUILD)/src/status_crossing.sv
+	@if cmp -s $(STATUS_CROSSING) $(NO_QUIET_BUILD)/src/status_crossing.sv; then \
+	    echo "four-state-netlist-broken: no quiet time in the crossing to leave out"; exit 1; fi
+	sed -e 's|"$(STATUS_CROSSING)"|"$(NO_QUIET_BUILD)/src/status_crossing.sv"|' $(DESIGN) > $(NO_QUIET_BUILD)/design.json
+	grep -q '"$(NO_QUIET_BUILD)/src/status_crossing.sv"' $(NO_QUIET_BUILD)/design.json
+	$(MAKE) synth BUILD=$(NO_QUIET_BUILD) DESIGN=$(NO_QUIET_BUILD)/design.json
+	@if python3 scripts/four_state.py --simulate "$(SIMULATE)" --netlist $(NO_QUIET_BUILD)/synth/drsd.v \
+	    --out $(NO_QUIET_BUILD)/four_state > $(NO_QUIET_BUILD)/four_state.txt 2>&1; then \
+	    cat $(NO_QUIET_BUILD)/four_state.txt; echo "four-state-netlist-broken: the run passed without the quiet time"; exit 1; fi
+	grep "^four_state: irq is x after [0-9]* pclk edges, from edge [0-9]* to edge 104 of 104$$" $(NO_QUIET_BUILD)/four_state.txt

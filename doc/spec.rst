@@ -1762,7 +1762,10 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 - a scan shift simulation through every chain
 - a short four-state simulation in which no control output is unknown after reset. IRQ_ENABLE is written with
   every cause, so `irq` must rise with the first snapshots, and the registers that the snapshots load are read
-  in turn. SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles.
+  in turn. SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles. It runs on the RTL and on the synthesized
+  netlist (`make four-state-netlist`). In the netlist an unknown condition is not read as false, so the run
+  fails there on a copy of `status_crossing` without the quiet time after a core reset (`make
+  four-state-netlist-broken`).
 - a unit test of `status_crossing` (tests/status_crossing_tb.sv, `make status-crossing-unit`). From each of
   the 32 start states of its five synchronizer and acknowledge flip-flops (both stages of each synchronizer
   and `status_ack`), at four pclk phases, `core_rst_n` is held low for 8 and for 20 clk cycles, and snapshot_new

@@ -100,7 +100,8 @@ final drop's after `make eco` applies the patches of eco/ to a copy of the froze
 final drop and metal revision 1's change), synthesis, the floorplan from the outline-and-pin DEF, power grid,
 scan insertion and stitching, spare cells and placement of the base, the equivalence proof of the placed
 netlist against the RTL, the early sign-off on the placed DEF, the floorplan and scan, spare and revision-tie
-rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run, the final drop's port
+rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run on the RTL and on the synthesized
+netlist, the final drop's port
 comparison, the unit test of the APB registers' bit 5 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on
 release 1.1's final drop) and nine hand-written mutants of that logic (`make m1-mutants`), the unit test of the
 status crossing's reset (tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also

@@ -357,6 +357,7 @@ own-checks:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(BUILD)/final/drsd.v SCAN_CHAINS=$(BUILD)/cts/scan_chains.txt || status=1; \
 	$(MAKE) four-state || status=1; \
+	$(MAKE) four-state-routed || status=1; \
 	exit $$status
 
 # The fix's own checks: the floorplan rules with its binding, the clock report, the scan flush
@@ -469,7 +470,7 @@ ci:
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken \
-	    four-state-netlist four-state-netlist-broken
+	    four-state-netlist-broken
 
 # Kept last, so that the scan targets don't become the default goal.
 include flow/scan.mk

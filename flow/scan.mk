@@ -1,6 +1,6 @@
 include tools/scan.mk
 
-.PHONY: scan-flush scan-flush-broken four-state four-state-broken four-state-netlist four-state-netlist-broken
+.PHONY: scan-flush scan-flush-broken four-state four-state-broken four-state-netlist four-state-netlist-broken four-state-routed
 
 SCAN_NETLIST ?= $(BUILD)/place/placed.v
 SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
@@ -45,6 +45,11 @@ four-state-broken:
 # reads as false, so an unknown handshake state stays unknown.
 four-state-netlist: synth
 	python3 scripts/four_state.py --simulate "$(SIMULATE)" --netlist $(BUILD)/synth/drsd.v --out $(BUILD)/four_state_netlist
+
+# The same run on the routed netlist of the final layout, among the own checks.
+four-state-routed:
+	python3 scripts/four_state.py --simulate "$(SIMULATE)" --netlist $(BUILD)/final/drsd.v --stitched \
+	    --out $(BUILD)/four_state_routed
 
 # The run must fail on a netlist synthesized from a copy of the RTL whose status crossing has no
 # quiet time after a core reset. irq then stays unknown to the last pclk edge.

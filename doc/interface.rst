@@ -508,6 +508,11 @@ Requests that meet
      - The set wins.
    * - Report push while the FIFO is full
      - The new word is dropped and counted in RPT_DROP.
+   * - CTRL bit C cleared with occasions of carrier C being verified
+     - Once the write reaches the core, every candidate of carrier C ends without a report or a count, one in
+       progress at the end of its current step, and no new candidate of carrier C is taken while the bit is
+       clear. An occasion whose report the core has already produced still leaves. The other carriers go on.
+       `presetn` alone does the same to every carrier, since its defaults disable them all.
    * - Occasion while the cell table is busy
      - Occasions are handled one at a time, each with its full table scan.
    * - CELL_SELECT word and a table update
@@ -696,7 +701,8 @@ Requests that meet
        CSI_DROP restart from 0.
    * - CTRL bit C cleared with CSI measurements of carrier C pending
      - Each of them ends without a report or a count once the write reaches the core, a measurement in progress
-       included, and its candidate slot is freed. Measurements of the other carriers go on.
+       included, and its candidate slot is freed, as every other candidate of the carrier. Measurements of the
+       other carriers go on.
    * - `presetn` alone with CSI measurements pending
      - The defaults disable every carrier and every resource, so every pending CSI measurement ends as in the
        row above.

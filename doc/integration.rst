@@ -458,11 +458,11 @@ The chains keep release 1.1's lengths and order, and the new logic is not tested
 Release 1.3
 -----------
 
-Release 1.3 is an all-layer revision of both revisions, for power. Every mask is new, so the chip takes a new
-GDS of each revision (build/flow/final/drsd.gds and build/final_drop/final/drsd.gds, and their hand-off views
-from `make handoff-all`). The outline, the keep-out and every pin are those of flow/drsd_outline.def, as in the
-earlier releases, and `make pin-identity` checks both layouts against it. Clocks, port budgets, bumps and
-bring-up stay.
+Release 1.3 is an all-layer revision of both revisions, for power and for five RTL repairs. Every mask is new, so
+the chip takes a new GDS of each revision (build/flow/final/drsd.gds and build/final_drop/final/drsd.gds, and their
+hand-off views from `make handoff-all`). The outline, the keep-out and every pin are those of
+flow/drsd_outline.def, as in the earlier releases, and `make pin-identity` checks both layouts against it. Clocks,
+port budgets, bumps and bring-up stay.
 
 - Power on the workload at SS: 33.34 mW for the base (release 1.2: 40.60 mW) and 34.79 mW for the final drop
   (41.22 mW), record R20. Both figures hold the limits' 16.4 mW adder for the macros.
@@ -473,6 +473,12 @@ bring-up stay.
   and 0x00000030 in the final drop (RTL revisions 2 and 3, metal revision 0), and CAPS 0x043 and 0x143. Software
   tells release 1.3 from the earlier releases by REVISION. The four metal tie pairs set REVISION[3:0] for the
   next metal fix of either revision.
+- Behaviour that software sees changes only where release 1.2 was wrong. Clearing CTRL bit C now ends the
+  carrier's pending occasions, so they can no longer hold up the other carriers. A report's offset counts from
+  the window's opening and its timestamp is the PSS's own, also when a window was opened late or the carrier
+  was disabled inside it. Co-timed cells of one carrier report in N_ID_2 order, and a cell whose window ends
+  just after its PSS is reported. After a core reset the first snapshot comes about 45 ns later than before,
+  and snapshots then follow every 30 ns or so as the specification states.
 - Scan: the final drop's 18 flip-flops of bit 5 are scan flip-flops on the chains, so capture patterns need no
   mask for them. Clock gates that synthesis added are open while `scan_en` is 1 and follow their enables in
   capture. The chain order is that of the second stitch, in cts/scan_chains.txt of each build folder.

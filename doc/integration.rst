@@ -477,7 +477,7 @@ port budgets, bumps and bring-up stay.
   carrier's pending occasions, so they can no longer hold up the other carriers. A report's offset counts from
   the window's opening and its timestamp is the PSS's own, also when a window was opened late or the carrier
   was disabled inside it. Co-timed cells of one carrier report in N_ID_2 order, and a cell whose window ends
-  just after its PSS is reported. After a core reset the first snapshot comes about 45 ns later than before,
+  just after its PSS is reported. After a core reset the first snapshot comes about 43 ns later than before,
   and snapshots then follow every 30 ns or so as the specification states.
 - Scan: the final drop's 18 flip-flops of bit 5 are scan flip-flops on the chains, so capture patterns need no
   mask for them. Clock gates that synthesis added are open while `scan_en` is 1 and follow their enables in

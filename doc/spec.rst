@@ -1858,7 +1858,7 @@ and gave the same figures for both, with base mutants 27 of 30 against 26 of 30 
    * - Mutants, all modules
      - 27 of 30 drawn caught (90%, 85% required), 2 more proved equivalent and 1 set aside
      - 26 of 30 drawn caught (86.7%), 2 more proved equivalent and 1 set aside. None of the draw lies in the
-       fix's new logic, whose nine hand-written mutants the csi_irq run and the unit test catch (`make
+       fix's new logic, whose eight hand-written mutants the csi_irq run and the unit test catch (`make
        m1-mutants`).
    * - Mutants, control logic
      - 19 of 20 drawn caught (95%, 70% required)

@@ -1,0 +1,95 @@
+R21: five RTL repairs and the record run of release 1.3
+=========================================================
+
+Release 1.3's first layouts (R20, commit 5babf6a, and the same RTL at f81efc7) showed five RTL defects on
+legal inputs and hand-off timing views made in the wrong mode. We mended each cause in the base RTL and in the
+final drop's patch set, added for each a test that fails on the RTL of f81efc7 and passes after the mend, built
+both layouts again from commit 69b6307 and ran `make signoff SIGNOFF_ARGS=--record` on a clean clone of it.
+
+Repairs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Defect
+     - Cause
+     - Repair
+     - Test, and what it gave on f81efc7
+   * - A disabled carrier's candidates hold both CRS contexts and stop verification on every carrier
+     - A CRS context was freed only when its candidate finished after CRS7, and lateness was judged only at a
+       grant. A disabled carrier's W_C stands still, so its jobs were never ready, never granted and never
+       late.
+     - While CTRL bit C is clear, carrier C keeps no waiting candidate: each is freed with any CRS or CSI context
+       it holds, a new one is not accepted, and the job in progress ends without hand-on or report
+       (`verifier.sv`, CARRIER DISABLE). The final drop's CSI-only end at a capture is replaced by this rule.
+     - carrier_off (`+test=apb,carrier_off`, final drop `+test=wrap,csi_pair,carrier_off`), once with the CTRL
+       write at W_A = p + 261 and once with `presetn` alone. Both revisions: "carrier_off, CTRL write: expected
+       report missing: 2c6ed00abd10049a (type 1 carrier 1 pci 283 ...)", CONFIRM_COUNT rose by 0, the same for
+       the `presetn` pass, 6 errors.
+   * - Offset and timestamp counted from the window's first sample taken
+     - `history_writer.sv` recorded ws and ws_time at the window-start event and the verifier placed positions
+       from them, blind to a late opening and to samples ignored inside the window.
+     - A timing anchor per carrier (window start, or the first sample after ignored samples) gives the PSS's
+       timestamp, and the offset is (t - opening) / 16 mod 1920 from the DMTC timer's opening, reduced over
+       20 bits. ws_time is gone.
+     - opening (`+test=reset_apb,opening` in the base, `+test=reset_apb,csi_reset_apb,opening` in the final
+       drop): five windows reached late, across a disable, with a gap, cleanly, and closed and reopened. Both
+       revisions, 15 errors: "unexpected report ... (type 1 ... offset 560 time 2ab5c0 ...)", window 2's
+       timestamp 150 samples short, window 3 type 1 instead of 2.
+   * - Base: a candidate handed on by the flush at the window end is dropped as late
+     - The base's readiness took (W_C - s) mod 2^16 >= 128 unsigned, so a CRS7 start still ahead of W_C read as
+       ready and then late.
+     - The signed readiness of the final drop in the base too.
+     - flush (`+test=overload,flush`, final drop `+test=detect,csi_two,flush`): base, 6 errors, "flush:
+       expected report missing: 2258d00aa8c005df (... pci 150 ...)", "JOB_LATE rose by 2". The final drop
+       passed it already.
+   * - Co-timed candidates of one carrier leave out of N_ID_2 order
+     - The job choice took W_C - p of each slot from the live sample count at its read, so a sample written
+       during the 51-cycle scan favoured the slots read after it.
+     - Every slot of one scan is judged against the W_C of each carrier at the scan's first read.
+     - pairs (`+test=reset_min,pairs`, final drop `+test=reset_core,csi_reset_core,pairs`), exact order: both
+       revisions, all five pairs out of order, 20 errors, "pairs: report 0 out of order or wrong".
+   * - A minimum core reset leaves three toggles in the status handshake
+     - `status_crossing.sv` reset status_req alone, while a request edge could sit in either synchronizer.
+     - The core sends no snapshot for 48 clk cycles after a core reset (43 ns, against about 34 ns for an edge
+       to leave the loop), so the loop holds one toggle. The documented minimum of `rst_n` stays 8 clk cycles.
+     - reset_min reads SNAPSHOT_COUNT 30 pclk cycles apart after each of its 233 steps and sweeps `rst_n` of 8
+       to 20 cycles over the second request: both revisions, "reset_min rst_n 8 cycles, phase step 17:
+       SNAPSHOT_COUNT advanced by 30 in 30 pclk cycles" (54 errors with the limit lifted). `make
+       status-crossing-unit` (32 start states at 4 pclk phases): "rst_n 8 cycles: 32 of 128 runs fail", none
+       after the repair; `make status-crossing-unit-broken` keeps that failure on a copy without the quiet
+       time.
+   * - Hand-off Liberty views timed with the test controls free
+     - `flow/timing_model.tcl` ran in the flow's mode, with no case analysis.
+     - The views are made in functional mode (`scan_en` and `test_mode` held at 0).
+     - In the trial build of b7d6e6f, drsd_slow.lib has no timing arc on `scan_en` or `test_mode`.
+
+The four-state reset run now writes IRQ_ENABLE after both minimum resets and reads the registers the snapshots
+fill. On the RTL it passes before and after the repair, because the simulator reads an `if` with an unknown
+condition as false. Run on a synthesized netlist (`make four-state-netlist`) it fails on f81efc7's netlist with
+`irq` unknown to the end (143 failures), and on the mended netlist with 9 failures from another cause: with both
+resets at their minimum lengths from an unknown start, the core leaves reset before the APB side has cleared
+cfg_req and may capture the configuration bus, which is not reset, and the defaults then leave the window
+timer's cur_valid and cur_open as they were. That fault was not asked for, is not repaired here, and stands in
+signoff/pending (four_state_netlist). `make four-state-netlist-broken` (in CI) shows the netlist run failing
+without the status crossing's quiet time, and the own checks run it on each routed netlist
+(`make four-state-routed`).
+
+Both revisions carry new RTL, so REVISION reads 0x00000020 in the base and 0x00000030 in the final drop (RTL
+revisions 2 and 3, metal revision 0), and metal revision 1's patches no longer raise the metal revision.
+
+The new runs add about 15 s to the base's bench (55 s of runs in all) and about 14 s to the final drop's (130 s),
+both above the 40 s that the sign-off command advises.
+
+Trial layout
+------------
+
+Built from b7d6e6f, whose logic is that of the record commit (only REVISION's constants differ), with
+`signoff run --only slack,electrical` on each layout: setup +32.8 ps and hold +8.3 ps in the base, +28.0 ps and
++8.9 ps in the final drop. The final drop's worst setup path runs through correlator lane 0
+(`u_correlator.g_lane[0].u_lane.ref_im[3]` to `product_im[2][11]`, 19 cells, 9 of them adders), a path the
+repairs do not touch.
+
+RECORD_RUN_PLACEHOLDER

@@ -103,7 +103,7 @@ netlist against the RTL, the early sign-off on the placed DEF, the floorplan and
 rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run on the RTL and on the synthesized
 netlist, the final drop's port
 comparison, the unit test of the APB registers' bit 5 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on
-release 1.1's final drop) and nine hand-written mutants of that logic (`make m1-mutants`), the unit test of the
+release 1.1's final drop) and eight hand-written mutants of that logic (`make m1-mutants`), the unit test of the
 status crossing's reset (tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also
 on a broken input that it must reject.
 

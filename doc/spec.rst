@@ -1823,12 +1823,21 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 Verification status
 -------------------
 
-Release 1.3 (record *R20: record runs of release 1.3*, commit 5babf6a) gives SIGNOFF PASS for the base with
-`--record`: 28 checks, power 33.34 mW on the workload at SS (release 1.2: 40.60 mW), setup +38.3 ps, hold +6.3 ps
-(shift FF), static drop 2.11% on VDD and 1.96% on VSS, coverage 99.6% of lines and 98.8% of branches, mutants 27
-of 30 and 19 of 20, gate simulation 24 of 24, and our own checks of the base (floorplan rules, clock report, scan
-flush of the routed netlist along the chains of the second stitch, four-state run) pass. The final drop's record run had passed 25 checks (lock, size, structure, design, placement, frozen, equiv, lvs, parasitics, electrical, slack, corners, grid, power, exceptions, constrained, clocks, sdc, crossings, ir, coverage, rtl, bench, macros and routing) when this record was written; mutants, gatesim, drc and goals had not ended. Its verdict is not recorded here. Its power is 34.79 mW (metal revision 1 of release 1.2: 41.22 mW), setup +86.5 ps and hold +6.8 ps (shift FF). The
-release runs (`--release`) of 1.3 are still to come. The figures below are those of release 1.2.
+Release 1.3 (record *R21: five RTL repairs and the record run of release 1.3*, `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of commit 69b6307) gives SIGNOFF PASS for both revisions: the base with 28
+checks, the final drop with 29. Base: power 33.38 mW on the workload at SS, setup +7.0 ps, hold +6.9 ps (FF),
+coverage 99.5% of lines and 98.8% of branches, mutants 28 of 30 and 18 of 20. Final drop: power 34.26 mW on the
+csi_workload run, setup +34.8 ps, hold +8.0 ps (shift FF), coverage 99.6% and 98.7%, mutants 27 of 30 and 18 of
+20. Gate simulation passes all twelve runs on both netlists from four starts in both. Our own checks pass on both
+layouts but the utilization rules, which signoff/pending lists. The four-state run on the routed netlists, added
+after that commit, fails with 9 unknowns from the configuration crossing (signoff/pending, four_state_netlist).
+The release runs (`--release`) of 1.3 have not been made.
+
+The new draw's survivors are, in the base, 6, 27 (the SSS write count's bit 1) and control 91 and 98, and in the
+final drop 2, 6, 29 (the same write count bit) and control 91 and 98. Control mutant 91 holds `!scan_restart` at 1
+in the verifier's `fetch_live`; its ports differ from the RTL's in the apb,csi_rescan run (`make
+port-compare-broken`), so it is not argued below and needs a test. The others are the survivors argued below,
+at new line numbers. The table below and the arguments are those of release 1.2.
 
 All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of
 1.2, metal revision 1 of the final drop*, `make signoff` on a clean clone of commit 1d95ffd), for the base and

@@ -92,4 +92,106 @@ Built from b7d6e6f, whose logic is that of the record commit (only REVISION's co
 (`u_correlator.g_lane[0].u_lane.ref_im[3]` to `product_im[2][11]`, 19 cells, 9 of them adders), a path the
 repairs do not touch.
 
-RECORD_RUN_PLACEHOLDER
+Record run
+----------
+
+- A clean clone of commit 69b6307 with an empty build folder. `make signoff SIGNOFF_ARGS=--record` built both
+  revisions (final DEFs with SHA-256 beginning 0d31c17ba7b5 for the base and 3c67c5511eba for the final drop),
+  ran the two sign-offs one after the other, then our own checks of both layouts and the pin identity check, and
+  exited 0: 20:17 to 22:59, the base's sign-off 53 minutes, the final drop's 104 minutes. A CI run by hand shared
+  the machine for all of it.
+- Our own checks of commit 69b6307 pass on both layouts (floorplan rules, clock report, scan flush along the
+  chains of the second stitch, four-state run of the RTL), but for the two utilization rules that
+  signoff/pending lists: base 41.0% against 43% to 45%, final drop 44.5% against 47% to 49%. Both layouts pass
+  the pin identity check, and a layout with one pin moved by 0.048 um is rejected.
+- The four-state run on the routed netlists (`make four-state-routed`, added after 69b6307 and run on this
+  clone's netlists with the scripts of the commit that adds it) fails on both with the 9 failures described
+  above.
+- `make hold-buffers` on each layout with this run's timing.
+
+Base
+~~~~
+
+::
+
+    PASS  lock, size, structure, placement, design, bench (16 of 16), coverage, grid, crossings, parasitics,
+          electrical, slack (36 of 36), corners, lvs, equiv, routing, macros, rtl, power, exceptions, clocks,
+          constrained, sdc, ir, drc, mutants, gatesim (24 of 24), goals
+    figures: bench_correlations_per_us=25.422 synth_cells=51166 cell_area_um2=9863.6 wire_length_um=4.551e+05
+             power_mw=33.384 setup_slack_ns=0.006996 hold_slack_ns=0.006866
+    SIGNOFF PASS drsd: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Power 33.38 mW on the workload at SS (R20: 33.34 mW). Static drop VDD 2.11%, VSS 1.96%.
+- Coverage 99.5% of lines (2,564 of 2,576) and 98.8% of branches (1,390 of 1,407). Mutants 28 of 30 (93.3%)
+  and control 18 of 20 (90%). Survivors: 6 (`crs_detector.sv` line 513, the final-step condition of
+  `pass_first`), 27 (`sss_detector.sv` line 66, bit 1 of the write count), control 91 (`verifier.sv` line 357,
+  `!scan_restart` stuck at 1 in `fetch_live`) and control 98 (`correlator.sv` line 43, the gate enable stuck at
+  1). Survivor 91 is new with the base's scan restart.
+- Hold cells 1,636 on 1,204 endpoints (R20: 1,617).
+- Utilization 41.0%, SLVT 9.2% of 57,774 cells, chains of 876 to 881 flip-flops.
+
+=====  ========  ========  ========  =======  =======  =======
+Mode   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=====  ========  ========  ========  =======  =======  =======
+func   +7.0      +169.7    +226.3    +28.6    +15.9    +6.9
+shift  +139.8    +336.8    +445.4    +10.1    +9.9     +6.9
+=====  ========  ========  ========  =======  =======  =======
+
+The base's setup margin fell from +38.3 ps (R20) and +32.8 ps (trial build) to +7.0 ps. The worst path runs
+from `u_correlator.antenna_energy[2][0]` to `u_correlator.pair_energy[1][15]`, 835 ps over 29 cells, and one of
+them is the HB4xp67 delay cell (82 ps) that the routed ECO put at that flip-flop's D pin. The flow's own timing
+before the ECO read 5.2 ps of hold at FF on that endpoint, below the 8 ps margin, and 23 ps of setup:
+
+::
+
+    eco: round 1, 1 endpoints below the margins: {u_correlator.pair_energy[1][15]$_DFF_P_/D}
+    eco: 1 delay cells in func mode
+    worst slack min 10.0
+    worst slack max 0.7
+
+The ECO does not look at setup slack before it places a delay cell at an endpoint. The next path is +31.8 ps
+(`u_verifier.vload_carrier[1]` to `u_scheduler.load_late`). The next step is an ECO that puts the cell on the
+short path's own branch, or skips an endpoint whose setup slack would fall below a floor.
+
+Final drop
+~~~~~~~~~~
+
+::
+
+    PASS  lock, size, structure, placement, design, frozen (4 of 4), bench (16 of 16), coverage, grid, equiv,
+          lvs, crossings, parasitics, electrical, slack (36 of 36), corners, exceptions, constrained, clocks,
+          sdc, macros, power, routing, rtl, ir, drc, mutants, gatesim (24 of 24), goals
+    figures: bench_correlations_per_us=25.422 synth_cells=55121 cell_area_um2=10704 wire_length_um=4.8599e+05
+             power_mw=34.262 setup_slack_ns=0.034806 hold_slack_ns=0.00799
+    SIGNOFF PASS drsd_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+- Power 34.26 mW on the csi_workload run at SS (R20: 34.79 mW). Static drop VDD 2.11%, VSS 1.96%.
+- Coverage 99.6% of lines (2,771 of 2,783) and 98.7% of branches (1,505 of 1,525). Mutants 27 of 30 (90%) and
+  control 18 of 20 (90%). Survivors: 2 (`cell_state.sv` line 206, carrier 3's read enable), 6 (`crs_detector.sv`
+  line 631), 29 (`sss_detector.sv` line 66), control 91 (`verifier.sv` line 497, `!scan_restart` stuck at 1) and
+  control 98. The same change on the same line was caught by the apb,csi_rescan run in the draw of commit
+  c7c8960. With the scan restart now raised by any waiting candidate of a disabled carrier the bench passes on
+  it, while `make port-compare-broken` shows the ports differing in that run.
+- Hold cells 2,347 on 1,725 endpoints (R20: 2,167).
+- Utilization 44.5%, SLVT 13.2% of 63,044 cells, chains of 937 to 964 flip-flops.
+
+=====  ========  ========  ========  =======  =======  =======
+Mode   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+=====  ========  ========  ========  =======  =======  =======
+func   +34.8     +156.0    +212.3    +26.2    +14.9    +8.6
+shift  +128.8    +326.4    +433.5    +20.1    +11.9    +8.0
+=====  ========  ========  ========  =======  =======  =======
+
+The worst setup paths run inside correlator lanes (`u_correlator.g_lane[2].u_lane.ref_im[1]` to
+`product_re[0][11]`, 803 ps over 20 cells), and the worst hold is a history bank's write data at FF.
+
+The base's layout of this run is runs/layout.png and the final drop's runs/r21_final_layout.png.
+
+Not done
+--------
+
+- The `--release` runs of both revisions.
+- A test that catches control mutant 91 in both revisions.
+- The fault of the configuration crossing that the netlist's four-state run shows (signoff/pending,
+  four_state_netlist), which is not among the repairs asked for.
+- The base's setup margin (+7.0 ps), above.

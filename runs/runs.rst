@@ -50,6 +50,10 @@ r19 base trial 11      sign-off slack (93fb8a0)   +34.7        0           +6.1 
 r19 final trial 11     sign-off slack (93fb8a0)   +45.1        0           +7.7         0         n/a    10,618
 r19 base record 1      equiv fail (93fb8a0)       +34.7        0           +6.1         0         n/a    9,660
 r20 base record        SIGNOFF PASS (5babf6a)     +38.3        0           +6.3         0         0      9,649
+r21 base trial         sign-off slack (b7d6e6f)   +32.8        0           +8.3         0         n/a    n/a
+r21 final trial        sign-off slack (b7d6e6f)   +28.0        0           +8.9         0         n/a    n/a
+r21 base record        SIGNOFF PASS (69b6307)     +7.0         0           +6.9         0         0      9,864
+r21 final record       SIGNOFF PASS (69b6307)     +34.8        0           +8.0         0         0      10,704
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

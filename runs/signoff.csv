@@ -1,34 +1,34 @@
 name,figure,value
-drsd,bench_correlations_per_us,25.464
+drsd,bench_correlations_per_us,25.422
 drsd,bench_cycles,202010
-drsd,cell_area_um2,9649.42
+drsd,cell_area_um2,9863.59
 drsd,core_area_um2,37464.8
 drsd,die_area_um2,37464.8
-drsd,excepted_endpoints,7338
+drsd,excepted_endpoints,7172
 drsd,exceptions,10
-drsd,hold_slack_ns,0.006273
+drsd,hold_slack_ns,0.006866
 drsd,max_delays_ns,0.9
 drsd,period_ns,0.90422
-drsd,power_mw,33.3376
-drsd,setup_slack_ns,0.038328
-drsd,synth_cells,49837
-drsd,timed_endpoints,59714
-drsd,wire_length_um,439052
-drsd_final,bench_correlations_per_us,25.464
-drsd_final,bench_cycles,202375
-drsd_final,cell_area_um2,11707.9
+drsd,power_mw,33.3838
+drsd,setup_slack_ns,0.006996
+drsd,synth_cells,51166
+drsd,timed_endpoints,60314
+drsd,wire_length_um,455100
+drsd_final,bench_correlations_per_us,25.422
+drsd_final,bench_cycles,202895
+drsd_final,cell_area_um2,10703.6
 drsd_final,core_area_um2,37464.8
 drsd_final,die_area_um2,37464.8
-drsd_final,excepted_endpoints,8638
+drsd_final,excepted_endpoints,8498
 drsd_final,exceptions,10
-drsd_final,hold_slack_ns,0.008685
+drsd_final,hold_slack_ns,0.00799
 drsd_final,max_delays_ns,0.9
 drsd_final,period_ns,0.90422
-drsd_final,power_mw,41.2079
-drsd_final,setup_slack_ns,0.085246
-drsd_final,synth_cells,65213
-drsd_final,timed_endpoints,63560
-drsd_final,wire_length_um,498474
+drsd_final,power_mw,34.2615
+drsd_final,setup_slack_ns,0.034806
+drsd_final,synth_cells,55121
+drsd_final,timed_endpoints,65061
+drsd_final,wire_length_um,485988
 drsd_final_m1,bench_correlations_per_us,25.464
 drsd_final_m1,bench_cycles,202375
 drsd_final_m1,cell_area_um2,11707.9

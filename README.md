@@ -10,9 +10,9 @@ confirmed cell and reported as types 4 and 5).
 
 ![layout](runs/layout.png)
 
-The picture is the base's routed layout of release 1.3 (R20), cells coloured by unit, spare groups as yellow
+The picture is the base's routed layout of release 1.3 (R21), cells coloured by unit, spare groups as yellow
 squares, the revision tie cells black, macros grey, the keep-out hatched and the pins marked on their edges
-(`scripts/layout_picture.py`). [runs/r19_final_layout.png](runs/r19_final_layout.png) shows the final drop's.
+(`scripts/layout_picture.py`). [runs/r21_final_layout.png](runs/r21_final_layout.png) shows the final drop's.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
@@ -21,62 +21,73 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.3** is an all-layer revision of both revisions, in the same outline and pins, for power. It is not
-signed off yet. Synthesis now turns the load enables of the register banks into clock gates, the scan chains are
-stitched again by clock leaf once the tree stands, and every hold repair keeps the 8 ps margin that the
-comparison of the flow's hold with the sign-off's asks (records R18 and R19). The final drop carries metal
-revision 1's change (IRQ_STATUS and IRQ_ENABLE bit 5) in its RTL, so its 18 flip-flops are scan flip-flops on the
-chains, and REVISION and CAPS read as in release 1.2 (base 0x00 and 0x043, final drop 0x11 and 0x143). The
-spare groups take the mix that metal revision 1 used (48 groups, 768 cells).
+**Release 1.3** is an all-layer revision of both revisions, in the same outline and pins, for power and for five
+RTL repairs. Synthesis turns the load enables of the register banks into clock gates, the scan chains are
+stitched again by clock leaf once the tree stands, and every hold repair keeps an 8 ps margin (records R18 and
+R19). The repairs (R21): the candidates of a disabled carrier end, so they can no longer hold both CRS contexts
+and stop every carrier; a report's offset and timestamp count from the window's opening and the PSS's own
+sample; one W_C judges every slot of a scan, so co-timed cells report in N_ID_2 order; the base's readiness test
+is signed, so a candidate handed on by the flush at the window end is no longer dropped; and the core sends no
+snapshot for 48 clk cycles after its reset, so a minimum core reset leaves one toggle in the status handshake.
+The hand-off Liberty views are timed in functional mode. The final drop carries metal revision 1's change
+(IRQ_STATUS and IRQ_ENABLE bit 5) in its RTL. REVISION reads 0x20 in the base and 0x30 in the final drop (new RTL
+revisions, metal revision 0), CAPS 0x043 and 0x143.
 
-In a clean clone of commit 5babf6a (record R20), `signoff run signoff/drsd.toml --record` gives `SIGNOFF PASS
-drsd` (28 checks) at 33.34 mW, 17.9% below release 1.2, our own checks of the base and the pin identity of both
-layouts pass, and the final drop's own checks pass but for its utilization (listed below). The final drop's record run had passed 25 checks when this was written (among them equiv, slack, electrical, power at 34.79 mW, 15.6% below metal revision 1 of release 1.2, ir, crossings, frozen and lvs); mutants, gatesim, drc and goals had not ended, so it has no verdict. The one `make signoff` on a clean checkout and the release runs (`--release`) are still to
-come, so 1.3 is not released.
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 69b6307 (record R21) exited 0: `SIGNOFF PASS drsd`
+(28 checks) and `SIGNOFF PASS drsd_final` (29 checks), our own checks of both layouts and the pin identity of
+both pass, with the two utilization misses listed below. The release runs (`--release`) have not been made, so
+1.3 is not released. The commits after 69b6307 change records, documents, metal revision 1's hand-written
+mutants (the one for the metal revision no longer applies) and the own checks (the four-state run on the routed
+netlist, which fails, listed below).
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
 
 | Target | Required | Base | Final drop | Release 1.2 (base, final drop) | Source |
 |---|---|---|---|---|---|
-| power | on the workload at SS, 10% below release 1.2: at most 36.5 mW and 37.1 mW | 33.34 mW | 34.79 mW | 40.6 mW, 41.2 mW | R20 |
-| hold cells | at most half of release 1.1's: 2,265 and 2,626 | 1,617 | 2,167 | 4,530, 5,252 | R18, R20 (`make hold-buffers`) |
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps, at least +20 ps | +38.3 ps | +86.5 ps | +24.4 ps, +85.5 ps | R20 |
-| hold, both modes | at least +3 ps at SS, TT and FF | +6.3 ps (shift FF) | +6.8 ps (shift FF) | +7.7 ps, +7.4 ps | R20 |
-| static IR drop | at most 2.7% per rail at SS | VDD 2.11%, VSS 1.96% | VDD 2.11%, VSS 1.96% | 2.12/2.05%, 2.12/2.07% | R20 |
-| utilization | base about 44%, final drop 47% to 49% | 40.2% | 44.3%, missed | 45.0%, 48.7% | R19, R20 (check_floorplan) |
-| Vt mix | SLVT at most 28% of cells | 9.1% | 16.0% | 12.2%, 12.2% | R20 (check_floorplan) |
-| outline, keep-out, pins | identical to flow/drsd_outline.def | pin identity passes | frozen 4 of 4, pin identity passes | same | R20 |
+| power | on the workload at SS, 10% below release 1.2: at most 36.5 mW and 37.1 mW | 33.38 mW | 34.26 mW | 40.6 mW, 41.2 mW | R21 |
+| hold cells | at most half of release 1.1's: 2,265 and 2,626 | 1,636 | 2,347 | 4,530, 5,252 | R21 (`make hold-buffers`) |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps; release 1.3 aims at +20 ps or more | +7.0 ps, below the +20 ps aimed at | +34.8 ps | +24.4 ps, +85.5 ps | R21 |
+| hold, both modes | at least +3 ps at SS, TT and FF | +6.9 ps (FF) | +8.0 ps (shift FF) | +7.7 ps, +7.4 ps | R21 |
+| static IR drop | at most 2.7% per rail at SS | VDD 2.11%, VSS 1.96% | VDD 2.11%, VSS 1.96% | 2.12/2.05%, 2.12/2.07% | R21 |
+| utilization | base about 44%, final drop 47% to 49% | 41.0%, missed | 44.5%, missed | 45.0%, 48.7% | R21 (check_floorplan) |
+| Vt mix | SLVT at most 28% of cells | 9.2% | 13.2% | 12.2%, 12.2% | R21 (check_floorplan) |
+| outline, keep-out, pins | identical to flow/drsd_outline.def | pin identity passes | frozen 4 of 4, pin identity passes | same | R21 |
 | layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | same | check_floorplan |
-| scan | 16 chains, flush | 16 of 869 or 870, flush passes | 16 of 941 or 942, the 18 bit-5 flip-flops among them | 16 chains; the fix's 18 flip-flops on none | R20 |
-| throughput | 23.04 M correlations/s | 25.46 per us | 25.46 per us | same | R20 |
-| DRC, LVS, routing, equivalence | clean | pass | frozen, equiv and LVS pass; DRC and routing had not ended | pass | R20 |
-| coverage, mutants | the limits' bars | 99.6% lines, 98.8% branches, 27 of 30, 19 of 20 | coverage passes, mutants 26 of 30, 19 of 20 (in CI's run of the check; the record run's had not ended) | 27/30 and 19/20, 26/30 and 19/20 | R20 |
-| size | about 50,000 cells (54,000 final drop), 21 macros | 49,837 synthesized, 56,371 placed | 54,355 synthesized, 62,756 placed | 60,817, 65,730 | R20 |
-| revision | REVISION and CAPS as release 1.2 | 0x00, 0x043 | 0x11, 0x143 | same | bench apb run |
+| scan | 16 chains, flush | 16 of 876 to 881, flush passes | 16 of 937 to 964, flush passes | same | R21 |
+| throughput | 23.04 M correlations/s | 25.42 per us | 25.42 per us | 25.46 per us | R21 |
+| DRC, LVS, routing, equivalence | clean | pass | pass | pass | R21 |
+| coverage, mutants | the limits' bars | 99.5% lines, 98.8% branches, 28 of 30, 18 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 18 of 20 | 27/30 and 19/20, 26/30 and 19/20 | R21 |
+| four-state reset run | no control output unknown after reset | RTL passes; routed netlist fails (9), listed | RTL passes; routed netlist fails (9), listed | RTL passes | R21 |
+| size | about 50,000 cells (54,000 final drop), 21 macros | 51,166 synthesized, 57,774 placed | 55,121 synthesized, 63,044 placed | 60,817, 65,730 | R21 |
+| revision | REVISION and CAPS by the interface's rules | 0x20, 0x043 | 0x30, 0x143 | 0x00 and 0x043, 0x11 and 0x143 | bench apb run |
 
-Closed: release 1.2 (below); the measurement before the change (R18: power by group, class and unit, hold
-cells by class and cause, the flow's hold against the sign-off's); the power estimate before routing (`make
-power-estimate`, 40.89 mW at the clock tree against 40.60 mW at sign-off for release 1.2's base); the changes
-and their gains (R19); the spare mix and its rule; review row R5-5 (the fix's flip-flops are on the chains);
-release 1.2 rebuilt from its commit with its three DEFs equal to R17's (`make release-1.2`); the hand-off views
-of both 1.3 layouts (`make handoff-all` on a second clean clone of 5babf6a, whose final DEFs equal the record
-run's, wrote all eleven views of each, the spare inventory with 768 spares among them).
+Closed: the five RTL repairs and the functional hand-off views of R21, each repair with a test that fails on
+the RTL before it (carrier_off, opening, flush, pairs, the snapshot rate of reset_min and `make
+status-crossing-unit`); the documents' port and plan statements on the timer advance, the PSS scaling, win_num,
+the cell word pair, samples after a core reset, STATUS bit 13 and the shift-mode clocks; the base's utilization
+held to its own target by `scripts/check_floorplan.py` and listed as missed; release 1.2 (below); the power work
+of R18 to R20.
 
 Open:
 
-- The one `make signoff SIGNOFF_ARGS=--record` on a clean checkout, then `--release` for both revisions.
-  The final drop's record run had not ended: mutants, gatesim, drc and goals were still running.
-- The final drop's utilization is 44.3% against 47% to 49% (signoff/pending, utilization_final_drop). The clock
-  gates replace about 6,000 enable multiplexers in a frozen outline, and the design is not padded.
-- Hold repair still gives more than its margin: 1,070 of the base's 1,205 endpoints with hold cells keep more
-  than 20 ps at every corner at sign-off (R20), which is where the next cut of hold cells lies.
-- The power estimate before routing lies within 1% of the sign-off in all on release 1.2's base, but up to 4%
-  (clock) and 7% (switching) off by group (R19).
-- Mutant survivors are argued in the specification (section Verification status), not caught, as in release 1.2.
-  The bench does not check when a report leaves the block, only its content and order.
-- The final drop's bench runs take about 160 s in all against the 40 s that the sign-off command advises, so its
-  gate simulation needs three times the usual time-out.
+- The `--release` runs of both revisions.
+- Utilization: base 41.0% against about 44%, final drop 44.5% against 47% to 49% (signoff/pending). The clock
+  gates replace about 6,000 enable multiplexers in a frozen outline, and the design is not padded. The floorplan
+  check prints both as FAIL under their pending rows.
+- The four-state reset run fails on the synthesized and routed netlists with 9 unknowns (signoff/pending,
+  four_state_netlist): with both resets at their minimum lengths from an unknown start, the core can capture the
+  configuration bus, which is not reset, before the APB side's reset has cleared the request, and the defaults
+  leave the window timer's open window as it was. The RTL run passes, since the simulator reads an unknown
+  condition as false. Not repaired in this release.
+- The base's setup margin is +7.0 ps: the routed ECO put a hold delay cell on a path with 23 ps of setup slack
+  (R21). The ECO does not yet weigh setup before it places a cell.
+- Control mutant 91 (`!scan_restart` stuck at 1 in the verifier's scan) survives in both revisions although
+  `make port-compare-broken` shows it at the ports. It needs a test. The other survivors are argued in the
+  specification (section Verification status), not caught.
+- Hold repair still gives more than its margin on most endpoints with hold cells (R20).
+- The bench runs take about 55 s in the base and 130 s in the final drop against the 40 s that the sign-off
+  command advises, so gate simulation needs two and three times the usual time-out.
 
 **Release 1.2**, the previous release, is commit 3b2fc2c (record R17, `make signoff SIGNOFF_ARGS=--release` on a
 clean clone: SIGNOFF PASS drsd, 29 checks, and SIGNOFF PASS drsd_final_m1, 30 checks, with the layouts of commit
@@ -96,25 +107,30 @@ drop's record run; later commits change only records and documents. The CI of th
 took 3,739 s.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
-final drop's after `make eco` applies the patches of eco/ to a copy of the frozen RTL and bench: release 1.1's
-final drop and metal revision 1's change), synthesis, the floorplan from the outline-and-pin DEF, power grid,
-scan insertion and stitching, spare cells and placement of the base, the equivalence proof of the placed
-netlist against the RTL, the early sign-off on the placed DEF, the floorplan and scan, spare and revision-tie
-rules of `scripts/check_floorplan.py`, the scan flush, the four-state reset run on the RTL and on the synthesized
-netlist, the final drop's port
-comparison, the unit test of the APB registers' bit 5 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on
-release 1.1's final drop) and eight hand-written mutants of that logic (`make m1-mutants`), the unit test of the
-status crossing's reset (tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also
-on a broken input that it must reject.
+final drop's after `make eco` applies the patches of eco/ to a copy of the base RTL and bench: the final drop's
+CSI-RSRP and metal revision 1's change), synthesis, the floorplan from the outline-and-pin DEF, power grid, scan
+insertion and stitching, spare cells and placement of the base, the equivalence proof of the placed netlist
+against the RTL, the early sign-off on the placed DEF, the floorplan and scan, spare and revision-tie rules of
+`scripts/check_floorplan.py` (listed misses print FAIL under their signoff/pending row and do not stop CI), the
+scan flush, the four-state reset run on the RTL and its broken cases (one on a synthesized netlist without the
+status crossing's quiet time), the final drop's port comparison, the unit test of the APB registers' bit 5
+(tests/apb_irq_tb.sv, `make m1-unit`, which must fail on the final drop without metal revision 1's patches) and
+eight hand-written mutants of that logic (`make m1-mutants`), the unit test of the status crossing's reset
+(tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also on a broken input that it
+must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
 included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on both final
 layouts (floorplan rules, clock report, scan flush of the routed netlist along the chains of the second stitch,
-four-state run) and the pin identity check of both layouts against flow/drsd_outline.def, and writes the worst
+four-state run on the RTL and on the routed netlist) and the pin identity check of both layouts against
+flow/drsd_outline.def, and writes the worst
 paths per mode and corner (`scripts/worst_paths.py`). `make handoff-all` writes the hand-off views of both
 revisions. `make hold-buffers` sorts the hold cells of a finished layout by class and cause, with the sign-off's
-hold slack on their endpoints. The scripts of metal revision 1 (`flow/m1_*.tcl`, `scripts/m1_cone.py`, the
-`m1-*` targets) stay for a later metal fix; their start check takes release 1.1's final drop alone.
+hold slack on their endpoints. The scripts of metal revision 1 (`flow/m1_*.tcl`, `scripts/m1_cone.py` and the
+targets `m1-start`, `m1-cone`, `m1-route`, `final-m1`, `m1-layers`, `m1-picture`, `own-checks-m1`,
+`handoff-m1`) stay for a later metal fix. They run at commit 3b2fc2c, whose `make release-1.2` builds their start
+(release 1.1's final drop, which their start check demands); at later commits the patches of eco/ describe
+release 1.3's final drop. `m1-unit` and `m1-mutants` test the bit-5 logic of release 1.3's final drop.
 `make power-estimate` estimates the power of the layout in `BUILD` before routing, so that a power change can be
 judged at the clock tree. The bench's workload run on a netlist written from `cts/cts.odb` gives the activity of
 every net, and the layout tool reports power at SS in functional mode with parasitics estimated from the
@@ -142,8 +158,8 @@ Python, pip, patch, git and NumPy where they are missing.
 
 | Folder | Content |
 |---|---|
-| rtl/ | the frozen base RTL, SystemVerilog, one module per file; `pss_rom.sv`, `twiddle_rom.sv` and `sss_index_rom.sv` are generated by `model/gen_tables.py` |
-| eco/ | the final drop's patch sets (RTL and bench: release 1.1's and metal revision 1's), its file list and its bench runs |
+| rtl/ | the base RTL, SystemVerilog, one module per file; `pss_rom.sv`, `twiddle_rom.sv` and `sss_index_rom.sv` are generated by `model/gen_tables.py` |
+| eco/ | the final drop's patch sets (RTL and bench: CSI-RSRP and metal revision 1's change), its file list and its bench runs |
 | sim/ | our own simulation models of the three macros, the clock-gate cell and the two tie cells |
 | tb/ | the self-checking top-level testbench of the base (twelve runs) |
 | model/ | the bit-exact reference model of both revisions and the case generator |

@@ -108,6 +108,9 @@ Record run
   clone's netlists with the scripts of the commit that adds it) fails on both with the 9 failures described
   above.
 - `make hold-buffers` on each layout with this run's timing.
+- `make handoff-all` in the same clone wrote the eleven views of each revision in 67 s. In both revisions'
+  drsd_slow.lib and drsd_fast.lib `scan_en` and `test_mode` have no timing arc, `rst_n` and `presetn` one each
+  (to their synchronizers), and `scan_in` keeps a setup and a hold arc to the first flip-flop of its chain.
 
 Base
 ~~~~

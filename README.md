@@ -102,9 +102,9 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` on a clean clone of commit 55cec87 with an empty HOME passed in 2,776 s (46 minutes), beside the final
-drop's record run; later commits change only records and documents. The CI of the landing before (commit d5d8cd9)
-took 3,739 s.
+`.ci/run` on a clean clone of commit 5211f48 with an empty HOME passed in 1,472 s (25 minutes), with the machine
+otherwise idle; the commit after it changes only this paragraph. The run before it, on commit 7e412ba, took 1,406
+s.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the base RTL and bench: the final drop's

@@ -292,12 +292,14 @@ from the core (see Requests that meet).
      - IRQ_STATUS
      - W1C
      - [0] report dropped, [1] positions skipped, [2] candidate dropped, [3] job late, [4] opening needed,
-       [5] in the final drop's metal revision 1 only (section Metal revision 1)
+       [5] in the final drop from metal revision 1 of release 1.2 on (REVISION 0x11 and 0x30, section Metal
+       revision 1)
      - 0
    * - 0x038
      - IRQ_ENABLE
      - RW
-     - [4:0], one per IRQ_STATUS bit, and [5] in the final drop's metal revision 1 only
+     - [4:0], one per IRQ_STATUS bit, and [5] in the final drop from metal revision 1 of release 1.2 on
+       (REVISION 0x11 and 0x30, section Metal revision 1)
      - 0
    * - 0x040 + 0x10 C
      - DMTC_OPEN_C
@@ -639,8 +641,8 @@ resource (0 or 1).
 - JOB_LATE also counts a late CSI load. Such a load ends only the CSI measure of its candidate, whose occasions
   have already been reported, and sets IRQ_STATUS bit 3 like any late load.
 - CONFIRM_COUNT counts the occasions the cell state takes, as in the base. CSI updates are not counted there.
-- Metal revision 0 adds no interrupt bit, and IRQ_STATUS and IRQ_ENABLE keep bits 0 to 4. Metal revision 1
-  adds bit 5.
+- The final drop of release 1.1 (REVISION 0x10) has bits 0 to 4 alone, and metal revision 1 and release 1.3 add
+  bit 5.
 - CELL_SELECT index 32 + i selects the CSI word of entry i, whose format is in *drsd specification and plan*,
   section Final drop. CELL_VALID reads 0 for it, and the word is meaningful only while entry i is valid.
 

@@ -99,14 +99,33 @@ module config_crossing (
     .q(cfg_req_synced)
   );
 
-  // The acknowledge follows the request even in core reset, so a reset never fakes an acknowledge edge
-  // for the APB side and a request that arrives during core reset is dropped; the reload then follows
+  // HOLD-OFF AFTER A CORE RESET
+  // Both resets may start from any state, and until the APB side's own reset has taken effect, up to three pclk
+  // edges after presetn falls, cfg_req and the bus may carry a power-up value or an unreset send. The core
+  // therefore captures nothing for 48 clk cycles after its reset ends (43 ns), which covers that time and the
+  // request's synchronizer even when both resets fall together at their minimum lengths.
+  localparam int HOLD_CYCLES = 48;
+
+  logic [5:0] hold_count;
+  logic       capture_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      hold_count <= '0;
+    else if (hold_count != 6'(HOLD_CYCLES))
+      hold_count <= hold_count + 6'd1;
+  end
+
+  assign capture_allowed = core_rst_n && hold_count == 6'(HOLD_CYCLES);
+
+  // The acknowledge follows the request even in core reset and in the hold-off, so a reset never fakes an
+  // acknowledge edge for the APB side and a request that arrives then is dropped; the reload then follows
   // from core_configured = 0.
   always_ff @(posedge clk) begin
     cfg_ack <= cfg_req_synced;
   end
 
-  assign capture = core_rst_n && (cfg_req_synced != cfg_ack);
+  assign capture = capture_allowed && (cfg_req_synced != cfg_ack);
   assign config_capture = capture;
 
   always_ff @(posedge clk) begin

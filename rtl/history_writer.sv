@@ -181,6 +181,13 @@ module history_writer
   // the carrier has left samples out while disabled, whichever is later. Samples ignored inside a window
   // therefore never shift a later position.
   logic [3:0] samples_ignored;
+  logic [3:0] anchor_far;
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_anchor
+    logic [15:0] anchor_distance;
+    assign anchor_distance = sample_index[c] - anchor_index[c];
+    assign anchor_far[c] = anchor_distance[15];
+  end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
@@ -193,11 +200,19 @@ module history_writer
     end
   end
 
+  // Positions are 16-bit, so the anchor steps on by 2^14 samples once the write is 2^15 samples past it. Every
+  // position still in the history then lies less than 2^16 samples after the anchor, in a window of any length.
+  localparam logic [15:0] ANCHOR_STEP = 16'h4000;
+
   always_ff @(posedge clk) begin
     for (int c = 0; c < CARRIERS; c++) begin
       if (mark[c] && ((window_in[c] && !previous_in[c]) || samples_ignored[c])) begin
         anchor_index[c] <= sample_index[c];
         anchor_time[c] <= sample_time;
+      end
+      else if (mark[c] && anchor_far[c]) begin
+        anchor_index[c] <= anchor_index[c] + ANCHOR_STEP;
+        anchor_time[c] <= anchor_time[c] + {4'd0, ANCHOR_STEP, 4'd0};
       end
     end
   end

@@ -561,6 +561,11 @@ from two or three cycles after the port falls until two or three cycles after it
        queued reports still leave on the report port. The counters read their unchanged core values from the
        first snapshot on.
 
+At power-up both resets are asserted together, and `presetn` must fall no later than `rst_n` rises. From any
+start state, both resets at their minimum lengths then leave every register at its reset value, every carrier
+disabled and unarmed, no window active and win_num 0. The core takes no configuration in the first 43 ns after
+its reset ends, so the programmed configuration reaches it with the resend that follows a core reset.
+
 No transfer is accepted in reset:
 
 - `apb_pready` is a flip-flop. It falls one pclk cycle after the internal APB reset asserts, which is within

@@ -334,10 +334,19 @@ subframe.
 
 The history writer keeps a timing anchor for each carrier, the index a[C] and timestamp ta[C] of one written
 sample. It takes a new anchor at every window-start event and at the first sample written after samples of the
-carrier were ignored (after a core reset, or while CTRL bit C was clear). Consecutive samples are 16 Ts apart,
-so for a position at or after the anchor::
+carrier were ignored (after a core reset, or while CTRL bit C was clear). Positions are 16-bit sample indices, so
+the anchor also steps on when a sample is written 2^15 samples or more after it::
+
+    a[C]  := a[C] + 2^14    (mod 2^16)
+    ta[C] := ta[C] + 2^18   (mod 2^24)
+
+Consecutive samples are 16 Ts apart, so the stepped anchor is the index and timestamp of a written sample as
+well. The newest sample then lies less than 2^15 samples after the anchor, and every position still in the
+history (1024 samples) at least 2^14 - 1024 samples after it. For such a position::
 
     t(p) = ta[C] + 16 * ((p - a[C]) mod 2^16)    (mod 2^24)
+
+This is the timestamp of the position's own first sample in a window of any length that the registers allow.
 
 The verifier computes t(p) and then offset(p) over 20 bits when the CRS7 job ends. A carrier's candidates end
 while it is disabled (Candidate slots and jobs), so a candidate's position never lies before a gap of ignored
@@ -790,6 +799,14 @@ the held bus from before the reset in that time.
 follows the synced request there as well, so a request that arrives in reset is dropped and a short reset can't
 fake an acknowledge edge.
 
+The core also captures no configuration for 48 clk cycles after its reset ends (43 ns), and `cfg_ack` follows the
+synced request in that time too. This hold-off covers a power-up, where both resets start from any state. Until
+the APB side's reset takes effect, up to three pclk edges (30 ns) after `presetn` falls, `cfg_req` and the bus may
+hold a power-up value or a send of the unreset APB side, and the reset itself may toggle `cfg_req`. With both
+resets falling together the core's reset ends at least 9 ns after the fall, so capture starts 52 ns after it at
+the earliest, behind the APB reset's 30 ns and the request's three synchronizing clk edges. A send that falls in
+the hold-off is dropped like one in reset, and the next snapshot, with core_configured = 0, brings the resend.
+
 Every bus path of both crossings is bounded by `set_max_delay 0.9` ns, one core period. The bus is stable at least
 two destination cycles before the synced toggle is seen, so this bound keeps every bit ahead of its qualifier. The
 synchronizers' first stages only ever see toggles.
@@ -814,6 +831,11 @@ none, because ASAP7 has no scan flip-flop with an asynchronous reset. In `test_m
    * - `presetn`
      - 4 pclk cycles
      - 2 synchronizer stages, 1 cycle to apply, margin
+
+Both minimum lengths also hold when the resets fall together from any state, as at power-up, because of the
+configuration hold-off (Clocks and crossings). `presetn` must then fall no later than `rst_n` rises. The crossings
+then carry nothing from before the resets, and the core comes up with every carrier disabled and unarmed, no
+window open and win_num = 0.
 
 A core reset alone clears the history fill counts, the scheduler, the correlator, the peak picker, the verifier,
 the cell table valid bits, the report FIFO with the word in its output register, and the core's counters. Every

@@ -66,4 +66,4 @@ four-state-netlist-broken:
 	@if python3 scripts/four_state.py --simulate "$(SIMULATE)" --netlist $(NO_QUIET_BUILD)/synth/drsd.v \
 	    --out $(NO_QUIET_BUILD)/four_state > $(NO_QUIET_BUILD)/four_state.txt 2>&1; then \
 	    cat $(NO_QUIET_BUILD)/four_state.txt; echo "four-state-netlist-broken: the run passed without the quiet time"; exit 1; fi
-	grep "^four_state: irq is x after [0-9]* pclk edges, from edge [0-9]* to edge 104 of 104$$" $(NO_QUIET_BUILD)/four_state.txt
+	grep "^four_state: irq is x after [0-9]* pclk edges, from edge [0-9]* to edge 164 of 164$$" $(NO_QUIET_BUILD)/four_state.txt

@@ -5,18 +5,31 @@ module four_state_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 4;
   localparam int SYNC_EDGES = 3;          // two synchronizer stages and the register behind them
-  localparam int CORE_RUN_CYCLES = 1100;
-  localparam int APB_RUN_CYCLES = 100;
+  localparam int CORE_RUN_CYCLES = 1760;
+  localparam int APB_RUN_CYCLES = 160;
+  localparam int STATUS_READS = 30;       // reads of STATUS that software waits for
+  localparam logic [11:0] CTRL = 12'h010;
+  localparam logic [11:0] STATUS = 12'h030;
   localparam logic [11:0] IRQ_ENABLE = 12'h038;
   localparam logic [11:0] SNAPSHOT_COUNT = 12'h09C;
+  localparam logic [13:0] STATUS_DEFAULTS = 14'h1F00;   // configured, every carrier disabled and needing an opening
+  localparam logic [13:0] STATUS_ARMED = 14'h100F;      // configured, every carrier armed, no window
+  localparam logic [23:0] OPENING = 24'd307200;         // 10 ms ahead of rx_time
+  // thresholds of the clean-channel set, every carrier's period, duration and opening, then CTRL
+  localparam logic [11:0] CONFIG_ADDRESS [17] = '{12'h014, 12'h018, 12'h01C, 12'h044, 12'h048, 12'h054, 12'h058,
+                                                   12'h064, 12'h068, 12'h074, 12'h078, 12'h040, 12'h050, 12'h060,
+                                                   12'h070, 12'h020, CTRL};
+  localparam logic [31:0] CONFIG_DATA [17] = '{32'd48, 32'd150, 32'd150, 32'd1228800, 32'd184320, 32'd1228800,
+                                                32'd184320, 32'd1228800, 32'd184320, 32'd1228800, 32'd184320,
+                                                32'(OPENING), 32'(OPENING), 32'(OPENING), 32'(OPENING), 32'd3, 32'hF};
   // STATUS, IRQ_STATUS, the counters, SNAPSHOT_COUNT and CELL_VALID
   localparam logic [11:0] SNAPSHOT_REGISTERS [11] = '{12'h030, 12'h034, 12'h080, 12'h084, 12'h088, 12'h08C, 12'h090,
                                                        12'h094, 12'h098, 12'h09C, 12'h0A8};
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n;
+  logic        presetn;
   logic        rpt_valid;
   logic [63:0] rpt_data;
   logic [31:0] apb_prdata;
@@ -44,10 +57,12 @@ module four_state_tb;
   bit          core_done = 1'b0;
   bit          apb_done = 1'b0;
   bit          irq_enabled = 1'b0;
+  bit          configuration_checked = 1'b0;
   bit          stitched = $test$plusargs("stitched");   // scan_out carries the chains' last flip-flops
+  string       status_failures [$];
 
   // Every input but the resets and the APB transfer is held at a known value from the start,
-  // and no register has an initial value.
+  // and no register has an initial value. Both resets fall together at time 0.
   drsd dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -84,8 +99,11 @@ module four_state_tb;
   always #452.11 clk = ~clk;
   always #5000 pclk = ~pclk;
 
-  initial
+  initial begin
     $timeformat(-12, 0, "", 0);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+  end
 
   function automatic void report(input string message);
     errors++;
@@ -158,15 +176,15 @@ module four_state_tb;
     pclk_count <= pclk_count + 1;
 
   // APB TRANSFERS
-  // Once apb_pready is high, IRQ_ENABLE is written with every cause and the registers that the
-  // status snapshots load are read in turn until the run ends. Inputs change on the falling
-  // edge, and the read data is taken in the access phase.
-  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data);
+  // Inputs change on the falling edge, and the read data is taken in the access phase.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
     apb_psel = 1'b1;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
     @(negedge pclk);
+    read_data = apb_prdata;
     if (!write) begin
       reads++;
       if ($isunknown(apb_prdata)) begin
@@ -189,20 +207,52 @@ module four_state_tb;
     apb_penable = 1'b0;
   endtask
 
+  // STATUS is read until it shows the core configured and nothing pending, or with settle set
+  // until it holds the expected value, and it must then hold that value.
+  task automatic wait_status(input logic [13:0] expected, input bit settle, input string stage);
+    logic [31:0] value;
+    for (int count = 1; count <= STATUS_READS; count++) begin
+      apb_transfer(1'b0, STATUS, 32'h0, value);
+      if (settle ? value[13:0] === expected : value[13:12] === 2'b01) begin
+        if (value[13:0] !== expected)
+          status_failures.push_back($sformatf("STATUS reads %h %s, expected %h", value[13:0], stage, expected));
+        return;
+      end
+    end
+    status_failures.push_back($sformatf("STATUS reads %h %s, %0d reads, expected %h", value[13:0], stage,
+                                        STATUS_READS, expected));
+  endtask
+
+  // Software makes no other access until the defaults have arrived, and then every carrier must
+  // be disabled, unarmed and without a window. IRQ_ENABLE is then written with every cause, and
+  // a configuration enables every carrier and arms it with an opening ahead of rx_time, which
+  // stays 0. The registers that the status snapshots load are read in turn until the run ends.
   initial begin
+    logic [31:0] value;
     repeat (APB_RESET_CYCLES + SYNC_EDGES) @(negedge pclk);
-    apb_transfer(1'b1, IRQ_ENABLE, 32'hFFFF_FFFF);
+    wait_status(STATUS_DEFAULTS, 1'b0, "after the resets");
+    apb_transfer(1'b0, CTRL, 32'h0, value);
+    if (value !== 32'h0)
+      report($sformatf("CTRL reads %h after the resets", value));
+
+    apb_transfer(1'b1, IRQ_ENABLE, 32'hFFFF_FFFF, value);
     irq_enabled = 1'b1;
+    foreach (CONFIG_ADDRESS[i])
+      apb_transfer(1'b1, CONFIG_ADDRESS[i], CONFIG_DATA[i], value);
+    wait_status(STATUS_ARMED, 1'b1, "after the configuration");
+    configuration_checked = 1'b1;
+
     while (!apb_done)
       foreach (SNAPSHOT_REGISTERS[i])
         if (!apb_done)
-          apb_transfer(1'b0, SNAPSHOT_REGISTERS[i], 32'h0);
+          apb_transfer(1'b0, SNAPSHOT_REGISTERS[i], 32'h0, value);
   end
 
   // RESULT
   // One status request in flight gives a snapshot every 3 pclk cycles, so SNAPSHOT_COUNT must
   // advance by no more than one in 2 cycles and at least one in 10 between its first and last reads.
-  // The unknown irq edges and reads are summed here, since only the first failures are printed.
+  // The unknown irq edges and reads are summed here, since only the first failures are printed, and
+  // the STATUS failures are printed here in full.
   initial begin
     wait (core_done && apb_done);
     if (irq_unknown_edges != 0)
@@ -211,6 +261,12 @@ module four_state_tb;
     if (unknown_reads != 0)
       $display("four_state: apb_prdata is x in %0d of %0d reads, the last after pclk edge %0d", unknown_reads, reads,
                unknown_read_last);
+    if (!configuration_checked)
+      status_failures.push_back("STATUS was not read after the configuration before the run ended");
+    foreach (status_failures[i]) begin
+      errors++;
+      $display("four_state: %s", status_failures[i]);
+    end
     if (first_count_cycle < 0 || last_count_cycle - first_count_cycle < 40)
       report("SNAPSHOT_COUNT was not read twice 40 pclk cycles apart");
     else if (2 * int'(last_count - first_count) > last_count_cycle - first_count_cycle ||

@@ -7,3 +7,7 @@ SIMULATE = poppy sim --threads $(THREADS)
 # The DUT runs in two states from a start drawn from the seed, as in the bench's sign-off runs, so that
 # unwritten memory words read as values and not as x, and both copies start alike.
 COMPARE_SIMULATE = $(SIMULATE) --two-state=random --two-state-module drsd
+
+# The power-up run from random start states: the DUT runs in two states from a start drawn from the seed.
+# $(RANDOM_START_SIMULATE) -f FILES.f --top TOP --seed N [+PLUSARGS]
+RANDOM_START_SIMULATE = $(SIMULATE) --two-state=random --two-state-module drsd

@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken power-up m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -249,6 +249,19 @@ status-crossing-unit-broken:
 	    cat $(STATUS_UNIT_OUT)/no_quiet.txt; echo "status-crossing-unit-broken: the test passed without the quiet time"; exit 1; fi
 	grep "^status_crossing: rst_n 8 cycles: 32 of 128 runs fail" $(STATUS_UNIT_OUT)/no_quiet.txt
 
+# POWER-UP RUN
+# Both resets at their minimum lengths, falling together at time 0, on the RTL of both revisions:
+# from an unknown start, from two forced start states of the configuration crossing and the APB
+# side, and from eight random start states. The core must capture nothing that the APB side did
+# not send after its reset.
+POWER_UP = python3 scripts/power_up.py --simulate "$(SIMULATE)" --random-simulate "$(RANDOM_START_SIMULATE)"
+POWER_UP_OUT = $(BUILD)/power_up
+power-up: eco
+	status=0; \
+	$(POWER_UP) --design design.json --out $(POWER_UP_OUT)/base || status=1; \
+	$(POWER_UP) --design design_final.json --out $(POWER_UP_OUT)/final_drop || status=1; \
+	exit $$status
+
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.
 M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
@@ -466,7 +479,8 @@ bench:
 # Every step runs, and any failure fails ci.
 ci:
 	$(MAKE) -k -j 4 bench bench-final scan-checks port-compare port-compare-broken \
-	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken
+	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken \
+	    power-up
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken \

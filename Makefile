@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken power-up m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken power-up power-up-broken m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -262,6 +262,18 @@ power-up: eco
 	$(POWER_UP) --design design_final.json --out $(POWER_UP_OUT)/final_drop || status=1; \
 	exit $$status
 
+# The run must fail on a copy of the crossing whose capture is live from the end of the core's reset,
+# without the hold-off that covers the APB side's reset.
+POWER_UP_CROSSING = $(POWER_UP_OUT)/config_crossing_no_hold.sv
+power-up-broken:
+	@mkdir -p $(POWER_UP_OUT)
+	sed -e "s/assign capture = capture_allowed && /assign capture = core_rst_n \&\& /" rtl/config_crossing.sv > $(POWER_UP_CROSSING)
+	@if cmp -s rtl/config_crossing.sv $(POWER_UP_CROSSING); then \
+	    echo "power-up-broken: no hold-off in the crossing to leave out"; exit 1; fi
+	@if $(POWER_UP) --crossing $(POWER_UP_CROSSING) --out $(POWER_UP_OUT)/no_hold > $(POWER_UP_OUT)/no_hold.txt 2>&1; then \
+	    cat $(POWER_UP_OUT)/no_hold.txt; echo "power-up-broken: the run passed without the hold-off"; exit 1; fi
+	grep "^power_up: FAIL on design.json: [0-9]* of 11 runs fail (unknown, held_request, early_send" $(POWER_UP_OUT)/no_hold.txt
+
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.
 M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
@@ -480,7 +492,7 @@ bench:
 ci:
 	$(MAKE) -k -j 4 bench bench-final scan-checks port-compare port-compare-broken \
 	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken \
-	    power-up
+	    power-up power-up-broken
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken \

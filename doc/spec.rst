@@ -1808,12 +1808,25 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 - SLVT share
 - pin identity between the two revisions (name, layer and position)
 - a scan shift simulation through every chain
-- a short four-state simulation in which no control output is unknown after reset. IRQ_ENABLE is written with
-  every cause, so `irq` must rise with the first snapshots, and the registers that the snapshots load are read
-  in turn. SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles. It runs on the RTL and on the synthesized
-  netlist (`make four-state-netlist`). In the netlist an unknown condition is not read as false, so the run
-  fails there on a copy of `status_crossing` without the quiet time after a core reset (`make
+- a short four-state simulation in which no control output or read is unknown after reset. Both resets fall
+  together at time 0 and are held for their minimum lengths. Software reads STATUS alone until it shows the
+  core configured and nothing pending, and that read must be 0x1F00 (every carrier unarmed and needing an
+  opening, no window), with CTRL at 0. IRQ_ENABLE is then written with every cause, so `irq` must rise with the
+  first snapshots, and a configuration enables every carrier and arms it with an opening ahead of `rx_time`,
+  after which STATUS must read 0x100F. The registers that the snapshots load are then read in turn, and
+  SNAPSHOT_COUNT must advance by one in 2 to 10 pclk cycles. It runs on the RTL and on the synthesized netlist
+  (`make four-state-netlist`). In the netlist an unknown condition is not read as false, so the run fails
+  there on a copy of `status_crossing` without the quiet time after a core reset (`make
   four-state-netlist-broken`).
+- a power-up run of the RTL of both revisions (tests/power_up_tb.sv, `make power-up`), with both resets at
+  their minimum lengths from time 0. It starts from an unknown state, from two forced states and from the
+  random two-state starts of seeds 1 to 8. In the forced states an acknowledged request was left at 1 with an
+  enabling configuration on the held bus, or the APB reset synchronizer starts released, so that the APB side
+  sends the configuration in its registers at its first two pclk edges. From the core's reset on, the crossing's
+  outputs must keep their reset values, no opening may be loaded, and no carrier may be armed or have a window
+  open, valid or counted (win_num 0). Until the first send after the APB reset has taken effect the core must
+  capture nothing. STATUS must then read 0x1F00. `make power-up-broken` shows the run failing on a copy of
+  `config_crossing` whose capture is live as soon as the core's reset ends.
 - a unit test of `status_crossing` (tests/status_crossing_tb.sv, `make status-crossing-unit`). From each of
   the 32 start states of its five synchronizer and acknowledge flip-flops (both stages of each synchronizer
   and `status_ack`), at four pclk phases, `core_rst_n` is held low for 8 and for 20 clk cycles, and snapshot_new

@@ -116,8 +116,9 @@ scan flush, the four-state reset run on the RTL and its broken cases (one on a s
 status crossing's quiet time), the final drop's port comparison, the unit test of the APB registers' bit 5
 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on the final drop without metal revision 1's patches) and
 eight hand-written mutants of that logic (`make m1-mutants`), the unit test of the status crossing's reset
-(tests/status_crossing_tb.sv, `make status-crossing-unit`), each rule and script also on a broken input that it
-must reject.
+(tests/status_crossing_tb.sv, `make status-crossing-unit`), the power-up run of both revisions' RTL from unknown,
+forced and random start states (tests/power_up_tb.sv, `make power-up`), each rule and script also on a broken
+input that it must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
 included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on both final

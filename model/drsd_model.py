@@ -504,8 +504,6 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
             continue
         re_, im_, periods = split_samples(words, carrier, taken)
         result["periods"][carrier] = periods
-        if len(periods) >= 1 << 16:
-            raise ValueError("sample index wraps; the model assumes fewer than 65536 samples per carrier")
         times = [(start_time + 16 * t) & TIME_MASK for t in periods]
         windows = find_windows(config, carrier, times, periods, timed_writes)
         result["windows"][carrier] = windows
@@ -581,6 +579,9 @@ def run(config, start_time, words, timed_writes=(), late_csi=()):
                                           "rsrp": rsrp})
                 if not crs_pass:
                     continue
+
+                # Sample indices do not wrap at 2^16, so a position anywhere in a window of any length takes the
+                # timestamp of its own first sample and its offset from the opening.
                 occasion = {"carrier": carrier, "pci": pci, "subframe_bit": h % 2,
                             "offset": ((times[pos] - window.open_time) & TIME_MASK) // 16 % SUBFRAME,
                             "time": times[pos],

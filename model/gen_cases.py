@@ -41,6 +41,12 @@ def array_spacing(carriers):
 SINGLE_SPACING = array_spacing(1)
 FOUR_SPACING = array_spacing(4)
 
+# The fast stretches of a case come at the minimum spacing and hold one constant sample, 1 + j on every antenna.
+# The case's own spacing holds within FAST_CLEARANCE samples of each of its candidates.
+FAST_SPACING = 8
+FAST_SAMPLE = 0x0101_0101_0101_0101
+FAST_CLEARANCE = 1500
+
 # Verifier deadlines in samples after the PSS position p: an SSS or CRS4 job loads by p+734, CRS7 by p+1146.
 CANDIDATE_DELAY = 128 + 127 + LANES
 CRS4_DEADLINE = 734
@@ -78,6 +84,7 @@ class Case:
     open_value: int = None         # DMTC_OPEN_C of the initial writes, if not the first window's opening
     silences: list = field(default_factory=list)         # (first period, period after the last) without samples
     window_gap: int = 0            # samples from the last PSS of a window to the next window, if not the default
+    fast: list = field(default_factory=list)             # (first period, period after the last) at FAST_SPACING
 
 
 # CASES
@@ -399,8 +406,38 @@ def opening():
                 timed_writes=writes, silences=silences, window_gap=400)
 
 
+# One window of 36 subframes on carrier 0, longer than the 2^16 samples that the sample counter spans. A cell whose
+# PSS lies 835 samples after the opening, in subframe 0, is seen again in subframe 35, 68,035 samples after it. Two
+# more cells lie 1,240 and 2,480 samples before that, so that the three late positions take every residue modulo
+# the lane count, and the first lies 19 samples past 2^16. At 1,240 samples apart no cell's DRS symbols overlap
+# another's. The next opening follows the window end by 3,000 samples. Samples come every FAST_SPACING cycles,
+# and at the case's spacing within FAST_CLEARANCE samples of each PSS, where the array then searches every
+# position. The fast stretches overrun the array, which skips ahead there, and hold a constant sample that never
+# passes the PSS test.
+LONG_SUBFRAMES = 36
+LONG_CELLS = [    # pci, SSS subframe (0 or 5), PSS position from the opening
+    (424, 5, 835), (150, 0, 65_555), (283, 5, 66_795), (424, 5, 68_035)]
+LONG_SEED = 61
+
+
+def long_window():
+    carrier = 0
+    levels = {carrier: (3.0, 24.0)}
+    opening = 300
+    duration = LONG_SUBFRAMES * model.SUBFRAME
+    cells = [Cell(carrier, pci, opening + position, subframe) for pci, subframe, position in LONG_CELLS]
+    length = cells[-1].pss_pos + FAST_CLEARANCE + 1
+    near = np.zeros(length, dtype=bool)
+    for cell in cells:
+        near[max(0, cell.pss_pos - FAST_CLEARANCE):cell.pss_pos + FAST_CLEARANCE + 1] = True
+    edges = np.flatnonzero(np.diff(np.concatenate(([True], near, [True])).astype(int)))
+    fast = [(int(first), int(end)) for first, end in zip(edges[::2], edges[1::2])]
+    return Case("long_window", 160, levels, cells, open_sample=opening, duration=duration, period=duration + 3000,
+                thresholds=THRESHOLDS_CLEAN, seed=LONG_SEED, length=length, fast=fast)
+
+
 BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs,
-            flush, carrier_off, opening]
+            flush, carrier_off, opening, long_window]
 
 
 # FINAL DROP CASES
@@ -756,6 +793,18 @@ def pause_carriers(words, pauses):
     return paused
 
 
+def fill_fast(words, stretches):
+    """Put the constant sample on every carrier in use throughout stretches of periods."""
+    if not stretches:
+        return words
+    filled = list(words)
+    for first, end in stretches:
+        for period in range(first, end):
+            mask = filled[period][0]
+            filled[period] = (mask, [FAST_SAMPLE if mask >> c & 1 else 0 for c in range(4)])
+    return filled
+
+
 def silence(words, stretches):
     """Take every carrier's samples out of stretches of periods, with no shift of the stream."""
     if not stretches:
@@ -873,6 +922,34 @@ def check_throughput(case, result):
         if sum(1 for _, g in alive if g == group) >= 4:
             raise ValueError(f"{case.name}: a fifth candidate of c{group[0]} r{group[1]} at p {pos}")
         alive.append((finish, group))
+
+
+def check_fast(case, config, result):
+    """A case with fast stretches: the array skips ahead there, which moves its position sets away from those
+    of the model, which start at the window start. Every candidate must lie FAST_CLEARANCE samples away from
+    each fast stretch, and no PSS test in a window, up to 2 LANES positions past its end, may depend on the
+    position set that holds the position."""
+    if not case.fast:
+        return
+    for candidate in result["candidates"]:
+        period = result["periods"][candidate["carrier"]][candidate["pos"]]
+        for first, end in case.fast:
+            if first - FAST_CLEARANCE <= period < end + FAST_CLEARANCE:
+                raise ValueError(f"{case.name}: candidate c{candidate['carrier']} r{candidate['ref']} at period "
+                                 f"{period}, within {FAST_CLEARANCE} of the fast stretch {first} to {end}")
+    for carrier, windows in result["windows"].items():
+        _, _, metrics, energy = result["debug"][carrier]
+        for window in windows:
+            stop = len(energy) if window.end is None else min(window.end + 2 * LANES, len(energy))
+            q = np.arange(window.start, stop)
+            for ref in range(3):
+                decisions = np.array([(metrics[ref][q] << 4) >
+                                      config.thr_pss * (energy[q - (q - window.start - k) % LANES] >> 8)
+                                      for k in range(LANES)])
+                mixed = decisions.any(axis=0) != decisions.all(axis=0)
+                if mixed.any():
+                    raise ValueError(f"{case.name}: c{carrier} r{ref} p {q[mixed][0]} passes the PSS test in "
+                                     "some position sets only")
 
 
 WRITE_DELAYS = (1, 2)
@@ -1223,7 +1300,25 @@ def final_fields(case, config, result):
 def write_case(case, writes, words, expected, counts, totals, tables, final=None):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    params = [len(words), case.spacing, case.start_time, len(writes), len(expected), 0, case.mode,
+
+    # A fast stretch keeps one line of rx.hex, and stretches.hex gives the periods, spacing and source of each
+    # stretch: 0 for a line a period, 1 for one line repeated.
+    stored = list(range(len(words)))
+    if case.fast:
+        stored = []
+        stretches = []
+        start = 0
+        for first, end in case.fast + [(len(words), len(words))]:
+            if first > start:
+                stretches.append((first - start, case.spacing, 0))
+                stored += range(start, first)
+            if end > first:
+                stretches.append((end - first, FAST_SPACING, 1))
+                stored.append(first)
+            start = end
+        (folder / "stretches.hex").write_text(HEADER + "".join(f"{periods:08x}{spacing:04x}{source:x}\n"
+                                                                for periods, spacing, source in stretches))
+    params = [len(stored), case.spacing, case.start_time, len(writes), len(expected), 0, case.mode,
               case.open_sample]
     if final is not None:
         params += [len(case.timed_writes), case.reset_period, len(final["expected_reset"]),
@@ -1253,7 +1348,7 @@ def write_case(case, writes, words, expected, counts, totals, tables, final=None
     (folder / "params.hex").write_text(HEADER + "".join(f"{v:08x}\n" for v in params))
     (folder / "apb.hex").write_text(HEADER + "".join(f"{a:03x}{d:08x}\n" for a, d in writes))
     lines = []
-    for mask, column in words:
+    for mask, column in (words[t] for t in stored):
         value = mask
         for carrier in (3, 2, 1, 0):
             value = value << 64 | column[carrier]
@@ -1283,7 +1378,7 @@ def run_case(case, write=True):
     for addr, data in writes:
         config.apply(addr, data)
     words = pause_carriers(build(case.length, case.cells, case.carriers, case.seed), case.pauses)
-    words = silence(words, case.silences)
+    words = silence(fill_fast(words, case.fast), case.silences)
     result = model.run(config, case.start_time, words, case.timed_writes)
     window_gap = case.window_gap or (CSI_WINDOW_GAP if case.final else MIN_WINDOW_GAP)
 
@@ -1310,6 +1405,7 @@ def run_case(case, write=True):
         final = final_fields(case, config, result)
     else:
         check_throughput(case, result)
+        check_fast(case, config, result)
         check_carrier_clears(case, config, result)
         check_write_timing(case, config, words, result)
         final = None
@@ -1323,8 +1419,10 @@ def run_case(case, write=True):
         write_case(case, writes, words, expected, counts, totals, result["tables"], final)
 
     summary, missed = margins(case, config, result)
-    cycles = case.length * case.spacing
-    print(f"{case.name}: {case.length} samples x {case.spacing} = {cycles} cycles, thresholds "
+    fast = sum(end - first for first, end in case.fast)
+    cycles = (case.length - fast) * case.spacing + fast * FAST_SPACING
+    pacing = f"{case.spacing}" if not fast else f"{case.spacing} ({fast} at {FAST_SPACING})"
+    print(f"{case.name}: {case.length} samples x {pacing} = {cycles} cycles, thresholds "
           f"{case.thresholds}, candidates {result['cand_count']}, confirmed {result['confirm_count']}, "
           f"reports {len(expected)}")
     for stage, (true_min, false_max) in summary.items():

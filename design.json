@@ -71,7 +71,7 @@
       "+test=detect",
       "+test=cluster",
       "+test=overload,flush",
-      "+test=samepss",
+      "+test=samepss,long_window",
       "+test=celltable",
       "+test=wrap",
       "+test=apb,carrier_off",

@@ -25,3 +25,4 @@
 +test=flush
 +test=carrier_off
 +test=opening
++test=long_window

@@ -89,7 +89,7 @@
        note($sformatf("case %s: %0d periods at %0d cycles, %0d APB writes, %0d timed, %0d reports, compare mode %0d, window at period %0d%s",
                       name, sample_count, sample_spacing, apb_count, timed_count, expected_count, compare_mode, params[7],
                       counts_text));
-@@ -1222,7 +1254,11 @@
+@@ -1223,7 +1255,11 @@
        if (!skips_allowed && skipped != 0)
          fail($sformatf("%s: SKIP_COUNT rose by %0d, the case leaves the array enough time", label, skipped));
        // A candidate that confirms nothing leaves no report, so a late drop must be seen in the counter.
@@ -102,7 +102,7 @@
          fail($sformatf("%s: JOB_LATE rose by %0d, the case leaves the verifier enough time", label,
                         16'(counts_end.job_late - counts_start.job_late)));
  
-@@ -1259,15 +1295,16 @@
+@@ -1260,15 +1296,16 @@
                         csi_update_count()));
      endtask
  
@@ -125,7 +125,7 @@
      endtask
  
      task automatic check_irq_pin(input logic expected, input string label);
-@@ -2313,6 +2350,181 @@
+@@ -2400,6 +2437,181 @@
                         describe(got_words[0])));
      endtask
  
@@ -307,7 +307,7 @@
    endclass
  
    bench_sequences sequences;
-@@ -2374,6 +2586,8 @@
+@@ -2462,6 +2674,8 @@
          "csi_workload": sequences.run_workload("csi_workload");
          "csi_reset_core": sequences.run_csi_reset(1'b1);
          "csi_reset_apb":  sequences.run_csi_reset(1'b0);

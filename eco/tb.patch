@@ -289,7 +289,7 @@
      endtask
  
      // The timestamp goes back to that of sample 0 before a case is programmed or replayed, as a front end would run.
-@@ -865,43 +961,115 @@
+@@ -866,43 +962,115 @@
      endtask
  
      // REPORT COMPARISON
@@ -421,7 +421,7 @@
                  found = i;
              if (found >= 0)
                fail($sformatf("%s: report arrived twice at %0.1f ns: %s", label, got_times[g], describe(got_words[g])));
-@@ -910,12 +1078,130 @@
+@@ -911,12 +1079,130 @@
            end
          end
          if (compare_mode == 0)
@@ -556,7 +556,7 @@
      endtask
  
      // COUNTER CHECKS
-@@ -926,6 +1212,8 @@
+@@ -927,6 +1213,8 @@
        logic [15:0] accepted;
        logic [15:0] refused;
        logic [15:0] skipped;
@@ -565,7 +565,7 @@
        confirmed = counts_end.confirm - counts_start.confirm;
        dropped = counts_end.rpt_drop - counts_start.rpt_drop;
        accepted = counts_end.cand - counts_start.cand;
-@@ -943,7 +1231,7 @@
+@@ -944,7 +1232,7 @@
          fail($sformatf("%s: CAND_COUNT rose by %0d and CAND_DROP by %0d, the model finds %0d candidates", label,
                         accepted, refused, expected_counts[2]));
        if (int'(confirmed) != reports + int'(dropped))
@@ -574,7 +574,7 @@
                         confirmed, reports, dropped));
        if (!drops_allowed && dropped != 0)
          fail($sformatf("%s: RPT_DROP rose by %0d", label, dropped));
-@@ -953,6 +1241,22 @@
+@@ -954,6 +1242,22 @@
          if (confirmed != expected_counts[1][15:0])
            fail($sformatf("%s: CONFIRM_COUNT rose by %0d, model says %0d", label, confirmed, expected_counts[1]));
        end
@@ -597,7 +597,7 @@
      endtask
  
      // Without a reset in between, each of the four event bits shows whether its counter ever moved.
-@@ -984,6 +1288,8 @@
+@@ -985,6 +1289,8 @@
        int mismatches;
        if (!have_expected_cells)
          fatal_fail({label, ": cell_table.hex missing or short"});
@@ -606,7 +606,7 @@
        table_index = 0;
        mismatches = 0;
        for (int c = 0; c < 4; c++) begin
-@@ -1002,6 +1308,23 @@
+@@ -1003,6 +1309,23 @@
              fail($sformatf("%s: carrier %0d entry %0d reads valid %0d word %08h%08h, expected valid %0d word %016h",
                             label, c, i, valid, word_high, word_low, expected[64], expected[63:0]));
            end
@@ -630,7 +630,7 @@
          end
          table_index++;
        end
-@@ -1032,7 +1355,7 @@
+@@ -1033,7 +1356,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, transform);
@@ -639,7 +639,7 @@
      endtask
  
      // First pass of a case from a fresh start, with the configuration at period params[5].
-@@ -1065,7 +1388,7 @@
+@@ -1066,7 +1389,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, KEEP_TYPE);
@@ -648,7 +648,7 @@
      endtask
  
      // RUN: CASE
-@@ -1086,7 +1409,7 @@
+@@ -1087,7 +1410,7 @@
      endtask
  
      // RUN: WORKLOAD
@@ -657,7 +657,7 @@
        counters_t counts_end;
        counters_t counts_start;
        logic [31:0] start_count;
-@@ -1098,14 +1421,14 @@
+@@ -1099,14 +1422,14 @@
        real rate;
        logic [31:0] irq_status;
  
@@ -674,7 +674,7 @@
  
        // Steady stretch from a quarter to seven eighths of the samples
        start_period = sample_count / 4;
-@@ -1123,32 +1446,124 @@
+@@ -1124,32 +1447,124 @@
        join
  
        rate = real'(end_count - start_count) / (real'(end_cycle - start_cycle) * clk_period_ns / 1000.0);
@@ -812,7 +812,7 @@
      endtask
  
      // RUN: APB
-@@ -1173,6 +1588,8 @@
+@@ -1174,6 +1589,8 @@
        check_shadow("reset value");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after reset");
@@ -821,7 +821,7 @@
        apb_expect(REG_CELL_VALID, 32'h0, 32'hFFFF_FFFF, "CELL_VALID after reset");
        wait_status(32'hFFFF_FFFF, STATUS_CONFIGURED | STATUS_NEED_OPEN, 50, "STATUS after reset", status);
        wait_snapshots(2);
-@@ -1198,6 +1615,19 @@
+@@ -1199,6 +1616,19 @@
        apb_write(REG_IRQ_ENABLE, 32'h0);
        check_shadow("values restored");
  
@@ -841,7 +841,7 @@
        // Back-to-back transfers
        apb_transfer(1'b1, REG_JITTER, 32'h0000_0123, data, slverr, 1'b0);
        apb_transfer(1'b0, REG_JITTER, 32'h0, data, slverr, 1'b1);
-@@ -1212,7 +1642,7 @@
+@@ -1213,7 +1643,7 @@
        // Errors on unmapped addresses
        unmapped = '{12'h008, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
                     12'h0B0, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h810, 12'h814, 12'hC10, 12'hFFC,
@@ -850,7 +850,7 @@
        foreach (unmapped[i]) begin
          apb_transfer(1'b0, unmapped[i], 32'h0, data, slverr, 1'b0);
          if (slverr !== 1'b1 || data !== 32'h0)
-@@ -1226,7 +1656,7 @@
+@@ -1227,7 +1657,7 @@
        // Errors on writes to read-only registers
        readonly = '{REG_ID, REG_CAPS, REG_REVISION, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT,
                     REG_CAND_DROP, REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO,
@@ -859,7 +859,7 @@
        foreach (readonly[i]) begin
          apb_transfer(1'b1, readonly[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b1)
-@@ -1237,10 +1667,12 @@
+@@ -1238,10 +1668,12 @@
        apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after write");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after write");
@@ -874,7 +874,7 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1910,7 +2342,7 @@
+@@ -1997,7 +2429,7 @@
  
      foreach (run_names[n])
        case (run_names[n])
@@ -883,10 +883,10 @@
          "detect":       sequences.run_case("detect");
          "cluster":      sequences.run_case("cluster");
          "overload":     sequences.run_case("overload");
-@@ -1931,6 +2363,17 @@
-         "flush":        sequences.run_case("flush");
+@@ -2019,6 +2451,17 @@
          "carrier_off":  sequences.run_carrier_off();
          "opening":      sequences.run_opening("opening");
+         "long_window":  sequences.run_long_window();
 +        "csi_one":      sequences.run_case("csi_one");
 +        "csi_two":      sequences.run_case("csi_two");
 +        "csi_cluster":  sequences.run_case("csi_cluster");

@@ -812,28 +812,29 @@ module drsd_tb;
     endtask
 
     // SAMPLE DRIVER
+    task automatic drive_period(input int t, input logic [259:0] word, input int spacing);
+      @(negedge clk);
+      rx_time = params[2][23:0] + 24'(16 * t);
+      rx0_data = word[63:0];
+      rx1_data = word[127:64];
+      rx2_data = word[191:128];
+      rx3_data = word[255:192];
+      rx0_valid = word[256];
+      rx1_valid = word[257];
+      rx2_valid = word[258];
+      rx3_valid = word[259];
+      sample_next = t + 1;
+      @(negedge clk);
+      rx0_valid = 1'b0;
+      rx1_valid = 1'b0;
+      rx2_valid = 1'b0;
+      rx3_valid = 1'b0;
+      wait_clk(spacing - 2);
+    endtask
+
     task automatic drive_samples(input int first, input int last);
-      logic [259:0] word;
-      for (int t = first; t < last; t++) begin
-        @(negedge clk);
-        word = rx_words[t];
-        rx_time = params[2][23:0] + 24'(16 * t);
-        rx0_data = word[63:0];
-        rx1_data = word[127:64];
-        rx2_data = word[191:128];
-        rx3_data = word[255:192];
-        rx0_valid = word[256];
-        rx1_valid = word[257];
-        rx2_valid = word[258];
-        rx3_valid = word[259];
-        sample_next = t + 1;
-        @(negedge clk);
-        rx0_valid = 1'b0;
-        rx1_valid = 1'b0;
-        rx2_valid = 1'b0;
-        rx3_valid = 1'b0;
-        wait_clk(sample_spacing - 2);
-      end
+      for (int t = first; t < last; t++)
+        drive_period(t, rx_words[t], sample_spacing);
     endtask
 
     // DRAIN
@@ -1794,6 +1795,92 @@ module drsd_tb;
       check_cell_table(name);
     endtask
 
+    // RUN: LONG_WINDOW
+    // stretches.hex holds one stretch of sample periods a line, as the period count (8 hex digits), the spacing in
+    // clk cycles (4) and the source (1): 0 takes the next line of rx.hex in each period, 1 repeats the next line
+    // throughout the stretch.
+    localparam int STRETCH_DEPTH = 64;
+    logic [51:0] stretch_words [0:STRETCH_DEPTH-1];
+    int          stretch_count;
+    int          stretch_periods;
+
+    task automatic load_stretches(input string name);
+      logic [51:0] mark;
+      int lines;
+      longint cycles;
+      mark = '1;
+      for (int i = 0; i < STRETCH_DEPTH; i++)
+        stretch_words[i] = mark;
+      $readmemh({cases_dir, "/", name, "/stretches.hex"}, stretch_words);
+      stretch_count = 0;
+      while (stretch_count < STRETCH_DEPTH && stretch_words[stretch_count] !== mark)
+        stretch_count++;
+      if (stretch_count == 0 || stretch_count == STRETCH_DEPTH)
+        fatal_fail($sformatf("case %s: stretches.hex missing or holding %0d lines", name, stretch_count));
+
+      lines = 0;
+      cycles = 0;
+      stretch_periods = 0;
+      for (int i = 0; i < stretch_count; i++) begin
+        if (stretch_words[i][3:0] > 4'd1 || stretch_words[i][19:4] < 16'd8 || stretch_words[i][51:20] == 0)
+          fatal_fail($sformatf("case %s: stretch %0d reads %013h", name, i, stretch_words[i]));
+        lines += (stretch_words[i][3:0] == 4'd0) ? int'(stretch_words[i][51:20]) : 1;
+        stretch_periods += int'(stretch_words[i][51:20]);
+        cycles += longint'(stretch_words[i][51:20]) * longint'(stretch_words[i][19:4]);
+      end
+      if (lines != sample_count)
+        fatal_fail($sformatf("case %s: the stretches take %0d lines of rx.hex, which holds %0d", name, lines,
+                             sample_count));
+      watchdog_cycles = longint'(clk_cycles) + 3000000 + 2 * cycles;
+      note($sformatf("case %s: %0d stretches, %0d periods in %0d cycles", name, stretch_count, stretch_periods, cycles));
+    endtask
+
+    task automatic drive_stretches();
+      int line;
+      int period;
+      int periods;
+      int spacing;
+      line = 0;
+      period = 0;
+      for (int i = 0; i < stretch_count; i++) begin
+        periods = int'(stretch_words[i][51:20]);
+        spacing = int'(stretch_words[i][19:4]);
+        for (int t = 0; t < periods; t++)
+          drive_period(period + t, rx_words[stretch_words[i][3:0] == 4'd0 ? line + t : line], spacing);
+        line += (stretch_words[i][3:0] == 4'd0) ? periods : 1;
+        period += periods;
+      end
+    endtask
+
+    // The fast stretches overrun the array on purpose, so SKIP_COUNT must rise, while JOB_LATE must not.
+    task automatic run_long_window();
+      counters_t counts_start;
+      counters_t counts_end;
+      load_case("long_window");
+      load_stretches("long_window");
+      skips_allowed = 1'b1;
+      initial_reset(1'b0);
+      read_counters(counts_start);
+      got_words.delete();
+      got_times.delete();
+      rewind_time();
+      apply_apb_file();
+      wait_armed("long_window");
+      sample_next = 0;
+      drive_stretches();
+      drain_pipeline("long_window");
+      read_counters(counts_end);
+      compare_reports("long_window", KEEP_TYPE);
+      check_counters("long_window", counts_start, counts_end, got_words.size(), 1'b0);
+      if (counts_end.skip == counts_start.skip)
+        fail("long_window: SKIP_COUNT stayed unchanged through the fast stretches");
+      if (counts_end.job_late != counts_start.job_late)
+        fail($sformatf("long_window: JOB_LATE rose by %0d, the case leaves the verifier enough time",
+                       16'(counts_end.job_late - counts_start.job_late)));
+      check_irq_bits("long_window", counts_end);
+      check_cell_table("long_window");
+    endtask
+
     // RUN: BACKPRESSURE
     task automatic run_backpressure();
       counters_t counts_end;
@@ -1931,6 +2018,7 @@ module drsd_tb;
         "flush":        sequences.run_case("flush");
         "carrier_off":  sequences.run_carrier_off();
         "opening":      sequences.run_opening("opening");
+        "long_window":  sequences.run_long_window();
         default:        fatal_fail({"unknown test ", run_names[n], " in +test=", test_name});
       endcase
 

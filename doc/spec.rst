@@ -1668,13 +1668,23 @@ the simulator, and each run is chosen by `+test=NAME`:
        in the final drop's cases (apb_timed.hex), and the periods between windows without samples are left
        out. Exact set of reports, all at offset 1132 with the PSS's own timestamp, type 2 from window 1 on,
        and the cell table.
+   * - long_window
+     - one window of 36 subframes on carrier 0 (DMTC_DURATION_0 = 69,120 x 16 Ts, DMTC_PERIOD_0 3,000 samples
+       longer), more than the 2^16 samples that the sample counter spans. A cell whose PSS lies 835 samples
+       after the opening is seen again 68,035 samples after it, and two more cells lie 1,240 and 2,480 samples
+       before that, so that the three late positions take every residue modulo L and the first lies 19 samples
+       past 2^16. Samples come every 8 cycles, where the array skips ahead, and every 160 cycles within 1,500
+       samples of each PSS, as the case's stretches.hex lists them. Exact set of reports, each with the
+       timestamp of its PSS's first sample and its offset from the opening (835, 275, 1515 and 835, the last
+       of type 2), the cell table, SKIP_COUNT risen and JOB_LATE unchanged.
 
-Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush, carrier_off and
-opening tests run after reset_min, overload, apb and reset_apb (`+test=apb,carrier_off`). The twelve runs together take about 50 s in
-Verilator on the full RTL. Before it programs or replays a case, the bench moves `rx_time` back to the case start,
-because only a fresh DMTC_OPEN_C aligns a carrier's timer. After each case it reads the final cell table over APB
-and compares it with the model's, and it checks the candidate totals (accepted plus dropped) wherever the model
-gives them.
+Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush, carrier_off, opening
+and long_window tests run after reset_min, overload, apb, reset_apb and samepss (`+test=apb,carrier_off`), and in
+the final drop long_window runs after overload and csi_irq. The twelve runs take about 75 s in Verilator on the
+full RTL, run one after the other, of which long_window takes 6 to 10 s. Before it programs or replays a case, the
+bench moves `rx_time` back to the case start, because only a fresh DMTC_OPEN_C aligns a carrier's timer. After
+each case it reads the final cell table over APB and compares it with the model's, and it checks the candidate
+totals (accepted plus dropped) wherever the model gives them.
 
 Final drop runs
 ~~~~~~~~~~~~~~~

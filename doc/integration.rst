@@ -27,8 +27,8 @@ Clocks and resets
    * - `test_mode`, `scan_en`
      - 0 in functional mode, 1 in shift mode
 
-Both resets are synchronized inside the block, assertion and release alike, and each may be applied alone. In
-shift mode `test_mode` bypasses the reset synchronizers and forces the block's clock gates on. Setup
+Both resets are synchronized inside the block, assertion and release alike, and each may be applied alone. At
+power-up both are asserted together, and `presetn` must fall no later than `rst_n` rises. In shift mode `test_mode` bypasses the reset synchronizers and forces the block's clock gates on. Setup
 uncertainty is 27 ps and hold uncertainty 8 ps on every clock.
 
 Port timing
@@ -477,8 +477,11 @@ port budgets, bumps and bring-up stay.
   carrier's pending occasions, so they can no longer hold up the other carriers. A report's offset counts from
   the window's opening and its timestamp is the PSS's own, also when a window was opened late or the carrier
   was disabled inside it. Co-timed cells of one carrier report in N_ID_2 order, and a cell whose window ends
-  just after its PSS is reported. After a core reset the first snapshot comes about 43 ns later than before,
-  and snapshots then follow every 30 ns or so as the specification states.
+  just after its PSS is reported, and an occasion more than 65,536 samples into a long window keeps its own
+  timestamp and offset. After a core reset the first snapshot comes about 43 ns later than before, and
+  snapshots then follow every 30 ns or so as the specification states. The core takes no configuration in the
+  first 43 ns after its reset either, so at power-up nothing that the APB side held or sent before its own reset
+  reaches the core, and both resets at their minimum lengths leave every carrier disabled and unarmed.
 - Scan: the final drop's 18 flip-flops of bit 5 are scan flip-flops on the chains, so capture patterns need no
   mask for them. Clock gates that synthesis added are open while `scan_en` is 1 and follow their enables in
   capture. The chain order is that of the second stitch, in cts/scan_chains.txt of each build folder.

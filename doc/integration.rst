@@ -464,9 +464,10 @@ hand-off views from `make handoff-all`). The outline, the keep-out and every pin
 flow/drsd_outline.def, as in the earlier releases, and `make pin-identity` checks both layouts against it. Clocks,
 port budgets, bumps and bring-up stay.
 
-- Power on the workload at SS: 33.34 mW for the base (release 1.2: 40.60 mW) and 34.79 mW for the final drop
-  (41.22 mW), record R20. Both figures hold the limits' 16.4 mW adder for the macros.
-- Static drop at SS: 2.11% on VDD and 1.96% on VSS in both revisions (R20), so the chip keeps at least 0.59
+- Power on the workload at SS: 33.42 mW for the base (release 1.2: 40.60 mW) and 34.48 mW for the final drop
+  (41.22 mW), record R22. Both figures hold the limits' 16.4 mW adder for the macros and are estimates, since
+  the SRAM views are typical only.
+- Static drop at SS: 2.11% on VDD and 1.96% on VSS in both revisions (R22), so the chip keeps at least 0.59
   points of the 2.7% asked on each rail with either revision.
 - Software sees release 1.2's registers. The final drop includes IRQ_STATUS and IRQ_ENABLE bit 5 (section Final
   drop, metal revision 1) in its RTL. Both revisions carry RTL repairs, so REVISION reads 0x00000020 in the base

@@ -1868,21 +1868,25 @@ in signoff/drsd.limits.toml. Our own scripts in scripts/ cover what it does not 
 Verification status
 -------------------
 
-Release 1.3 (record *R21: five RTL repairs and the record run of release 1.3*, `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of commit 69b6307) gives SIGNOFF PASS for both revisions: the base with 28
-checks, the final drop with 29. Base: power 33.38 mW on the workload at SS, setup +7.0 ps, hold +6.9 ps (FF),
-coverage 99.5% of lines and 98.8% of branches, mutants 28 of 30 and 18 of 20. Final drop: power 34.26 mW on the
-csi_workload run, setup +34.8 ps, hold +8.0 ps (shift FF), coverage 99.6% and 98.7%, mutants 27 of 30 and 18 of
-20. Gate simulation passes all twelve runs on both netlists from four starts in both. Our own checks pass on both
-layouts but the utilization rules, which signoff/pending lists. The four-state run on the routed netlists, added
-after that commit, fails with 9 unknowns from the configuration crossing (signoff/pending, four_state_netlist).
-The release runs (`--release`) of 1.3 have not been made.
+Release 1.3 (record *R22: timestamps in long windows, the configuration crossing at power-up, and the record
+run*, `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f70f499) gives SIGNOFF PASS for both
+revisions: the base with 28 checks, the final drop with 29. Base: power 33.42 mW on the workload at SS, setup
++45.4 ps, hold +7.7 ps (shift FF), coverage 99.5% of lines and 98.8% of branches, mutants 27 of 30 and 18 of 20.
+Final drop: power 34.48 mW on the csi_workload run, setup +38.9 ps, hold +7.9 ps (FF), coverage 99.6% and 98.7%,
+mutants 26 of 30 and 18 of 20. Gate simulation passes all twelve runs on both netlists from four starts in both.
+Our own checks pass on both layouts, the four-state run on the routed netlists included, but the utilization
+rules, which signoff/pending lists. The release runs (`--release`) of 1.3 have not been made. These figures are
+estimates where they rest on the typical-only SRAM views (paths through the SRAMs, power and drop).
 
-The new draw's survivors are, in the base, 6, 27 (the SSS write count's bit 1) and control 91 and 98, and in the
-final drop 2, 6, 29 (the same write count bit) and control 91 and 98. Control mutant 91 holds `!scan_restart` at 1
-in the verifier's `fetch_live`; its ports differ from the RTL's in the apb,csi_rescan run (`make
-port-compare-broken`), so it is not argued below and needs a test. The others are the survivors argued below,
-at new line numbers. The table below and the arguments are those of release 1.2.
+The draw's survivors are, in the base, 6, 10, 27 (the SSS write count's bit 1) and control 91 and 98, and in the
+final drop 2, 6, 10, 29 (the same write count bit) and control 91 and 98. Control mutant 91 holds `!scan_restart`
+at 1 in the verifier's `fetch_live`; its ports differ from the RTL's in the apb,csi_rescan run (`make
+port-compare-broken`), so it is not argued below and needs a test. Mutant 10 holds bit 3 of carrier 2's sample
+index at 1 in the history writer's anchor distance. The distance then reads up to 8 more, so the anchor steps at
+most 8 samples early. Each step moves index and timestamp together by 2^14 samples and 2^18 Ts, so the anchor
+stays a written sample's index and timestamp, and every position in the history still lies between 2^14 - 1032
+and 2^15 samples after it. Every timestamp and offset is the same, and the ports can't see it. The others are the
+survivors argued below, at new line numbers. The table below and the arguments are those of release 1.2.
 
 All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of
 1.2, metal revision 1 of the final drop*, `make signoff` on a clean clone of commit 1d95ffd), for the base and

@@ -54,6 +54,10 @@ r21 base trial         sign-off slack (b7d6e6f)   +32.8        0           +8.3 
 r21 final trial        sign-off slack (b7d6e6f)   +28.0        0           +8.9         0         n/a    n/a
 r21 base record        SIGNOFF PASS (69b6307)     +7.0         0           +6.9         0         0      9,864
 r21 final record       SIGNOFF PASS (69b6307)     +34.8        0           +8.0         0         0      10,704
+r22 base trial         sign-off slack (5a9a574)   +45.4        0           +7.7         0         n/a    n/a
+r22 final trial        sign-off slack (5a9a574)   +38.9        0           +7.9         0         n/a    n/a
+r22 base record        SIGNOFF PASS (f70f499)     +45.4        0           +7.7         0         0      9,855
+r22 final record       SIGNOFF PASS (f70f499)     +38.9        0           +7.9         0         0      10,725
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

@@ -1,34 +1,34 @@
 name,figure,value
 drsd,bench_correlations_per_us,25.422
 drsd,bench_cycles,202010
-drsd,cell_area_um2,9863.59
+drsd,cell_area_um2,9855.47
 drsd,core_area_um2,37464.8
 drsd,die_area_um2,37464.8
-drsd,excepted_endpoints,7172
+drsd,excepted_endpoints,7180
 drsd,exceptions,10
-drsd,hold_slack_ns,0.006866
+drsd,hold_slack_ns,0.007678
 drsd,max_delays_ns,0.9
 drsd,period_ns,0.90422
-drsd,power_mw,33.3838
-drsd,setup_slack_ns,0.006996
-drsd,synth_cells,51166
-drsd,timed_endpoints,60314
-drsd,wire_length_um,455100
+drsd,power_mw,33.4226
+drsd,setup_slack_ns,0.045377
+drsd,synth_cells,51072
+drsd,timed_endpoints,60346
+drsd,wire_length_um,447732
 drsd_final,bench_correlations_per_us,25.422
 drsd_final,bench_cycles,202895
-drsd_final,cell_area_um2,10703.6
+drsd_final,cell_area_um2,10725.5
 drsd_final,core_area_um2,37464.8
 drsd_final,die_area_um2,37464.8
-drsd_final,excepted_endpoints,8498
+drsd_final,excepted_endpoints,8508
 drsd_final,exceptions,10
-drsd_final,hold_slack_ns,0.00799
+drsd_final,hold_slack_ns,0.007902
 drsd_final,max_delays_ns,0.9
 drsd_final,period_ns,0.90422
-drsd_final,power_mw,34.2615
-drsd_final,setup_slack_ns,0.034806
-drsd_final,synth_cells,55121
-drsd_final,timed_endpoints,65061
-drsd_final,wire_length_um,485988
+drsd_final,power_mw,34.477
+drsd_final,setup_slack_ns,0.038853
+drsd_final,synth_cells,54999
+drsd_final,timed_endpoints,65092
+drsd_final,wire_length_um,484605
 drsd_final_m1,bench_correlations_per_us,25.464
 drsd_final_m1,bench_cycles,202375
 drsd_final_m1,cell_area_um2,11707.9

@@ -10,9 +10,9 @@ confirmed cell and reported as types 4 and 5).
 
 ![layout](runs/layout.png)
 
-The picture is the base's routed layout of release 1.3 (R21), cells coloured by unit, spare groups as yellow
+The picture is the base's routed layout of release 1.3 (R22), cells coloured by unit, spare groups as yellow
 squares, the revision tie cells black, macros grey, the keep-out hatched and the pins marked on their edges
-(`scripts/layout_picture.py`). [runs/r21_final_layout.png](runs/r21_final_layout.png) shows the final drop's.
+(`scripts/layout_picture.py`). [runs/r22_final_layout.png](runs/r22_final_layout.png) shows the final drop's.
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the review table is [doc/design_review.rst](doc/design_review.rst) and
@@ -21,7 +21,7 @@ the chip-level notes, with the hand-off views, supply bumps and pin reference, a
 
 ## Status
 
-**Release 1.3** is an all-layer revision of both revisions, in the same outline and pins, for power and for five
+**Release 1.3** is an all-layer revision of both revisions, in the same outline and pins, for power and for seven
 RTL repairs. Synthesis turns the load enables of the register banks into clock gates, the scan chains are
 stitched again by clock leaf once the tree stands, and every hold repair keeps an 8 ps margin (records R18 and
 R19). The repairs (R21): the candidates of a disabled carrier end, so they can no longer hold both CRS contexts
@@ -29,42 +29,47 @@ and stop every carrier; a report's offset and timestamp count from the window's 
 sample; one W_C judges every slot of a scan, so co-timed cells report in N_ID_2 order; the base's readiness test
 is signed, so a candidate handed on by the flush at the window end is no longer dropped; and the core sends no
 snapshot for 48 clk cycles after its reset, so a minimum core reset leaves one toggle in the status handshake.
+Two more (R22): the timing anchor steps on through long windows, so an occasion more than 65,536 samples after
+the opening keeps its own timestamp and offset; and the core captures no configuration for 48 clk cycles after
+its reset, so at power-up nothing that the APB side held or sent before its own reset reaches the core.
 The hand-off Liberty views are timed in functional mode. The final drop carries metal revision 1's change
 (IRQ_STATUS and IRQ_ENABLE bit 5) in its RTL. REVISION reads 0x20 in the base and 0x30 in the final drop (new RTL
 revisions, metal revision 0), CAPS 0x043 and 0x143.
 
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit 69b6307 (record R21) exited 0: `SIGNOFF PASS drsd`
-(28 checks) and `SIGNOFF PASS drsd_final` (29 checks), our own checks of both layouts and the pin identity of
-both pass, with the two utilization misses listed below. The release runs (`--release`) have not been made, so
-1.3 is not released. The commits after 69b6307 change records, documents, metal revision 1's hand-written
-mutants (the one for the metal revision no longer applies) and the own checks (the four-state run on the routed
-netlist, which fails, listed below).
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f70f499 (record R22) exited 0: `SIGNOFF PASS drsd`
+(28 checks) and `SIGNOFF PASS drsd_final` (29 checks), our own checks of both layouts (the four-state run on the
+routed netlists included) and the pin identity of both pass, with the two utilization misses listed below. The
+release runs (`--release`) have not been made, so 1.3 is not released, and R22's layouts replace R21's. The
+commits after f70f499 change only records and documents.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
 
 | Target | Required | Base | Final drop | Release 1.2 (base, final drop) | Source |
 |---|---|---|---|---|---|
-| power | on the workload at SS, 10% below release 1.2: at most 36.5 mW and 37.1 mW | 33.38 mW | 34.26 mW | 40.6 mW, 41.2 mW | R21 |
-| hold cells | at most half of release 1.1's: 2,265 and 2,626 | 1,636 | 2,347 | 4,530, 5,252 | R21 (`make hold-buffers`) |
-| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps; release 1.3 aims at +20 ps or more | +7.0 ps, below the +20 ps aimed at | +34.8 ps | +24.4 ps, +85.5 ps | R21 |
-| hold, both modes | at least +3 ps at SS, TT and FF | +6.9 ps (FF) | +8.0 ps (shift FF) | +7.7 ps, +7.4 ps | R21 |
-| static IR drop | at most 2.7% per rail at SS | VDD 2.11%, VSS 1.96% | VDD 2.11%, VSS 1.96% | 2.12/2.05%, 2.12/2.07% | R21 |
-| utilization | base about 44%, final drop 47% to 49% | 41.0%, missed | 44.5%, missed | 45.0%, 48.7% | R21 (check_floorplan) |
-| Vt mix | SLVT at most 28% of cells | 9.2% | 13.2% | 12.2%, 12.2% | R21 (check_floorplan) |
-| outline, keep-out, pins | identical to flow/drsd_outline.def | pin identity passes | frozen 4 of 4, pin identity passes | same | R21 |
+| power | on the workload at SS, 10% below release 1.2: at most 36.5 mW and 37.1 mW | 33.42 mW | 34.48 mW | 40.6 mW, 41.2 mW | R22 |
+| hold cells | at most half of release 1.1's: 2,265 and 2,626 | 1,725 | 2,400 | 4,530, 5,252 | R22 (`make hold-buffers`) |
+| core clock, setup | 1105.92 MHz at SS 0.63 V 100 C, 5% OCV, 27 ps; release 1.3 aims at +20 ps or more | +45.4 ps | +38.9 ps | +24.4 ps, +85.5 ps | R22 |
+| hold, both modes | at least +3 ps at SS, TT and FF | +7.7 ps (shift FF) | +7.9 ps (FF) | +7.7 ps, +7.4 ps | R22 |
+| static IR drop | at most 2.7% per rail at SS | VDD 2.11%, VSS 1.96% | VDD 2.11%, VSS 1.96% | 2.12/2.05%, 2.12/2.07% | R22 |
+| utilization | base about 44%, final drop 47% to 49% | 41.0%, missed | 44.6%, missed | 45.0%, 48.7% | R22 (check_floorplan) |
+| Vt mix | SLVT at most 28% of cells | 10.2% | 12.8% | 12.2%, 12.2% | R22 (check_floorplan) |
+| outline, keep-out, pins | identical to flow/drsd_outline.def | pin identity passes | frozen 4 of 4, pin identity passes | same | R22 |
 | layers | signals on M1 to M7 | M2 to M7 | M2 to M7 | same | check_floorplan |
-| scan | 16 chains, flush | 16 of 876 to 881, flush passes | 16 of 937 to 964, flush passes | same | R21 |
-| throughput | 23.04 M correlations/s | 25.42 per us | 25.42 per us | 25.46 per us | R21 |
-| DRC, LVS, routing, equivalence | clean | pass | pass | pass | R21 |
-| coverage, mutants | the limits' bars | 99.5% lines, 98.8% branches, 28 of 30, 18 of 20 | 99.6% lines, 98.7% branches, 27 of 30, 18 of 20 | 27/30 and 19/20, 26/30 and 19/20 | R21 |
-| four-state reset run | no control output unknown after reset | RTL passes; routed netlist fails (9), listed | RTL passes; routed netlist fails (9), listed | RTL passes | R21 |
-| size | about 50,000 cells (54,000 final drop), 21 macros | 51,166 synthesized, 57,774 placed | 55,121 synthesized, 63,044 placed | 60,817, 65,730 | R21 |
+| scan | 16 chains, flush | 16 of 878 to 880, flush passes | 16 of 949 to 954, flush passes | same | R22 |
+| throughput | 23.04 M correlations/s | 25.42 per us | 25.42 per us | 25.46 per us | R22 |
+| DRC, LVS, routing, equivalence | clean | pass | pass | pass | R22 |
+| coverage, mutants | the limits' bars | 99.5% lines, 98.8% branches, 27 of 30, 18 of 20 | 99.6% lines, 98.7% branches, 26 of 30, 18 of 20 | 27/30 and 19/20, 26/30 and 19/20 | R22 |
+| four-state reset run | no control output unknown after reset | RTL, synthesized and routed netlists pass | RTL, synthesized and routed netlists pass | RTL passes | R22 |
+| size | about 50,000 cells (54,000 final drop), 21 macros | 51,072 synthesized, 57,638 placed | 54,999 synthesized, 63,159 placed | 60,817, 65,730 | R22 |
 | revision | REVISION and CAPS by the interface's rules | 0x20, 0x043 | 0x30, 0x143 | 0x00 and 0x043, 0x11 and 0x143 | bench apb run |
 
-Closed: the five RTL repairs and the functional hand-off views of R21, each repair with a test that fails on
-the RTL before it (carrier_off, opening, flush, pairs, the snapshot rate of reset_min and `make
-status-crossing-unit`); the documents' port and plan statements on the timer advance, the PSS scaling, win_num,
+Closed: the two RTL repairs of R22, timestamps in windows longer than 65,536 samples (bench run long_window) and
+the configuration crossing at both minimum resets from the power-up state (`make power-up`, and the four-state
+run on the synthesized and routed netlists), each test failing on the RTL of 34f7642; the interface's rows of
+IRQ_STATUS and IRQ_ENABLE bit 5, which name every revision that has it; the five RTL repairs and the functional
+hand-off views of R21, each repair with a test that fails on the RTL before it (carrier_off, opening, flush,
+pairs, the snapshot rate of reset_min and `make status-crossing-unit`); the documents' port and plan statements on the timer advance, the PSS scaling, win_num,
 the cell word pair, samples after a core reset, STATUS bit 13 and the shift-mode clocks; the base's utilization
 held to its own target by `scripts/check_floorplan.py` and listed as missed; release 1.2 (below); the power work
 of R18 to R20.
@@ -72,22 +77,20 @@ of R18 to R20.
 Open:
 
 - The `--release` runs of both revisions.
-- Utilization: base 41.0% against about 44%, final drop 44.5% against 47% to 49% (signoff/pending). The clock
+- Utilization: base 41.0% against about 44%, final drop 44.6% against 47% to 49% (signoff/pending). The clock
   gates replace about 6,000 enable multiplexers in a frozen outline, and the design is not padded. The floorplan
   check prints both as FAIL under their pending rows.
-- The four-state reset run fails on the synthesized and routed netlists with 9 unknowns (signoff/pending,
-  four_state_netlist): with both resets at their minimum lengths from an unknown start, the core can capture the
-  configuration bus, which is not reset, before the APB side's reset has cleared the request, and the defaults
-  leave the window timer's open window as it was. The RTL run passes, since the simulator reads an unknown
-  condition as false. Not repaired in this release.
-- The base's setup margin is +7.0 ps: the routed ECO put a hold delay cell on a path with 23 ps of setup slack
-  (R21). The ECO does not yet weigh setup before it places a cell.
+- The routed ECO does not weigh setup slack before it places a hold delay cell. In R21 that took the base's
+  setup margin to +7.0 ps; in R22 no such path is among the worst (+45.4 ps), but nothing prevents it.
 - Control mutant 91 (`!scan_restart` stuck at 1 in the verifier's scan) survives in both revisions although
   `make port-compare-broken` shows it at the ports. It needs a test. The other survivors are argued in the
   specification (section Verification status), not caught.
 - Hold repair still gives more than its margin on most endpoints with hold cells (R20).
-- The bench runs take about 55 s in the base and 130 s in the final drop against the 40 s that the sign-off
+- The bench runs take 78 s in the base and 165 s in the final drop (R22) against the 40 s that the sign-off
   command advises, so gate simulation needs two and three times the usual time-out.
+- Test weaknesses: long_window covers one window on carrier 0 up to 68,035 samples, not the final drop's CSI
+  reports in such a window; the power-up run never loads an opening on the old RTL, so its window and win_num
+  checks were not seen to fail; its random start states depend on the simulator's two-state draw.
 
 **Release 1.2**, the previous release, is commit 3b2fc2c (record R17, `make signoff SIGNOFF_ARGS=--release` on a
 clean clone: SIGNOFF PASS drsd, 29 checks, and SIGNOFF PASS drsd_final_m1, 30 checks, with the layouts of commit
@@ -102,9 +105,9 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` on a clean clone of commit 5211f48 with an empty HOME passed in 1,472 s (25 minutes), with the machine
-otherwise idle; the commit after it changes only this paragraph. The run before it, on commit 7e412ba, took 1,406
-s.
+`.ci/run` on a clean clone of commit f70f499 with an empty HOME passed in 3,115 s (52 minutes) while the record
+run R22 shared the machine; alone, the run on 5211f48 took 1,472 s (25 minutes). The commits after f70f499 change
+only records and documents.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the base RTL and bench: the final drop's

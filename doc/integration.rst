@@ -458,7 +458,7 @@ The chains keep release 1.1's lengths and order, and the new logic is not tested
 Release 1.3
 -----------
 
-Release 1.3 is an all-layer revision of both revisions, for power and for five RTL repairs. Every mask is new, so
+Release 1.3 is an all-layer revision of both revisions, for power and for seven RTL repairs. Every mask is new, so
 the chip takes a new GDS of each revision (build/flow/final/drsd.gds and build/final_drop/final/drsd.gds, and their
 hand-off views from `make handoff-all`). The outline, the keep-out and every pin are those of
 flow/drsd_outline.def, as in the earlier releases, and `make pin-identity` checks both layouts against it. Clocks,

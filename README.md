@@ -105,9 +105,9 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` on a clean clone of commit f70f499 with an empty HOME passed in 3,115 s (52 minutes) while the record
-run R22 shared the machine; alone, the run on 5211f48 took 1,472 s (25 minutes). The commits after f70f499 change
-only records and documents.
+`.ci/run` on a clean clone of commit 511f7e1 with an empty HOME passed in 1,952 s (33 minutes) alone on the
+machine; the commits after it change only documents. On f70f499, beside the record run R22, it passed in 3,115 s.
+The power-up run and the long_window run add to the 1,472 s of commit 5211f48.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the base RTL and bench: the final drop's

@@ -45,7 +45,7 @@ Repairs
        fail, "held_request: carrier_enable is not 0 from 28031 to 66912 ps (clk edges 44, first 1111)",
        "early_send: carrier_enable is not 0 from 18084 to 66912 ps", "unknown: the core captured a
        configuration before the first send after the APB reset from 9042 to 27127 ps", random seeds 2 and 7.
-       The four-state run on the synthesized netlist (now to the issue's input, 162 pclk edges): 61 failures,
+       The four-state run on the synthesized netlist (now with both resets falling together from an unknown state, 162 pclk edges): 61 failures,
        "STATUS reads Xfx0 after the resets".
 
 The four-state run on the RTL passes before and after the repair, because the simulator reads an `if` with an

@@ -85,6 +85,7 @@ class Case:
     silences: list = field(default_factory=list)         # (first period, period after the last) without samples
     window_gap: int = 0            # samples from the last PSS of a window to the next window, if not the default
     fast: list = field(default_factory=list)             # (first period, period after the last) at FAST_SPACING
+    positions: bool = False        # write positions.hex, the range of positions passed over (position_range)
 
 
 # CASES
@@ -109,7 +110,7 @@ def triple_pcis(index):
 def workload():
     noise = {c: (10.0, 24.0) for c in range(4)}
     return Case("workload", 64, noise, [], open_sample=300, duration=60000, period=70000,
-                windows=1, length=2000, counts=False, totals=False, seed=11, overrun=True)
+                windows=1, length=2000, counts=False, totals=False, seed=11, overrun=True, positions=True)
 
 
 def detect():
@@ -433,7 +434,7 @@ def long_window():
     edges = np.flatnonzero(np.diff(np.concatenate(([True], near, [True])).astype(int)))
     fast = [(int(first), int(end)) for first, end in zip(edges[::2], edges[1::2])]
     return Case("long_window", 160, levels, cells, open_sample=opening, duration=duration, period=duration + 3000,
-                thresholds=THRESHOLDS_CLEAN, seed=LONG_SEED, length=length, fast=fast)
+                thresholds=THRESHOLDS_CLEAN, seed=LONG_SEED, length=length, fast=fast, positions=True)
 
 
 BUILDERS = [workload, detect, cluster, overload, samepss, slots, positions, celltable, wrap, single, burst, pairs,
@@ -952,6 +953,33 @@ def check_fast(case, config, result):
                                      "some position sets only")
 
 
+def position_range(case, result):
+    """The least and the most positions that the array passes over, correlated or skipped, from the window
+    start to the end of the case, summed over the carriers, as the schedule of the specification gives them
+    when each carrier has one window and the array has caught up with the samples. A carrier whose window is
+    still open then stands at n_C with W_C - (127 + L) < n_C <= W_C - 127, since a set needs a backlog of 127 + L
+    and a skip-ahead leaves n_C at W_C - 127 after its set. One whose window has ended stands at we <= n_C <
+    we + L, the last set being correlated, not skipped, which the case's samples at its own spacing near its
+    end give. Each correlated set adds 3 L to CORR_COUNT and each skipped position 1 to SKIP_COUNT, so the bench
+    expects CORR_COUNT / 3 + SKIP_COUNT within the range."""
+    low = high = 0
+    for carrier, windows in sorted(result["windows"].items()):
+        if len(windows) != 1:
+            raise ValueError(f"{case.name}: carrier {carrier} has {len(windows)} windows, position_range takes one")
+        window = windows[0]
+        taken = len(result["periods"][carrier])
+        if window.end is None:
+            low += taken - (127 + LANES) + 1 - window.start
+            high += taken - 127 - window.start
+        else:
+            if taken - window.end < 127 + LANES:
+                raise ValueError(f"{case.name}: carrier {carrier} takes {taken - window.end} samples after its "
+                                 f"window end, fewer than the {127 + LANES} that its last set needs")
+            low += window.end - window.start
+            high += window.end - window.start + LANES - 1
+    return low, high
+
+
 WRITE_DELAYS = (1, 2)
 
 
@@ -1417,6 +1445,9 @@ def run_case(case, write=True):
     totals = result["cand_count"] if case.totals else None
     if write:
         write_case(case, writes, words, expected, counts, totals, result["tables"], final)
+        if case.positions:
+            (CASES / case.name / "positions.hex").write_text(
+                HEADER + "".join(f"{v:08x}\n" for v in position_range(case, result)))
 
     summary, missed = margins(case, config, result)
     fast = sum(end - first for first, end in case.fast)

@@ -420,7 +420,9 @@ candidate found in it::
         n_C = n_new
 
 Skip-ahead is applied as written even when n_new lies past we[C], so a carrier may correlate one position set
-beyond the window end before it is done. corr_count (32 bits, wrapping) grows by L at the end of every pass. The
+beyond the window end before it is done. corr_count (32 bits, wrapping) grows by L at the end of every pass, so
+every position from ws[C] up to n_C is counted once, in corr_count as 3 L for each set of three passes or in
+skip_count as one skipped position, as long as skip_count has not saturated. The
 verifier's loads use the same sample bus and are granted only between position sets, never between the passes of
 one set.
 
@@ -1620,7 +1622,10 @@ the simulator, and each run is chosen by `+test=NAME`:
    * - workload
      - four carriers of noise at a spacing of 64 cycles, window open throughout. It reads CORR_COUNT over APB at
        both ends of a steady stretch, prints `FIGURE correlations_per_us` and fails below 23.04. It also
-       expects SKIP_COUNT > 0 with IRQ_STATUS bit 1 and `irq`, and no report. It gives the activity for power.
+       expects SKIP_COUNT > 0 with IRQ_STATUS bit 1 and `irq`, and no report. Once the array has caught up,
+       CORR_COUNT / 3 + SKIP_COUNT, the positions correlated and skipped, must lie within the 6,284 to 6,292
+       that the schedule allows summed over the four carriers (positions.hex, from n_C between W_C - 129 and
+       W_C - 127 at L = 3). It gives the activity for power.
    * - detect
      - four carriers with cells 20 dB apart in level between carriers, PSS at every residue of p mod L, exact
        set of reports
@@ -1698,7 +1703,8 @@ the simulator, and each run is chosen by `+test=NAME`:
        past 2^16. Samples come every 8 cycles, where the array skips ahead, and every 160 cycles within 1,500
        samples of each PSS, as the case's stretches.hex lists them. Exact set of reports, each with the
        timestamp of its PSS's first sample and its offset from the opening (835, 275, 1515 and 835, the last
-       of type 2), the cell table, SKIP_COUNT risen and JOB_LATE unchanged.
+       of type 2), the cell table, SKIP_COUNT risen, CORR_COUNT / 3 + SKIP_COUNT within the window's 69,120
+       positions plus at most L - 1 (positions.hex), and JOB_LATE unchanged.
 
 Sign-off allows twelve runs, so a run may chain tests separated by commas. The pairs, flush, carrier_off, opening
 and long_window tests run after reset_min, overload, apb, reset_apb and samepss (`+test=apb,carrier_off`), and in

@@ -102,8 +102,8 @@
          fail($sformatf("%s: JOB_LATE rose by %0d, the case leaves the verifier enough time", label,
                         16'(counts_end.job_late - counts_start.job_late)));
  
-@@ -1260,15 +1296,16 @@
-                        csi_update_count()));
+@@ -1288,15 +1324,16 @@
+                        name, covered, correlated / 3, skipped, bounds[0], bounds[1]));
      endtask
  
 -    // Without a reset in between, each of the four event bits shows whether its counter ever moved.
@@ -125,7 +125,7 @@
      endtask
  
      task automatic check_irq_pin(input logic expected, input string label);
-@@ -2400,6 +2437,181 @@
+@@ -2430,6 +2467,181 @@
                         describe(got_words[0])));
      endtask
  
@@ -307,7 +307,7 @@
    endclass
  
    bench_sequences sequences;
-@@ -2462,6 +2674,8 @@
+@@ -2492,6 +2704,8 @@
          "csi_workload": sequences.run_workload("csi_workload");
          "csi_reset_core": sequences.run_csi_reset(1'b1);
          "csi_reset_apb":  sequences.run_csi_reset(1'b0);

@@ -596,8 +596,8 @@
 +                       csi_update_count()));
      endtask
  
-     // Without a reset in between, each of the four event bits shows whether its counter ever moved.
-@@ -985,6 +1289,8 @@
+     // POSITION ACCOUNTING
+@@ -1013,6 +1317,8 @@
        int mismatches;
        if (!have_expected_cells)
          fatal_fail({label, ": cell_table.hex missing or short"});
@@ -606,7 +606,7 @@
        table_index = 0;
        mismatches = 0;
        for (int c = 0; c < 4; c++) begin
-@@ -1003,6 +1309,23 @@
+@@ -1031,6 +1337,23 @@
              fail($sformatf("%s: carrier %0d entry %0d reads valid %0d word %08h%08h, expected valid %0d word %016h",
                             label, c, i, valid, word_high, word_low, expected[64], expected[63:0]));
            end
@@ -630,7 +630,7 @@
          end
          table_index++;
        end
-@@ -1033,7 +1356,7 @@
+@@ -1061,7 +1384,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, transform);
@@ -639,7 +639,7 @@
      endtask
  
      // First pass of a case from a fresh start, with the configuration at period params[5].
-@@ -1066,7 +1389,7 @@
+@@ -1094,7 +1417,7 @@
        drain_pipeline(label);
        read_counters(counts_end);
        compare_reports(label, KEEP_TYPE);
@@ -648,7 +648,7 @@
      endtask
  
      // RUN: CASE
-@@ -1087,7 +1410,7 @@
+@@ -1115,7 +1438,7 @@
      endtask
  
      // RUN: WORKLOAD
@@ -657,7 +657,7 @@
        counters_t counts_end;
        counters_t counts_start;
        logic [31:0] start_count;
-@@ -1099,14 +1422,14 @@
+@@ -1127,14 +1450,14 @@
        real rate;
        logic [31:0] irq_status;
  
@@ -674,7 +674,7 @@
  
        // Steady stretch from a quarter to seven eighths of the samples
        start_period = sample_count / 4;
-@@ -1124,32 +1447,124 @@
+@@ -1152,33 +1475,125 @@
        join
  
        rate = real'(end_count - start_count) / (real'(end_cycle - start_cycle) * clk_period_ns / 1000.0);
@@ -694,9 +694,11 @@
        read_counters(counts_end);
 -      compare_reports("workload", KEEP_TYPE);
 -      check_counters("workload", counts_start, counts_end, got_words.size(), 1'b0);
+-      check_positions("workload", counts_start, counts_end);
 -      check_irq_bits("workload", counts_end);
 +      compare_reports(name, KEEP_TYPE);
 +      check_counters(name, counts_start, counts_end, occasion_report_count(), 1'b0);
++      check_positions(name, counts_start, counts_end);
 +      check_irq_bits(name, counts_end);
        if (counts_end.skip == 0)
 -        fail("workload: SKIP_COUNT stayed 0 under overrun");
@@ -812,7 +814,7 @@
      endtask
  
      // RUN: APB
-@@ -1174,6 +1589,8 @@
+@@ -1203,6 +1618,8 @@
        check_shadow("reset value");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after reset");
@@ -821,7 +823,7 @@
        apb_expect(REG_CELL_VALID, 32'h0, 32'hFFFF_FFFF, "CELL_VALID after reset");
        wait_status(32'hFFFF_FFFF, STATUS_CONFIGURED | STATUS_NEED_OPEN, 50, "STATUS after reset", status);
        wait_snapshots(2);
-@@ -1199,6 +1616,19 @@
+@@ -1228,6 +1645,19 @@
        apb_write(REG_IRQ_ENABLE, 32'h0);
        check_shadow("values restored");
  
@@ -841,7 +843,7 @@
        // Back-to-back transfers
        apb_transfer(1'b1, REG_JITTER, 32'h0000_0123, data, slverr, 1'b0);
        apb_transfer(1'b0, REG_JITTER, 32'h0, data, slverr, 1'b1);
-@@ -1213,7 +1643,7 @@
+@@ -1242,7 +1672,7 @@
        // Errors on unmapped addresses
        unmapped = '{12'h008, 12'h00E, 12'h028, 12'h02C, 12'h03C, 12'h04C, 12'h05C, 12'h06C, 12'h07C, 12'h0AC,
                     12'h0B0, 12'h0FC, 12'h100, 12'h200, 12'h3FC, 12'h800, 12'h810, 12'h814, 12'hC10, 12'hFFC,
@@ -850,7 +852,7 @@
        foreach (unmapped[i]) begin
          apb_transfer(1'b0, unmapped[i], 32'h0, data, slverr, 1'b0);
          if (slverr !== 1'b1 || data !== 32'h0)
-@@ -1227,7 +1657,7 @@
+@@ -1256,7 +1686,7 @@
        // Errors on writes to read-only registers
        readonly = '{REG_ID, REG_CAPS, REG_REVISION, REG_STATUS, REG_CORR_COUNT, REG_SKIP_COUNT, REG_CAND_COUNT,
                     REG_CAND_DROP, REG_JOB_LATE, REG_CONFIRM_COUNT, REG_RPT_DROP, REG_SNAPSHOT, REG_CELL_WORD_LO,
@@ -859,7 +861,7 @@
        foreach (readonly[i]) begin
          apb_transfer(1'b1, readonly[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b1)
-@@ -1238,10 +1668,12 @@
+@@ -1267,10 +1697,12 @@
        apb_expect(REG_REVISION, REVISION_VALUE, 32'hFFFF_FFFF, "REVISION after write");
        for (addr = REG_CORR_COUNT; addr <= REG_RPT_DROP; addr += 4)
          apb_expect(addr, 32'h0, 32'hFFFF_FFFF, "counter after write");
@@ -874,7 +876,7 @@
        foreach (reserved[i]) begin
          apb_transfer(1'b1, reserved[i], 32'hFFFF_FFFF, data, slverr, 1'b0);
          if (slverr !== 1'b0)
-@@ -1997,7 +2429,7 @@
+@@ -2027,7 +2459,7 @@
  
      foreach (run_names[n])
        case (run_names[n])
@@ -883,7 +885,7 @@
          "detect":       sequences.run_case("detect");
          "cluster":      sequences.run_case("cluster");
          "overload":     sequences.run_case("overload");
-@@ -2019,6 +2451,17 @@
+@@ -2049,6 +2481,17 @@
          "carrier_off":  sequences.run_carrier_off();
          "opening":      sequences.run_opening("opening");
          "long_window":  sequences.run_long_window();

@@ -956,6 +956,34 @@ module drsd_tb;
       end
     endtask
 
+    // POSITION ACCOUNTING
+    // Each position from the window start is either correlated, which adds 3 L to CORR_COUNT over the three
+    // passes of its set, or skipped, which adds 1 to SKIP_COUNT. positions.hex holds the least and the most
+    // positions that the specification's schedule lets the array have passed over by the end of the case,
+    // summed over the carriers (position_range in model/gen_cases.py).
+    task automatic check_positions(input string name, input counters_t counts_start, input counters_t counts_end);
+      logic [31:0] bounds [0:1];
+      logic [31:0] correlated;
+      logic [15:0] skipped;
+      longint covered;
+      bounds[0] = 32'hFFFF_FFFF;
+      bounds[1] = 32'hFFFF_FFFF;
+      $readmemh({cases_dir, "/", name, "/positions.hex"}, bounds);
+      if (bounds[0] === 32'hFFFF_FFFF || bounds[1] === 32'hFFFF_FFFF || bounds[0] > bounds[1])
+        fatal_fail($sformatf("case %s: positions.hex missing or short, or its range %0d to %0d empty", name,
+                             bounds[0], bounds[1]));
+      correlated = counts_end.corr - counts_start.corr;
+      skipped = counts_end.skip - counts_start.skip;
+      if (correlated % 3 != 0)
+        fail($sformatf("%s: CORR_COUNT rose by %0d, not a whole number of three-pass sets", name, correlated));
+      covered = longint'(correlated / 3) + longint'(skipped);
+      note($sformatf("%s: %0d positions correlated and %0d skipped, %0d in all, the schedule allows %0d to %0d",
+                     name, correlated / 3, skipped, covered, bounds[0], bounds[1]));
+      if (covered < longint'(bounds[0]) || covered > longint'(bounds[1]))
+        fail($sformatf("%s: CORR_COUNT / 3 + SKIP_COUNT rose by %0d (%0d correlated, %0d skipped), the schedule allows %0d to %0d",
+                       name, covered, correlated / 3, skipped, bounds[0], bounds[1]));
+    endtask
+
     // Without a reset in between, each of the four event bits shows whether its counter ever moved.
     task automatic check_irq_bits(input string label, input counters_t values);
       logic [31:0] irq_status;
@@ -1136,6 +1164,7 @@ module drsd_tb;
       read_counters(counts_end);
       compare_reports("workload", KEEP_TYPE);
       check_counters("workload", counts_start, counts_end, got_words.size(), 1'b0);
+      check_positions("workload", counts_start, counts_end);
       check_irq_bits("workload", counts_end);
       if (counts_end.skip == 0)
         fail("workload: SKIP_COUNT stayed 0 under overrun");
@@ -1872,6 +1901,7 @@ module drsd_tb;
       read_counters(counts_end);
       compare_reports("long_window", KEEP_TYPE);
       check_counters("long_window", counts_start, counts_end, got_words.size(), 1'b0);
+      check_positions("long_window", counts_start, counts_end);
       if (counts_end.skip == counts_start.skip)
         fail("long_window: SKIP_COUNT stayed unchanged through the fast stretches");
       if (counts_end.job_late != counts_start.job_late)

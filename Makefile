@@ -9,7 +9,7 @@ SDC := constraints/drsd.sdc
 SETUP := flow/setup.tcl $(SDC)
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken power-up power-up-broken m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
+.PHONY: skip-mutants eco-1.1 hold-buffers status-crossing-unit status-crossing-unit-broken power-up power-up-broken m1-unit m1-unit-broken m1-mutants m1-mutants-broken m1-layers m1-layers-broken m1-picture handoff-views handoff-m1 own-checks-m1 eco-m1 bench-m1 m1-start m1-start-broken m1-binding-broken m1-cone m1-route final-m1 all synth outline-def floorplan eco eco-route port-compare port-compare-broken signoff-builds base-gds final-drop bench-final pin-identity pin-identity-broken own-checks handoff-all place cts route gds image clock-report signoff handoff early check-floorplan check-floorplan-broken equivalence bench ci scan-checks tools-present
 
 all: gds
 
@@ -274,6 +274,13 @@ power-up-broken:
 	    cat $(POWER_UP_OUT)/no_hold.txt; echo "power-up-broken: the run passed without the hold-off"; exit 1; fi
 	grep "^power_up: FAIL on design.json: [0-9]* of 11 runs fail (unknown, held_request, early_send" $(POWER_UP_OUT)/no_hold.txt
 
+# A fault of the skip count that the bench passed before its position accounting (check_positions in
+# tb/drsd_tb.sv), which the workload and long_window runs must catch on both revisions.
+SKIP_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" tests/cases/skip_mutants/pass_scheduler.json
+skip-mutants: eco
+	$(SKIP_MUTANTS) --design design.json --out $(BUILD)/skip_mutants
+	$(SKIP_MUTANTS) --design design_final.json --out $(FINAL_BUILD)/skip_mutants
+
 # Hand-written mutants of the fix's new logic, each of which the csi_irq run or the unit test must
 # catch, and a change that neither can see, which the check must report as not caught.
 M1_MUTANTS = python3 scripts/bench_mutants.py --simulate "$(COMPARE_SIMULATE)" --unit-simulate "$(SIMULATE)" \
@@ -492,7 +499,7 @@ bench:
 ci:
 	$(MAKE) -k -j 4 bench bench-final scan-checks port-compare port-compare-broken \
 	    m1-unit m1-unit-broken m1-mutants m1-mutants-broken status-crossing-unit status-crossing-unit-broken \
-	    power-up power-up-broken
+	    power-up power-up-broken skip-mutants
 
 scan-checks:
 	$(MAKE) -k tools-present place equivalence early check-floorplan check-floorplan-broken scan-flush scan-flush-broken four-state four-state-broken \

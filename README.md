@@ -64,7 +64,10 @@ estimates, as are power and drop.
 | size | about 50,000 cells (54,000 final drop), 21 macros | 51,072 synthesized, 57,638 placed | 54,999 synthesized, 63,159 placed | 60,817, 65,730 | R22 |
 | revision | REVISION and CAPS by the interface's rules | 0x20, 0x043 | 0x30, 0x143 | 0x00 and 0x043, 0x11 and 0x143 | bench apb run |
 
-Closed: the two RTL repairs of R22, timestamps in windows longer than 65,536 samples (bench run long_window) and
+Closed: the skip count's value, which the bench now checks in the workload and long_window runs of both
+revisions: CORR_COUNT / 3 + SKIP_COUNT, the positions correlated and skipped, must lie in the range that the
+schedule allows at the end of the case (tests/cases/*/positions.hex), so a skip count of skip_to + skip_from in the
+pass scheduler fails both runs (`make skip-mutants`); the two RTL repairs of R22, timestamps in windows longer than 65,536 samples (bench run long_window) and
 the configuration crossing at both minimum resets from the power-up state (`make power-up`, and the four-state
 run on the synthesized and routed netlists), each test failing on the RTL of 34f7642; the interface's rows of
 IRQ_STATUS and IRQ_ENABLE bit 5, which name every revision that has it; the five RTL repairs and the functional
@@ -90,7 +93,10 @@ Open:
   command advises, so gate simulation needs two and three times the usual time-out.
 - Test weaknesses: long_window covers one window on carrier 0 up to 68,035 samples, not the final drop's CSI
   reports in such a window; the power-up run never loads an opening on the old RTL, so its window and win_num
-  checks were not seen to fail; its random start states depend on the simulator's two-state draw.
+  checks were not seen to fail; its random start states depend on the simulator's two-state draw. The skip
+  counted when a window starts before the array is done with the last one (the unfinished positions up to the
+  old window's end) is not checked by value: no case restarts a window while the array lags, and the cases that
+  don't overrun only require SKIP_COUNT to stay 0.
 
 **Release 1.2**, the previous release, is commit 3b2fc2c (record R17, `make signoff SIGNOFF_ARGS=--release` on a
 clean clone: SIGNOFF PASS drsd, 29 checks, and SIGNOFF PASS drsd_final_m1, 30 checks, with the layouts of commit
@@ -120,8 +126,9 @@ status crossing's quiet time), the final drop's port comparison, the unit test o
 (tests/apb_irq_tb.sv, `make m1-unit`, which must fail on the final drop without metal revision 1's patches) and
 eight hand-written mutants of that logic (`make m1-mutants`), the unit test of the status crossing's reset
 (tests/status_crossing_tb.sv, `make status-crossing-unit`), the power-up run of both revisions' RTL from unknown,
-forced and random start states (tests/power_up_tb.sv, `make power-up`), each rule and script also on a broken
-input that it must reject.
+forced and random start states (tests/power_up_tb.sv, `make power-up`), the bench on a copy of the pass
+scheduler whose skip count adds instead of subtracts, which the workload and long_window runs of both revisions
+must fail (`make skip-mutants`), each rule and script also on a broken input that it must reject.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS (routing, the ECO stage and the GDS merge
 included), runs `signoff` with signoff/drsd.toml and signoff/drsd_final.toml, our own checks on both final

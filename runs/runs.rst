@@ -58,6 +58,8 @@ r22 base trial         sign-off slack (5a9a574)   +45.4        0           +7.7 
 r22 final trial        sign-off slack (5a9a574)   +38.9        0           +7.9         0         n/a    n/a
 r22 base record        SIGNOFF PASS (f70f499)     +45.4        0           +7.7         0         0      9,855
 r22 final record       SIGNOFF PASS (f70f499)     +38.9        0           +7.9         0         0      10,725
+r23 base record        SIGNOFF PASS (fe40d85)     +45.4        0           +7.7         0         0      9,855
+r23 final record       SIGNOFF PASS (fe40d85)     +38.9        0           +7.9         0         0      10,725
 =====================  =========================  ===========  ==========  ===========  ========  =====  ==========
 
 "GR" marks a figure at global route, "GP" the global placement overflow, "est." the synthesis estimate, "flow"

@@ -36,11 +36,13 @@ The hand-off Liberty views are timed in functional mode. The final drop carries 
 (IRQ_STATUS and IRQ_ENABLE bit 5) in its RTL. REVISION reads 0x20 in the base and 0x30 in the final drop (new RTL
 revisions, metal revision 0), CAPS 0x043 and 0x143.
 
-`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit f70f499 (record R22) exited 0: `SIGNOFF PASS drsd`
+`make signoff SIGNOFF_ARGS=--record` on a clean clone of commit fe40d85 (record R23) exited 0: `SIGNOFF PASS drsd`
 (28 checks) and `SIGNOFF PASS drsd_final` (29 checks), our own checks of both layouts (the four-state run on the
-routed netlists included) and the pin identity of both pass, with the two utilization misses listed below. The
-release runs (`--release`) have not been made, so 1.3 is not released, and R22's layouts replace R21's. The
-commits after f70f499 change only records and documents.
+routed netlists included) and the pin identity of both pass, with the two utilization misses listed below. R23
+adds the bench's check of the skip count and changes no RTL: its layouts are those of R22 (commit f70f499) byte
+for byte, and every figure below is the same in both records. The release runs (`--release`) have not been made,
+so 1.3 is not released, and R22's layouts replace R21's. The commits after fe40d85 change only records and
+documents.
 
 Figures come from the run named in the last column. Paths through the SRAMs rest on typical-only views and are
 estimates, as are power and drop.
@@ -111,9 +113,9 @@ The test command, which CI runs, is
 
     make ci
 
-`.ci/run` on a clean clone of commit 511f7e1 with an empty HOME passed in 1,952 s (33 minutes) alone on the
-machine; the commits after it change only documents. On f70f499, beside the record run R22, it passed in 3,115 s.
-The power-up run and the long_window run add to the 1,472 s of commit 5211f48.
+`.ci/run` on a clean clone of commit fe40d85 with an empty HOME passed in 2,962 s beside the record run R23; the
+commits after it change only records and documents. On 511f7e1 it passed in 1,952 s (33 minutes) alone on the
+machine, and on f70f499, beside the record run R22, in 3,115 s.
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL of both revisions (the
 final drop's after `make eco` applies the patches of eco/ to a copy of the base RTL and bench: the final drop's

@@ -1894,6 +1894,14 @@ stays a written sample's index and timestamp, and every position in the history 
 and 2^15 samples after it. Every timestamp and offset is the same, and the ports can't see it. The others are the
 survivors argued below, at new line numbers. The table below and the arguments are those of release 1.2.
 
+The record run *R23: the skip count checked by value, and the record run* (`make signoff SIGNOFF_ARGS=--record`
+on a clean clone of commit fe40d85) adds the bench's position accounting in the workload, csi_workload and
+long_window runs and changes no RTL. It rebuilt R22's layouts byte for byte and gave SIGNOFF PASS for both
+revisions with every figure above, the same coverage and the same mutant draw and survivors; the draw holds no
+mutant of the skip count. The accounting fails both runs of both revisions on a copy whose skip count adds
+skip_from instead of subtracting it (`make skip-mutants`), and it does not reach the skip of a window restarted
+while the array lags, which no case makes.
+
 All figures are taken at LANES = 3. They come from the record run of release 1.2 (*R16: record and release of
 1.2, metal revision 1 of the final drop*, `make signoff` on a clean clone of commit 1d95ffd), for the base and
 for metal revision 1 of the final drop. The scan flush and the four-state run are our own checks of the same

@@ -40,7 +40,7 @@ revisions, metal revision 0), CAPS 0x043 and 0x143.
 (28 checks) and `SIGNOFF PASS drsd_final` (29 checks), our own checks of both layouts (the four-state run on the
 routed netlists included) and the pin identity of both pass, with the two utilization misses listed below. R23
 adds the bench's check of the skip count and changes no RTL: its layouts are those of R22 (commit f70f499) byte
-for byte, and every figure below is the same in both records. The release runs (`--release`) have not been made,
+for byte, and the sign-off's figures in the table below are the same in both records. The release runs (`--release`) have not been made,
 so 1.3 is not released, and R22's layouts replace R21's. The commits after fe40d85 change only records and
 documents.
 
@@ -91,8 +91,8 @@ Open:
   `make port-compare-broken` shows it at the ports. It needs a test. The other survivors are argued in the
   specification (section Verification status), not caught.
 - Hold repair still gives more than its margin on most endpoints with hold cells (R20).
-- The bench runs take 78 s in the base and 165 s in the final drop (R22) against the 40 s that the sign-off
-  command advises, so gate simulation needs two and three times the usual time-out.
+- The bench runs take 71 s in the base and 141 s in the final drop (R23; R22: 78 s and 165 s) against the 40 s
+  that the sign-off command advises, so gate simulation needs two and three times the usual time-out.
 - Test weaknesses: long_window covers one window on carrier 0 up to 68,035 samples, not the final drop's CSI
   reports in such a window; the power-up run never loads an opening on the old RTL, so its window and win_num
   checks were not seen to fail; its random start states depend on the simulator's two-state draw. The skip
